@@ -1,0 +1,496 @@
+Lepe-PEA cluster specification
+==============================
+
+The Lepe-PEA cluster is a four-tile FP32 solver cluster for a physics-simulation
+accelerator, built in ASAP7 for a 900 MHz core clock. Each PE tile runs its own
+program from a 512-word control store and issues one FP32 multiply-add per
+cycle, so the cluster issues four. The accelerator places 64 clusters in rows.
+Abutting clusters exchange words over registered mesh links, the DMA fabric
+loads and unloads the tiles over two 128-bit AXI4-Stream ports, and the chip's
+reduction network completes each conjugate-gradient (CG) dot product across
+clusters. The PE organization and the wave-style loading follow "HELLAS: A
+Specialized Architecture for Interactive Deformable Object Modeling", sections
+3.1 to 3.3.
+
+This document is the specification. Ports, registers and transfer rules are in
+the interface document (doc/interface.rst).
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells, estimate
+     - Macros
+   * - Top
+     - ``cluster``
+     - 1
+     - 10,000 of its own
+     - none of its own
+   * - PE tile partition
+     - ``pe_tile``
+     - ``u_tile0`` to ``u_tile3``
+     - 20,000 each
+     - 2 x ``fakeram_256x64``, 4 x ``fakeram7_256x32``
+   * - Reduction partition
+     - ``reduction``
+     - ``u_reduction``
+     - 20,000
+     - none
+
+The partitions are hardened once and placed as macros. The four tiles are
+identical and need no strap: a ring node is addressed by hop count, and the
+load wave tells each tile its lane by position.
+
+``LINK_FIFO_DEPTH`` in ``lepe_pkg`` sets the depth of every neighbor-link
+receive FIFO. It is planned at 4 and may be set from 2 to 6. It is fixed after
+the first synthesis, before the CG programs are generated, because the program
+rules depend on it.
+
+Number format
+-------------
+
+Every datapath word is IEEE 754 binary32 with these simplifications, which the
+multiply-add, the adder of the sum tree and both dividers share.
+
+* Rounding is to nearest, ties to even.
+* A subnormal operand is read as a zero of the same sign.
+* A result is first rounded to 24 significant bits with an unbounded exponent.
+  If its magnitude is then below 2^-126 it is replaced by a zero of its sign,
+  and if it is at or above 2^128 it becomes an infinity of its sign.
+* Every NaN result is the quiet NaN ``0x7FC00000``. Any NaN operand gives it,
+  as do infinity times zero, infinity minus infinity, 0/0 and
+  infinity/infinity.
+* An exact zero sum has sign + unless both addends are -0.
+
+Multiply-add
+------------
+
+The multiply-add computes ``D = (-1)^np * A * B + (-1)^nc * C`` with a single
+rounding (fused). ``np`` and ``nc`` are flags of the control word. It accepts one
+operation per cycle and has four stages, X1 to X4.
+
+Tile divide
+-----------
+
+``DIV`` computes ``A / B`` by Newton iteration through the multiply-add
+datapath. The special cases are decided first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - A
+     - B
+     - Quotient
+   * - NaN, or any
+     - NaN
+     - NaN
+   * - 0
+     - 0
+     - NaN
+   * - infinity
+     - infinity
+     - NaN
+   * - infinity
+     - finite
+     - infinity, sign of A xor B
+   * - finite
+     - infinity
+     - zero, sign of A xor B
+   * - finite, not 0
+     - 0
+     - infinity, sign of A xor B
+   * - 0
+     - finite, not 0
+     - zero, sign of A xor B
+
+Subnormal operands count as zeros here too. Otherwise let ``a`` and ``d`` be the
+significands of A and B as FP32 values in [1, 2), and let ``e`` be the
+difference of the unbiased exponents of A and B. The seed ``x0`` comes from a
+128-entry table indexed by the top seven fraction bits ``i`` of ``d``:
+``x0 = round(256 / (1 + (2i + 1) / 256)) / 256``, with round to nearest, so every
+seed has eight fraction bits and lies in (0.5, 1). Each of the following steps
+is one multiply-add with the rounding above::
+
+   e0 = fma(-d, x0, 1.0)
+   x1 = fma(x0, e0, x0)
+   e1 = fma(-d, x1, 1.0)
+   x2 = fma(x1, e1, x1)
+   q0 = fma(a, x2, 0.0)
+   r  = fma(-d, q0, a)
+   q  = fma(r, x2, q0)
+
+The quotient is ``q * 2^e`` with the sign of A xor B, rounded once more only by
+the range rule above: a result below 2^-126 becomes a signed zero and one at or
+above 2^128 an infinity. The significand ``q`` itself never leaves (0.5, 2), so
+a quotient whose reciprocal would be subnormal is still right (2^100 / 2^127 is
+2^-27). The quotient is not always correctly rounded. The reference model
+follows these steps bit for bit.
+
+Reduction divide
+----------------
+
+The reduction partition's divider computes the correctly rounded quotient of
+its operands (nearest, ties to even) with the same special cases and range rule
+as the tile divide. It is a digit-recurrence divider with a fixed latency of at
+most 12 cycles. Its quotient can differ from the tile divide's in the last bit.
+
+PE tile
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - Sequencer
+     - 9-bit PC over 512 control words in ``cmem0`` (words 0 to 255) and
+       ``cmem1`` (words 256 to 511), both 256x64. Branch on the sign flag,
+       jump, halt.
+   * - Operand store
+     - Four 256x32 single-port banks ``omem0`` to ``omem3``, 1,024 FP32 words.
+       A 10-bit operand address is {bank[1:0], offset[7:0]}.
+   * - Multiply-add
+     - The fused multiply-add above, and the Newton divide through it.
+   * - Neighbor links
+     - Links ``w``, ``e``, ``n`` and ``s``. Each carries a 34-bit word (a 32-bit
+       value and a 2-bit tag) each way, with a receive FIFO of
+       ``LINK_FIFO_DEPTH`` entries and a credit returned for each word popped.
+   * - Ports and nodes
+     - Load and unload chain nodes, the partial-sum output, the broadcast
+       receive FIFO (four entries) and a ring node with status and performance
+       counters.
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - F
+     - The PC is presented to the cmem address pins.
+   * - D
+     - The control word leaves cmem. Decode, hold check, next PC to the cmem
+       address pins, operand addresses to the omem address pins, FIFO pops and
+       credits at issue.
+   * - R
+     - omem read data, FIFO words and constants are selected into the
+       multiply-add's operand registers.
+   * - X1 to X4
+     - Multiply-add.
+   * - W
+     - The result is written to omem, loaded into a link's transmit register
+       or into the partial-sum register, and the sign flag is set.
+
+An instruction issues in the last cycle it spends in D. An instruction issued
+in cycle t is in R in t+1, in X1 to X4 in t+2 to t+5 and in W in t+6. The path
+from cmem's read data through decode to the omem address pins, and through the
+next-PC logic back to the cmem address pins, is macro to macro in one cycle, so
+a taken branch costs no cycle. There is no bypass.
+
+Exposed latency
+~~~~~~~~~~~~~~~
+
+The exposed latency L is 7. An instruction that issues in cycle t writes omem
+at the end of cycle t+6. An instruction sees that result only if it enters D in
+cycle t+7 or later. L is counted to the cycle in which the consumer enters D
+(its first possible read), not to its issue, because an instruction held in D
+may already have read some of its operands. Since every instruction spends at
+least one cycle in D, a program meets L when every consumer lies at least seven
+instructions after its producer on every path through the program. The
+assembler checks this rule in instruction counts.
+
+The same holds for the sign flag, except that a branch waits in D for a pending
+flag (see Holds), and for a divide, whose quotient is written as if it were a
+multiply-add issued 25 cycles after the ``DIV``.
+
+Control word
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - opcode
+   * - 59:57
+     - flags: bit 57 negates the product (np), bit 58 negates the addend (nc),
+       bit 59 pops the broadcast FIFO at issue
+   * - 56:46
+     - destination D, or the branch target in bits 54:46
+   * - 45:35
+     - source A
+   * - 34:24
+     - source B
+   * - 23:13
+     - source C
+   * - 12:0
+     - reserved, must be zero
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Mnemonic
+     - Operation
+   * - 0
+     - ``NOP``
+     - nothing
+   * - 1
+     - ``FMA``
+     - D = (-1)^np A B + (-1)^nc C
+   * - 2
+     - ``FMAS``
+     - as ``FMA``, and the sign flag takes bit 31 of the result at W
+   * - 3
+     - ``DIV``
+     - D = A / B (tile divide). np, nc and C are ignored.
+   * - 8
+     - ``JMP``
+     - PC = target
+   * - 9
+     - ``BRN``
+     - PC = target if the sign flag is 1
+   * - 10
+     - ``BRP``
+     - PC = target if the sign flag is 0
+   * - 15
+     - ``HALT``
+     - stop fetching, and halt once the pipeline is empty
+
+The other opcodes are reserved and execute as ``NOP``. ``FMA``, ``FMAS`` and
+``DIV`` are the multiply-add operations that the issue counter counts. The pop
+flag acts with any opcode. Unused source fields must name the constant +0.0 so
+that they neither pop a FIFO nor take a bank access.
+
+An operand field has a kind bit (bit 10) and ten bits. With kind 0 the ten bits
+are an omem address. With kind 1 they select a port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind 1 code (bits 3:0)
+     - As a source
+     - As a destination
+   * - 0 to 3
+     - pop one word of link FIFO ``w``, ``e``, ``n`` or ``s``
+     - send on link ``w``, ``e``, ``n`` or ``s``
+   * - 4
+     - head of the broadcast FIFO, not popped
+     - partial-sum port
+   * - 8
+     - constant +0.0
+     - (reserved)
+   * - 9
+     - constant +1.0
+     - (reserved)
+   * - 15
+     - (reserved)
+     - no write (only the sign flag of ``FMAS``)
+
+For a link or partial-sum destination, bits 9:8 give the tag sent with the
+word. A link source takes only the 32-bit value. Each source that names a link
+FIFO pops one word, in the order A, B, C, so an instruction that names FIFO
+``w`` twice takes two words. Reserved codes must not be used.
+
+Holds
+~~~~~
+
+D holds the instruction (PC and cmem address held, cmem read again, because the
+SRAM output is unknown after a cycle without a read) while any of these holds:
+
+* a named link FIFO holds fewer words than the instruction takes from it;
+* the broadcast FIFO is empty and a source reads it or the pop flag is set;
+* a link or partial-sum destination has no credit;
+* a source bank is written by W in this cycle;
+* the instruction still has an operand word to read: two sources that name
+  different words of one bank take one extra cycle for each extra access,
+  sources being read in the order A, B, C, one word per bank per cycle (two
+  sources naming the same word take one access);
+* it is a branch and an ``FMAS`` is in R to W;
+* a divide runs: a ``DIV`` issued in cycle t holds every later instruction
+  until cycle t+26.
+
+Credits are taken at issue, so W never waits. FIFO words are popped at issue,
+so a later instruction never counts a word that an earlier one has taken.
+
+Halt and start
+~~~~~~~~~~~~~~
+
+After reset every tile is halted with PC 0. A ``START`` command of the load
+wave sets the PC and starts fetching. ``HALT`` stops fetching when it reaches
+D. The tile reports halted once ``HALT`` has reached D and stages R to W are
+empty and no divide runs, so an unload that follows a halt reads every result.
+A halted tile does not touch omem or cmem except for load and unload beats.
+
+Credit loops and program rules
+------------------------------
+
+A word sent on a link holds its credit from the sender's D to the receiver's
+pop. Inside the cluster the loop is about 10 cycles (issue, six cycles to W and
+the link register, one cycle to the neighbor's FIFO, its pop in D, and one
+cycle for the credit), and about 14 across clusters, where the top's boundary
+registers add one cycle each way on both sides. One link therefore carries at
+most ``LINK_FIFO_DEPTH`` words in 10 cycles (14 across clusters).
+
+A program must follow these rules, which the assembler checks:
+
+1. L: a consumer lies at least seven instructions after its producer on every
+   path, for omem words and for the sign flag read by a branch that follows a
+   multiply-add without a hold. The hold on a pending ``FMAS`` covers the
+   branch itself.
+2. One instruction takes at most ``LINK_FIFO_DEPTH`` words from one link FIFO.
+   An instruction that names a FIFO more often can never issue.
+3. A tile never has more unread words on a link than ``LINK_FIFO_DEPTH``
+   unless the receiver reads them without waiting on the sender. Two tiles
+   exchanging halos therefore cannot stall each other.
+4. The reserved bits are zero and reserved codes are unused.
+5. Bank conflicts are legal. They cost cycles, and the scheduler avoids them.
+
+Reduction partition
+-------------------
+
+Each tile's partial sums enter a four-entry FIFO with credit flow control. The
+n-th partial of every tile forms the n-th sum. The sum tree adds ``p0 + p1`` and
+``p2 + p3``, then adds the two results, each FP32 add pipelined in two stages.
+The sum leaves on the network link (valid and ready) with the tag of tile 0's
+partial. Returned sums come back on the same link, and the tag of a returned
+sum v selects the action. The numerator N is a register of the partition,
+zero after reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tag
+     - Action
+     - CG use
+   * - 0
+     - broadcast v
+     - any global sum
+   * - 1
+     - N = v, broadcast v
+     - first r.r
+   * - 2
+     - broadcast N / v
+     - step size alpha = r.r / p.Ap
+   * - 3
+     - broadcast v, then v / N, then N = v
+     - new r.r for the convergence test, and beta
+
+A broadcast goes to all four tiles in one cycle, once each tile's broadcast
+FIFO has a free entry. The partition takes one returned sum at a time:
+``net_in_ready`` is low while an action is in progress.
+
+Top
+---
+
+The load/unload engine takes packets on ``dma_in`` and returns data on
+``dma_out``, behind register slices at the ports. A packet opens with a header
+beat and ends with ``tlast`` (formats in the interface document). The engine
+sends each beat into tile 0 with the header's command and lane mask. Each tile
+uses lane 0, shifts the lanes and the mask down by one and passes the beat east
+after one register, so tile i sees a beat i cycles after tile 0. A 64-bit
+control word takes two beats. Unload reads travel on the same wave. Each tile
+inserts its read data into lane 0 of a westward chain after shifting the lanes
+up, so lane k reaches the engine 2k cycles late, and the engine realigns the
+lanes into an output FIFO of 16 beats ahead of ``dma_out``. The wave cannot
+stall, so the engine issues an unload read only against a free FIFO entry.
+
+The engine holds a command until every tile that the command names is halted.
+It counts a tile as running from the cycle it sends ``START`` until that tile
+reports a new halt.
+
+The top holds one register stage, each way, on every mesh link and on the
+reduction network link (two-entry slices for valid and ready), the ring's first
+node, the reset synchronizers and the scan-chain concatenation.
+
+Fixed latencies
+---------------
+
+Latencies are counted in clock edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requirement
+     - Path and plan
+     - Planned
+     - Limit
+   * - Neighbor transfer
+     - link register in tile i to FIFO register in tile i+1
+     - 1
+     - 1
+   * - Reduction
+     - from the edge that loads the last partial into its tile's partial-sum
+       register: band wire 1, tree 4, output register 1, band to the west
+       slice 1, slice to ``red_out_valid`` 1
+     - 8
+     - 10
+   * - Step size
+     - from the edge that accepts the returned sum at ``red_in`` to the edge
+       that writes the step size into the last tile's broadcast FIFO: slice 1,
+       band to the reduction 1, divide 12, broadcast register 1, band to the
+       tiles 1
+     - 16
+     - 20
+
+The tile's own pipeline latencies, which the testbench uses to measure these at
+the cluster's ports, follow from the pipeline:
+
+* A mesh word sampled at the cluster's ``link_*_rx`` port by edge E is in the
+  tile's FIFO at edge E+1. An instruction waiting for it issues in the next
+  cycle, and its result is loaded into the partial-sum register at edge E+8, or
+  leaves on ``link_*_tx`` of the cluster after edge E+9.
+* A word written into the broadcast FIFO by edge B, read by an instruction
+  waiting for it and sent on a link, leaves on the cluster's ``link_*_tx``
+  after edge B+8.
+
+The testbench prints ``FIGURE reduce_cycles N`` and ``FIGURE step_cycles N``
+(the largest in the run), and ``FIGURE tile_issue_pct N``: issued multiply-add
+operations over active cycles, read from the tiles' counters, for the tile
+with the lowest figure on the CG workload.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func
+     - shift
+     - Use
+   * - ``clk``
+     - ``clk``
+     - 1.111 ns
+     - 10 ns
+     - core logic in every level
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 20 ns
+     - 10 ns
+     - configuration ring, asynchronous to ``clk``
+
+Uncertainty is 30 ps for setup and 10 ps for hold in both modes. Timing is
+signed off at SS (0.63 V, 100 C) with maximum RC, and at FF with minimum RC
+for hold, with 5% OCV and 10% on the SRAMs, whose only view is typical.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and each
+clock shifts its own chains at 100 MHz from its own port. Capture uses the
+``func`` constraints. Clock gates take ``scan_en`` as their test enable.
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
+asynchronous at the cluster's pins and are synchronized once, at the top. The
+top then sends each partition a synchronous reset through two pipeline
+registers, and uses the same depth for its own logic, so every partition leaves
+reset in the same cycle. Every register uses a synchronous reset, because the
+ASAP7 scan flops have no reset pin. What each reset does alone is in the
+interface document.
