@@ -303,8 +303,12 @@ FIFO pops one word, in the order A, B, C, so an instruction that names FIFO
 Holds
 ~~~~~
 
-D holds the instruction (PC and cmem address held, cmem read again, because the
-SRAM output is unknown after a cycle without a read) while any of these holds:
+D holds the instruction while any of the conditions below is true. The control
+word is captured into a register in the instruction's first D cycle, and the
+held instruction decodes from that register. Meanwhile cmem reads the address
+after the instruction in D again in every cycle (its output is unknown after a
+cycle without a read), so the hold decision stays off the path from cmem's read
+data to its address pins. D holds while:
 
 * a named link FIFO holds fewer words than the instruction takes from it;
 * the broadcast FIFO is empty and a source reads it or the pop flag is set;
@@ -324,7 +328,10 @@ so a later instruction never counts a word that an earlier one has taken.
 Halt and start
 ~~~~~~~~~~~~~~
 
-After reset every tile is halted with PC 0. A ``START`` command of the load
+After reset every tile is halted with PC 0. ``HALT`` passes through the holds
+like any instruction, so its source fields should name +0.0. While a tile runs,
+the PC in its status snapshot is that of the instruction in D, and after a halt
+it is the address of the ``HALT``. A ``START`` command of the load
 wave sets the PC and starts fetching. ``HALT`` stops fetching when it reaches
 D. The tile reports halted once ``HALT`` has reached D and stages R to W are
 empty and no divide runs, so an unload that follows a halt reads every result.
