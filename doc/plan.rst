@@ -113,7 +113,7 @@ significands of A and B as FP32 values in [1, 2), and let ``e`` be the
 difference of the unbiased exponents of A and B. The seed ``x0`` comes from a
 128-entry table indexed by the top seven fraction bits ``i`` of ``d``:
 ``x0 = round(256 / (1 + (2i + 1) / 256)) / 256``, with round to nearest, so every
-seed has eight fraction bits and lies in (0.5, 1). Each of the following steps
+seed has eight fraction bits and lies in [0.5, 1). Each of the following steps
 is one multiply-add with the rounding above::
 
    e0 = fma(-d, x0, 1.0)
@@ -136,8 +136,8 @@ Reduction divide
 
 The reduction partition's divider computes the correctly rounded quotient of
 its operands (nearest, ties to even) with the same special cases and range rule
-as the tile divide. It is a digit-recurrence divider with a fixed latency of at
-most 12 cycles. Its quotient can differ from the tile divide's in the last bit.
+as the tile divide. It is a digit-recurrence divider, three quotient bits a
+cycle, with a fixed latency of 11 cycles. Its quotient can differ from the tile divide's in the last bit.
 
 PE tile
 -------
