@@ -2,7 +2,7 @@
 package lepe_pkg;
 
   // sizing
-  localparam int LINK_FIFO_DEPTH = 4;
+  localparam int LINK_FIFO_DEPTH = 6;
   localparam int BCAST_FIFO_DEPTH = 4;
   localparam int PSUM_FIFO_DEPTH = 4;
   localparam int UNLOAD_FIFO_DEPTH = 16;
