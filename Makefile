@@ -1,0 +1,105 @@
+# Lepe-PEA cluster
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+LEVELS := pe_tile reduction cluster
+JOBS ?= 4
+SIGNOFF ?= signoff
+export FLOW_HOME ?= /opt/orfs/flow
+
+# Content stamps
+# A stage is redone when the SHA-256 of its inputs' content and its command
+# differs from the one that its last good run stored beside the target, so a
+# new date alone redoes nothing and the target keeps its own date.
+# $(call stamped,TARGET,INPUTS,COMMAND,LOG,VERSIONS)
+define stamped
+@mkdir -p $(dir $(1))
+@stamp=$$( { sha256sum $(2); echo '$(subst ','\'',$(3) $(5))'; } | sha256sum | cut -d ' ' -f 1 ); \
+if [ -f $(1) ] && [ "$$stamp" = "$$(cat $(1).sha256 2>/dev/null)" ]; then \
+  echo "$(1): up to date"; \
+else \
+  rm -f $(1) $(1).sha256; \
+  echo "$(1): running, log in $(4)"; \
+  if ( $(3) ) > $(4) 2>&1 && [ -f $(1) ]; then \
+    echo "$$stamp" > $(1).sha256; \
+  else \
+    echo "$(1): FAILED, see $(4)"; tail -n 20 $(4); rm -f $(1); exit 1; \
+  fi; \
+fi
+endef
+
+.SECONDEXPANSION:
+include tools/tools.mk
+
+# Layout flow, once it is in the tree
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+endif
+
+.PHONY: help synth equiv test lock bench-signoff early ci
+
+help:
+	@echo "make synth          synthesize every level into build/LEVEL/synth.v"
+	@echo "make test           run the unit tests and the testbench"
+	@echo "make equiv          prove every level's netlist equal to its RTL"
+	@echo "make lock           compare the locked limits with their copies"
+	@echo "make bench-signoff  sign-off checks lock, design and bench at every level"
+	@echo "make early          early sign-off of every level's constraints"
+	@echo "make ci             what continuous integration runs"
+
+# Synthesis
+synth: $(foreach level,$(LEVELS),build/$(level)/synth.v)
+	@for level in $(LEVELS); do echo "== $$level"; cat build/$$level/synth_counts.txt; done
+
+# Equivalence of every level's netlist with the RTL
+equiv: $(foreach level,$(LEVELS),build/$(level)/equiv.pass)
+
+# Unit tests and testbench
+# Every script runs, also after a failure, and the failures are listed at the end.
+TEST_SCRIPTS = $(sort $(wildcard tests/unit/*/run.sh)) $(wildcard tb/run_bench.sh)
+
+test:
+	@passed=0; failed=0; failures=""; \
+	for script in $(TEST_SCRIPTS); do \
+	  echo "== $$script"; \
+	  if bash $$script; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$script"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# Sign-off
+lock:
+	$(SIGNOFF) lock
+
+bench-signoff:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  echo "== bench sign-off of $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench -j $(JOBS) --out build/signoff-$$level-bench || status=1; \
+	done; \
+	exit $$status
+
+# Early sign-off reads the placed DEF that the flow names in EARLY_LEVEL, else
+# the synthesized netlist
+early_input = $(or $(EARLY_$(1)),build/$(1)/synth.v)
+
+early: $(foreach level,$(LEVELS),$(call early_input,$(level)))
+	@status=0; \
+	$(foreach level,$(LEVELS),echo "== early sign-off of $(level) on $(call early_input,$(level))"; \
+	  $(SIGNOFF) run signoff/$(level).toml --early $(call early_input,$(level)) -j $(JOBS) --out build/signoff-$(level)-early || status=1;) \
+	exit $$status
+
+# Continuous integration
+# Every target runs, also after a failure. The flow adds its own to CI_TARGETS.
+CI_TARGETS += test bench-signoff equiv early
+
+ci:
+	@status=0; failed=""; \
+	for target in $(CI_TARGETS); do \
+	  $(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; \
+	done; \
+	[ -z "$$failed" ] || echo "ci failed:$$failed"; \
+	exit $$status

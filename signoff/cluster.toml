@@ -1,0 +1,94 @@
+include = "signoff/cluster.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/cluster/synth.v"
+def = "build/cluster/final.def"
+gds = "build/cluster/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/cluster.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cluster.shift.sdc"]
+
+# Hardened partitions
+[[macro]]
+name = "pe_tile"
+lef = "build/pe_tile/views/pe_tile.lef"
+gds = "build/pe_tile/final.gds"
+lib = { slow = "build/pe_tile/views/pe_tile_ss.lib", typical = "build/pe_tile/views/pe_tile_tt.lib", fast = "build/pe_tile/views/pe_tile_ff.lib" }
+
+[[macro]]
+name = "reduction"
+lef = "build/reduction/views/reduction.lef"
+gds = "build/reduction/final.gds"
+lib = { slow = "build/reduction/views/reduction_ss.lib", typical = "build/reduction/views/reduction_tt.lib", fast = "build/reduction/views/reduction_ff.lib" }
+
+# SRAMs inside the tiles
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
+stage = "layout"
+reason = "the layout flow swaps the flops for scan flops and stitches the chains, whose RTL outputs are tied low"
+
+# Port budgets beside the locked ones
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["scan_ring_*"]
+modes = ["func"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized once by a two-stage synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift the reset synchronizers are scan flops whose data pins the scan enable deselects"
+
+# Ring and core crossings of the top's ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ring_resetting_q*", "u_ring_node.snapshot_ack_q*"]
+reason = "ring reset flag and snapshot acknowledge, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.snapshot_request_q*"]
+gated_by = ["u_ring_node.u_ring_reset_sync.stage2_q*"]
+reason = "snapshot request, whose synchronizer the synchronized ring reset flag clears"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.snapshot_hold_q*"]
+reason = "snapshot words held while the acknowledge crosses"
