@@ -1,0 +1,49 @@
+#!/usr/bin/env python3
+# Generated case folders against the model
+
+import os
+import sys
+
+ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import asm  # noqa: E402
+import cluster  # noqa: E402
+
+passed = 0
+failed = 0
+
+
+def report(name, ok, detail=""):
+    global passed, failed
+    if ok:
+        passed += 1
+        print("pass %s" % name)
+    else:
+        failed += 1
+        print("FAIL %s %s" % (name, detail))
+
+
+for case in ("cg", "fpvec"):
+    folder = os.path.join(ROOT, "tests", "cases", case)
+    print("checking %s" % case)
+    programs, images, edge_inputs = cluster.load_case(folder)
+    violations = cluster.check_rules(programs, asm.LINK_FIFO_DEPTH)
+    report("%s rules" % case, not violations, violations)
+
+    # Rerun the model and compare every file it writes
+    model = cluster.Cluster(programs, images, edge_inputs=edge_inputs)
+    model.run()
+    for index, tile in enumerate(model.tiles):
+        prefix = os.path.join(folder, "tile%d" % index)
+        report("%s tile %d cmem image" % (case, index),
+               asm.read_hex(prefix + ".cmem.hex", asm.CMEM_WORDS) == programs[index].words())
+        report("%s tile %d expected omem" % (case, index),
+               asm.read_hex(prefix + ".expect.hex", asm.OMEM_WORDS) == tile.omem)
+        report("%s tile %d halted" % (case, index), tile.halted)
+    report("%s network sums" % case, asm.read_hex(os.path.join(folder, "net.hex")) == model.net)
+    report("%s broadcast words" % case, asm.read_hex(os.path.join(folder, "bcast.hex")) == model.bcast)
+    report("%s nothing left in a FIFO" % case, not model.leftovers(), model.leftovers())
+
+print("%d passed, %d failed" % (passed, failed))
+sys.exit(1 if failed else 0)
