@@ -1,0 +1,370 @@
+Floorplan
+=========
+
+The cluster is a strip of 564 x 94 um. Its partitions stand in one row across
+the middle, with the top's west region at the west end, and a north and a
+south band of about 11 um each for the top's east-west wires, boundary
+registers and repeaters. Every partition is hardened once and placed as a
+block, so the four tiles are the same layout. The partitions route up to M6
+and the top up to M7.
+
+All coordinates are in um from the lower left corner of the level's die. The
+row height is 0.27 um and the site width 0.054 um. The layout scripts in
+``flow/`` read these figures from ``flow/LEVEL.cfg.tcl``, and the pin positions
+from ``flow/pins/LEVEL.pins``.
+
+Cluster
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - x from
+     - x to
+     - y from
+     - y to
+   * - West region
+     - 0
+     - 44.976
+     - 0
+     - 94
+   * - ``u_tile0``
+     - 44.976
+     - 148.980
+     - 10.944
+     - 83.034
+   * - ``u_tile1``
+     - 156.976
+     - 260.980
+     - 10.944
+     - 83.034
+   * - ``u_tile2``
+     - 268.976
+     - 372.980
+     - 10.944
+     - 83.034
+   * - ``u_tile3``
+     - 380.976
+     - 484.980
+     - 10.944
+     - 83.034
+   * - ``u_reduction``
+     - 493.008
+     - 546.036
+     - 10.944
+     - 83.034
+   * - East margin
+     - 546.036
+     - 564
+     - 0
+     - 94
+   * - South band
+     - 0
+     - 564
+     - 0
+     - 10.944
+   * - North band
+     - 0
+     - 564
+     - 83.034
+     - 94
+
+The tile pitch is 112 um, so the channels between tiles are 7.996 um and the
+channel to the reduction partition is 8.028 um. All partitions are placed in
+R0. The row's y origin, 10.944 um, is a multiple of both the M4 pitch
+(0.048 um) and the M6 pitch (0.064 um), so every west and east pin of a
+partition lies on a track of the top. The x origins of tile 0, tile 3 and the
+reduction partition are multiples of the M5 pitch. The tile pitch is not, so
+tiles 1 and 2 lie 16 nm and 32 nm off the top's M5 tracks. Their north and
+south pins are therefore 72 nm wide on M5, which always holds one whole track
+of the top.
+
+The west region holds the load and unload engine, the DMA and network slices,
+the ring's first node, the reset synchronizers and the west boundary link. The
+north band carries the partial sums, the broadcast and the north boundary
+registers. The south band carries the network link, the south boundary
+registers and tile 3's east link, which passes under the reduction partition
+to reach the east edge.
+
+Tile
+----
+
+The tile's die and core are the same, 104.004 x 72.09 um (1,926 sites by
+267 rows). The six SRAMs stand in one row on the south edge, in pairs around
+three pin channels. Each SRAM has all its pins on its west edge in R0, so the
+west SRAM of a pair is mirrored (MY) and the east one is not, and every pin
+edge faces its channel. The backs of neighboring pairs stand 0.048 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Orientation
+     - Lower left x
+     - Pin edge x
+   * - ``omem0``
+     - ``fakeram7_256x32``
+     - MY
+     - 6.544
+     - 14.904
+   * - ``omem1``
+     - ``fakeram7_256x32``
+     - R0
+     - 22.896
+     - 22.896
+   * - ``cmem0``
+     - ``fakeram_256x64``
+     - MY
+     - 31.304
+     - 48.024
+   * - ``cmem1``
+     - ``fakeram_256x64``
+     - R0
+     - 56.016
+     - 56.016
+   * - ``omem2``
+     - ``fakeram7_256x32``
+     - MY
+     - 72.784
+     - 81.144
+   * - ``omem3``
+     - ``fakeram7_256x32``
+     - R0
+     - 89.136
+     - 89.136
+
+Every SRAM has its lower left corner at y = 0 and is 42 um tall. The pin edges
+are placed so that the centers of the SRAM pins lie on M5 tracks, which gives
+channels of 7.992 um. The middle channel (48.024 to 56.016) is centered on the
+tile. The sequencer and address logic are placed above it, and the
+multiply-add above the middle of the row. The SRAM row and its channels take
+90.952 um of the width, which leaves 6.544 um on the west and 6.508 um on the
+east for rows of cells beside the SRAMs.
+
+Keep-outs are as follows:
+
+* Rows are cut 1.0 um around every SRAM, so no cell sits against an SRAM edge.
+* A soft placement blockage covers each channel up to the top of the SRAMs,
+  and another covers its mouth, 4 um above the row cut and 2 um wider on each
+  side. Global placement puts no cell there. Timing repair, hold repair and
+  legalization may, so the channels hold the hold buffers of the flop-driven
+  SRAM inputs (about 55 ps each at FF) and the mouths stay free for the wires
+  that leave the channels.
+
+The utilization is defined in the specification as the area of the cells,
+taps and end caps over the core area that the macros leave free, measured on
+the netlist with scan flops before timing repair. The tile's free area is
+7,497.6 - 2,809.0 = 4,688.6 um2, so 55% allows 2,579 um2. The first A0
+synthesis (12,974 cells, 2,935 flops) gives 46.9% once the flops are scan
+flops and the taps and end caps are in. With B0's 8% more cells it comes to
+about 50%, within the 55% that the outline is sized for.
+
+Reduction partition
+-------------------
+
+The reduction partition's die and core are the same, 53.028 x 72.09 um (982
+sites by 267 rows), with no macros. At the specification's 58% it allows
+2,217 um2 of cells. The first synthesis (7,876 cells) gives 32.3%, so the
+partition is larger than its logic needs. Its outline is kept as the
+specification gives it until the estimate is derived again.
+
+Pins
+----
+
+Every level has a pin order table, ``flow/pins/LEVEL.pins``, with the edge,
+layer and position of each port bit. It is written by ``flow/pin_order.tcl``
+(``make pins-LEVEL``) from the ports of the level's netlist and the pin groups
+of its settings, and committed. Pins are at least two tracks apart and keep
+0.1 um from the supply straps of their layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Layer and span
+     - Ports
+   * - Tile
+     - west
+     - M4, y 44 to 71
+     - ``link_w_*``, ``ring_in_*``
+   * - Tile
+     - west
+     - M6, y 1 to 71
+     - ``load_in_*``, ``unload_out_*``
+   * - Tile
+     - east
+     - as west
+     - ``link_e_*``, ``ring_out_*``, ``load_out_*``, ``unload_in_*``
+   * - Tile
+     - north
+     - M5, x 8 to 40
+     - ``link_n_*``
+   * - Tile
+     - north
+     - M5, x 45 to 59
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``scan_*``
+   * - Tile
+     - north
+     - M5, x 63 to 98
+     - ``psum_*``, ``bcast_*``
+   * - Tile
+     - south
+     - M5, x 8 to 40
+     - ``link_s_*``
+   * - Reduction
+     - north
+     - M5, x 1 to 52
+     - ``psum0_*`` to ``psum3_*``, ``bcast_*``, clocks, resets, scan
+   * - Reduction
+     - south
+     - M5, x 4 to 49
+     - ``net_out_*``, ``net_in_*``
+   * - Reduction
+     - west, east
+     - M4, at the tile's ring height
+     - ``ring_in_*``, ``ring_out_*``
+   * - Cluster
+     - west
+     - M4, y 0.5 to 10.4
+     - ``link_w_*``
+   * - Cluster
+     - west
+     - M4 and M6, y 11 to 78
+     - ``dma_in_*`` (M4), ``dma_out_*`` (M6), clocks, resets, scan, ``red_*``
+   * - Cluster
+     - west, east
+     - M4, at the tile's ring height plus 10.944
+     - ``ring_in_*``, ``ring_out_*``
+   * - Cluster
+     - east
+     - as west
+     - ``link_e_*``
+   * - Cluster
+     - north, south
+     - M5, over each tile's own link pins
+     - ``link_n0_*`` to ``link_n3_*``, ``link_s0_*`` to ``link_s3_*``
+
+The edges are mirrored so that partitions and clusters abut without crossing
+wires:
+
+* A tile's east pins sit at the heights of its west pins, output against input
+  (``link_e_tx`` at ``link_w_rx``, ``load_out`` at ``load_in``, ``unload_in`` at
+  ``unload_out``, ``ring_out`` at ``ring_in``), so each output of a tile is level
+  with the matching input of the next one.
+* A tile's south pins sit under its north link pins, ``link_s_rx`` under
+  ``link_n_tx`` and ``link_s_tx`` under ``link_n_rx``.
+* The cluster's north pins of tile i sit above that tile's own north pins,
+  snapped to the top's M5 track, and its south pins mirror them. A cluster's
+  north outputs therefore sit exactly under the south inputs of the cluster
+  above. Both edges are in tile order from west to east.
+* The cluster's east pins mirror its west link and ring pins in the same way,
+  and the ring runs at one height from ``ring_in`` through every partition to
+  ``ring_out``.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Width
+     - Pitch
+     - First centers (VSS, VDD)
+   * - Partitions
+     - M1, M2
+     - 0.018
+     - rows
+     - followpins
+   * - Partitions
+     - M5
+     - 0.120
+     - 5.4
+     - 2.700, 2.892
+   * - Partitions
+     - M6
+     - 0.288
+     - 5.4
+     - 2.700, 3.084
+   * - Top
+     - M1, M2
+     - 0.018
+     - rows
+     - followpins
+   * - Top
+     - M7
+     - 0.576
+     - 16.0
+     - 8.000, 8.960
+
+The partitions' M6 straps are their power pins, and the SRAMs' M4 supply pins
+are joined to the M5 straps that cross them. The top feeds its rows through
+stacked vias from M7 to M2, and each partition through vias from M7 onto the
+partition's M6 straps (cut pitch 0.34 by 0.08 um). The M7 pitch of 16 um
+divides the tile pitch of 112 um, so every tile sees the M7 straps at the same
+places.
+
+A partition's IR analysis is fed only where the top's M7 straps cross its M6
+straps. In partition coordinates these points are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Net
+     - x
+     - y
+   * - Tile
+     - VSS
+     - 11.024 + 16k, k = 0 to 5
+     - 2.700 + 5.4j, j = 0 to 12
+   * - Tile
+     - VDD
+     - 11.984 + 16k, k = 0 to 5
+     - 3.084 + 5.4j, j = 0 to 12
+   * - Reduction
+     - VSS
+     - 10.992 + 16k, k = 0 to 2
+     - 2.700 + 5.4j, j = 0 to 12
+   * - Reduction
+     - VDD
+     - 11.952 + 16k, k = 0 to 2
+     - 3.084 + 5.4j, j = 0 to 12
+
+Scan chains
+-----------
+
+The layout swaps every flop for its scan twin after the floorplan (``DFFHQN``
+for ``SDFH`` of the same drive and Vt, whose only output is also QN) and ties
+its scan enable to ``scan_en``. After global placement it stitches the flops
+by location. The ``clk`` flops of a partition form 8 chains from
+``scan_in[i]`` to ``scan_out[i]``, one for each strip of the die from west to
+east, with lengths that differ by one flop at most. Within a strip a chain
+runs from north to south and turns at every band of four rows. The
+``ring_clk`` flops form one chain from ``scan_ring_in`` to ``scan_ring_out``.
+Each synchronizer's first stage is stitched just ahead of its second stage, so
+no chain ends on a first stage and the first stage feeds nothing but its own
+second stage. At the top, the top's own flops close each chain behind the
+reduction partition, whose ``scan_out[i]`` and ``scan_ring_out`` head them.
+``build/LEVEL/scan_chains.txt`` lists each chain in shift order.
+
+Placement targets
+-----------------
+
+The path from the control store's read data to the address pins of every SRAM
+must keep at least 300 ps of slack at SS after placement, which leaves room
+for B0's index adders. Timing repair aims 30 ps beyond that, for what the
+clock tree will take back.
+
+You can check a placed level against this section with
+``make check-floorplan-LEVEL``. The check reads the settings, the pin order
+table and the placed DEF, and fails on a utilization above the limit, a macro
+in another orientation than R0 or MY, an SRAM pin edge that faces no channel,
+a cell inside a keep-out, a channel without its blockage, a pin off its table
+or its mirror, tiles out of order, a chain that does not reach its output or
+ends on a synchronizer's first stage, unbalanced chains, a flop on no chain,
+and pins or supply wires above the level's top layer.

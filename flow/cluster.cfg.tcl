@@ -1,0 +1,80 @@
+# Cluster settings
+
+set top_module cluster
+set partitions {pe_tile reduction}
+set top_layer M7
+
+# outline: the 6:1 strip; rows snap inside it
+set die_area {0 0 564 94}
+set core_area $die_area
+
+# Partitions sit in one row between the north and south bands. Each origin
+# is on the M4, M6 and M5 tracks where the tile pitch of 112 um allows.
+set tile_origins {44.976 156.976 268.976 380.976}
+set row_y 10.944
+set macros [list \
+  tile0 pe_tile R0 [lindex $tile_origins 0] $row_y \
+  tile1 pe_tile R0 [lindex $tile_origins 1] $row_y \
+  tile2 pe_tile R0 [lindex $tile_origins 2] $row_y \
+  tile3 pe_tile R0 [lindex $tile_origins 3] $row_y \
+  reduction reduction R0 493.008 $row_y]
+set macro_halo 1.0
+set channels {}
+set partition_channel_limit 10.0
+set tap_distance 25
+
+# Power grid: rails in the top's rows, fed from M7 straps whose 16 um pitch
+# divides the tile pitch, so every tile sees the same strap positions.
+set pdn_straps {
+  {M7 0.576 0.384 16.000 8.000}
+}
+set pdn_connects {
+  {{M1 M2}}
+  {{M2 M7}}
+}
+set pdn_macro_grids {
+  {partitions {pe_tile reduction} {M6 M7} {0.34 0.08}}
+}
+set pdn_pin_layer M7
+
+# pins: north and south follow each tile's own link pins, mirrored
+set pin_copies {}
+set north_renames {}
+for {set tile 0} {$tile < 4} {incr tile} {
+  lappend pin_copies [list pe_tile north link_n_ link_n${tile}_ north [lindex $tile_origins $tile]]
+  lappend north_renames link_n${tile}_tx_ link_s${tile}_rx_ link_n${tile}_rx_ link_s${tile}_tx_
+}
+lappend pin_copies [list pe_tile west ring_in_ ring_in_ west $row_y]
+set pin_groups {
+  {west M4  0.5 10.4 {link_w_rx_valid link_w_rx_data link_w_rx_credit
+                      link_w_tx_credit link_w_tx_valid link_w_tx_data}}
+  {west M4 11.0 44.0 {dma_in_tvalid dma_in_tlast dma_in_tready dma_in_tdata}}
+  {west M6 11.0 44.0 {dma_out_tvalid dma_out_tlast dma_out_tready dma_out_tdata}}
+  {west M4 45.0 56.0 {scan_in rst_n ring_rst_n clk ring_clk scan_en
+                      scan_ring_in scan_ring_out scan_out}}
+  {west M4 57.0 78.0 {red_out_valid red_out_data red_out_ready
+                      red_in_ready red_in_valid red_in_data}}
+}
+set pin_mirrors [list \
+  [list north south $north_renames] \
+  {west east {link_w_rx_ link_e_tx_ link_w_tx_ link_e_rx_ ring_in_ ring_out_}}]
+set pin_width {M4 0.024 M5 0.024 M6 0.032}
+set pin_depth 0.240
+
+# Scan: the top's own flops close each chain behind the reduction partition.
+set scan_chains 8
+set scan_head driver
+set scan_head_block u_reduction
+set sync_first_stage {*stage1_q*}
+
+# placement
+set place_density 0.60
+set sram_paths {}
+
+# floorplan check; the specification sets no utilization for the top
+set utilization_limit 100
+set macro_orientations {R0}
+set pin_order_checks {
+  {north {link_n0_ link_n1_ link_n2_ link_n3_}}
+  {south {link_s0_ link_s1_ link_s2_ link_s3_}}
+}

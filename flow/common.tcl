@@ -1,0 +1,123 @@
+# Layout session setup
+
+set flow_dir [file dirname [file normalize [info script]]]
+set level $::env(LEVEL)
+set build_dir build/$level
+set constraints constraints/$level.func.sdc
+
+source $flow_dir/platform.tcl
+source $flow_dir/$level.cfg.tcl
+
+set_thread_count 8
+
+# Read the kit, the SRAMs and any hardened partitions for both corners.
+proc read_libraries {} {
+  global tech_lef cell_lefs sram_lefs sram_libs partitions
+  define_corners ss ff
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach lef $sram_lefs {
+    read_lef $lef
+  }
+  foreach block $partitions {
+    read_lef build/$block/views/$block.lef
+  }
+  foreach corner {ss ff} {
+    foreach lib [corner_libs [string toupper $corner]] {
+      read_liberty -corner $corner $lib
+    }
+    foreach lib $sram_libs {
+      read_liberty -corner $corner $lib
+    }
+    foreach block $partitions {
+      read_liberty -corner $corner build/$block/views/${block}_$corner.lib
+    }
+  }
+}
+
+# Settings that the database does not keep.
+proc session_settings {} {
+  global constraints rc_script dont_use_cells
+  read_sdc $constraints
+  source $rc_script
+  set_dont_use $dont_use_cells
+}
+
+proc routing_layers {} {
+  global top_layer
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+}
+
+proc load_stage {stage} {
+  global build_dir
+  puts "Loading $build_dir/$stage.odb"
+  read_libraries
+  read_db $build_dir/$stage.odb
+  session_settings
+  routing_layers
+}
+
+proc save_stage {stage} {
+  global build_dir
+  puts "Writing $build_dir/$stage.odb and $stage.def"
+  write_db $build_dir/$stage.odb
+  write_def $build_dir/$stage.def
+}
+
+# Source an optional hook from the folder that the make include names.
+proc run_hook {name} {
+  if {![info exists ::env(FLOW_HOOKS)]} {
+    return
+  }
+  set hook $::env(FLOW_HOOKS)/$name.tcl
+  if {[file exists $hook]} {
+    puts "Running hook $hook"
+    uplevel #0 [list source $hook]
+  }
+}
+
+# Find one instance by its master and a component of its hierarchical name,
+# which may carry the RTL's u_ prefix.
+proc find_instance {master component} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    if {[regexp "(^|\[./\])(u_)?${component}(\[./\]|\$)" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one $master instance under $component, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+# Read data pins of the control store and address pins of every SRAM, for
+# the path that the next revision lengthens.
+proc sram_path_pins {} {
+  global sram_paths
+  lassign $sram_paths source_masters read_pins target_masters address_pins
+  set through {}
+  set to {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master_name [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set pin_path [string map {[ \\[ ] \\]} [$inst getName]/$pin]
+      if {$master_name in $source_masters && [string match $read_pins $pin]} {
+        lappend through {*}[get_pins $pin_path]
+      }
+      if {$master_name in $target_masters && [string match $address_pins $pin]} {
+        lappend to {*}[get_pins $pin_path]
+      }
+    }
+  }
+  if {[llength $through] == 0 || [llength $to] == 0} {
+    error "no SRAM read or address pins found for $sram_paths"
+  }
+  return [list $through $to]
+}

@@ -1,0 +1,86 @@
+# Layout flow, floorplan to placement
+
+PLACE_LEVELS := pe_tile reduction cluster
+PARTITIONS := pe_tile reduction
+STAGE_TIMEOUT ?= 1800
+OPENROAD ?= openroad
+IMAGE_WIDTH ?= 800
+IMAGE_WIDTH_cluster ?= 2000
+IMAGE_SMALL_cluster ?= 1200
+PNR_VERSION := $(shell $(firstword $(PNR)) -version 2>/dev/null | head -n 1)
+
+flow_common = flow/common.tcl flow/platform.tcl flow/$(1).cfg.tcl
+partition_views = $(if $(filter cluster,$(1)),$(foreach block,$(PARTITIONS),build/$(block)/views/$(block).lef build/$(block)/views/$(block)_ss.lib build/$(block)/views/$(block)_ff.lib))
+stage_command = LEVEL=$(1) timeout $(STAGE_TIMEOUT) $(PNR) flow/$(2).tcl
+
+# Keep every stage's database, which make would otherwise take as an
+# intermediate file of the chain and remove.
+.NOTINTERMEDIATE: build/%/floorplan.odb build/%/scan_swap.odb build/%/pdn.odb \
+  build/%/global_place.odb build/%/scan_stitch.odb build/%/placed.odb build/%.def \
+  build/%/placed.rpt build/%/views/views.done
+
+# Stages, each on the database of the one before. PNR comes from
+# tools/tools.mk and the stamped macro from the root Makefile.
+build/%/floorplan.odb: build/%/synth.v $$(call partition_views,$$*) FORCE
+	$(call stamped,$@,$< constraints/$*.func.sdc flow/pins/$*.pins flow/floorplan.tcl $(call flow_common,$*) $(call partition_views,$*),$(call stage_command,$*,floorplan),$(@D)/floorplan.log,$(PNR_VERSION))
+
+build/%/scan_swap.odb: build/%/floorplan.odb FORCE
+	$(call stamped,$@,$< flow/scan_swap.tcl $(call flow_common,$*),$(call stage_command,$*,scan_swap),$(@D)/scan_swap.log,$(PNR_VERSION))
+
+build/%/pdn.odb: build/%/scan_swap.odb FORCE
+	$(call stamped,$@,$< flow/pdn.tcl $(call flow_common,$*),$(call stage_command,$*,pdn),$(@D)/pdn.log,$(PNR_VERSION))
+
+build/%/global_place.odb: build/%/pdn.odb FORCE
+	$(call stamped,$@,$< flow/global_place.tcl $(call flow_common,$*),$(call stage_command,$*,global_place),$(@D)/global_place.log,$(PNR_VERSION))
+
+build/%/scan_stitch.odb: build/%/global_place.odb FORCE
+	$(call stamped,$@,$< flow/scan_stitch.tcl $(call flow_common,$*),$(call stage_command,$*,scan_stitch),$(@D)/scan_stitch.log,$(PNR_VERSION))
+
+build/%/placed.odb: build/%/scan_stitch.odb FORCE
+	$(call stamped,$@,$< flow/detail_place.tcl $(call flow_common,$*),$(call stage_command,$*,detail_place),$(@D)/detail_place.log,$(PNR_VERSION))
+
+build/%/placed.rpt: build/%/placed.odb FORCE
+	$(call stamped,$@,$< flow/report_placed.tcl $(call flow_common,$*),$(call stage_command,$*,report_placed),$(@D)/report_placed.log,$(PNR_VERSION))
+	@cat $@
+
+# The DEF of each stage comes with its database.
+build/%.def: build/%.odb
+	@test -f $@ || { echo "$@ is missing: remove $< to run its stage again"; exit 1; }
+
+# abstract and timing views of a placed partition, one session a corner
+build/%/views/views.done: build/%/placed.odb FORCE
+	$(call stamped,$@,$< flow/views.tcl $(call flow_common,$*),mkdir -p $(@D) && CORNER=ss $(call stage_command,$*,views) && CORNER=ff $(call stage_command,$*,views) && touch $@,$(@D)/views.log,$(PNR_VERSION))
+
+$(foreach block,$(PARTITIONS),build/$(block)/views/$(block).lef build/$(block)/views/$(block)_ss.lib build/$(block)/views/$(block)_ff.lib): build/%: build/$$(firstword $$(subst /, ,$$*))/views/views.done
+	@test -f $@
+
+# picture of the placed level
+doc/images/%_placed.png: build/%/placed.def flow/image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LEVEL=$* STAGE=placed IMAGE=build/$*/placed_full.png IMAGE_WIDTH=$(or $(IMAGE_WIDTH_$*),$(IMAGE_WIDTH)) \
+	  timeout 600 $(OPENROAD) -exit -no_init flow/image.tcl > build/$*/image.log 2>&1 || { tail -n 20 build/$*/image.log; exit 1; }
+	# Reduce the picture to a small palette image for the documents.
+	convert build/$*/placed_full.png -resize $(or $(IMAGE_SMALL_$*),640)x -colors 32 $@
+
+# pin order table from a level's ports; the table is committed
+pins-%: build/%/synth.v
+	tclsh flow/pin_order.tcl $* $<
+
+# floorplan and scan check of a placed level
+check-floorplan-%: build/%/placed.def build/%/scan_swap.def
+	LEVEL=$* timeout 600 $(OPENROAD) -exit -no_init flow/check_floorplan.tcl
+
+.PHONY: place images check-floorplan
+place-%: build/%/placed.rpt
+	@true
+
+place: $(foreach level,$(PLACE_LEVELS),place-$(level))
+
+images: $(foreach level,$(PLACE_LEVELS),doc/images/$(level)_placed.png)
+
+check-floorplan: $(foreach level,$(PLACE_LEVELS),check-floorplan-$(level))
+
+# CI places the tile and holds it to the floorplan, and early sign-off reads
+# its placed DEF.
+EARLY_pe_tile := build/pe_tile/placed.def
+CI_TARGETS += check-floorplan-pe_tile

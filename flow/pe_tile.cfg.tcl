@@ -1,0 +1,99 @@
+# PE tile settings
+
+set top_module pe_tile
+set partitions {}
+set top_layer M6
+
+# outline: 1,926 sites by 267 rows, die and core alike
+set die_area {0 0 104.004 72.09}
+set core_area $die_area
+
+# SRAM row along the south edge: wrapper, master, orientation, lower left
+# Every pin edge is placed so that the pins' centers lie on M5 tracks.
+set macros {
+  omem0 fakeram7_256x32 MY  6.544 0
+  omem1 fakeram7_256x32 R0 22.896 0
+  cmem0 fakeram_256x64  MY 31.304 0
+  cmem1 fakeram_256x64  R0 56.016 0
+  omem2 fakeram7_256x32 MY 72.784 0
+  omem3 fakeram7_256x32 R0 89.136 0
+}
+set macro_halo 1.0
+
+# pin channels between the pin edges of each pair
+set channels {
+  {14.904 22.896}
+  {48.024 56.016}
+  {81.144 89.136}
+}
+set macro_top 42.0
+
+# Global placement keeps out of the channels and their mouths, so that the
+# channels stay free for hold buffers on the SRAM inputs and the wires that
+# leave them. Repair and legalization may still place cells there.
+set mouth_depth 4.0
+set mouth_margin 2.0
+
+set tap_distance 25
+
+# power grid: layer, width, spacing, pitch, offset
+set pdn_straps {
+  {M5 0.120 0.072 5.400 2.700}
+  {M6 0.288 0.096 5.400 2.700}
+}
+set pdn_connects {
+  {{M1 M2}}
+  {{M2 M5}}
+  {{M5 M6}}
+}
+set pdn_macro_grids {
+  {sram {fakeram.*} {M4 M5}}
+}
+set pdn_pin_layer M6
+
+# pins: edge, layer, span along the edge, ports in order
+set pin_groups {
+  {west  M4 44.0 71.0 {link_w_rx_valid link_w_rx_data link_w_rx_credit
+                       link_w_tx_credit link_w_tx_valid link_w_tx_data
+                       ring_in_frame ring_in_data}}
+  {west  M6  1.0 71.0 {load_in_valid load_in_header load_in_data
+                       unload_out_valid unload_out_halted unload_out_data}}
+  {north M5  8.0 40.0 {link_n_tx_valid link_n_tx_data link_n_tx_credit
+                       link_n_rx_credit link_n_rx_valid link_n_rx_data}}
+  {north M5 45.0 59.0 {scan_in rst_n ring_rst_n clk ring_clk scan_en
+                       scan_ring_in scan_ring_out scan_out}}
+  {north M5 63.0 98.0 {psum_valid psum_data psum_credit
+                       bcast_credit bcast_valid bcast_data}}
+}
+
+# Each output sits level with the matching input of the next tile.
+set pin_mirrors {
+  {west east {link_w_rx_ link_e_tx_ link_w_tx_ link_e_rx_ load_in_ load_out_
+              unload_out_ unload_in_ ring_in_ ring_out_}}
+  {north south {link_n_tx_ link_s_rx_ link_n_rx_ link_s_tx_}}
+}
+set pin_copies {}
+
+# The top reaches the north and south pins on its own M5 tracks, which
+# shift against the tile's by 16 nm a tile, so those pins span 3 tracks.
+set pin_width {M4 0.024 M5 0.072 M6 0.032}
+set pin_depth 0.240
+
+# scan
+set scan_chains 8
+set scan_head port
+set sync_first_stage {*stage1_q*}
+
+# placement
+set place_density 0.70
+
+# Control store read data to every SRAM address: the placed slack must be
+# 300 ps at least, and repair aims 30 ps further for the clock tree.
+set sram_paths {fakeram_256x64 rd_out* {fakeram_256x64 fakeram7_256x32} addr_in*}
+set sram_path_reserve 300
+set sram_path_repair_margin 30
+
+# floorplan check
+set utilization_limit 55
+set macro_orientations {R0 MY}
+set pin_order_checks {}

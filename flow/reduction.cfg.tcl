@@ -1,0 +1,62 @@
+# Reduction partition settings
+
+set top_module reduction
+set partitions {}
+set top_layer M6
+
+# outline: 982 sites by 267 rows, die and core alike
+set die_area {0 0 53.028 72.09}
+set core_area $die_area
+
+set macros {}
+set macro_halo 1.0
+set channels {}
+set tap_distance 25
+
+# power grid: layer, width, spacing, pitch, offset
+set pdn_straps {
+  {M5 0.120 0.072 5.400 2.700}
+  {M6 0.288 0.096 5.400 2.700}
+}
+set pdn_connects {
+  {{M1 M2}}
+  {{M2 M5}}
+  {{M5 M6}}
+}
+set pdn_macro_grids {}
+set pdn_pin_layer M6
+
+# pins: edge, layer, span along the edge, ports in order
+set pin_groups {
+  {north M5  1.0 31.0 {psum0_valid psum0_data psum0_credit psum1_valid psum1_data psum1_credit
+                       psum2_valid psum2_data psum2_credit psum3_valid psum3_data psum3_credit}}
+  {north M5 32.0 41.5 {bcast_credit bcast_valid bcast_data}}
+  {north M5 42.5 52.0 {scan_in rst_n ring_rst_n clk ring_clk scan_en
+                       scan_ring_in scan_ring_out scan_out}}
+  {south M5  4.0 49.0 {net_out_valid net_out_data net_out_ready
+                       net_in_ready net_in_valid net_in_data}}
+}
+
+# The ring enters level with tile 3's ring output and leaves at that height.
+set pin_copies {
+  {pe_tile west ring_in_ ring_in_ west 0}
+}
+set pin_mirrors {
+  {west east {ring_in_ ring_out_}}
+}
+set pin_width {M4 0.024 M5 0.072 M6 0.032}
+set pin_depth 0.240
+
+# scan
+set scan_chains 8
+set scan_head port
+set sync_first_stage {*stage1_q*}
+
+# placement
+set place_density 0.60
+set sram_paths {}
+
+# floorplan check
+set utilization_limit 58
+set macro_orientations {R0}
+set pin_order_checks {}
