@@ -752,13 +752,39 @@ module cluster (
     .out_data (red_out_data)
   );
 
+  // Take one returned sum at a time. red_in_ready stays low from the
+  // accepted sum until the partition's action ends, so a second sum never
+  // waits in the slice and the step-size latency counts from acceptance.
+  logic red_slice_ready;
+  logic red_accept;
+  logic red_pending_q;
+  logic red_passed_q;
+
+  assign red_in_ready = red_slice_ready && !red_pending_q;
+  assign red_accept = red_in_valid && red_in_ready;
+
+  always_ff @(posedge clk) begin
+    if (!top_rst_n) begin
+      red_pending_q <= 1'b0;
+      red_passed_q <= 1'b0;
+    end else if (red_accept) begin
+      red_pending_q <= 1'b1;
+      red_passed_q <= 1'b0;
+    end else if (net_in_valid && net_in_ready) begin
+      red_passed_q <= 1'b1;
+    end else if (red_passed_q && net_in_ready) begin
+      red_pending_q <= 1'b0;
+      red_passed_q <= 1'b0;
+    end
+  end
+
   skid_slice #(
     .WIDTH(34)
   ) u_red_in_slice (
     .clk      (clk),
     .rst_n    (top_rst_n),
-    .in_valid (red_in_valid),
-    .in_ready (red_in_ready),
+    .in_valid (red_in_valid && !red_pending_q),
+    .in_ready (red_slice_ready),
     .in_data  (red_in_data),
     .out_valid(net_in_valid),
     .out_ready(net_in_ready),

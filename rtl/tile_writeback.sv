@@ -40,9 +40,12 @@ module tile_writeback (
   logic [META_BITS-1:0] r_meta;
   logic [3:0]           stage_valid_q;
   logic [3:0][META_BITS-1:0] stage_meta_q;
-  logic [META_BITS-1:0] divide_meta_q;
-  logic [4:0]           divide_timer_q;
+  logic [1:0][META_BITS-1:0] divide_meta_q;
+  logic [1:0][4:0]      divide_timer_q;
+  logic [1:0]           slot_due;
+  logic                 slot_select;
   logic                 divide_due;
+  logic [META_BITS-1:0] divide_meta;
   logic                 w_valid_q;
   logic [META_BITS-1:0] w_meta_q;
   logic [3:0]           tx_valid_q;
@@ -73,22 +76,32 @@ module tile_writeback (
     end
   end
 
-  // divide metadata and timer
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      divide_meta_q <= '0;
-      divide_timer_q <= '0;
-    end else if (r_valid && r_divide) begin
-      divide_meta_q <= r_meta;
-      divide_timer_q <= DIVIDE_START;
-    end else if (divide_timer_q != 5'd0) begin
-      divide_timer_q <= divide_timer_q - 5'd1;
+  // Keep two divide slots. A DIV that issues as soon as the previous one
+  // allows reaches R while the previous quotient is still in X1 to X4, so
+  // the previous metadata must stay until its quotient leaves.
+  assign slot_select = (divide_timer_q[0] != 5'd0);
+
+  // divide metadata and timers
+  for (genvar slot = 0; slot < 2; slot++) begin : g_divide_slot
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        divide_meta_q[slot] <= '0;
+        divide_timer_q[slot] <= '0;
+      end else if (r_valid && r_divide && (slot_select == 1'(slot))) begin
+        divide_meta_q[slot] <= r_meta;
+        divide_timer_q[slot] <= DIVIDE_START;
+      end else if (divide_timer_q[slot] != 5'd0) begin
+        divide_timer_q[slot] <= divide_timer_q[slot] - 5'd1;
+      end
     end
+
+    assign slot_due[slot] = (divide_timer_q[slot] == 5'd1);
   end
 
-  assign divide_due = (divide_timer_q == 5'd1);
-  assign divide_wait = (r_valid && r_divide) || (divide_timer_q >= DIVIDE_ISSUE);
-  assign divide_running = (r_valid && r_divide) || (divide_timer_q != 5'd0);
+  assign divide_due = |slot_due;
+  assign divide_meta = slot_due[1] ? divide_meta_q[1] : divide_meta_q[0];
+  assign divide_wait = (r_valid && r_divide) || (divide_timer_q[0] >= DIVIDE_ISSUE) || (divide_timer_q[1] >= DIVIDE_ISSUE);
+  assign divide_running = (r_valid && r_divide) || (divide_timer_q[0] != 5'd0) || (divide_timer_q[1] != 5'd0);
 
   // W
   always_ff @(posedge clk) begin
@@ -97,7 +110,7 @@ module tile_writeback (
       w_meta_q <= '0;
     end else begin
       w_valid_q <= stage_valid_q[3] || divide_due;
-      w_meta_q <= divide_due ? divide_meta_q : stage_meta_q[3];
+      w_meta_q <= divide_due ? divide_meta : stage_meta_q[3];
     end
   end
 
