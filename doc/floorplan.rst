@@ -1,5 +1,5 @@
-Floorplan
-=========
+Lepe-PEA cluster floorplan
+==========================
 
 The cluster is a strip of 564 x 94 um. Its partitions stand in one row across
 the middle, with the top's west region at the west end, and a north and a

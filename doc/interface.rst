@@ -3,7 +3,7 @@ Lepe-PEA cluster interface
 
 This document gives what is seen at the ports and registers of the cluster and
 of its partitions, fully enough to verify against. The units behind the ports
-are described in the specification (doc/plan.rst). Every transfer is on the
+are described in the specification, "Lepe-PEA cluster specification". Every transfer is on the
 rising edge of its clock. A valid/ready transfer happens in a cycle in which
 both are 1, and valid must then stay 1, with its data unchanged, until the
 transfer. A credit is a one-cycle pulse that returns one entry.

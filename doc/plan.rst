@@ -13,7 +13,8 @@ Specialized Architecture for Interactive Deformable Object Modeling", sections
 3.1 to 3.3.
 
 This document is the specification. Ports, registers and transfer rules are in
-the interface document (doc/interface.rst).
+"Lepe-PEA cluster interface", and the placement of every partition, macro, pin
+and strap in "Lepe-PEA cluster floorplan".
 
 Levels
 ------
