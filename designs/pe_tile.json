@@ -78,7 +78,11 @@
       "+test=reset_core +seed=1",
       "+test=reset_ring +seed=1",
       "+test=dma +seed=2",
-      "+test=links +seed=2"
+      "+test=links +seed=2",
+      "+test=cg_stress +seed=3"
+    ],
+    "data": [
+      "tests/cases"
     ]
   },
   "spec": "doc/plan.rst",
