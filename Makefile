@@ -37,6 +37,9 @@ ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
 
+# The project's own checks
+include checks/checks.mk
+
 .PHONY: help synth equiv test lock bench-signoff early ci
 
 help:

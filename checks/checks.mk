@@ -1,0 +1,98 @@
+# Project checks beyond the sign-off command
+
+CHECK_LEVELS := pe_tile reduction cluster
+CHECK_DIR := build/checks
+CHECK_THREADS ?= 4
+OPENROAD ?= openroad
+FOUR_STATE_SIM ?= bash tools/four_state.sh
+SKEW_LIMIT_PS ?= 30
+SLVT_LIMIT_PCT ?= 35
+
+# Inputs by stage
+# The checks take the final netlists and extracted parasitics once a whole
+# sign-off run exists at every level, and until then the placed netlists
+# with parasitics estimated from placement and ideal clocks.
+final_netlists := $(wildcard $(foreach level,$(CHECK_LEVELS),build/signoff/$(level)/layout/final.v))
+CHECK_STAGE ?= $(if $(filter 3,$(words $(final_netlists))),final,placed)
+
+ifeq ($(CHECK_STAGE),final)
+check_netlist = $(or $(CHECK_NETLIST_$(1)),build/signoff/$(1)/layout/final.v)
+check_spef = $(or $(CHECK_SPEF_$(1)),build/signoff/$(1)/parasitics/%CORNER%.spef)
+check_def = $(or $(CHECK_DEF_$(1)),build/$(1)/final.def)
+FLAT_CLOCKS ?= propagated
+FLAT_PARASITICS ?= extracted from the final layout
+else
+check_netlist = $(or $(CHECK_NETLIST_$(1)),$(CHECK_DIR)/$(1)/placed.v)
+check_spef = $(or $(CHECK_SPEF_$(1)),$(CHECK_DIR)/$(1)/placed.spef)
+check_def = $(or $(CHECK_DEF_$(1)),build/$(1)/placed.def)
+FLAT_CLOCKS ?= ideal
+FLAT_PARASITICS ?= estimated from placement
+endif
+check_chains = $(or $(CHECK_CHAINS_$(1)),build/$(1)/scan_chains.txt)
+hierarchy_netlists = $(call check_netlist,$(1)) $(if $(filter cluster,$(1)),$(call check_netlist,pe_tile) $(call check_netlist,reduction))
+
+.PHONY: checks check-scan check-four-state check-flat-timing check-targets check-rejects flat-sessions
+.NOTINTERMEDIATE: $(CHECK_DIR)/%/placed.v $(CHECK_DIR)/%/placed.spef
+
+checks: check-scan check-four-state check-flat-timing check-targets
+
+# Netlist and estimated parasitics of a placed level
+# The DEF is named by its absolute path, which no rule of the flow matches,
+# so a check reads the placed level as it stands and never reruns a stage.
+$(CHECK_DIR)/%/placed.v $(CHECK_DIR)/%/placed.spef: $(CURDIR)/build/%/placed.def checks/netlist.tcl
+	@mkdir -p $(@D)
+	@echo "Writing the netlist and estimated parasitics of $*, log in $(@D)/netlist.log"
+	@LEVEL=$* DEF=$< NETLIST=$(@D)/placed.v SPEF=$(@D)/placed.spef \
+	  timeout 900 $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) checks/netlist.tcl > $(@D)/netlist.log 2>&1 \
+	  || { tail -n 20 $(@D)/netlist.log; rm -f $(@D)/placed.v $(@D)/placed.spef; exit 1; }
+
+# Cell models from the kit's Liberty
+$(CHECK_DIR)/models/cells.v: checks/cell_models.tcl
+	@mkdir -p $(@D)
+	MODELS=$@ yosys -q -c checks/cell_models.tcl > $(@D)/cells.log 2>&1 || { tail -n 20 $(@D)/cells.log; rm -f $@; exit 1; }
+
+# Scan shift through every chain of a level and the partitions below it
+SCAN_MODELS = $(CHECK_DIR)/models/cells.v tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv
+scan_chain_files = $(call check_chains,$(1)):1 $(if $(filter cluster,$(1)),$(call check_chains,pe_tile):4 $(call check_chains,reduction):1)
+
+check-scan: $(foreach level,$(CHECK_LEVELS),check-scan-$(level))
+
+check-scan-%: $(CHECK_DIR)/models/cells.v $$(call hierarchy_netlists,$$*) FORCE
+	python3 checks/scan_shift.py --level $* --netlist $(call hierarchy_netlists,$*) \
+	  --chains $(call scan_chain_files,$*) --models $(SCAN_MODELS) --work $(CHECK_DIR)/$*/scan_shift --jobs $(CHECK_THREADS)
+
+# Four-state simulation of the cluster's RTL from reset
+FOUR_STATE_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv checks/models/clock_gate_cells.v
+
+check-four-state:
+	python3 checks/four_state.py --design design.json --partitions pe_tile reduction \
+	  --models $(FOUR_STATE_MODELS) --work $(CHECK_DIR)/four_state --simulator "$(FOUR_STATE_SIM)"
+
+# Flat timing of the cluster with every partition's netlist
+# Each session leaves its reports, also when it fails, and the targets check
+# reads their clock figures.
+FLAT_DIR := $(CHECK_DIR)/flat
+flat_spefs = .=$(call check_spef,cluster) $(foreach tile,0 1 2 3,u_tile$(tile)=$(call check_spef,pe_tile)) u_reduction=$(call check_spef,reduction)
+flat_inputs = $(call hierarchy_netlists,cluster) $(if $(filter placed,$(CHECK_STAGE)),$(foreach level,$(CHECK_LEVELS),$(call check_spef,$(level))))
+
+flat-sessions: $(flat_inputs)
+	@mkdir -p $(FLAT_DIR)
+	@FLAT_WORK=$(FLAT_DIR) FLAT_TOP=cluster FLAT_NETLISTS="$(call hierarchy_netlists,cluster)" \
+	  FLAT_SPEFS="$(flat_spefs)" FLAT_PARASITICS="$(FLAT_PARASITICS)" FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	  FLAT_SKEW_LIMIT=$(SKEW_LIMIT_PS) FLAT_SDC_func=constraints/cluster.func.sdc FLAT_SDC_shift=constraints/cluster.shift.sdc \
+	  bash checks/flat_timing.sh 2>&1 | tee $(FLAT_DIR)/summary.log; echo $${PIPESTATUS[0]} > $(FLAT_DIR)/summary.status
+
+check-flat-timing: flat-sessions
+	@test "$$(cat $(FLAT_DIR)/summary.status)" = 0
+
+# Targets that the sign-off command does not measure. Utilization comes from
+# the floorplan check, which this one runs first.
+check-targets: check-floorplan flat-sessions $(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(level)))
+	python3 checks/targets.py --slvt-limit $(SLVT_LIMIT_PCT) \
+	  --slvt pe_tile=$(call check_netlist,pe_tile):4 reduction=$(call check_netlist,reduction):1 cluster=$(call check_netlist,cluster):1 \
+	  --pins $(call check_def,pe_tile) $(call check_def,reduction) $(call check_def,cluster) \
+	  --clock-reports $(foreach session,func_SS func_FF shift_SS shift_FF,$(FLAT_DIR)/$(session).clock)
+
+# Every check on its bad input under tests/cases, where it must fail
+check-rejects: $(CHECK_DIR)/models/cells.v
+	CHECK_DIR=$(CHECK_DIR) FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash checks/reject_cases.sh

@@ -1,0 +1,256 @@
+# Flat timing across the hierarchy
+
+set top $::env(FLAT_TOP)
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set report_file $::env(FLAT_REPORT)
+set clock_kind $::env(FLAT_CLOCKS)
+set skew_limit $::env(FLAT_SKEW_LIMIT)
+set check [expr {$corner eq "FF" ? "hold" : "setup"}]
+set path_delay [expr {$check eq "hold" ? "min" : "max"}]
+set label "$mode $corner $check"
+source flow/platform.tcl
+
+set failures 0
+set report [open $report_file w]
+proc note {text} {
+  global report
+  puts $text
+  puts $report $text
+  flush $report
+}
+proc result {ok text} {
+  global failures
+  note "[expr {$ok ? "PASS" : "FAIL"}] $text"
+  if {!$ok} {
+    incr failures
+  }
+}
+proc finish {} {
+  global failures label report
+  note "Flat timing $label: [expr {$failures == 0 ? "PASS" : "FAIL, $failures failed"}]"
+  close $report
+  exit [expr {$failures == 0 ? 0 : 1}]
+}
+proc ps {seconds} {
+  format %.1f [expr {$seconds * 1e12}]
+}
+proc need_file {path} {
+  if {![file isfile $path]} {
+    result 0 "missing input $path"
+    finish
+  }
+}
+
+# read the kit at this corner and every level's netlist
+foreach lib [concat [corner_libs $corner] $sram_libs] {
+  need_file $lib
+  read_liberty $lib
+}
+foreach netlist $::env(FLAT_NETLISTS) {
+  need_file $netlist
+  note "Reading $netlist"
+  read_verilog $netlist
+}
+link_design $top
+
+# Parasitics: each entry is INSTANCE=FILE, with "." for the top.
+set spef_entries [string trim $::env(FLAT_SPEFS)]
+foreach entry $spef_entries {
+  lassign [split $entry =] instance spef
+  need_file $spef
+  note "Reading parasitics $spef for [expr {$instance eq "." ? "the top" : $instance}]"
+  if {$instance eq "."} {
+    read_spef $spef
+  } else {
+    read_spef -path $instance $spef
+  }
+}
+note "Parasitics: [expr {[llength $spef_entries] > 0 ? $::env(FLAT_PARASITICS) : "none, wires not counted"}]"
+if {[llength $spef_entries] > 0} {
+  with_output_to_variable annotation {report_parasitic_annotation}
+  foreach line [split [string trim $annotation] "\n"] {
+    note "Parasitics: [string trim $line]"
+  }
+}
+
+# The SDC sets propagated clocks and counts its port budgets from the mean
+# register once the tree is built.
+if {$clock_kind eq "propagated"} {
+  set ::clock_tree_built 1
+}
+foreach sdc $::env(FLAT_SDC) {
+  need_file $sdc
+  note "Reading $sdc"
+  read_sdc $sdc
+}
+if {$clock_kind eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+note "Clocks: $clock_kind"
+
+# The cluster's SDC meets the SRAMs only inside the partitions' views, so the
+# partitions' derates on their typical-only SRAM views are added here.
+set sram_cells [get_lib_cells -quiet {*/fakeram_256x64 */fakeram7_256x32}]
+if {[llength $sram_cells] > 0} {
+  set_timing_derate -early -cell_delay 0.90 $sram_cells
+  set_timing_derate -late -cell_delay 1.10 $sram_cells
+  set_timing_derate -early -cell_check 1.10 $sram_cells
+  set_timing_derate -late -cell_check 1.10 $sram_cells
+}
+
+# time the whole flat design
+set worst [sta::worst_slack_cmd $path_delay]
+set total [sta::total_negative_slack_cmd $path_delay]
+set worst_end [lindex [find_timing_paths -path_delay $path_delay -group_path_count 1] 0]
+
+# list the partitions and their ports, clocks and the scan enable aside
+set partitions {}
+set boundary {}
+foreach cell [get_cells *] {
+  if {![get_property $cell is_hierarchical]} {
+    continue
+  }
+  lappend partitions [get_full_name $cell]
+  foreach pin [get_pins [get_full_name $cell]/*] {
+    set port [get_property $pin lib_pin_name]
+    if {$port ni {clk ring_clk scan_en}} {
+      lappend boundary $pin
+    }
+  }
+}
+if {[llength $partitions] == 0} {
+  result 0 "$top has no partition instances"
+  finish
+}
+note "Partitions: $partitions, [llength $boundary] boundary pins"
+
+# Name a path by its ends and the first partition port that it crosses.
+# The clock network ahead of the launching register is left out.
+proc crossing {path_end} {
+  global partitions
+  set pins [lreverse [[$path_end path] pins]]
+  set first 0
+  while {$first < [llength $pins] - 1 && [sta::is_clock [lindex $pins [expr {$first + 1}]]]} {
+    incr first
+  }
+  set previous none
+  set previous_net ""
+  set port ""
+  foreach pin [lrange $pins $first end] {
+    set instance [lindex [split [get_full_name $pin] /] 0]
+    set side [expr {$instance in $partitions ? $instance : ""}]
+    set net [get_nets -quiet -of_objects $pin]
+    set net_name [expr {$net in {"" NULL} ? "" : [get_full_name $net]}]
+    if {$port eq "" && $previous ne "none" && $side ne $previous} {
+      # The net of the pin inside the partition is named after its port.
+      set port [expr {$side ne "" ? $net_name : $previous_net}]
+    }
+    set previous $side
+    set previous_net $net_name
+  }
+  set via [expr {$port eq "" ? "" : " via $port"}]
+  return "[get_full_name [lindex $pins $first]]$via to [get_full_name [$path_end pin]]"
+}
+
+set worst_path [expr {$worst_end eq "" ? "no path" : [crossing $worst_end]}]
+result [expr {$worst >= 0}] "$label, whole design: worst slack [ps $worst] ps ($worst_path), total negative [ps $total] ps"
+
+# Sort the partition ports into the classes of boundary path.
+set class_ports {
+  link  {link_*}
+  chain {load_* unload_*}
+  band  {psum* bcast_* net_*}
+  reset {rst_n ring_rst_n}
+  ring  {ring_in_* ring_out_*}
+  scan  {scan_in* scan_out* scan_ring_*}
+}
+set class_pins [dict create]
+set unsorted {}
+foreach pin $boundary {
+  set port [get_property $pin lib_pin_name]
+  set sorted 0
+  foreach {class patterns} $class_ports {
+    foreach pattern $patterns {
+      if {!$sorted && [string match $pattern $port]} {
+        dict lappend class_pins $class $pin
+        set sorted 1
+      }
+    }
+  }
+  if {!$sorted} {
+    lappend unsorted [get_full_name $pin]
+  }
+}
+result [expr {[llength $unsorted] == 0}] "$label: [expr {[llength $unsorted] == 0 ? "every partition port is in a class" : "ports in no class: [lrange $unsorted 0 4]"}]"
+
+# worst path to every endpoint through each class of port
+set classes [dict create]
+foreach {class patterns} $class_ports {
+  if {![dict exists $class_pins $class]} {
+    continue
+  }
+  set ends [find_timing_paths -through [dict get $class_pins $class] -path_delay $path_delay \
+    -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  if {[llength $ends] == 0} {
+    result 0 "$label, $class: no constrained path through [llength [dict get $class_pins $class]] ports"
+    continue
+  }
+  # Launch and capture clock arrivals, without the uncertainty that
+  # OpenSTA's own skew adds. Path ends live only until the next search, so
+  # only their figures are kept.
+  set worst_end ""
+  set skew_end ""
+  set skew 0.0
+  foreach path_end $ends {
+    if {$worst_end eq "" || [$path_end slack] < [$worst_end slack]} {
+      set worst_end $path_end
+    }
+    set path_skew [expr {[$path_end target_clk_delay] - [$path_end source_clk_latency]}]
+    if {$skew_end eq "" || abs($path_skew) > abs($skew)} {
+      set skew_end $path_end
+      set skew $path_skew
+    }
+  }
+  dict set classes $class [list $skew [crossing $skew_end]]
+  result [expr {[$worst_end slack] >= 0}] \
+    "$label, $class: [llength $ends] endpoints, worst slack [ps [$worst_end slack]] ps ([crossing $worst_end])"
+}
+
+# Clock latency by level and skew on boundary paths go to a report of their
+# own, which the targets check reads.
+set clock_report [open $::env(FLAT_CLOCK_REPORT) w]
+proc clock_result {ok text} {
+  global clock_report
+  puts $clock_report "[expr {$ok ? "PASS" : "FAIL"}] $text"
+}
+if {$clock_kind ne "propagated"} {
+  clock_result 0 "$label: ideal clocks before the clock tree, so latency and skew are not measured"
+} else {
+  set arrival [expr {$check eq "hold" ? "arrival_min_rise" : "arrival_max_rise"}]
+  foreach clock [get_clocks *] {
+    set latencies [dict create]
+    foreach pin [all_registers -clock_pins -rise_clock $clock] {
+      set instance [lindex [split [get_full_name $pin] /] 0]
+      set level [expr {$instance in $partitions ? $instance : "top"}]
+      set time [get_property $pin $arrival]
+      if {$time ne ""} {
+        dict lappend latencies $level $time
+      }
+    }
+    dict for {level values} $latencies {
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set figure [format "FIGURE %s %s latency of %d registers in %s: min %.1f, mean %.1f, max %.1f ps" \
+        $label [get_name $clock] [llength $values] $level [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+      puts $clock_report $figure
+    }
+  }
+  dict for {class entry} $classes {
+    lassign $entry skew skew_path
+    clock_result [expr {abs($skew) * 1e12 <= $skew_limit}] \
+      "$label, $class: largest clock skew [ps $skew] ps, limit $skew_limit ps ($skew_path)"
+  }
+}
+close $clock_report
+note "Clock latency and skew written to $::env(FLAT_CLOCK_REPORT)"
+finish

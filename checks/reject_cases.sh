@@ -1,0 +1,78 @@
+#!/usr/bin/env bash
+# Checks on their bad inputs
+set -uo pipefail
+
+# Each check must fail on its case under tests/cases and name the fault.
+
+cases=tests/cases
+work=${CHECK_DIR:-build/checks}/rejects
+mkdir -p "$work"
+missed=0
+
+# expect_failure NAME LOG PATTERN...: the run failed and printed every pattern
+expect_failure() {
+  local name=$1 status=$2 log=$3
+  shift 3
+  local found=1
+  for pattern in "$@"; do
+    grep -q -- "$pattern" "$log" || { echo "  missing: $pattern"; found=0; }
+  done
+  if [ "$status" -ne 0 ] && [ $found -eq 1 ]; then
+    echo "PASS $name failed as it must"
+  else
+    echo "FAIL $name did not fail as it must (exit $status), see $log"
+    missed=$((missed + 1))
+  fi
+}
+
+# scan shift: a broken chain and a chain listed one flop too long
+echo "== scan shift on $cases/scan_shift_reject"
+python3 checks/scan_shift.py --level scan_reject --netlist $cases/scan_shift_reject/broken_chain.v \
+  --chains $cases/scan_shift_reject/scan_chains.txt:1 --models "$CHECK_DIR/models/cells.v" \
+  --work "$work/scan_shift" > "$work/scan_shift.log" 2>&1
+expect_failure "scan shift" $? "$work/scan_shift.log" \
+  "^FAIL scan_in\[3\] -> scan_out\[3\]: 2 flops expected, the pattern does not leave" \
+  "^FAIL scan_in\[5\] -> scan_out\[5\]: 3 flops expected, the pattern leaves after 2 cycles" \
+  "^PASS scan_ring_in -> scan_ring_out"
+
+# four-state: a scratch copy of the RTL with one register left without reset
+echo "== four-state simulation with $cases/four_state_reject/psum_valid_no_reset.patch"
+scratch=$(mktemp -d /tmp/four_state_reject.XXXXXX)
+cp -r rtl "$scratch/"
+if patch -s -d "$scratch" -p1 < $cases/four_state_reject/psum_valid_no_reset.patch; then
+  python3 checks/four_state.py --design design.json --rtl-root "$scratch" --partitions pe_tile reduction \
+    --models tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv checks/models/clock_gate_cells.v \
+    --work "$work/four_state" --simulator "$FOUR_STATE_SIM" > "$work/four_state.log" 2>&1
+  expect_failure "four-state simulation" $? "$work/four_state.log" \
+    "^FAIL dut.u_tile0.psum_valid is unknown" "^FAIL dut.u_tile3.psum_valid is unknown"
+else
+  echo "FAIL the patch does not apply to rtl/"
+  missed=$((missed + 1))
+fi
+rm -rf "$scratch"
+
+# flat timing: a boundary path far longer than a cycle, and a late clock
+echo "== flat timing on $cases/flat_timing_reject"
+FLAT_WORK=$work/flat_timing FLAT_TOP=reject_top \
+  FLAT_NETLISTS="$cases/flat_timing_reject/reject_part.v $cases/flat_timing_reject/reject_top.v" \
+  FLAT_SPEFS="" FLAT_PARASITICS="" FLAT_CLOCKS=propagated FLAT_SKEW_LIMIT=30 \
+  FLAT_SDC_func=$cases/flat_timing_reject/reject_top.func.sdc FLAT_SDC_shift=$cases/flat_timing_reject/reject_top.shift.sdc \
+  bash checks/flat_timing.sh > "$work/flat_timing.log" 2>&1
+expect_failure "flat timing" $? "$work/flat_timing.log" \
+  "^FAIL func SS setup, link: 3 endpoints, worst slack -" "^Flat timing of reject_top: FAIL"
+
+# targets: too many SLVT cells, pins apart, and the late clock's skew
+echo "== targets on $cases/targets_reject"
+python3 checks/targets.py --slvt slvt_heavy=$cases/targets_reject/slvt_heavy.v:1 \
+  --pins $cases/targets_reject/tile.def $cases/targets_reject/reduction.def $cases/targets_reject/cluster.def \
+  --clock-reports "$work/flat_timing/func_SS.clock" > "$work/targets.log" 2>&1
+expect_failure "targets" $? "$work/targets.log" \
+  "^FAIL SLVT slvt_heavy: 66.7%" "^FAIL pins u_tile0 east to u_tile1 west" \
+  "^FAIL pins cluster north over u_tile2" "^FAIL clocks: func SS setup, link: largest clock skew"
+
+if [ $missed -eq 0 ]; then
+  echo "Reject cases: PASS, every check failed on its bad input"
+else
+  echo "Reject cases: FAIL, $missed checks passed a bad input"
+  exit 1
+fi

@@ -1,0 +1,98 @@
+#!/usr/bin/env python3
+"""Scan shift simulation"""
+
+import argparse
+import pathlib
+import re
+import subprocess
+import sys
+
+CORE_CHAINS = 8
+
+
+def fail(message):
+    print(f"FAIL {message}")
+    print("Scan shift: FAIL")
+    sys.exit(1)
+
+
+# Read the chain lengths that the layout flow wrote, in shift order.
+def chain_lengths(path):
+    lengths = {}
+    pattern = re.compile(r"^chain (\d+|ring) (\S+) (\S+) (\d+)$")
+    for line in pathlib.Path(path).read_text().splitlines():
+        if line.startswith("chain "):
+            match = pattern.match(line)
+            if not match:
+                fail(f"{path}: unreadable chain line '{line}'")
+            lengths[match.group(1)] = int(match.group(4))
+    expected = [str(chain) for chain in range(CORE_CHAINS)] + ["ring"]
+    if sorted(lengths) != sorted(expected):
+        fail(f"{path}: chains {sorted(lengths)}, expected {expected}")
+    return lengths
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--netlist", nargs="+", required=True, help="the level's netlist, then its partitions'")
+    parser.add_argument("--chains", nargs="+", required=True, help="FILE:COPIES for each level in the hierarchy")
+    parser.add_argument("--models", nargs="+", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--jobs", default="4")
+    arguments = parser.parse_args()
+
+    # add up the chain through every copy of every level
+    total = {str(chain): 0 for chain in range(CORE_CHAINS)}
+    total["ring"] = 0
+    for entry in arguments.chains:
+        path, _, copies = entry.rpartition(":")
+        if not path or not copies.isdigit():
+            fail(f"chain list '{entry}' is not FILE:COPIES")
+        print(f"Reading {path}, {copies} copies")
+        for chain, length in chain_lengths(path).items():
+            total[chain] += int(copies) * length
+    for name in arguments.netlist + arguments.models:
+        if not pathlib.Path(name).is_file():
+            fail(f"missing input {name}")
+
+    # build the testbench
+    work = pathlib.Path(arguments.work)
+    work.mkdir(parents=True, exist_ok=True)
+    tool_dir = pathlib.Path(__file__).resolve().parent
+    build = [
+        "verilator", "--binary", "--timing", "-j", arguments.jobs,
+        "--top-module", "scan_shift_tb", f"-DSCAN_TOP={arguments.level}",
+        "--x-initial", "unique", "--x-assign", "unique",
+        "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT",
+        "--Mdir", str(work / "obj"), "-o", "scan_shift",
+        str(tool_dir / "scan_shift_tb.sv"), str(tool_dir / "models" / "clock_gate_cells.v"),
+        *arguments.models, *arguments.netlist,
+    ]
+    print(f"Building the {arguments.level} scan testbench, log in {work}/build.log")
+    with open(work / "build.log", "w") as log:
+        if subprocess.run(build, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
+            print((work / "build.log").read_text()[-3000:])
+            fail("the simulator could not build the testbench")
+
+    # shift every chain at once, from a random start
+    plusargs = [f"+chain{chain}={total[str(chain)]}" for chain in range(CORE_CHAINS)]
+    plusargs += [f"+ring={total['ring']}", "+verilator+rand+reset+2", "+verilator+seed+1"]
+    print(f"Shifting {arguments.level}: core chains of {[total[str(c)] for c in range(CORE_CHAINS)]} flops, ring chain of {total['ring']}")
+    try:
+        run = subprocess.run([str(work / "obj" / "scan_shift"), *plusargs], capture_output=True, text=True, timeout=1800)
+    except subprocess.TimeoutExpired:
+        fail("the simulation timed out")
+    print(run.stdout, end="")
+    (work / "run.log").write_text(run.stdout + run.stderr)
+    verdict = [line for line in run.stdout.splitlines() if line.startswith("SCAN SHIFT")]
+    passed = [line for line in run.stdout.splitlines() if line.startswith("PASS ")]
+    if run.returncode != 0 or verdict != ["SCAN SHIFT PASS"] or len(passed) != CORE_CHAINS + 1:
+        print(run.stderr[-2000:], end="")
+        print(f"Scan shift of {arguments.level}: FAIL")
+        sys.exit(1)
+    print(f"Scan shift of {arguments.level}: all {CORE_CHAINS + 1} chains pass")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,62 @@
+// Scan chains with one break
+// Two scan flops a chain. The second flop of chain 3 takes its scan input
+// from a tie cell instead of the first flop, so that chain is broken.
+module scan_reject (clk, ring_clk, rst_n, ring_rst_n, scan_en, scan_in, scan_out, scan_ring_in, scan_ring_out);
+  input clk;
+  input ring_clk;
+  input rst_n;
+  input ring_rst_n;
+  input scan_en;
+  input [7:0] scan_in;
+  output [7:0] scan_out;
+  input scan_ring_in;
+  output scan_ring_out;
+  wire tie_low;
+
+  TIELOx1_ASAP7_75t_R u_tie (.L(tie_low));
+  wire chain0_q0;
+  wire chain0_q1;
+  SDFHx1_ASAP7_75t_R chain0_flop0 (.CLK(clk), .D(tie_low), .SE(scan_en), .SI(scan_in[0]), .QN(chain0_q0));
+  SDFHx1_ASAP7_75t_R chain0_flop1 (.CLK(clk), .D(tie_low), .SE(scan_en), .SI(chain0_q0), .QN(chain0_q1));
+  BUFx2_ASAP7_75t_R chain0_out_buffer (.A(chain0_q1), .Y(scan_out[0]));
+  wire chain1_q0;
+  wire chain1_q1;
+  SDFHx1_ASAP7_75t_R chain1_flop0 (.CLK(clk), .D(tie_low), .SE(scan_en), .SI(scan_in[1]), .QN(chain1_q0));
+  SDFHx1_ASAP7_75t_R chain1_flop1 (.CLK(clk), .D(tie_low), .SE(scan_en), .SI(chain1_q0), .QN(chain1_q1));
+  BUFx2_ASAP7_75t_R chain1_out_buffer (.A(chain1_q1), .Y(scan_out[1]));
+  wire chain2_q0;
+  wire chain2_q1;
+  SDFHx1_ASAP7_75t_R chain2_flop0 (.CLK(clk), .D(tie_low), .SE(scan_en), .SI(scan_in[2]), .QN(chain2_q0));
+  SDFHx1_ASAP7_75t_R chain2_flop1 (.CLK(clk), .D(tie_low), .SE(scan_en), .SI(chain2_q0), .QN(chain2_q1));
+  BUFx2_ASAP7_75t_R chain2_out_buffer (.A(chain2_q1), .Y(scan_out[2]));
+  wire chain3_q0;
+  wire chain3_q1;
+  SDFHx1_ASAP7_75t_R chain3_flop0 (.CLK(clk), .D(tie_low), .SE(scan_en), .SI(scan_in[3]), .QN(chain3_q0));
+  SDFHx1_ASAP7_75t_R chain3_flop1 (.CLK(clk), .D(tie_low), .SE(scan_en), .SI(tie_low), .QN(chain3_q1));
+  BUFx2_ASAP7_75t_R chain3_out_buffer (.A(chain3_q1), .Y(scan_out[3]));
+  wire chain4_q0;
+  wire chain4_q1;
+  SDFHx1_ASAP7_75t_R chain4_flop0 (.CLK(clk), .D(tie_low), .SE(scan_en), .SI(scan_in[4]), .QN(chain4_q0));
+  SDFHx1_ASAP7_75t_R chain4_flop1 (.CLK(clk), .D(tie_low), .SE(scan_en), .SI(chain4_q0), .QN(chain4_q1));
+  BUFx2_ASAP7_75t_R chain4_out_buffer (.A(chain4_q1), .Y(scan_out[4]));
+  wire chain5_q0;
+  wire chain5_q1;
+  SDFHx1_ASAP7_75t_R chain5_flop0 (.CLK(clk), .D(tie_low), .SE(scan_en), .SI(scan_in[5]), .QN(chain5_q0));
+  SDFHx1_ASAP7_75t_R chain5_flop1 (.CLK(clk), .D(tie_low), .SE(scan_en), .SI(chain5_q0), .QN(chain5_q1));
+  BUFx2_ASAP7_75t_R chain5_out_buffer (.A(chain5_q1), .Y(scan_out[5]));
+  wire chain6_q0;
+  wire chain6_q1;
+  SDFHx1_ASAP7_75t_R chain6_flop0 (.CLK(clk), .D(tie_low), .SE(scan_en), .SI(scan_in[6]), .QN(chain6_q0));
+  SDFHx1_ASAP7_75t_R chain6_flop1 (.CLK(clk), .D(tie_low), .SE(scan_en), .SI(chain6_q0), .QN(chain6_q1));
+  BUFx2_ASAP7_75t_R chain6_out_buffer (.A(chain6_q1), .Y(scan_out[6]));
+  wire chain7_q0;
+  wire chain7_q1;
+  SDFHx1_ASAP7_75t_R chain7_flop0 (.CLK(clk), .D(tie_low), .SE(scan_en), .SI(scan_in[7]), .QN(chain7_q0));
+  SDFHx1_ASAP7_75t_R chain7_flop1 (.CLK(clk), .D(tie_low), .SE(scan_en), .SI(chain7_q0), .QN(chain7_q1));
+  BUFx2_ASAP7_75t_R chain7_out_buffer (.A(chain7_q1), .Y(scan_out[7]));
+  wire ring_q0;
+  wire ring_q1;
+  SDFHx1_ASAP7_75t_R ring_flop0 (.CLK(ring_clk), .D(tie_low), .SE(scan_en), .SI(scan_ring_in), .QN(ring_q0));
+  SDFHx1_ASAP7_75t_R ring_flop1 (.CLK(ring_clk), .D(tie_low), .SE(scan_en), .SI(ring_q0), .QN(ring_q1));
+  BUFx2_ASAP7_75t_R ring_out_buffer (.A(ring_q1), .Y(scan_ring_out));
+endmodule
