@@ -40,7 +40,7 @@ endif
 # The project's own checks
 include checks/checks.mk
 
-.PHONY: help synth equiv test lock bench-signoff early ci
+.PHONY: help synth equiv test lock bench-signoff early ci signoff
 
 help:
 	@echo "make synth          synthesize every level into build/LEVEL/synth.v"
@@ -49,6 +49,7 @@ help:
 	@echo "make lock           compare the locked limits with their copies"
 	@echo "make bench-signoff  sign-off checks lock, design and bench at every level"
 	@echo "make early          early sign-off of every level's constraints"
+	@echo "make signoff        route every level and run its whole sign-off and the own checks"
 	@echo "make ci             what continuous integration runs"
 
 # Synthesis
@@ -83,6 +84,19 @@ bench-signoff:
 	  echo "== bench sign-off of $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench -j $(JOBS) --out build/signoff-$$level-bench || status=1; \
 	done; \
+	exit $$status
+
+# Whole sign-off of every level, partitions first because the top's check
+# of its levels reads their reports, then the own checks
+SIGNOFF_JOBS ?= 8
+
+signoff: route
+	@status=0; \
+	for level in $(LEVELS); do \
+	  echo "== sign-off of $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
 # Early sign-off reads the placed DEF that the flow names in EARLY_LEVEL, else

@@ -96,3 +96,6 @@ check-targets: check-floorplan flat-sessions $(foreach level,$(CHECK_LEVELS),$(c
 # Every check on its bad input under tests/cases, where it must fail
 check-rejects: $(CHECK_DIR)/models/cells.v
 	CHECK_DIR=$(CHECK_DIR) FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash checks/reject_cases.sh
+
+# CI shows every own check failing on its bad input
+CI_TARGETS += check-rejects
