@@ -376,6 +376,10 @@ The counters count while ``CONTROL`` bit 0 is 1 and wrap at 2^32.
 Resets
 ------
 
+Each reset pin must be held low for at least eight cycles of its own clock,
+with both clocks running, so that it reaches every register through the
+synchronizers and the reset pipeline.
+
 A core reset (``rst_n``) alone halts the tiles with PC 0, clears the sign flag,
 empties every FIFO, the unload FIFO and the slices, refills every credit
 counter, drops any DMA packet in progress, clears N and the counters, and

@@ -7,6 +7,7 @@
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     wait_cycles(20);
+    wait_ring_cycles(10);
     ring_reset_release();
     core_reset_release();
     while (!core_settled || !ring_settled)
