@@ -92,3 +92,9 @@ reason = "snapshot request, whose synchronizer the synchronized ring reset flag 
 scheme = "qualified"
 from = ["u_ring_node.snapshot_hold_q*"]
 reason = "snapshot words held while the acknowledge crosses"
+
+# Coverage
+[[coverage.exclude]]
+module = "load_node"
+text = ["(command_q == CMD_LOAD_OMEM) || (command_q == CMD_UNLOAD_OMEM)"]
+reason = "The engine sends data beats into the load wave only behind a LOAD_CMEM, LOAD_OMEM or UNLOAD_OMEM header, so a named data beat never meets another command."

@@ -82,3 +82,15 @@ reason = "command toggle and snapshot request, whose synchronizers the synchroni
 scheme = "qualified"
 from = ["u_ring_node.g_command.command_q*", "u_ring_node.snapshot_hold_q*"]
 reason = "command code held while the toggle crosses, and snapshot words held while the acknowledge crosses"
+
+# Inputs that the function leaves unread
+[[allow]]
+what = "unread_input"
+names = ["link_w_rx_data[32]", "link_w_rx_data[33]", "link_e_rx_data[32]", "link_e_rx_data[33]", "link_n_rx_data[32]", "link_n_rx_data[33]", "link_s_rx_data[32]", "link_s_rx_data[33]", "unload_in_data[96]", "unload_in_data[97]", "unload_in_data[98]", "unload_in_data[99]", "unload_in_data[100]", "unload_in_data[101]", "unload_in_data[102]", "unload_in_data[103]", "unload_in_data[104]", "unload_in_data[105]", "unload_in_data[106]", "unload_in_data[107]", "unload_in_data[108]", "unload_in_data[109]", "unload_in_data[110]", "unload_in_data[111]", "unload_in_data[112]", "unload_in_data[113]", "unload_in_data[114]", "unload_in_data[115]", "unload_in_data[116]", "unload_in_data[117]", "unload_in_data[118]", "unload_in_data[119]", "unload_in_data[120]", "unload_in_data[121]", "unload_in_data[122]", "unload_in_data[123]", "unload_in_data[124]", "unload_in_data[125]", "unload_in_data[126]", "unload_in_data[127]", "unload_in_valid[3]", "unload_in_halted[3]"]
+reason = "A link source takes only the 32-bit value, and the receive FIFOs drop the tag. The unload chain shifts its lanes up by one, and the top lane from the east leaves the tile unread."
+
+# Coverage
+[[coverage.exclude]]
+module = "load_node"
+text = ["(command_q == CMD_LOAD_OMEM) || (command_q == CMD_UNLOAD_OMEM)"]
+reason = "The engine sends data beats into the load wave only behind a LOAD_CMEM, LOAD_OMEM or UNLOAD_OMEM header, so a named data beat never meets another command."

@@ -111,6 +111,17 @@
     ring_rst_n = 1'b1;
   endtask
 
+  // Data inputs carry random words while their valid is low, from a
+  // generator of their own so that the runs' other choices stay the same
+  logic [31:0] idle_state = 32'h2545_F491;
+
+  function automatic logic [31:0] idle_next();
+    idle_state = idle_state ^ (idle_state << 13);
+    idle_state = idle_state ^ (idle_state >> 17);
+    idle_state = idle_state ^ (idle_state << 5);
+    return idle_state;
+  endfunction
+
   // DMA load stream
   logic [128:0] dma_in_queue [$];
   int dma_in_gap_percent = 0;
@@ -141,6 +152,8 @@
           dma_in_tdata <= dma_in_queue[0][127:0];
         end else begin
           dma_in_tvalid <= 1'b0;
+          dma_in_tlast <= idle_next() % 2 == 1;
+          dma_in_tdata <= {idle_next(), idle_next(), idle_next(), idle_next()};
         end
       end
     end
@@ -234,6 +247,7 @@
         void'(net_returns.pop_front());
         void'(net_return_due.pop_front());
         red_in_valid <= 1'b0;
+        red_in_data <= 34'({idle_next(), idle_next()});
       end
       if (!(red_in_valid && !red_in_ready)) begin
         if (net_returns.size() > 0 && net_return_due[0] <= cycle && core_settled) begin
@@ -241,6 +255,7 @@
           red_in_data <= net_returns[0];
         end else begin
           red_in_valid <= 1'b0;
+          red_in_data <= 34'({idle_next(), idle_next()});
         end
       end
     end
@@ -365,6 +380,7 @@
           link_credits[k]--;
         end else begin
           link_rx_valid[k] <= 1'b0;
+          link_rx_data[k] <= 34'({idle_next(), idle_next()});
         end
       end else begin
         link_tx_credit[k] <= 1'b0;

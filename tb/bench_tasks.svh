@@ -59,20 +59,27 @@
       fail($sformatf("%s holds %0d words, expected %0d", path, count, expected));
   endtask
 
+  // A rotation r gives tile i the files of tile (i + r) % 4
+  int case_rotation = 0;
+
+  function automatic int case_tile(int tile);
+    return (tile + case_rotation) % TILES;
+  endfunction
+
   task automatic load_tile_files(string folder, bit with_expect);
     int count;
     for (int tile = 0; tile < tile_count; tile++) begin
-      read_words($sformatf("%s/tile%0d.cmem.hex", folder, tile), CMEM_WORDS, count);
+      read_words($sformatf("%s/tile%0d.cmem.hex", folder, case_tile(tile)), CMEM_WORDS, count);
       for (int k = 0; k < CMEM_WORDS; k++)
         cmem_image[tile][k] = file_words[k][63:0];
-      read_words($sformatf("%s/tile%0d.omem.hex", folder, tile), OMEM_WORDS, count);
+      read_words($sformatf("%s/tile%0d.omem.hex", folder, case_tile(tile)), OMEM_WORDS, count);
       for (int k = 0; k < OMEM_WORDS; k++)
         omem_image[tile][k] = file_words[k][31:0];
       if (with_expect) begin
-        read_words($sformatf("%s/tile%0d.expect.hex", folder, tile), OMEM_WORDS, count);
+        read_words($sformatf("%s/tile%0d.expect.hex", folder, case_tile(tile)), OMEM_WORDS, count);
         for (int k = 0; k < OMEM_WORDS; k++)
           expect_image[tile][k] = file_words[k][31:0];
-        read_words($sformatf("%s/tile%0d.mask.hex", folder, tile), OMEM_WORDS, count);
+        read_words($sformatf("%s/tile%0d.mask.hex", folder, case_tile(tile)), OMEM_WORDS, count);
         for (int k = 0; k < OMEM_WORDS; k++)
           mask_image[tile][k] = file_words[k][0];
       end

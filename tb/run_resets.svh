@@ -104,12 +104,28 @@
       ring_expect(HOP_TILE0 + 1, reg_index, 32'h0, "tile 1 counter after command 1");
     ring_expect(HOP_TILE0 + 3, REG_SNAPSHOT1, issued[3], "tile 3 counter after tile 1's clear");
 
+    // other command codes leave the counters alone
+    set_stage("commands other than the counter clear");
+    ring_write(HOP_TILE0, REG_COMMAND, 32'h2);
+    ring_write(HOP_TILE0 + 3, REG_COMMAND, 32'hF);
+    ring_wait_idle(HOP_TILE0, 8);
+    ring_wait_idle(HOP_TILE0 + 3, 8);
+    wait_ring_cycles(SNAPSHOT_WAIT);
+    for (int tile = 0; tile < tile_count; tile += 3) begin
+      ring_expect(HOP_TILE0 + tile, REG_SNAPSHOT1, issued[tile], "issued operations after another command");
+      ring_expect(HOP_TILE0 + tile, REG_SNAPSHOT2, active[tile], "active cycles after another command");
+    end
+
     // reduction command 1 clears the numerator
     set_stage("numerator clear by command");
     net_return(2'd1, 32'h4049_0FDB, 1);
     wait_cycles(200);
     wait_ring_cycles(SNAPSHOT_WAIT);
     ring_expect(HOP_REDUCTION, REG_SNAPSHOT1, 32'h4049_0FDB, "numerator kept by tag 1");
+    ring_write(HOP_REDUCTION, REG_COMMAND, 32'h2);
+    ring_wait_idle(HOP_REDUCTION, 8);
+    wait_ring_cycles(SNAPSHOT_WAIT);
+    ring_expect(HOP_REDUCTION, REG_SNAPSHOT1, 32'h4049_0FDB, "numerator after command 2");
     ring_write(HOP_REDUCTION, REG_COMMAND, 32'h1);
     ring_wait_idle(HOP_REDUCTION, 8);
     wait_ring_cycles(SNAPSHOT_WAIT);

@@ -98,6 +98,7 @@
     int timed [$];
     int reduce_most;
     int step_most;
+    longint burst_limit;
     logic [31:0] numerator;
 
     bench_begin(20000);
@@ -214,11 +215,39 @@
     record_red_in_ready = 1'b0;
 
     // burst against full partial-sum and broadcast FIFOs
+    //
+    // red_out_ready stays low until the output queue and the partial-sum
+    // FIFOs are full. The n links are held until a step size has waited
+    // for room in the full broadcast FIFOs after its divide, which takes
+    // six words on each n link and four in each broadcast FIFO.
     set_stage("burst of partial sums");
-    net_ready_percent = 30;
+    burst_limit = cycle + 200;
+    for (int tile = 0; tile < tile_count; tile++)
+      while (link_outstanding[LINK_N0 + tile] > 0 && cycle < burst_limit)
+        @(posedge clk);
+    net_ready_percent = 0;
+    for (int tile = 0; tile < tile_count; tile++)
+      link_pop_hold[LINK_N0 + tile] = 1'b1;
     for (int tile = 0; tile < tile_count; tile++)
       for (int k = rounds; k < edge_in_count[LINK_N0 + tile]; k++)
         link_send(LINK_N0 + tile, edge_in_words[LINK_N0 + tile][k]);
+    wait_cycles(150);
+    if (net_sums.size() != rounds)
+      fail($sformatf("%0d sums left with red_out_ready low", net_sums.size() - rounds));
+    net_ready_percent = 30;
+    burst_limit = cycle + 4000;
+    while (net_returned_count < rounds + DEPTH + BCAST_FIFO_DEPTH + 1 && cycle < burst_limit)
+      @(posedge clk);
+    wait_cycles(40);
+    for (int tile = 0; tile < tile_count; tile++)
+      if (link_outstanding[LINK_N0 + tile] != DEPTH)
+        fail($sformatf("burst: link_n%0d holds %0d words, expected %0d", tile,
+                       link_outstanding[LINK_N0 + tile], DEPTH));
+    if (net_returned_count != rounds + DEPTH + BCAST_FIFO_DEPTH + 1)
+      fail($sformatf("burst: %0d returned sums taken against full broadcast FIFOs, expected %0d",
+                     net_returned_count - rounds, DEPTH + BCAST_FIFO_DEPTH + 1));
+    for (int tile = 0; tile < tile_count; tile++)
+      link_pop_hold[LINK_N0 + tile] = 1'b0;
     dma_wait(4'hF, 20000);
     wait_edge_outputs(2000);
     check_net_sums("reduction");

@@ -64,6 +64,30 @@
     fma n:3, s, s, s
     fma n:0, s, s, zero
     fma n:0, -s, one, s
+    fma r[0x310], n, n, n
+    fma r[0x311], n, n, zero
+    fma r[0x312], n, n, n
+    fma r[0x313], n, n, zero
+    fma r[0x314], n, n, n
+    fma r[0x315], n, n, zero
+    fma r[0x316], n, n, n
+    fma r[0x317], n, n, zero
+    fma r[0x318], n, n, n
+    fma r[0x319], n, n, zero
+    fma r[0x31a], n, n, n
+    fma r[0x31b], n, n, zero
+    fma r[0x31c], s, s, s
+    fma r[0x31d], s, s, zero
+    fma r[0x31e], s, s, s
+    fma r[0x31f], s, s, zero
+    fma r[0x320], s, s, s
+    fma r[0x321], s, s, zero
+    fma r[0x322], s, s, s
+    fma r[0x323], s, s, zero
+    fma r[0x324], s, s, s
+    fma r[0x325], s, s, zero
+    fma r[0x326], s, s, s
+    fma r[0x327], s, s, zero
     fma n:2, r[0x000], r[0x100], zero
     fma n:2, r[0x001], r[0x101], zero
     fma n:2, r[0x002], r[0x102], zero

@@ -64,6 +64,42 @@
     fma n:3, s, s, s
     fma n:0, s, s, zero
     fma n:0, -s, one, s
+    fma r[0x310], e, e, e
+    fma r[0x311], e, e, zero
+    fma r[0x312], e, e, e
+    fma r[0x313], e, e, zero
+    fma r[0x314], e, e, e
+    fma r[0x315], e, e, zero
+    fma r[0x316], e, e, e
+    fma r[0x317], e, e, zero
+    fma r[0x318], e, e, e
+    fma r[0x319], e, e, zero
+    fma r[0x31a], e, e, e
+    fma r[0x31b], e, e, zero
+    fma r[0x31c], n, n, n
+    fma r[0x31d], n, n, zero
+    fma r[0x31e], n, n, n
+    fma r[0x31f], n, n, zero
+    fma r[0x320], n, n, n
+    fma r[0x321], n, n, zero
+    fma r[0x322], n, n, n
+    fma r[0x323], n, n, zero
+    fma r[0x324], n, n, n
+    fma r[0x325], n, n, zero
+    fma r[0x326], n, n, n
+    fma r[0x327], n, n, zero
+    fma r[0x328], s, s, s
+    fma r[0x329], s, s, zero
+    fma r[0x32a], s, s, s
+    fma r[0x32b], s, s, zero
+    fma r[0x32c], s, s, s
+    fma r[0x32d], s, s, zero
+    fma r[0x32e], s, s, s
+    fma r[0x32f], s, s, zero
+    fma r[0x330], s, s, s
+    fma r[0x331], s, s, zero
+    fma r[0x332], s, s, s
+    fma r[0x333], s, s, zero
     fma n:2, r[0x000], r[0x100], zero
     fma n:2, r[0x001], r[0x101], zero
     fma n:2, r[0x002], r[0x102], zero

@@ -28,9 +28,20 @@ ROUNDS = [
     (1, "zero_sum"), (2, "zero_sum"),   # 0 / 0
     (3, "normal"),      # v / 0
     (1, "normal"), (3, "normal"), (2, "normal"),
+    (0, "zero_low"), (0, "zero_high"),   # +0 plus the smallest normal in the last add
+    (0, "tiny_final"),  # exponent fields of 4 in the last add
+    (0, "flush_final"), (0, "overflow_final"),  # range rule applied by the last add alone
 ]
 TAGS = [tag for tag, _ in ROUNDS]
-BURST = 8
+
+# Tile 0's tags in the burst. The testbench holds the n links during the
+# burst, so the broadcasts fill the tiles' FIFOs after ten sums and the next
+# two step sizes wait for room after their divide. Sixteen partials are more
+# than the partial-sum FIFOs, the output queue and its slice hold together.
+# The tag 3 sum arrives while a tag 2 action runs, and a tag 0 sum while its
+# own action runs.
+BURST_TAGS = [0] * 10 + [2, 2, 3] + [0] * 3
+BURST = len(BURST_TAGS)
 
 
 def forwards(tag, kind):
@@ -58,8 +69,8 @@ def program(tile):
 
     # burst of partials against the partial-sum FIFO and the broadcast FIFO; the
     # other tiles' tags differ from tile 0's, whose tag the sum must carry
-    lines += ["    fma psum:%d, n, r[0x000], zero" % (0 if tile == 0 else tile)] * BURST
-    lines += ["    fma.pop n:1, bcast, one, zero"] * BURST
+    lines += ["    fma psum:%d, n, r[0x000], zero" % (tag if tile == 0 else tile) for tag in BURST_TAGS]
+    lines += ["    fma.pop n:1, bcast, one, zero"] * (BURST + BURST_TAGS.count(3))
     lines.append("    halt")
     return "\n".join(lines) + "\n"
 
@@ -86,6 +97,16 @@ def partials(rng):
             values = [fp32.from_fraction(2 ** 118)] * 4
         elif kind == "tiny":
             values = [fp32.from_fraction(fp32.Fraction(1, 2 ** 22))] * 4
+        elif kind == "zero_low":
+            values = [values[0], values[0] ^ 0x80000000, 0x00800000, 0x00000000]
+        elif kind == "zero_high":
+            values = [0x00800000, 0x00000000, values[2], values[2] ^ 0x80000000]
+        elif kind == "tiny_final":
+            values = [0x02000000, 0x00000000, 0x02000000, 0x80000000]
+        elif kind == "flush_final":
+            values = [0x00E00000, 0x00000000, 0x80800000, 0x00000000]
+        elif kind == "overflow_final":
+            values = [0x7F7FFFFF, 0x00000000, 0x7F7FFFFF, 0x00000000]
         rounds.append(values)
     for _ in range(BURST):
         rounds.append([fp32.from_fraction(rng.randint(1, 64)) for _ in range(4)])

@@ -57,6 +57,16 @@
     fma psum:2, n, one, zero
     fma n:2, bcast, r[0x000], zero
     fma.pop n:2, bcast, one, zero
+    fma psum:0, n, one, zero
+    fma.pop n:0, bcast, one, zero
+    fma psum:0, n, one, zero
+    fma.pop n:0, bcast, one, zero
+    fma psum:0, n, one, zero
+    fma.pop n:0, bcast, one, zero
+    fma psum:0, n, one, zero
+    fma.pop n:0, bcast, one, zero
+    fma psum:0, n, one, zero
+    fma.pop n:0, bcast, one, zero
     fma psum:1, n, r[0x000], zero
     fma psum:1, n, r[0x000], zero
     fma psum:1, n, r[0x000], zero
@@ -65,6 +75,23 @@
     fma psum:1, n, r[0x000], zero
     fma psum:1, n, r[0x000], zero
     fma psum:1, n, r[0x000], zero
+    fma psum:1, n, r[0x000], zero
+    fma psum:1, n, r[0x000], zero
+    fma psum:1, n, r[0x000], zero
+    fma psum:1, n, r[0x000], zero
+    fma psum:1, n, r[0x000], zero
+    fma psum:1, n, r[0x000], zero
+    fma psum:1, n, r[0x000], zero
+    fma psum:1, n, r[0x000], zero
+    fma.pop n:1, bcast, one, zero
+    fma.pop n:1, bcast, one, zero
+    fma.pop n:1, bcast, one, zero
+    fma.pop n:1, bcast, one, zero
+    fma.pop n:1, bcast, one, zero
+    fma.pop n:1, bcast, one, zero
+    fma.pop n:1, bcast, one, zero
+    fma.pop n:1, bcast, one, zero
+    fma.pop n:1, bcast, one, zero
     fma.pop n:1, bcast, one, zero
     fma.pop n:1, bcast, one, zero
     fma.pop n:1, bcast, one, zero
