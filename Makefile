@@ -47,7 +47,7 @@ help:
 	@echo "make test           run the unit tests and the testbench"
 	@echo "make equiv          prove every level's netlist equal to its RTL"
 	@echo "make lock           compare the locked limits with their copies"
-	@echo "make bench-signoff  sign-off checks lock, design and bench at every level"
+	@echo "make bench-signoff  sign-off checks of the RTL and testbench at every level"
 	@echo "make early          early sign-off of every level's constraints"
 	@echo "make signoff        route every level and run its whole sign-off and the own checks"
 	@echo "make ci             what continuous integration runs"
@@ -78,12 +78,15 @@ test:
 lock:
 	$(SIGNOFF) lock
 
+# The cluster's mutants are drawn over every module, so CI runs them at the
+# top only and leaves the partitions' draws to the whole sign-off runs.
+BENCH_CHECKS = lock,design,bench,coverage
+BENCH_CHECKS_cluster = $(BENCH_CHECKS),mutants
+
 bench-signoff:
 	@status=0; \
-	for level in $(LEVELS); do \
-	  echo "== bench sign-off of $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench -j $(JOBS) --out build/signoff-$$level-bench || status=1; \
-	done; \
+	$(foreach level,$(LEVELS),echo "== bench sign-off of $(level)"; \
+	  $(SIGNOFF) run signoff/$(level).toml --only $(or $(BENCH_CHECKS_$(level)),$(BENCH_CHECKS)) -j $(JOBS) --out build/signoff-$(level)-bench || status=1;) \
 	exit $$status
 
 # Whole sign-off of every level, partitions first because the top's check
