@@ -1,368 +1,590 @@
 # List scheduler for straight-line tile code
 
+import random
+
 import asm
 
-# Expected cycles from a partial's issue to the first possible read of the
-# broadcast it causes: W stage, reduction, network, action, FIFO write.
-RETURN_BROADCAST = 6 + 8 + 2 + 4 + 1
-RETURN_DIVIDE = 6 + 8 + 2 + 16 + 1
-COMBINE_ESTIMATE = 14
+LATENCY = asm.LATENCY
+WRITE_STAGE = 6
+ACC = "{acc}"
+FIRST = -10000
+SEND_HEIGHT = 1000
+
+
+def ref(address):
+    return "r[0x%03x]" % address
+
+
+def banks(addresses):
+    return {address >> 8 for address in addresses}
 
 
 class Op:
-    """One operation of a block before scheduling."""
+    """One operation before scheduling.
 
-    def __init__(self, text, comment, reads=(), write=None, raw=(), order=(), release=None,
-                 bcast_group=None, accumulate=None, sink=False, key=0, filler=False):
-        self.text = text
+    dest is an omem address, a port name ("e", "none") or a label for a
+    branch, and sources hold omem addresses or port names ("bcast", "w",
+    "one", "zero"). A product names its dot product in accumulate, uses ACC
+    for its destination and addend, and gets its accumulator, or the
+    partial-sum port, when it is placed.
+
+    role is "lead" for a word sent ahead of the wait that opens the
+    segment, "send" for a word a neighbor waits for, "filler" for work that
+    only fills gaps, and "sink" for the branch that ends the loop.
+    """
+
+    def __init__(self, mnemonic, dest=None, sources=(), comment="", negate_product=False, negate_addend=False,
+                 raw=(), after=(), release=None, fifo=None, accumulate=None, role="work", key=0):
+        self.mnemonic = mnemonic
+        self.dest = dest
+        self.sources = list(sources)
         self.comment = comment
-        self.reads = list(reads)
-        self.write = write
+        self.negate_product = negate_product
+        self.negate_addend = negate_addend
         self.raw = list(raw)
-        self.order = list(order)
+        self.after = list(after)
         self.release = release
-        self.bcast_group = bcast_group
+        self.fifo = fifo
         self.accumulate = accumulate
-        self.sink = sink
+        self.role = role
         self.key = key
-        self.filler = filler
-        self.after_all = []
-        self.height = 0
+        self.depth = 0
         self.position = None
         self.index = 0
 
-    def read_banks(self):
-        return {address >> 8 for address in self.reads}
+    def reads(self):
+        return [source for source in self.sources if isinstance(source, int)]
 
-    def write_bank(self):
-        return None if self.write is None else self.write >> 8
+    def write(self):
+        return self.dest if isinstance(self.dest, int) else None
 
-
-class Accumulator:
-    def __init__(self, address):
-        self.address = address
-        self.bank = address >> 8
-        self.last = None
-        self.live = False
-
-
-class Reduction:
-    """A dot product whose products go into a pool of accumulators and whose sum goes to psum."""
-
-    def __init__(self, name, tag, addresses, release_groups):
-        self.name = name
-        self.tag = tag
-        self.pool = [Accumulator(address) for address in addresses]
-        self.release_groups = release_groups
-        self.ops = []
-        self.psum_cycle = None
-        self.psum_position = None
+    def reads_bcast(self):
+        return "bcast" in self.sources
 
 
 class Placed:
-    def __init__(self, text, comment, write=None, op=None, bcast_group=None, is_multiply_add=True):
-        self.text = text
+    """One instruction of the schedule, with the cycle it is expected to issue in."""
+
+    def __init__(self, mnemonic, dest=None, sources=(), comment="", op=None, negate_product=False,
+                 negate_addend=False):
+        self.mnemonic = mnemonic
+        self.dest = dest
+        self.sources = list(sources)
         self.comment = comment
-        self.write = write
         self.op = op
-        self.bcast_group = bcast_group
+        self.negate_product = negate_product
+        self.negate_addend = negate_addend
         self.pop = False
-        self.is_multiply_add = is_multiply_add
+        self.position = None
+        self.issue = None
+
+    def write(self):
+        return self.dest if isinstance(self.dest, int) else None
+
+    def reads(self):
+        return [source for source in self.sources if isinstance(source, int)]
+
+    def partial(self):
+        return isinstance(self.dest, str) and self.dest.startswith("psum:")
 
     def line(self):
-        mnemonic, _, rest = self.text.partition(" ")
-        if self.pop:
-            mnemonic += ".pop"
-        return "    %-8s %-44s ; %s" % (mnemonic, rest.strip(), self.comment)
+        def operand(item, negate=False):
+            text = ref(item) if isinstance(item, int) else item
+            return ("-" + text) if negate else text
+
+        mnemonic = self.mnemonic + (".pop" if self.pop else "")
+        if self.mnemonic in ("fma", "fmas"):
+            a, b, c = self.sources
+            rest = ", ".join([operand(self.dest), operand(a, self.negate_product), operand(b),
+                              operand(c, self.negate_addend)])
+        elif self.mnemonic in ("brp", "brn", "jmp"):
+            rest = self.dest
+        else:
+            rest = ""
+        return "    %-8s %-44s ; %s" % (mnemonic, rest, self.comment)
 
 
-class Block:
-    """Schedule a block of operations for exposed latency L, bank use and broadcast waits."""
+def nop():
+    return Placed("nop", comment="wait for latency")
+
+
+def serve_sources(fields, done, written_bank):
+    """Sources read in one D cycle: order A, B, C, one word a bank, none from the bank W writes."""
+    pending = [index for index, field in enumerate(fields) if field is not None and index not in done]
+    served = []
+    for index in pending:
+        bank, offset = fields[index] >> 8, fields[index] & 0xFF
+        if bank == written_bank:
+            continue
+        earlier = [other for other in pending if other < index and fields[other] >> 8 == bank]
+        if earlier and fields[earlier[0]] & 0xFF != offset:
+            continue
+        served.append(index)
+    return served, len(served) == len(pending)
+
+
+class Reduction:
+    """A dot product: products into accumulator chains, merged into one partial for psum.
+
+    releases maps broadcast groups to their latency after the partial's
+    issue. before lists (op, latency) pairs that must follow the partial.
+    """
+
+    def __init__(self, name, tag, pool, releases, before=()):
+        self.name = name
+        self.tag = tag
+        self.pool = list(pool)
+        self.releases = dict(releases)
+        self.before = list(before)
+        self.products = []
+
+
+class State:
+    """Schedule so far: instructions, expected cycles and the banks that W writes."""
+
+    def __init__(self):
+        self.placed = []
+        self.cycle = 0
+        self.write_at = {}
+        self.releases = {}
+
+    def copy(self):
+        other = State()
+        other.placed = list(self.placed)
+        other.cycle = self.cycle
+        other.write_at = dict(self.write_at)
+        other.releases = dict(self.releases)
+        return other
+
+    def issue_cycle(self, sources, earliest):
+        """First cycle the instruction can leave D, reading its sources while it waits."""
+        fields = [source if isinstance(source, int) else None for source in sources]
+        done = set()
+        cycle = self.cycle
+        while True:
+            served, all_read = serve_sources(fields, done, self.write_at.get(cycle))
+            done.update(served)
+            if all_read and cycle >= earliest:
+                return cycle
+            cycle += 1
+
+    def append(self, item, issue):
+        item.position = len(self.placed)
+        item.issue = issue
+        if item.op is not None:
+            item.op.position = item.position
+        if item.write() is not None:
+            self.write_at[issue + WRITE_STAGE] = item.write() >> 8
+        self.placed.append(item)
+        self.cycle = issue + 1
+
+
+class Requirement:
+    """An accumulator value that a later instruction reads and that is still to be produced."""
+
+    def __init__(self, address, earliest):
+        self.address = address
+        self.bank = address >> 8
+        self.earliest = earliest
+
+
+class Merge:
+    """Adds a new chain into an accumulator, or two chains into the partial."""
+
+    def __init__(self, reduction, target, address, root=False):
+        self.reduction = reduction
+        self.target = target
+        self.address = address
+        self.root = root
+
+
+class Segment:
+    """Operations between two broadcast waits.
+
+    A plan is built backwards from the segment's last instruction, so that
+    the tree of each dot product widens from its partial only as fast as
+    the exposed latency allows. The plan fixes the accumulators. The
+    instructions are then placed forwards, cycle by cycle, by their longest
+    path to the end, taking the first one that issues at once, so that a
+    bank hold is avoided where another instruction can go.
+    """
 
     def __init__(self, name):
         self.name = name
         self.ops = []
         self.reductions = {}
-        self.release_cycle = {}
+        self.head_banks = None
+        self.head_count = 0
+        self.tail_banks = None
+        self.tail_count = 0
+        self.fifo_release = {}
+        self.release_floor = {}
 
     def add(self, op):
         op.index = len(self.ops)
         self.ops.append(op)
         if op.accumulate is not None:
-            self.reductions[op.accumulate].ops.append(op)
+            self.reductions[op.accumulate].products.append(op)
         return op
 
-    def reduction(self, name, tag, addresses, release_groups):
-        self.reductions[name] = Reduction(name, tag, addresses, release_groups)
+    def reduction(self, name, tag, pool, releases, before=()):
+        self.reductions[name] = Reduction(name, tag, pool, releases, before)
         return self.reductions[name]
 
-    def set_release(self, group, cycle):
-        self.release_cycle[group] = cycle
+    def compute_depths(self):
+        """Earliest position of each op after the segment start, by latency and FIFO words."""
+        members = {id(op) for op in self.ops}
+        memo = {}
 
-    # priorities
-
-    def compute_heights(self):
-        """Longest latency path from each op to the end of the block."""
-        delays = {}
-        for reduction in self.reductions.values():
-            for group, delay in reduction.release_groups.items():
-                delays[group] = (reduction.name, delay)
-        edges = {id(op): [] for op in self.ops}
-        edges.update({name: [] for name in self.reductions})
-        indegree = dict.fromkeys(edges, 0)
-        nodes = {id(op): op for op in self.ops}
-
-        def connect(source, target, latency):
-            edges[source].append((target, latency))
-            indegree[target] += 1
+        def depth(op):
+            if id(op) in memo:
+                return memo[id(op)]
+            best = self.fifo_release.get(op.fifo, 0) if op.fifo is not None else 0
+            for pred in op.raw:
+                if id(pred) in members:
+                    best = max(best, depth(pred) + LATENCY)
+            for pred in op.after:
+                if id(pred) in members:
+                    best = max(best, depth(pred) + 1)
+            memo[id(op)] = best
+            return best
 
         for op in self.ops:
+            op.depth = depth(op)
+
+    # backward plan
+
+    def plan(self, policy, rng):
+        """Instructions of the segment in forward order, planned from the last one back."""
+        jitter = policy.get("jitter", 0.0)
+        key_weight = policy.get("key_weight", 0.0)
+        chains = policy.get("chains", 3)
+        send_window = policy.get("send_window", 24)
+        products_first = policy.get("products_first", True)
+        shallow_root = policy.get("shallow_root", False)
+        merge_root = policy.get("merge_root", False)
+        self.compute_depths()
+        members = {id(op) for op in self.ops}
+        successors = {id(op): [] for op in self.ops}
+        for op in self.ops:
             for pred in op.raw:
-                connect(id(pred), id(op), asm.LATENCY)
-            for pred in op.order + op.after_all:
-                connect(id(pred), id(op), 1)
-            if op.accumulate is not None:
-                connect(id(op), op.accumulate, COMBINE_ESTIMATE)
-            if op.release in delays:
-                name, delay = delays[op.release]
-                connect(name, id(op), delay)
+                if id(pred) in members:
+                    successors[id(pred)].append((op, LATENCY))
+            for pred in op.after:
+                if id(pred) in members:
+                    successors[id(pred)].append((op, 1))
+        noise = {id(op): rng.random() * jitter for op in self.ops}
+        slot = {}
+        backward = []
+        unplaced = list(self.ops)
+        requirements = {name: [] for name in self.reductions}
+        rooted = {name: False for name in self.reductions}
 
-        order = [key for key, count in indegree.items() if count == 0]
-        for key in order:
-            for target, _ in edges[key]:
-                indegree[target] -= 1
-                if indegree[target] == 0:
-                    order.append(target)
-        if len(order) != len(edges):
-            raise ValueError("block %s has a dependence cycle" % self.name)
-        height = {}
-        for key in reversed(order):
-            height[key] = max([latency + height[target] for target, latency in edges[key]] + [0])
-            if key in nodes:
-                nodes[key].height = height[key]
+        def priority(op, tier):
+            return (tier, -op.depth - key_weight * op.key + noise[id(op)], -op.index)
 
-    # readiness
+        def ready(op, k):
+            return all(id(successor) in slot and k >= slot[id(successor)] + latency
+                       for successor, latency in successors[id(op)])
 
-    def release_of(self, op):
-        if op.release is None:
-            return 0
-        return self.release_cycle.get(op.release)
-
-    def order_ready(self, op, position):
-        for pred in op.raw:
-            if pred.position is None or position - pred.position < asm.LATENCY:
+        def conflicts(item, k):
+            if item.write() is None or k < WRITE_STAGE:
                 return False
-        for pred in op.order + op.after_all:
-            if pred.position is None:
-                return False
-        return True
+            return item.write() >> 8 in banks(backward[k - WRITE_STAGE].reads())
 
-    def live(self, reduction):
-        return [acc for acc in reduction.pool if acc.live]
+        k = 0
+        while unplaced or any(requirements.values()):
+            if k > 6 * len(self.ops) + 200:
+                raise RuntimeError("segment %s does not converge" % self.name)
+            leads = sum(1 for op in unplaced if op.role == "lead")
+            products = {name: [op for op in unplaced if op.accumulate == name] for name in self.reductions}
 
-    def ready_accumulators(self, reduction, position):
-        return [acc for acc in self.live(reduction) if position - acc.last >= asm.LATENCY]
+            # ops whose later consumers are placed: leads come first of all, sends near the start
+            candidates = []
+            for op in unplaced:
+                if op.accumulate is not None or not ready(op, k):
+                    continue
+                if op.role == "lead" and len(unplaced) > leads:
+                    continue
+                if op.role == "send" and len(unplaced) > send_window:
+                    continue
+                candidates.append((priority(op, 3 if op.role == "filler" else 1), op, None))
 
-    def pick_accumulator(self, reduction, op, position, earliest=0, by_issue=False):
-        """Accumulator for a product, or "final" when the product can go straight to psum."""
-        banks = op.read_banks()
-        live = self.live(reduction)
-        if len(reduction.ops) == 1:
-            # the last product meets the single remaining accumulator in the psum op
-            if not live:
-                return "final"
-            if len(live) == 1 and position - live[0].last >= asm.LATENCY:
-                return "final"
-            return None
-        choices = [acc for acc in reduction.pool if acc.bank not in banks
-                   and (acc.last is None or position - acc.last >= asm.LATENCY)]
-        if not choices:
-            return None
+            # the partial, products and merges of each dot product
+            for name, reduction in self.reductions.items():
+                left = products[name]
+                if not rooted[name]:
+                    if not all(id(op) in slot and k >= slot[id(op)] + latency for op, latency in reduction.before):
+                        continue
+                    if merge_root and len(left) >= 2:
+                        first, second = self.root_pair(reduction, left)
+                        candidates.append(((0, FIRST, 0), Merge(reduction, first, second, root=True), None))
+                        continue
+                    for op in left:
+                        rank = (0, op.depth + noise[id(op)], -op.index) if shallow_root else priority(op, 0)
+                        candidates.append((rank, op, "root"))
+                    continue
+                usable = [item for item in requirements[name] if item.earliest <= k]
+                if not usable:
+                    continue
+                for op in left:
+                    fits = [item for item in usable if item.bank not in banks(op.reads())]
+                    tier = 0 if products_first else 1
+                    if not fits:
+                        fits, tier = usable, 2
+                    candidates.append((priority(op, tier), op, min(fits, key=lambda item: item.earliest)))
+                taken = {item.address for item in requirements[name]}
+                if len(taken) < chains and len(taken) + 1 <= len(left):
+                    target = min(usable, key=lambda item: item.earliest)
+                    free = [address for address in reduction.pool if address not in taken]
+                    if free:
+                        address = max(free, key=lambda address: (self.demand(address, left, requirements[name]),
+                                                                  address >> 8 != target.bank))
+                        candidates.append(((0, FIRST, 0), Merge(reduction, target, address), None))
 
-        # reuse the oldest live accumulator, or take the one that lets the product issue first
-        def rank(acc):
-            reads = op.reads + ([acc.address] if acc.live else [])
-            issue = self.issue_cycle(reads, earliest) if by_issue else 0
-            return (issue, not acc.live, acc.last if acc.live else 0)
-
-        return min(choices, key=rank)
-
-    def combine_candidate(self, position, idle):
-        """Two accumulators to merge, when spare accumulators or an idle slot allow it."""
-        for reduction in self.reductions.values():
-            if reduction.psum_position is not None:
+            # take the best candidate that keeps W off the banks read six slots later
+            candidates.sort(key=lambda candidate: candidate[0])
+            chosen = None
+            for candidate in candidates:
+                item = self.build(candidate, requirements, products)
+                if not conflicts(item, k):
+                    chosen = (candidate, item)
+                    break
+            if chosen is None and candidates:
+                chosen = (candidates[0], self.build(candidates[0], requirements, products))
+            if chosen is None:
+                backward.append(nop())
+                k += 1
                 continue
-            live = self.live(reduction)
-            if len(reduction.ops) > len(live) - 1 and not idle:
-                continue
-            if reduction.ops and len(live) < 2:
-                continue
-            ready = self.ready_accumulators(reduction, position)
-            if not reduction.ops and len(live) == 1 and ready:
-                return reduction, ready[0], None
-            pairs = [(first, second) for first in ready for second in ready if first is not second]
-            last_banks = reduction.ops[0].read_banks() if len(reduction.ops) == 1 else set()
-            pairs.sort(key=lambda pair: (pair[0].bank == pair[1].bank, pair[0].bank in last_banks))
-            if pairs:
-                return reduction, pairs[0][0], pairs[0][1]
-        return None
 
-    def send_partial(self, reduction, position, cycle):
-        reduction.psum_position = position
-        reduction.psum_cycle = cycle
-        for group, delay in reduction.release_groups.items():
-            self.release_cycle[group] = cycle + delay
-        for acc in reduction.pool:
-            acc.live = False
-        return "psum:%d" % reduction.tag
+            (_, op, choice), item = chosen
+            self.commit(op, choice, item, k, requirements, rooted)
+            if isinstance(op, Op):
+                slot[id(op)] = k
+                unplaced.remove(op)
+            backward.append(item)
+            k += 1
+        return [item for item in reversed(backward) if item.mnemonic != "nop"]
 
-    def place_combine(self, combine, position, cycle):
-        reduction, first, second = combine
-        if second is None:
-            destination = self.send_partial(reduction, position, cycle)
-            return Placed("fma %s, r[0x%03x], one, zero" % (destination, first.address),
-                          "send %s partial" % reduction.name)
-        if not reduction.ops and len(self.live(reduction)) == 2:
-            destination = self.send_partial(reduction, position, cycle)
-            return Placed("fma %s, r[0x%03x], one, r[0x%03x]" % (destination, first.address, second.address),
-                          "send %s partial" % reduction.name)
-        second.live = False
-        first.last = position
-        return Placed("fma r[0x%03x], r[0x%03x], one, r[0x%03x]" % (first.address, first.address, second.address),
-                      "combine %s" % reduction.name, first.address)
-
-    def place(self, op, position, cycle):
-        op.position = position
-        text = op.text
-        write = op.write
+    def build(self, candidate, requirements, products):
+        """The instruction a candidate would place, without changing any state."""
+        _, op, choice = candidate
+        if isinstance(op, Merge) and op.root:
+            return Placed("fma", "psum:%d" % op.reduction.tag, [op.target, "one", op.address],
+                          "send %s partial" % op.reduction.name)
+        if isinstance(op, Merge):
+            return Placed("fma", op.target.address, [op.target.address, "one", op.address],
+                          "combine %s" % op.reduction.name)
+        sources = list(op.sources)
+        dest = op.dest
         comment = op.comment
         if op.accumulate is not None:
             reduction = self.reductions[op.accumulate]
-            acc = op.choice
-            reduction.ops.remove(op)
-            if acc == "final":
-                live = self.live(reduction)
-                addend = "r[0x%03x]" % live[0].address if live else "zero"
-                text = text.format(acc=self.send_partial(reduction, position, cycle), addend=addend)
-                write = None
+            left = len(products[reduction.name]) - 1
+            if choice == "root":
+                dest = "psum:%d" % reduction.tag
                 comment += ", send %s partial" % reduction.name
+                addend = self.free_address(reduction, requirements, op, products[reduction.name]) if left else "zero"
             else:
-                addend = "r[0x%03x]" % acc.address if acc.live else "zero"
-                text = text.format(acc="r[0x%03x]" % acc.address, addend=addend)
-                acc.live = True
-                acc.last = position
-                write = acc.address
-        counted = not (text.startswith("nop") or text.startswith("br") or text.startswith("jmp"))
-        return Placed(text, comment, write, op, op.bcast_group, counted)
+                # continue the chain while products remain for every open chain, else start it here
+                dest = choice.address
+                addend = choice.address if len(requirements[reduction.name]) <= left else "zero"
+            sources = [addend if source == ACC else source for source in sources]
+        return Placed(op.mnemonic, dest, sources, comment, op, op.negate_product, op.negate_addend)
 
-    def issue_cycle(self, reads, earliest):
-        """First cycle the instruction can leave D, given the writes already scheduled at W."""
-        banks = {address >> 8 for address in reads}
-        cycle = earliest
-        for _ in range(1 + len(set(reads)) - len(banks)):
-            while self.write_at.get(cycle) in banks:
-                cycle += 1
-            cycle += 1
-        return cycle - 1
+    def demand(self, address, products, requirements):
+        """Products that an accumulator in this bank can take, per chain already open for them."""
+        fits = [op for op in products if address >> 8 not in banks(op.reads())]
+        if not fits:
+            return -1.0
+        serving = sum(1 for item in requirements if all(item.bank not in banks(op.reads()) for op in fits))
+        return len(fits) / (1.0 + serving)
 
-    def accumulator_reads(self, op, choice):
-        reads = list(op.reads)
-        if choice == "final":
-            live = self.live(self.reductions[op.accumulate])
-            reads += [acc.address for acc in live]
-        elif choice.live:
-            reads.append(choice.address)
-        return reads
+    def root_pair(self, reduction, products):
+        """Two accumulators in different banks for a partial that adds two chains."""
+        first = max(reduction.pool, key=lambda address: self.demand(address, products, []))
+        others = [address for address in reduction.pool if address >> 8 != first >> 8]
+        second = max(others, key=lambda address: self.demand(address, products, [Requirement(first, 0)]))
+        return first, second
 
-    def schedule(self, start_cycle=0, policy=None, rng=None):
-        """Place every op; policy and rng vary the tie-breaks between trials."""
+    def free_address(self, reduction, requirements, op, products):
+        taken = {item.address for item in requirements[reduction.name]}
+        free = [address for address in reduction.pool if address not in taken and address >> 8 not in banks(op.reads())]
+        if not free:
+            raise RuntimeError("no accumulator left for %s" % reduction.name)
+        others = [other for other in products if other is not op]
+        return max(free, key=lambda address: self.demand(address, others, requirements[reduction.name]))
+
+    def commit(self, op, choice, item, k, requirements, rooted):
+        if isinstance(op, Merge):
+            if op.root:
+                rooted[op.reduction.name] = True
+                added = [op.target, op.address]
+            else:
+                requirements[op.reduction.name].remove(op.target)
+                added = [op.target.address, op.address]
+            requirements[op.reduction.name].extend(Requirement(address, k + LATENCY) for address in added)
+            return
+        if op.accumulate is None:
+            return
+        if choice == "root":
+            rooted[op.accumulate] = True
+        else:
+            requirements[op.accumulate].remove(choice)
+        addend = item.sources[2]
+        if isinstance(addend, int):
+            requirements[op.accumulate].append(Requirement(addend, k + LATENCY))
+
+    # forward placement
+
+    def schedule(self, state, policy=None, rng=None):
+        """Place every op after state, and return the new state with the expected cycles."""
         policy = policy or {}
-        jitter = policy.get("jitter", 0.0)
+        plan = self.plan(policy, rng or random.Random(0))
+        state = state.copy()
         for op in self.ops:
-            op.noise = rng.random() * jitter if rng is not None else 0.0
-        products_first = policy.get("products_first", True)
-        self.filler_delay = policy.get("filler_delay", 0)
-        self.compute_heights()
-        self.write_at = {}
-        self.flag_cycle = 0
-        placed = []
-        pending = list(self.ops)
-        cycle = start_cycle
+            op.position = None
+        raw, after = self.dependences(plan)
+        height = self.heights(plan, raw, after)
+        order = {id(item): index for index, item in enumerate(plan)}
+        weight = policy.get("plan_weight", 0.0)
+        window = policy.get("window", 48)
+        start = len(state.placed) + sum(1 for item in plan if item.op is not None and item.op.role == "lead")
+        pending = sorted(plan, key=lambda item: (-height[id(item)] + weight * order[id(item)], order[id(item)]))
+        sink = [item for item in plan if item.op is not None and item.op.role == "sink"]
 
-        while pending or any(reduction.psum_position is None and self.live(reduction)
-                             for reduction in self.reductions.values()):
-            position = len(placed)
-            if position > 4 * len(self.ops) + 100:
-                raise RuntimeError("block %s does not converge" % self.name)
+        def tail_safe(item):
+            return item.write() is None or item.write() >> 8 not in self.tail_banks
 
-            # find every op that may go here and the cycle it would issue in
-            candidates = []
-            for op in pending:
-                if op.sink and len(pending) > 1:
+        idle = 0
+        while pending:
+            position = len(state.placed)
+            offset = position - start
+            rest = len(pending) - len(sink)
+            if offset > 4 * len(plan) + 200:
+                raise RuntimeError("segment %s does not converge" % self.name)
+
+            # The last instructions before the branch keep W off the banks the loop's first ones read. Ops that
+            # may end the loop are kept for the end, unless nothing else has issued for a while.
+            relax = idle > 2 * LATENCY
+            reserve = False
+            if self.tail_banks is not None and not relax:
+                unsafe = sum(1 for item in pending if item not in sink and not tail_safe(item))
+                reserve = unsafe > 0 and rest - unsafe <= self.tail_count
+
+            # the first instruction that issues at once, else the one that issues first
+            best = None
+            waiting = None
+            looked = 0
+            for item in pending:
+                if looked >= window:
+                    break
+                if item in sink and rest > 0:
                     continue
-                if not self.order_ready(op, position):
+                if any(pred.position is None for pred in after[id(item)] + raw[id(item)]):
                     continue
-                release = self.release_of(op)
-                if release is None:
+                op = item.op
+                if op is not None and op.release is not None and op.release not in state.releases:
                     continue
-                reads = op.reads
-                earliest = max(cycle, release)
-                if op.accumulate is not None:
-                    op.choice = self.pick_accumulator(self.reductions[op.accumulate], op, position, earliest,
-                                                      policy.get("accumulator_by_issue", False))
-                    if op.choice is None:
+                if self.head_banks is not None and 0 <= offset < self.head_count:
+                    if not banks(item.reads()) <= self.head_banks:
                         continue
-                    reads = self.accumulator_reads(op, op.choice)
-                if op.text.startswith("br"):
-                    earliest = max(earliest, self.flag_cycle)
-                issue = self.issue_cycle(reads, earliest)
-                first = op.accumulate is None if products_first else False
-                delay = self.filler_delay if op.filler else 0
-                candidates.append(((issue + delay, first, op.key + op.noise, -op.height, op.index), op, issue))
-            combine = self.combine_candidate(position, idle=not candidates)
-            if combine is not None:
-                reads = [acc.address for acc in combine[1:] if acc is not None]
-                issue = self.issue_cycle(reads, cycle)
-                candidates.append(((issue, False, -2, 0, -1), combine, issue))
+                if self.tail_banks is not None and item not in sink and not relax:
+                    if tail_safe(item) and reserve:
+                        continue
+                    if not tail_safe(item) and rest <= self.tail_count:
+                        continue
+                looked += 1
+                short = max([LATENCY - (position - pred.position) for pred in raw[id(item)]] + [0])
+                if short > 0:
+                    waiting = short if waiting is None else min(waiting, short)
+                    continue
+                earliest = state.cycle
+                if op is not None and op.release is not None:
+                    earliest = max(earliest, state.releases[op.release])
+                if op is not None and op.fifo is not None:
+                    earliest = max(earliest, self.fifo_release.get(op.fifo, 0))
+                issue = state.issue_cycle(item.sources, earliest)
+                if best is None or issue < best[0]:
+                    best = (issue, item)
+                if issue == state.cycle:
+                    break
 
-            # wait for latency when nothing may go here
-            if not candidates:
-                item = Placed("nop", "wait for latency", is_multiply_add=False)
-                item.issue = cycle
-                item.hold = 0
-                placed.append(item)
-                cycle += 1
+            # wait for latency when nothing may go here, or when waiting is shorter than the hold
+            if best is None or (waiting is not None and best[0] - state.cycle > waiting):
+                state.append(nop(), state.cycle)
+                idle += 1
                 continue
+            idle = 0
+            issue, item = best
+            pending.remove(item)
+            state.append(item, issue)
+            if item.partial():
+                reduction = next(reduction for reduction in self.reductions.values()
+                                 if item.dest == "psum:%d" % reduction.tag)
+                for group, latency in reduction.releases.items():
+                    state.releases[group] = max(issue + latency, self.release_floor.get(group, 0))
+        return state
 
-            # take the op that issues first, products next, then the oldest point
-            _, choice, issue = min(candidates, key=lambda candidate: candidate[0])
-            if isinstance(choice, tuple):
-                item = self.place_combine(choice, position, issue)
-            else:
-                pending.remove(choice)
-                item = self.place(choice, position, issue)
-            item.issue = issue
-            item.hold = issue - cycle
-            if item.text.startswith("fmas"):
-                self.flag_cycle = issue + asm.LATENCY
-            if item.write is not None:
-                self.write_at[issue + asm.LATENCY - 1] = item.write >> 8
-            placed.append(item)
-            cycle = issue + 1
-        self.placed = placed
-        self.assign_pops()
-        return placed
+    def heights(self, plan, raw, after):
+        """Longest latency path from each instruction to the end of the segment."""
+        successors = {id(item): [] for item in plan}
+        for item in plan:
+            for pred in raw[id(item)]:
+                successors[id(pred)].append((item, LATENCY))
+            for pred in after[id(item)]:
+                successors[id(pred)].append((item, 1))
+        height = {}
+        for item in reversed(plan):
+            # a word for a neighbor goes as early as it can, since the neighbor waits for it
+            own = SEND_HEIGHT if item.op is not None and item.op.role == "send" else 0
+            height[id(item)] = max([latency + height[id(successor)] for successor, latency in successors[id(item)]]
+                                   + [own])
+            if item.op is not None and item.op.role == "filler":
+                height[id(item)] = -1
+        return height
 
-    def written_bank(self, placed, position):
-        """Bank written by the instruction at a position, assuming no holds."""
-        if position < 0 or placed[position].write is None:
-            return None
-        return placed[position].write >> 8
+    def dependences(self, plan):
+        """Order the plan's instructions must keep: words written and read, and the ops' own order."""
+        raw = {id(item): [] for item in plan}
+        after = {id(item): [] for item in plan}
+        by_op = {id(item.op): item for item in plan if item.op is not None}
+        writer = {}
+        readers = {}
+        partials = {}
+        for item in plan:
+            for address in item.reads():
+                if address in writer:
+                    raw[id(item)].append(writer[address])
+            written = item.write()
+            if written is not None:
+                if written in writer:
+                    after[id(item)].append(writer[written])
+                after[id(item)].extend(reader for reader in readers.get(written, []) if reader is not item)
+            op = item.op
+            if op is not None:
+                raw[id(item)].extend(by_op[id(pred)] for pred in op.raw if id(pred) in by_op)
+                after[id(item)].extend(by_op[id(pred)] for pred in op.after if id(pred) in by_op)
+                if op.release in partials:
+                    after[id(item)].append(partials[op.release])
+            for address in item.reads():
+                readers.setdefault(address, []).append(item)
+            if written is not None:
+                writer[written] = item
+                readers[written] = []
+            if item.partial():
+                for reduction in self.reductions.values():
+                    if item.dest == "psum:%d" % reduction.tag:
+                        for group in reduction.releases:
+                            partials[group] = item
+        return raw, after
 
-    def assign_pops(self):
-        last = {}
-        for item in self.placed:
-            if item.bcast_group is not None:
-                last[item.bcast_group] = item
-        for item in last.values():
-            item.pop = True
+
+def assign_pops(placed, groups):
+    """Set the pop flag on the last reader of each broadcast word."""
+    last = {}
+    for item in placed:
+        if item.op is not None and item.op.release in groups and item.op.reads_bcast():
+            last[item.op.release] = item
+    for item in last.values():
+        item.pop = True

@@ -9,6 +9,8 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import asm  # noqa: E402
 import cluster  # noqa: E402
+import estimate  # noqa: E402
+import gen_cg  # noqa: E402
 
 passed = 0
 failed = 0
@@ -44,6 +46,24 @@ for case in ("cg", "fpvec"):
     report("%s network sums" % case, asm.read_hex(os.path.join(folder, "net.hex")) == model.net)
     report("%s broadcast words" % case, asm.read_hex(os.path.join(folder, "bcast.hex")) == model.bcast)
     report("%s nothing left in a FIFO" % case, not model.leftovers(), model.leftovers())
+
+# Estimate the CG case again at the testbench's mean network delay
+print("estimating cg")
+folder = os.path.join(ROOT, "tests", "cases", "cg")
+recorded = {}
+with open(os.path.join(folder, "case.txt")) as handle:
+    for line in handle:
+        if not line.startswith("#") and line.strip():
+            key, _, value = line.partition(" ")
+            recorded[key] = value.strip()
+timing = estimate.run_case(folder, estimate.DEFAULT_NETWORK_DELAY)
+rate = min(estimate.issue_rates(timing))
+report("cg estimate matches case.txt", "%.1f" % (100 * rate) == recorded.get("estimated_issue_pct"),
+       "%.1f%% against %s" % (100 * rate, recorded.get("estimated_issue_pct")))
+report("cg estimated issue at least %.0f%% on every tile" % (100 * gen_cg.ISSUE_MARGIN), rate >= gen_cg.ISSUE_MARGIN,
+       "%.1f%%" % (100 * rate))
+report("cg estimated cycles within %d" % gen_cg.CYCLE_BUDGET,
+       max(tile.active for tile in timing) <= gen_cg.CYCLE_BUDGET)
 
 print("%d passed, %d failed" % (passed, failed))
 sys.exit(1 if failed else 0)
