@@ -105,12 +105,9 @@
         lowest = percent;
     end
     if (!stressed) begin
-      // The 85% requirement is held by the sign-off goal on this figure, not
-      // by the run, because the rate follows the program's schedule and a
-      // failing run would also stop the power and mutant analysis.
       $display("FIGURE tile_issue_pct %0d", lowest);
       if (lowest < 85)
-        note($sformatf("lowest tile issue rate %0d%% is below the 85%% requirement", lowest));
+        fail($sformatf("lowest tile issue rate %0d%% is below 85%%", lowest));
     end
   endtask
 
