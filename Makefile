@@ -40,11 +40,12 @@ endif
 # The project's own checks
 include checks/checks.mk
 
-.PHONY: help synth equiv test lock bench-signoff early ci signoff
+.PHONY: help synth equiv test lock bench-signoff early ci signoff cases
 
 help:
 	@echo "make synth          synthesize every level into build/LEVEL/synth.v"
 	@echo "make test           run the unit tests and the testbench"
+	@echo "make cases          write every generated test case again"
 	@echo "make equiv          prove every level's netlist equal to its RTL"
 	@echo "make lock           compare the locked limits with their copies"
 	@echo "make bench-signoff  sign-off checks of the RTL and testbench at every level"
@@ -73,6 +74,14 @@ test:
 	[ -z "$$failures" ] || echo "failed:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# Generated test cases, written again from their generators
+CASE_GENERATORS = $(sort $(wildcard tests/cases/*/generate.py))
+
+cases:
+	python3 model/gen_cg.py
+	python3 model/gen_fpvec.py
+	@for generator in $(CASE_GENERATORS); do echo "== $$generator"; python3 $$generator || exit 1; done
 
 # Sign-off
 lock:
