@@ -76,3 +76,9 @@ reason = "command toggle and snapshot request, whose synchronizers the synchroni
 scheme = "qualified"
 from = ["u_ring_node.g_command.command_q*", "u_ring_node.snapshot_hold_q*"]
 reason = "command code held while the toggle crosses, and snapshot words held while the acknowledge crosses"
+
+# Inputs that the function leaves unread
+[[allow]]
+what = "unread_input"
+names = ["psum1_data[32]", "psum1_data[33]", "psum2_data[32]", "psum2_data[33]", "psum3_data[32]", "psum3_data[33]"]
+reason = "A sum carries the tag of tile 0's partial, so the tags of the other tiles' partials are not read."
