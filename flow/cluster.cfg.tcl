@@ -4,13 +4,16 @@ set top_module cluster
 set partitions {pe_tile reduction}
 set top_layer M7
 
-# outline: the 6:1 strip; rows snap inside it
+# outline: the 6:1 strip. The rows stop two rows short of the north and
+# south edges, so that the supply vias of the outer rails keep clear of the
+# link pins on M5.
 set die_area {0 0 564 94}
-set core_area $die_area
+set core_area {0 0.54 564 93.42}
 
-# Partitions sit in one row between the north and south bands. Each origin
-# is on the M4, M6 and M5 tracks where the tile pitch of 112 um allows.
-set tile_origins {44.976 156.976 268.976 380.976}
+# Partitions sit in one row between the north and south bands. The tile
+# pitch of 112.032 um is a multiple of the M5 pitch, so every partition's
+# north and south pins lie on the top's M5 tracks and are single tracks.
+set tile_origins {44.976 157.008 269.040 381.072}
 set row_y 10.944
 set macros [list \
   tile0 pe_tile R0 [lindex $tile_origins 0] $row_y \
@@ -23,8 +26,9 @@ set channels {}
 set partition_channel_limit 10.0
 set tap_distance 25
 
-# Power grid: rails in the top's rows, fed from M7 straps whose 16 um pitch
-# divides the tile pitch, so every tile sees the same strap positions.
+# Power grid: rails in the top's rows, fed from M7 straps at a 16 um pitch.
+# Each tile sees them 32 nm further east than the one before, which moves
+# the points where they feed its M6 straps by no more than 0.1 um.
 set pdn_straps {
   {M7 0.576 0.384 16.000 8.000}
 }
@@ -70,6 +74,25 @@ set sync_first_stage {*stage1_q*}
 # placement
 set place_density 0.60
 set sram_paths {}
+
+# clock tree: clock wires estimated on M5
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_max_skew 20
+
+# The slew at register clock pins aims well under the 60 ps limit at TT,
+# because the routed leaves came out 20 ps slower than the tree's estimate.
+set clock_sink_slew 40
+
+# Hold repair at FF keeps a margin for what extraction and routing take back.
+set hold_margin 20
+
+# routing: gcell capacity kept back on every layer and more on M2, whose
+# tracks the cell pins crowd; detailed routing starts only from routes
+# within this slack at SS
+set route_layer_adjustment 0.25
+set route_m2_adjustment 0.40
+set route_setup_floor -20
 
 # floorplan check; the specification sets no utilization for the top
 set utilization_limit 100

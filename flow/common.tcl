@@ -50,12 +50,22 @@ proc routing_layers {} {
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 }
 
+# Stages behind the clock tree read the constraints with the tree built, so
+# that the port budgets count from the tree's mean arrival.
+set tree_stages {cts global_route routed final}
+
 proc load_stage {stage} {
-  global build_dir
+  global build_dir tree_stages
   puts "Loading $build_dir/$stage.odb"
   read_libraries
   read_db $build_dir/$stage.odb
+  if {$stage in $tree_stages} {
+    set ::clock_tree_built 1
+  }
   session_settings
+  if {$stage in $tree_stages} {
+    set_propagated_clock [all_clocks]
+  }
   routing_layers
 }
 
@@ -120,4 +130,102 @@ proc sram_path_pins {} {
     error "no SRAM read or address pins found for $sram_paths"
   }
   return [list $through $to]
+}
+
+# Nets that lie both in the fan-out of the control store's read data and in
+# the fan-in of the SRAM address pins, through logic alone. Hold repair must
+# leave them alone.
+proc sram_path_nets {} {
+  global sram_paths
+  lassign $sram_paths source_masters read_pins target_masters address_pins
+  set block [ord::get_db_block]
+  set forward {}
+  set backward {}
+  set front {}
+  set back {}
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      if {$master_name in $source_masters && [string match $read_pins $pin]} {
+        lappend front $net
+      }
+      if {$master_name in $target_masters && [string match $address_pins $pin]} {
+        lappend back $net
+      }
+    }
+  }
+
+  # forward through logic cells from the read data
+  while {[llength $front] > 0} {
+    set net [lindex $front end]
+    set front [lrange $front 0 end-1]
+    if {[dict exists $forward [$net getName]]} {
+      continue
+    }
+    dict set forward [$net getName] $net
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || [$master isBlock] || [$master isSequential]} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend front [$output getNet]
+        }
+      }
+    }
+  }
+
+  # backward through logic cells from the address pins
+  while {[llength $back] > 0} {
+    set net [lindex $back end]
+    set back [lrange $back 0 end-1]
+    if {[dict exists $backward [$net getName]]} {
+      continue
+    }
+    dict set backward [$net getName] $net
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isOutputSignal] || [$master isBlock] || [$master isSequential]} {
+        continue
+      }
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend back [$input getNet]
+        }
+      }
+    }
+  }
+
+  set nets {}
+  dict for {name net} $forward {
+    if {[dict exists $backward $name]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Hold or free nets for the repairs that follow.
+proc hold_nets {nets held} {
+  foreach net $nets {
+    $net setDoNotTouch $held
+  }
+}
+
+# Bound the SRAM address paths to the period less their reserve and the
+# repair margin. The bound lasts for this session only.
+proc limit_sram_paths {} {
+  global sram_paths sram_path_reserve sram_path_repair_margin
+  if {[llength $sram_paths] == 0} {
+    return
+  }
+  lassign [sram_path_pins] through to
+  set period [get_property [get_clocks clk] period]
+  set_max_delay [expr {$period - $sram_path_reserve - $sram_path_repair_margin}] -through $through -to $to
 }

@@ -1,4 +1,4 @@
-# Layout flow, floorplan to placement
+# Layout flow, floorplan to GDS
 
 PLACE_LEVELS := pe_tile reduction cluster
 PARTITIONS := pe_tile reduction
@@ -8,16 +8,20 @@ IMAGE_WIDTH ?= 800
 IMAGE_WIDTH_cluster ?= 2000
 IMAGE_SMALL_cluster ?= 1200
 PNR_VERSION := $(shell $(firstword $(PNR)) -version 2>/dev/null | head -n 1)
+KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 
 flow_common = flow/common.tcl flow/platform.tcl flow/$(1).cfg.tcl
-partition_views = $(if $(filter cluster,$(1)),$(foreach block,$(PARTITIONS),build/$(block)/views/$(block).lef build/$(block)/views/$(block)_ss.lib build/$(block)/views/$(block)_ff.lib))
+view_files = build/$(1)/views/$(1).lef build/$(1)/views/$(1)_ss.lib build/$(1)/views/$(1)_tt.lib build/$(1)/views/$(1)_ff.lib
+partition_views = $(if $(filter cluster,$(1)),$(foreach block,$(PARTITIONS),$(call view_files,$(block))))
+partition_gds = $(if $(filter cluster,$(1)),$(foreach block,$(PARTITIONS),build/$(block)/final.gds))
 stage_command = LEVEL=$(1) timeout $(STAGE_TIMEOUT) $(PNR) flow/$(2).tcl
 
 # Keep every stage's database, which make would otherwise take as an
 # intermediate file of the chain and remove.
 .NOTINTERMEDIATE: build/%/floorplan.odb build/%/scan_swap.odb build/%/pdn.odb \
   build/%/global_place.odb build/%/scan_stitch.odb build/%/placed.odb build/%.def \
-  build/%/placed.rpt build/%/views/views.done
+  build/%/placed.rpt build/%/cts.odb build/%/global_route.odb build/%/routed.odb build/%/final.odb \
+  build/%/final.gds build/%/routed.rpt build/%/views/views.done
 
 # Stages, each on the database of the one before. PNR comes from
 # tools/tools.mk and the stamped macro from the root Makefile.
@@ -43,24 +47,50 @@ build/%/placed.rpt: build/%/placed.odb FORCE
 	$(call stamped,$@,$< flow/report_placed.tcl $(call flow_common,$*),$(call stage_command,$*,report_placed),$(@D)/report_placed.log,$(PNR_VERSION))
 	@cat $@
 
+build/%/cts.odb: build/%/placed.odb FORCE
+	$(call stamped,$@,$< flow/cts.tcl $(call flow_common,$*),$(call stage_command,$*,cts),$(@D)/cts.log,$(PNR_VERSION))
+
+build/%/global_route.odb: build/%/cts.odb FORCE
+	$(call stamped,$@,$< flow/global_route.tcl $(call flow_common,$*),$(call stage_command,$*,global_route),$(@D)/global_route.log,$(PNR_VERSION))
+
+build/%/routed.odb: build/%/global_route.odb FORCE
+	$(call stamped,$@,$< flow/detail_route.tcl $(call flow_common,$*),$(call stage_command,$*,detail_route),$(@D)/detail_route.log,$(PNR_VERSION))
+
+build/%/final.odb: build/%/routed.odb FORCE
+	$(call stamped,$@,$< flow/finish.tcl $(call flow_common,$*),$(call stage_command,$*,finish),$(@D)/finish.log,$(PNR_VERSION))
+
+build/%/routed.rpt: build/%/final.odb FORCE
+	$(call stamped,$@,$< flow/report_routed.tcl $(call flow_common,$*),$(call stage_command,$*,report_routed),$(@D)/report_routed.log,$(PNR_VERSION))
+	@cat $@
+
+# GDS with the cells' and partitions' own layouts
+build/%/final.gds: build/%/final.def $$(call partition_gds,$$*) FORCE
+	$(call stamped,$@,$< flow/stream.tcl flow/stream_gds.py $(call flow_common,$*) $(call partition_gds,$*) $(call partition_views,$*),LEVEL=$* timeout 900 tclsh flow/stream.tcl,$(@D)/stream.log,$(KLAYOUT_VERSION))
+
 # The DEF of each stage comes with its database.
 build/%.def: build/%.odb
 	@test -f $@ || { echo "$@ is missing: remove $< to run its stage again"; exit 1; }
 
-# abstract and timing views of a placed partition, one session a corner
-build/%/views/views.done: build/%/placed.odb FORCE
-	$(call stamped,$@,$< flow/views.tcl $(call flow_common,$*),mkdir -p $(@D) && CORNER=ss $(call stage_command,$*,views) && CORNER=ff $(call stage_command,$*,views) && touch $@,$(@D)/views.log,$(PNR_VERSION))
+# abstract and timing views of a routed partition, one session a corner
+build/%/views/views.done: build/%/final.odb FORCE
+	$(call stamped,$@,$< flow/views.tcl $(call flow_common,$*),mkdir -p $(@D) && $(foreach corner,ss tt ff,CORNER=$(corner) $(call stage_command,$*,views) &&) touch $@,$(@D)/views.log,$(PNR_VERSION))
 
-$(foreach block,$(PARTITIONS),build/$(block)/views/$(block).lef build/$(block)/views/$(block)_ss.lib build/$(block)/views/$(block)_ff.lib): build/%: build/$$(firstword $$(subst /, ,$$*))/views/views.done
+$(foreach block,$(PARTITIONS),$(call view_files,$(block))): build/%: build/$$(firstword $$(subst /, ,$$*))/views/views.done
 	@test -f $@
 
-# picture of the placed level
+# pictures of the placed and the routed level
 doc/images/%_placed.png: build/%/placed.def flow/image.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen LEVEL=$* STAGE=placed IMAGE=build/$*/placed_full.png IMAGE_WIDTH=$(or $(IMAGE_WIDTH_$*),$(IMAGE_WIDTH)) \
 	  timeout 600 $(OPENROAD) -exit -no_init flow/image.tcl > build/$*/image.log 2>&1 || { tail -n 20 build/$*/image.log; exit 1; }
 	# Reduce the picture to a small palette image for the documents.
 	convert build/$*/placed_full.png -resize $(or $(IMAGE_SMALL_$*),640)x -colors 32 $@
+
+doc/images/%_routed.png: build/%/final.def flow/image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LEVEL=$* STAGE=final IMAGE=build/$*/routed_full.png IMAGE_WIDTH=$(or $(IMAGE_WIDTH_$*),$(IMAGE_WIDTH)) \
+	  timeout 600 $(OPENROAD) -exit -no_init flow/image.tcl > build/$*/image_routed.log 2>&1 || { tail -n 20 build/$*/image_routed.log; exit 1; }
+	convert build/$*/routed_full.png -resize $(or $(IMAGE_SMALL_$*),640)x -colors 32 $@
 
 # pin order table from a level's ports; the table is committed
 pins-%: build/%/synth.v
@@ -70,13 +100,19 @@ pins-%: build/%/synth.v
 check-floorplan-%: build/%/placed.def build/%/scan_swap.def
 	LEVEL=$* timeout 600 $(OPENROAD) -exit -no_init flow/check_floorplan.tcl
 
-.PHONY: place images check-floorplan
+.PHONY: place route images check-floorplan
 place-%: build/%/placed.rpt
 	@true
 
 place: $(foreach level,$(PLACE_LEVELS),place-$(level))
 
-images: $(foreach level,$(PLACE_LEVELS),doc/images/$(level)_placed.png)
+# routed database, report and GDS of a level
+route-%: build/%/routed.rpt build/%/final.gds
+	@true
+
+route: $(foreach level,$(PLACE_LEVELS),route-$(level))
+
+images: $(foreach level,$(PLACE_LEVELS),doc/images/$(level)_placed.png doc/images/$(level)_routed.png)
 
 check-floorplan: $(foreach level,$(PLACE_LEVELS),check-floorplan-$(level))
 

@@ -9,22 +9,24 @@ set die_area {0 0 104.004 72.09}
 set core_area $die_area
 
 # SRAM row along the south edge: wrapper, master, orientation, lower left
-# Every pin edge is placed so that the pins' centers lie on M5 tracks.
+# Every pin edge is placed so that the pins' centers lie on M5 tracks. The
+# backs of neighboring pairs stand 0.096 um apart, because the SRAMs' M4
+# obstructions need the 0.072 um spacing of wide metal.
 set macros {
-  omem0 fakeram7_256x32 MY  6.544 0
-  omem1 fakeram7_256x32 R0 22.896 0
+  omem0 fakeram7_256x32 MY  6.496 0
+  omem1 fakeram7_256x32 R0 22.848 0
   cmem0 fakeram_256x64  MY 31.304 0
   cmem1 fakeram_256x64  R0 56.016 0
-  omem2 fakeram7_256x32 MY 72.784 0
-  omem3 fakeram7_256x32 R0 89.136 0
+  omem2 fakeram7_256x32 MY 72.832 0
+  omem3 fakeram7_256x32 R0 89.184 0
 }
 set macro_halo 1.0
 
 # pin channels between the pin edges of each pair
 set channels {
-  {14.904 22.896}
+  {14.856 22.848}
   {48.024 56.016}
-  {81.144 89.136}
+  {81.192 89.184}
 }
 set macro_top 42.0
 
@@ -74,9 +76,7 @@ set pin_mirrors {
 }
 set pin_copies {}
 
-# The top reaches the north and south pins on its own M5 tracks, which
-# shift against the tile's by 16 nm a tile, so those pins span 3 tracks.
-set pin_width {M4 0.024 M5 0.072 M6 0.032}
+set pin_width {M4 0.024 M5 0.024 M6 0.032}
 set pin_depth 0.240
 
 # scan
@@ -92,6 +92,26 @@ set place_density 0.70
 set sram_paths {fakeram_256x64 rd_out* {fakeram_256x64 fakeram7_256x32} addr_in*}
 set sram_path_reserve 300
 set sram_path_repair_margin 30
+
+# clock tree: clock wires estimated on M5
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_max_skew 20
+
+# The slew at register clock pins aims well under the 60 ps limit at TT,
+# because the routed leaves came out 20 ps slower than the tree's estimate.
+set clock_sink_slew 40
+
+# Hold repair at FF keeps a margin for what extraction and routing take
+# back.
+set hold_margin 20
+
+# routing: gcell capacity kept back on every layer and more on M2, whose
+# tracks the cell pins crowd; detailed routing starts only from routes
+# within this slack at SS
+set route_layer_adjustment 0.25
+set route_m2_adjustment 0.40
+set route_setup_floor -20
 
 # floorplan check
 set utilization_limit 55

@@ -12,7 +12,7 @@ source $flow_dir/$level.cfg.tcl
 
 # clearance from a power strap to a pin, and least gap between pins
 set strap_clearance 0.100
-set pin_gap 0.060
+set pin_gap 0.072
 
 # Read the port list of the top module.
 proc read_ports {netlist top} {

@@ -36,5 +36,21 @@ set sram_libs [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_256x32.lib]
 # and gate cells stay usable here, because the layout swaps flops to SDFH.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 
+# Fill cells of every Vt, since the filler placer matches each gap's
+# implant. The decaps stay out, because their M1 can break spacing to
+# routed wires once the route is done.
+set fill_cells {}
+foreach vt $vt_tags {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# layer map and cell layouts for the stream-out
+set layer_map $platform_dir/KLayout/asap7.lyt
+set cell_gds {}
+foreach vt $vt_tags {
+  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+
 set rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
 set tracks_script $platform_dir/openRoad/make_tracks.tcl

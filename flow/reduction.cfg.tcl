@@ -44,7 +44,9 @@ set pin_copies {
 set pin_mirrors {
   {west east {ring_in_ ring_out_}}
 }
-set pin_width {M4 0.024 M5 0.072 M6 0.032}
+# The partition's origin lies on the top's M5 tracks, so its M5 pins are
+# single tracks.
+set pin_width {M4 0.024 M5 0.024 M6 0.032}
 set pin_depth 0.240
 
 # scan
@@ -55,6 +57,25 @@ set sync_first_stage {*stage1_q*}
 # placement
 set place_density 0.60
 set sram_paths {}
+
+# clock tree: clock wires estimated on M5
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_max_skew 20
+
+# The slew at register clock pins aims well under the 60 ps limit at TT,
+# because the routed leaves came out 20 ps slower than the tree's estimate.
+set clock_sink_slew 40
+
+# Hold repair at FF keeps a margin for what extraction and routing take back.
+set hold_margin 20
+
+# routing: gcell capacity kept back on every layer and more on M2, whose
+# tracks the cell pins crowd; detailed routing starts only from routes
+# within this slack at SS
+set route_layer_adjustment 0.25
+set route_m2_adjustment 0.40
+set route_setup_floor -20
 
 # floorplan check
 set utilization_limit 58

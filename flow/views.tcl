@@ -14,7 +14,7 @@ foreach lef [concat $cell_lefs $sram_lefs] {
 foreach lib [concat [corner_libs [string toupper $corner]] $sram_libs] {
   read_liberty $lib
 }
-read_db $build_dir/placed.odb
+read_db $build_dir/final.odb
 
 # Leave out the driving cells, which name the slow library and would be
 # built into the view's input arcs.
@@ -26,13 +26,37 @@ foreach line [split $sdc_text "\n"] {
   }
 }
 close $view_sdc
+
+# routed clocks and extracted wires
+set ::clock_tree_built 1
 read_sdc $views_dir/$level.views.sdc
+set_propagated_clock [all_clocks]
 source $rc_script
-estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $views_dir/$level.spef
+read_spef $views_dir/$level.spef
 
 # abstract once, timing view for this corner
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
+
+  # Clip the obstructions to the die. They follow the cells' outlines
+  # 23 nm past the south and north edges, where they would block the top's
+  # wires from the pins on those edges.
+  lassign $die_area die_x0 die_y0 die_x1 die_y1
+  set lef_text [read [open $views_dir/$level.lef]]
+  set clipped {}
+  foreach line [split $lef_text "\n"] {
+    if {[regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> head x0 y0 x1 y1]} {
+      set line [format "%s%.3f %.3f %.3f %.3f ;" $head [expr {max($x0, $die_x0)}] [expr {max($y0, $die_y0)}] \
+        [expr {min($x1, $die_x1)}] [expr {min($y1, $die_y1)}]]
+    }
+    lappend clipped $line
+  }
+  set lef_file [open $views_dir/$level.lef w]
+  puts -nonewline $lef_file [join $clipped "\n"]
+  close $lef_file
 }
 write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/${level}_$corner.lib
 puts "Wrote the $corner views of $level in $views_dir"

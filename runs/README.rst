@@ -53,3 +53,30 @@ fix. Timing is at SS (setup) and FF (hold) with the specification's derates.
      - not run
      - not run
      - 2,452.0
+   * - R03
+     - ``pe_tile``
+     - GDS, views, sign-off
+     - +27.5
+     - 0
+     - +16.9
+     - 0
+     - 0
+     - 2,519.7
+   * - R03
+     - ``reduction``
+     - GDS, views, sign-off
+     - +17.8
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 1,331.0
+   * - R03
+     - ``cluster``
+     - GDS, sign-off
+     - +11.6
+     - 0
+     - +16.8
+     - 0
+     - 0
+     - 3,164.1
