@@ -70,12 +70,6 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized once by a two-stage synchronizer of its own clock"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift the reset synchronizers are scan flops whose data pins the scan enable deselects"
-
 # Ring and core crossings of the top's ring node
 [[crossing]]
 scheme = "synchroniser"
