@@ -128,8 +128,9 @@ marked "layout" is a report of the layout flow, not a simulation.
        instance sees the straps at other places (overhangs of 2 to 18 um), and
        one tile IR analysis cannot cover all four.
      - moderate
-     - The M7 strap pitch is 16 um, which divides 112 um, so every tile sees
-       the same feed points, and the tile's analysis uses them.
+     - The M7 strap pitch is 16 um, seven to the tile pitch (112.032 um as
+       built, for the M5 grid), so every tile sees the feed points within
+       0.1 um of each other, and the tile's analysis uses them.
      - layout: floorplan check of the strap pitch (IR not yet run)
    * - S2
      - An instruction with a bank conflict reads its first word, is held while

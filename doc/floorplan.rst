@@ -35,18 +35,18 @@ Cluster
      - 10.944
      - 83.034
    * - ``u_tile1``
-     - 156.976
-     - 260.980
+     - 157.008
+     - 261.012
      - 10.944
      - 83.034
    * - ``u_tile2``
-     - 268.976
-     - 372.980
+     - 269.040
+     - 373.044
      - 10.944
      - 83.034
    * - ``u_tile3``
-     - 380.976
-     - 484.980
+     - 381.072
+     - 485.076
      - 10.944
      - 83.034
    * - ``u_reduction``
@@ -70,8 +70,10 @@ Cluster
      - 83.034
      - 94
 
-The tile pitch is 112 um, so the channels between tiles are 7.996 um and the
-channel to the reduction partition is 8.028 um. All partitions are placed in
+The tile pitch is 112.032 um, a multiple of the M5 pitch, so the channels
+between tiles are 8.028 um and the channel to the reduction partition is
+7.932 um. Every partition's north and south pins then lie on the top's M5
+tracks as single 0.024 um tracks, which M5's width table needs. All partitions are placed in
 R0. The row's y origin, 10.944 um, is a multiple of both the M4 pitch
 (0.048 um) and the M6 pitch (0.064 um), so every west and east pin of a
 partition lies on a track of the top. The x origins of tile 0, tile 3 and the
@@ -94,7 +96,8 @@ The tile's die and core are the same, 104.004 x 72.09 um (1,926 sites by
 267 rows). The six SRAMs stand in one row on the south edge, in pairs around
 three pin channels. Each SRAM has all its pins on its west edge in R0, so the
 west SRAM of a pair is mirrored (MY) and the east one is not, and every pin
-edge faces its channel. The backs of neighboring pairs stand 0.048 um apart.
+edge faces its channel. The backs of neighboring pairs stand 0.096 um apart, because the SRAMs' M4
+obstructions need 0.072 um of spacing.
 
 .. list-table::
    :header-rows: 1
@@ -107,13 +110,13 @@ edge faces its channel. The backs of neighboring pairs stand 0.048 um apart.
    * - ``omem0``
      - ``fakeram7_256x32``
      - MY
-     - 6.544
-     - 14.904
+     - 6.496
+     - 14.856
    * - ``omem1``
      - ``fakeram7_256x32``
      - R0
-     - 22.896
-     - 22.896
+     - 22.848
+     - 22.848
    * - ``cmem0``
      - ``fakeram_256x64``
      - MY
@@ -127,20 +130,20 @@ edge faces its channel. The backs of neighboring pairs stand 0.048 um apart.
    * - ``omem2``
      - ``fakeram7_256x32``
      - MY
-     - 72.784
-     - 81.144
+     - 72.832
+     - 81.192
    * - ``omem3``
      - ``fakeram7_256x32``
      - R0
-     - 89.136
-     - 89.136
+     - 89.184
+     - 89.184
 
 Every SRAM has its lower left corner at y = 0 and is 42 um tall. The pin edges
 are placed so that the centers of the SRAM pins lie on M5 tracks, which gives
 channels of 7.992 um. The middle channel (48.024 to 56.016) is centered on the
 tile. The sequencer and address logic are placed above it, and the
 multiply-add above the middle of the row. The SRAM row and its channels take
-90.952 um of the width, which leaves 6.544 um on the west and 6.508 um on the
+91.048 um of the width, which leaves 6.496 um on the west and 6.460 um on the
 east for rows of cells beside the SRAMs.
 
 Keep-outs are as follows:
@@ -304,9 +307,11 @@ Power grid
 The partitions' M6 straps are their power pins, and the SRAMs' M4 supply pins
 are joined to the M5 straps that cross them. The top feeds its rows through
 stacked vias from M7 to M2, and each partition through vias from M7 onto the
-partition's M6 straps (cut pitch 0.34 by 0.08 um). The M7 pitch of 16 um
-divides the tile pitch of 112 um, so every tile sees the M7 straps at the same
-places.
+partition's M6 straps, with V6 cuts at a pitch of 0.34 by 0.08 um for the
+deck's V6 spacing rule. The M7 pitch of 16 um is seven to a tile pitch, so
+every tile sees the M7 straps at nearly the same places: each tile is 32 nm
+further east against them than the one before, which moves its feed points by
+less than 0.1 um.
 
 A partition's IR analysis is fed only where the top's M7 straps cross its M6
 straps. In partition coordinates these points are:

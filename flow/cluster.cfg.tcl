@@ -32,9 +32,10 @@ set tap_distance 25
 set pdn_straps {
   {M7 0.576 0.384 16.000 8.000}
 }
+# Space the V6 cuts of the rail stacks as the deck's V6 spacing rule needs.
 set pdn_connects {
   {{M1 M2}}
-  {{M2 M7}}
+  {{M2 M7} {0.34 0.08}}
 }
 set pdn_macro_grids {
   {partitions {pe_tile reduction} {M6 M7} {0.34 0.08}}
