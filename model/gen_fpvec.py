@@ -100,6 +100,28 @@ def directed_fma():
     ]
 
 
+def cancellation_fma(tile, rng):
+    """Products cancelled by the addend down to every depth of the normalizing shift."""
+    from fractions import Fraction
+    cases = []
+
+    # truncate the exact product to its top bits, depths 1 to 23
+    for depth in range(1 + tile, 24, 4):
+        fraction_a = rng.getrandbits(23)
+        fraction_b = rng.getrandbits(23)
+        product = (0x800000 | fraction_a) * (0x800000 | fraction_b)
+        shift = product.bit_length() - depth
+        kept = (product >> shift) << shift
+        addend = fp32.from_fraction(-Fraction(kept, 1 << 46))
+        cases.append((word(0, 127, fraction_a), word(0, 127, fraction_b), addend, 0, 0))
+
+    # leave only the low product term, depths 25 to 46
+    for power in range(tile, 22, 4):
+        addend = fp32.from_fraction(-(1 + Fraction(1 + (1 << power), 1 << 23)))
+        cases.append((word(0, 127, 1), word(0, 127, 1 << power), addend, 0, 0))
+    return cases
+
+
 def directed_divide():
     one = 0x3F800000
     cases = [
@@ -130,7 +152,7 @@ def tile_tests(tile, seed):
         return index[value]
 
     tests = []
-    for a, b, c, np, nc in directed_fma():
+    for a, b, c, np, nc in directed_fma() + cancellation_fma(tile, rng):
         tests.append(("fma", operand(a), operand(b), operand(c), np, nc))
     while len(tests) < FMA_TESTS:
         tests.append(("fma", rng.randrange(len(pool)), rng.randrange(len(pool)), rng.randrange(len(pool)),
