@@ -80,3 +80,21 @@ fix. Timing is at SS (setup) and FF (hold) with the specification's derates.
      - 0
      - 0
      - 3,164.1
+   * - R04
+     - ``pe_tile``
+     - whole sign-off
+     - +38.0
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 2,519.7
+   * - R04
+     - ``cluster``
+     - V6 cut pitch, route, DRC
+     - +12.3
+     - 0
+     - +18.2
+     - 0
+     - see R04
+     - 3,198.1

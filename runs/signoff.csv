@@ -1,0 +1,17 @@
+name,figure,value
+pe_tile,bench_reduce_cycles,7
+pe_tile,bench_step_cycles,14
+pe_tile,bench_tile_issue_pct,86
+pe_tile,cell_area_um2,2519.74
+pe_tile,core_area_um2,7497.65
+pe_tile,die_area_um2,7497.65
+pe_tile,excepted_endpoints,920
+pe_tile,exceptions,10
+pe_tile,hold_slack_ns,0.007348
+pe_tile,max_delays_ns,1.111
+pe_tile,period_ns,1.111
+pe_tile,power_mw,27.6201
+pe_tile,setup_slack_ns,0.038013
+pe_tile,synth_cells,13327
+pe_tile,timed_endpoints,13478
+pe_tile,wire_length_um,145522
