@@ -15,3 +15,19 @@ pe_tile,setup_slack_ns,0.038013
 pe_tile,synth_cells,13327
 pe_tile,timed_endpoints,13478
 pe_tile,wire_length_um,145522
+reduction,bench_reduce_cycles,7
+reduction,bench_step_cycles,14
+reduction,bench_tile_issue_pct,86
+reduction,cell_area_um2,1331.04
+reduction,core_area_um2,3822.79
+reduction,die_area_um2,3822.79
+reduction,excepted_endpoints,404
+reduction,exceptions,10
+reduction,hold_slack_ns,0.009984
+reduction,max_delays_ns,1.111
+reduction,period_ns,1.111
+reduction,power_mw,1.06225
+reduction,setup_slack_ns,0.023357
+reduction,synth_cells,7876
+reduction,timed_endpoints,6594
+reduction,wire_length_um,34644.6
