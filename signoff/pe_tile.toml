@@ -94,3 +94,10 @@ reason = "A link source takes only the 32-bit value, and the receive FIFOs drop 
 module = "load_node"
 text = ["(command_q == CMD_LOAD_OMEM) || (command_q == CMD_UNLOAD_OMEM)"]
 reason = "The engine sends data beats into the load wave only behind a LOAD_CMEM, LOAD_OMEM or UNLOAD_OMEM header, so a named data beat never meets another command."
+
+# IR drop fed only where the top's M7 straps cross the M6 straps, as the
+# floorplan document tabulates, so that the drop along the partition's own
+# straps is counted
+[power]
+sources.VSS = [["M6", 11.024, 2.700], ["M6", 11.024, 8.100], ["M6", 11.024, 13.500], ["M6", 11.024, 18.900], ["M6", 11.024, 24.300], ["M6", 11.024, 29.700], ["M6", 11.024, 35.100], ["M6", 11.024, 40.500], ["M6", 11.024, 45.900], ["M6", 11.024, 51.300], ["M6", 11.024, 56.700], ["M6", 11.024, 62.100], ["M6", 11.024, 67.500], ["M6", 27.024, 2.700], ["M6", 27.024, 8.100], ["M6", 27.024, 13.500], ["M6", 27.024, 18.900], ["M6", 27.024, 24.300], ["M6", 27.024, 29.700], ["M6", 27.024, 35.100], ["M6", 27.024, 40.500], ["M6", 27.024, 45.900], ["M6", 27.024, 51.300], ["M6", 27.024, 56.700], ["M6", 27.024, 62.100], ["M6", 27.024, 67.500], ["M6", 43.024, 2.700], ["M6", 43.024, 8.100], ["M6", 43.024, 13.500], ["M6", 43.024, 18.900], ["M6", 43.024, 24.300], ["M6", 43.024, 29.700], ["M6", 43.024, 35.100], ["M6", 43.024, 40.500], ["M6", 43.024, 45.900], ["M6", 43.024, 51.300], ["M6", 43.024, 56.700], ["M6", 43.024, 62.100], ["M6", 43.024, 67.500], ["M6", 59.024, 2.700], ["M6", 59.024, 8.100], ["M6", 59.024, 13.500], ["M6", 59.024, 18.900], ["M6", 59.024, 24.300], ["M6", 59.024, 29.700], ["M6", 59.024, 35.100], ["M6", 59.024, 40.500], ["M6", 59.024, 45.900], ["M6", 59.024, 51.300], ["M6", 59.024, 56.700], ["M6", 59.024, 62.100], ["M6", 59.024, 67.500], ["M6", 75.024, 2.700], ["M6", 75.024, 8.100], ["M6", 75.024, 13.500], ["M6", 75.024, 18.900], ["M6", 75.024, 24.300], ["M6", 75.024, 29.700], ["M6", 75.024, 35.100], ["M6", 75.024, 40.500], ["M6", 75.024, 45.900], ["M6", 75.024, 51.300], ["M6", 75.024, 56.700], ["M6", 75.024, 62.100], ["M6", 75.024, 67.500], ["M6", 91.024, 2.700], ["M6", 91.024, 8.100], ["M6", 91.024, 13.500], ["M6", 91.024, 18.900], ["M6", 91.024, 24.300], ["M6", 91.024, 29.700], ["M6", 91.024, 35.100], ["M6", 91.024, 40.500], ["M6", 91.024, 45.900], ["M6", 91.024, 51.300], ["M6", 91.024, 56.700], ["M6", 91.024, 62.100], ["M6", 91.024, 67.500]]
+sources.VDD = [["M6", 11.984, 3.084], ["M6", 11.984, 8.484], ["M6", 11.984, 13.884], ["M6", 11.984, 19.284], ["M6", 11.984, 24.684], ["M6", 11.984, 30.084], ["M6", 11.984, 35.484], ["M6", 11.984, 40.884], ["M6", 11.984, 46.284], ["M6", 11.984, 51.684], ["M6", 11.984, 57.084], ["M6", 11.984, 62.484], ["M6", 11.984, 67.884], ["M6", 27.984, 3.084], ["M6", 27.984, 8.484], ["M6", 27.984, 13.884], ["M6", 27.984, 19.284], ["M6", 27.984, 24.684], ["M6", 27.984, 30.084], ["M6", 27.984, 35.484], ["M6", 27.984, 40.884], ["M6", 27.984, 46.284], ["M6", 27.984, 51.684], ["M6", 27.984, 57.084], ["M6", 27.984, 62.484], ["M6", 27.984, 67.884], ["M6", 43.984, 3.084], ["M6", 43.984, 8.484], ["M6", 43.984, 13.884], ["M6", 43.984, 19.284], ["M6", 43.984, 24.684], ["M6", 43.984, 30.084], ["M6", 43.984, 35.484], ["M6", 43.984, 40.884], ["M6", 43.984, 46.284], ["M6", 43.984, 51.684], ["M6", 43.984, 57.084], ["M6", 43.984, 62.484], ["M6", 43.984, 67.884], ["M6", 59.984, 3.084], ["M6", 59.984, 8.484], ["M6", 59.984, 13.884], ["M6", 59.984, 19.284], ["M6", 59.984, 24.684], ["M6", 59.984, 30.084], ["M6", 59.984, 35.484], ["M6", 59.984, 40.884], ["M6", 59.984, 46.284], ["M6", 59.984, 51.684], ["M6", 59.984, 57.084], ["M6", 59.984, 62.484], ["M6", 59.984, 67.884], ["M6", 75.984, 3.084], ["M6", 75.984, 8.484], ["M6", 75.984, 13.884], ["M6", 75.984, 19.284], ["M6", 75.984, 24.684], ["M6", 75.984, 30.084], ["M6", 75.984, 35.484], ["M6", 75.984, 40.884], ["M6", 75.984, 46.284], ["M6", 75.984, 51.684], ["M6", 75.984, 57.084], ["M6", 75.984, 62.484], ["M6", 75.984, 67.884], ["M6", 91.984, 3.084], ["M6", 91.984, 8.484], ["M6", 91.984, 13.884], ["M6", 91.984, 19.284], ["M6", 91.984, 24.684], ["M6", 91.984, 30.084], ["M6", 91.984, 35.484], ["M6", 91.984, 40.884], ["M6", 91.984, 46.284], ["M6", 91.984, 51.684], ["M6", 91.984, 57.084], ["M6", 91.984, 62.484], ["M6", 91.984, 67.884]]

@@ -82,3 +82,10 @@ reason = "command code held while the toggle crosses, and snapshot words held wh
 what = "unread_input"
 names = ["psum1_data[32]", "psum1_data[33]", "psum2_data[32]", "psum2_data[33]", "psum3_data[32]", "psum3_data[33]"]
 reason = "A sum carries the tag of tile 0's partial, so the tags of the other tiles' partials are not read."
+
+# IR drop fed only where the top's M7 straps cross the M6 straps, as the
+# floorplan document tabulates, so that the drop along the partition's own
+# straps is counted
+[power]
+sources.VSS = [["M6", 10.992, 2.700], ["M6", 10.992, 8.100], ["M6", 10.992, 13.500], ["M6", 10.992, 18.900], ["M6", 10.992, 24.300], ["M6", 10.992, 29.700], ["M6", 10.992, 35.100], ["M6", 10.992, 40.500], ["M6", 10.992, 45.900], ["M6", 10.992, 51.300], ["M6", 10.992, 56.700], ["M6", 10.992, 62.100], ["M6", 10.992, 67.500], ["M6", 26.992, 2.700], ["M6", 26.992, 8.100], ["M6", 26.992, 13.500], ["M6", 26.992, 18.900], ["M6", 26.992, 24.300], ["M6", 26.992, 29.700], ["M6", 26.992, 35.100], ["M6", 26.992, 40.500], ["M6", 26.992, 45.900], ["M6", 26.992, 51.300], ["M6", 26.992, 56.700], ["M6", 26.992, 62.100], ["M6", 26.992, 67.500], ["M6", 42.992, 2.700], ["M6", 42.992, 8.100], ["M6", 42.992, 13.500], ["M6", 42.992, 18.900], ["M6", 42.992, 24.300], ["M6", 42.992, 29.700], ["M6", 42.992, 35.100], ["M6", 42.992, 40.500], ["M6", 42.992, 45.900], ["M6", 42.992, 51.300], ["M6", 42.992, 56.700], ["M6", 42.992, 62.100], ["M6", 42.992, 67.500]]
+sources.VDD = [["M6", 11.952, 3.084], ["M6", 11.952, 8.484], ["M6", 11.952, 13.884], ["M6", 11.952, 19.284], ["M6", 11.952, 24.684], ["M6", 11.952, 30.084], ["M6", 11.952, 35.484], ["M6", 11.952, 40.884], ["M6", 11.952, 46.284], ["M6", 11.952, 51.684], ["M6", 11.952, 57.084], ["M6", 11.952, 62.484], ["M6", 11.952, 67.884], ["M6", 27.952, 3.084], ["M6", 27.952, 8.484], ["M6", 27.952, 13.884], ["M6", 27.952, 19.284], ["M6", 27.952, 24.684], ["M6", 27.952, 30.084], ["M6", 27.952, 35.484], ["M6", 27.952, 40.884], ["M6", 27.952, 46.284], ["M6", 27.952, 51.684], ["M6", 27.952, 57.084], ["M6", 27.952, 62.484], ["M6", 27.952, 67.884], ["M6", 43.952, 3.084], ["M6", 43.952, 8.484], ["M6", 43.952, 13.884], ["M6", 43.952, 19.284], ["M6", 43.952, 24.684], ["M6", 43.952, 30.084], ["M6", 43.952, 35.484], ["M6", 43.952, 40.884], ["M6", 43.952, 46.284], ["M6", 43.952, 51.684], ["M6", 43.952, 57.084], ["M6", 43.952, 62.484], ["M6", 43.952, 67.884]]
