@@ -23,8 +23,8 @@ marked "layout" is a report of the layout flow, not a simulation.
      - serious
      - Four tag actions: broadcast, keep and broadcast, alpha = N/v, and
        broadcast v then beta = v/N with N = v.
-     - ``workload`` (x, r and iteration count against the model),
-       ``reduction`` (each tag, broadcast words, kept N)
+     - ``workload`` and ``cg_stress`` (x, r and every network sum against
+       the model), ``reduction`` (each tag, broadcast words, kept N)
    * - R2
      - The wave cannot stall and lane 3 comes 6 cycles after lane 0, so about
        10 reads are in flight when ``dma_out_tready`` falls. A two-entry slice
@@ -85,7 +85,8 @@ marked "layout" is a report of the layout flow, not a simulation.
      - serious
      - Hold delay goes on the flop-driven SRAM inputs ahead of the last
        select. A0 keeps at least 300 ps of slack on the path.
-     - layout: placed timing of ``pe_tile`` at SS, path reported each run
+     - layout: placed and routed reports of ``pe_tile`` at SS give the path
+       each run (422 ps routed), and no hold buffer stands on it
    * - R10
      - Dividing through a flush-to-zero datapath gives 0 for 2^100/2^127, and
        NaN for x/0 and x/infinity.
@@ -116,7 +117,8 @@ marked "layout" is a report of the layout flow, not a simulation.
      - moderate
      - The top's M7 straps have a fixed pitch, and each partition's IR
        analysis is fed only where they cross its M6 straps.
-     - layout: IR analysis with those sources (not yet run)
+     - sign-off ``ir`` with those sources: tile 1.01% (0.48% fed over its
+       whole pins), reduction 0.19%, against 2%
    * - Locked cells
      - The locked cell count of each level is twice its planned size.
      - none
@@ -131,7 +133,8 @@ marked "layout" is a report of the layout flow, not a simulation.
      - The M7 strap pitch is 16 um, seven to the tile pitch (112.032 um as
        built, for the M5 grid), so every tile sees the feed points within
        0.1 um of each other, and the tile's analysis uses them.
-     - layout: floorplan check of the strap pitch (IR not yet run)
+     - floorplan document's feed-point table, sign-off ``ir`` of the tile
+       fed at those points (1.01%)
    * - S2
      - An instruction with a bank conflict reads its first word, is held while
        W writes it, and issues L cycles after the producer with the old value.

@@ -37,3 +37,26 @@ again.
 The whole top run was not repeated after these fixes, because it takes about
 50 minutes. Its ``levels`` and ``record`` items stay open until a run on the
 partitions' passing reports.
+
+After these fixes the tile's whole rerun (recorded) gave SIGNOFF PASS with 27
+checks, and the reduction partition's whole run gave SIGNOFF PASS with 26. The
+top's ``levels`` check then passed in an ``--only`` run.
+
+Both partitions' IR analysis was then fed only where the top's M7 straps cross
+their M6 straps (commit ``e9bbf8d``), in ``--only ir`` runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Fed over all M6 pins
+     - Fed at the M7 crossings
+     - Limit
+   * - ``pe_tile``
+     - 0.48%
+     - 1.01%
+     - 2%
+   * - ``reduction``
+     - 0.15%
+     - 0.19%
+     - 2%

@@ -24,11 +24,11 @@ GDS, with setup and hold met at SS and FF in both modes.
 
 | Level | Sign-off | Open |
 |---|---|---|
-| `reduction` | **SIGNOFF PASS** (whole run, layout and RTL of commit `3faf2e2`) | none |
-| `pe_tile` | not signed off: its whole run at commit `485bcaf` failed only the mutant bar (25 of 30); the bar passes since commit `331951c` (`--only mutants`), and a whole rerun was under way when these figures were taken | see below |
-| `cluster` | not signed off: its whole run on the layout of commit `8708dce` passed 26 checks and failed crossings, DRC, levels and record; crossings and DRC were fixed and passed in an `--only` run, and levels and record wait for a whole run on the partitions' passing reports | `signoff/pending` |
+| `reduction` | **SIGNOFF PASS**, whole run on the layout and RTL of commit `3faf2e2` | none |
+| `pe_tile` | **SIGNOFF PASS**, whole run on the layout and RTL of commit `331951c` | none |
+| `cluster` | not signed off: its whole run on the layout of commit `8708dce` passed 26 checks and failed crossings, DRC, levels and record. Crossings and DRC were fixed (commits `485bcaf`, `3faf2e2`) and pass in `--only` runs, and levels passes now that both partitions do. The whole run with `--record` was not repeated | `signoff/pending` |
 
-The design is therefore **not signed off** as a whole. Every open item stands
+The cluster is therefore **not signed off** as a whole. Every open item stands
 in `signoff/pending` with its figure and cause. The project's own checks pass
 (scan shift through every chain, four-state reset, flat timing across the
 hierarchy at SS and FF in both modes), except the cross-level skew figure of
@@ -54,7 +54,7 @@ from the routed reports of R03.
 | Utilization sized for B0: tile 55%, reduction 58% | A0 tile 46.9%, reduction 32.3%; outline not yet derived for B0 | R02 |
 | SLVT at most 35% of cells | 4.2% tile, 2.1% reduction, 1.8% top | R03 |
 | Routing layers: partitions M6, top M7 | met | floorplan check, sign-off `routing` |
-| Static IR drop (2% a partition, 1% the top) | 0.48% tile, 0.15% reduction, 0.71% top | sign-off `ir` |
+| Static IR drop (2% a partition, 1% the top) | 1.01% tile and 0.19% reduction, fed only at the top's M7 crossings; 0.71% top | sign-off `ir`, commit `e9bbf8d` |
 | Power on the CG workload | 27.6 mW a tile (24.3 mW of it SRAM), 1.05 mW reduction | sign-off `power` |
 | Coverage 90% of lines and branches | 100% lines, 99.7% to 100% branches | sign-off `coverage` |
 | Mutants 85% (all) and 70% (control) | top 93% and 100%, tile 87% and 95%, reduction 90% and 75% | sign-off `mutants` |
