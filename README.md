@@ -104,6 +104,7 @@ OpenROAD with OpenSTA, Yosys, KLayout, ImageMagick for the pictures, Python
 | `doc/plan.rst` | specification: units, pipeline, control word, rules, latencies, clocks, port budgets |
 | `doc/interface.rst` | ports, DMA and ring formats, registers, resets, meeting requests |
 | `doc/floorplan.rst` | outline, macro and pin placement, power grid, scan chains |
+| `doc/integration.rst` | placement, abutment, clocks, resets, scan, power and views at the chip |
 | `doc/design_review.rst` | plan review: failing cases, fixes and covering runs |
 | `model/README.rst` | reference model, assembler and CG workload generator |
 | `runs/README.rst` | table of synthesis and layout runs, with a record of each |
