@@ -29,6 +29,11 @@ else \
 fi
 endef
 
+# Root of the layouts and of the sources. A revision other than the base
+# builds from a patched copy of the sources into a folder of its own.
+FLOW_ROOT ?= build
+SRC_ROOT ?= .
+
 .SECONDEXPANSION:
 include tools/tools.mk
 

@@ -2,7 +2,8 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 set level $::env(LEVEL)
-set build_dir build/$level
+# BUILD_DIR places a revision's layout in a folder of its own.
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 set constraints constraints/$level.func.sdc
 
 source $flow_dir/platform.tcl

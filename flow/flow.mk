@@ -10,69 +10,72 @@ IMAGE_SMALL_cluster ?= 1200
 PNR_VERSION := $(shell $(firstword $(PNR)) -version 2>/dev/null | head -n 1)
 KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 
+# Under another FLOW_ROOT than build, the scripts take BUILD_DIR.
+build_dir_setting = $(if $(filter-out build,$(FLOW_ROOT)),BUILD_DIR=$(FLOW_ROOT)/$(1) )
+
 flow_common = flow/common.tcl flow/platform.tcl flow/$(1).cfg.tcl
 view_files = build/$(1)/views/$(1).lef build/$(1)/views/$(1)_ss.lib build/$(1)/views/$(1)_tt.lib build/$(1)/views/$(1)_ff.lib
 partition_views = $(if $(filter cluster,$(1)),$(foreach block,$(PARTITIONS),$(call view_files,$(block))))
 partition_gds = $(if $(filter cluster,$(1)),$(foreach block,$(PARTITIONS),build/$(block)/final.gds))
-stage_command = LEVEL=$(1) timeout $(STAGE_TIMEOUT) $(PNR) flow/$(2).tcl
+stage_command = $(call build_dir_setting,$(1))LEVEL=$(1) timeout $(STAGE_TIMEOUT) $(PNR) flow/$(2).tcl
 
 # Keep every stage's database, which make would otherwise take as an
 # intermediate file of the chain and remove.
-.NOTINTERMEDIATE: build/%/floorplan.odb build/%/scan_swap.odb build/%/pdn.odb \
-  build/%/global_place.odb build/%/scan_stitch.odb build/%/placed.odb build/%.def \
-  build/%/placed.rpt build/%/cts.odb build/%/global_route.odb build/%/routed.odb build/%/final.odb \
-  build/%/final.gds build/%/routed.rpt build/%/views/views.done
+.NOTINTERMEDIATE: $(FLOW_ROOT)/%/floorplan.odb $(FLOW_ROOT)/%/scan_swap.odb $(FLOW_ROOT)/%/pdn.odb \
+  $(FLOW_ROOT)/%/global_place.odb $(FLOW_ROOT)/%/scan_stitch.odb $(FLOW_ROOT)/%/placed.odb $(FLOW_ROOT)/%.def \
+  $(FLOW_ROOT)/%/placed.rpt $(FLOW_ROOT)/%/cts.odb $(FLOW_ROOT)/%/global_route.odb $(FLOW_ROOT)/%/routed.odb $(FLOW_ROOT)/%/final.odb \
+  $(FLOW_ROOT)/%/final.gds $(FLOW_ROOT)/%/routed.rpt $(FLOW_ROOT)/%/views/views.done
 
 # Stages, each on the database of the one before. PNR comes from
 # tools/tools.mk and the stamped macro from the root Makefile.
-build/%/floorplan.odb: build/%/synth.v $$(call partition_views,$$*) FORCE
+$(FLOW_ROOT)/%/floorplan.odb: $(FLOW_ROOT)/%/synth.v $$(call partition_views,$$*) FORCE
 	$(call stamped,$@,$< constraints/$*.func.sdc flow/pins/$*.pins flow/floorplan.tcl $(call flow_common,$*) $(call partition_views,$*),$(call stage_command,$*,floorplan),$(@D)/floorplan.log,$(PNR_VERSION))
 
-build/%/scan_swap.odb: build/%/floorplan.odb FORCE
+$(FLOW_ROOT)/%/scan_swap.odb: $(FLOW_ROOT)/%/floorplan.odb FORCE
 	$(call stamped,$@,$< flow/scan_swap.tcl $(call flow_common,$*),$(call stage_command,$*,scan_swap),$(@D)/scan_swap.log,$(PNR_VERSION))
 
-build/%/pdn.odb: build/%/scan_swap.odb FORCE
+$(FLOW_ROOT)/%/pdn.odb: $(FLOW_ROOT)/%/scan_swap.odb FORCE
 	$(call stamped,$@,$< flow/pdn.tcl $(call flow_common,$*),$(call stage_command,$*,pdn),$(@D)/pdn.log,$(PNR_VERSION))
 
-build/%/global_place.odb: build/%/pdn.odb FORCE
+$(FLOW_ROOT)/%/global_place.odb: $(FLOW_ROOT)/%/pdn.odb FORCE
 	$(call stamped,$@,$< flow/global_place.tcl $(call flow_common,$*),$(call stage_command,$*,global_place),$(@D)/global_place.log,$(PNR_VERSION))
 
-build/%/scan_stitch.odb: build/%/global_place.odb FORCE
+$(FLOW_ROOT)/%/scan_stitch.odb: $(FLOW_ROOT)/%/global_place.odb FORCE
 	$(call stamped,$@,$< flow/scan_stitch.tcl $(call flow_common,$*),$(call stage_command,$*,scan_stitch),$(@D)/scan_stitch.log,$(PNR_VERSION))
 
-build/%/placed.odb: build/%/scan_stitch.odb FORCE
+$(FLOW_ROOT)/%/placed.odb: $(FLOW_ROOT)/%/scan_stitch.odb FORCE
 	$(call stamped,$@,$< flow/detail_place.tcl $(call flow_common,$*),$(call stage_command,$*,detail_place),$(@D)/detail_place.log,$(PNR_VERSION))
 
-build/%/placed.rpt: build/%/placed.odb FORCE
+$(FLOW_ROOT)/%/placed.rpt: $(FLOW_ROOT)/%/placed.odb FORCE
 	$(call stamped,$@,$< flow/report_placed.tcl $(call flow_common,$*),$(call stage_command,$*,report_placed),$(@D)/report_placed.log,$(PNR_VERSION))
 	@cat $@
 
-build/%/cts.odb: build/%/placed.odb FORCE
+$(FLOW_ROOT)/%/cts.odb: $(FLOW_ROOT)/%/placed.odb FORCE
 	$(call stamped,$@,$< flow/cts.tcl $(call flow_common,$*),$(call stage_command,$*,cts),$(@D)/cts.log,$(PNR_VERSION))
 
-build/%/global_route.odb: build/%/cts.odb FORCE
+$(FLOW_ROOT)/%/global_route.odb: $(FLOW_ROOT)/%/cts.odb FORCE
 	$(call stamped,$@,$< flow/global_route.tcl $(call flow_common,$*),$(call stage_command,$*,global_route),$(@D)/global_route.log,$(PNR_VERSION))
 
-build/%/routed.odb: build/%/global_route.odb FORCE
+$(FLOW_ROOT)/%/routed.odb: $(FLOW_ROOT)/%/global_route.odb FORCE
 	$(call stamped,$@,$< flow/detail_route.tcl $(call flow_common,$*),$(call stage_command,$*,detail_route),$(@D)/detail_route.log,$(PNR_VERSION))
 
-build/%/final.odb: build/%/routed.odb FORCE
+$(FLOW_ROOT)/%/final.odb: $(FLOW_ROOT)/%/routed.odb FORCE
 	$(call stamped,$@,$< flow/finish.tcl $(call flow_common,$*),$(call stage_command,$*,finish),$(@D)/finish.log,$(PNR_VERSION))
 
-build/%/routed.rpt: build/%/final.odb FORCE
+$(FLOW_ROOT)/%/routed.rpt: $(FLOW_ROOT)/%/final.odb FORCE
 	$(call stamped,$@,$< flow/report_routed.tcl $(call flow_common,$*),$(call stage_command,$*,report_routed),$(@D)/report_routed.log,$(PNR_VERSION))
 	@cat $@
 
 # GDS with the cells' and partitions' own layouts
-build/%/final.gds: build/%/final.def $$(call partition_gds,$$*) FORCE
-	$(call stamped,$@,$< flow/stream.tcl flow/stream_gds.py $(call flow_common,$*) $(call partition_gds,$*) $(call partition_views,$*),LEVEL=$* timeout 900 tclsh flow/stream.tcl,$(@D)/stream.log,$(KLAYOUT_VERSION))
+$(FLOW_ROOT)/%/final.gds: $(FLOW_ROOT)/%/final.def $$(call partition_gds,$$*) FORCE
+	$(call stamped,$@,$< flow/stream.tcl flow/stream_gds.py $(call flow_common,$*) $(call partition_gds,$*) $(call partition_views,$*),$(call build_dir_setting,$*)LEVEL=$* timeout 900 tclsh flow/stream.tcl,$(@D)/stream.log,$(KLAYOUT_VERSION))
 
 # The DEF of each stage comes with its database.
-build/%.def: build/%.odb
+$(FLOW_ROOT)/%.def: $(FLOW_ROOT)/%.odb
 	@test -f $@ || { echo "$@ is missing: remove $< to run its stage again"; exit 1; }
 
 # abstract and timing views of a routed partition, one session a corner
-build/%/views/views.done: build/%/final.odb FORCE
+$(FLOW_ROOT)/%/views/views.done: $(FLOW_ROOT)/%/final.odb FORCE
 	$(call stamped,$@,$< flow/views.tcl $(call flow_common,$*),mkdir -p $(@D) && $(foreach corner,ss tt ff,CORNER=$(corner) $(call stage_command,$*,views) &&) touch $@,$(@D)/views.log,$(PNR_VERSION))
 
 $(foreach block,$(PARTITIONS),$(call view_files,$(block))): build/%: build/$$(firstword $$(subst /, ,$$*))/views/views.done
@@ -97,17 +100,17 @@ pins-%: build/%/synth.v
 	tclsh flow/pin_order.tcl $* $<
 
 # floorplan and scan check of a placed level
-check-floorplan-%: build/%/placed.def build/%/scan_swap.def
-	LEVEL=$* timeout 600 $(OPENROAD) -exit -no_init flow/check_floorplan.tcl
+check-floorplan-%: $(FLOW_ROOT)/%/placed.def $(FLOW_ROOT)/%/scan_swap.def
+	$(call build_dir_setting,$*)LEVEL=$* timeout 600 $(OPENROAD) -exit -no_init flow/check_floorplan.tcl
 
 .PHONY: place route images check-floorplan
-place-%: build/%/placed.rpt
+place-%: $(FLOW_ROOT)/%/placed.rpt
 	@true
 
 place: $(foreach level,$(PLACE_LEVELS),place-$(level))
 
 # routed database, report and GDS of a level
-route-%: build/%/routed.rpt build/%/final.gds
+route-%: $(FLOW_ROOT)/%/routed.rpt $(FLOW_ROOT)/%/final.gds
 	@true
 
 route: $(foreach level,$(PLACE_LEVELS),route-$(level))

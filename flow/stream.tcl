@@ -2,7 +2,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 set level $::env(LEVEL)
-set build_dir build/$level
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 source $flow_dir/platform.tcl
 source $flow_dir/$level.cfg.tcl
 
