@@ -369,6 +369,86 @@ A program must follow these rules, which the assembler checks:
 4. The reserved bits are zero and reserved codes are unused.
 5. Bank conflicts are legal. They cost cycles, and the scheduler avoids them.
 
+Revision B0
+-----------
+
+Revision A0 is the base RTL. Revision B0 adds two nested hardware loops and
+four auto-incrementing index registers to each tile, so that the solver's
+inner loop fits the control store. B0 has no new ports and the same outline
+and pins. It is kept as a patch to the frozen A0 RTL and testbench, and both
+revisions ship. The ring's ID register reads revision ``0xB0``.
+
+B0 gives the 13 reserved bits of the control word a meaning. Zero in all of
+them means no index register and no loop, so an A0 program runs unchanged on
+B0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 12
+     - loop end (E)
+   * - 11:9
+     - index select of the destination
+   * - 8:6
+     - index select of source A
+   * - 5:3
+     - index select of source B
+   * - 2:0
+     - index select of source C
+
+An index select of 0 names no register, and 1 to 4 name ``IX0`` to ``IX3``.
+Codes 5 to 7 are reserved and act as 0. For a field of kind 0, the operand
+address is the field's ten bits plus the named register, modulo 1,024. A
+field of kind 1 is not changed. Each index register has a stride, and when an
+instruction issues, every register that one of its selects names adds its
+stride once, however many fields name it. The sum is formed in D, so the bank
+checks and holds of that section act on it, and a register keeps its value
+while the instruction is held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Mnemonic
+     - Operation
+   * - 4
+     - ``LOOP``
+     - Open a loop of N iterations (bits 55:46, 1 to 1,023) whose body starts
+       at the next word.
+   * - 5
+     - ``SETX``
+     - ``IXn`` = base (bits 55:46), its stride = bits 9:0 as a two's
+       complement number, where n is bits 12:11.
+
+``LOOP`` and ``SETX`` take no operands, so their source fields name +0.0 like
+those of ``HALT``. Their bits 12:0 carry no selects, and bits that their
+operation does not use must be zero. A ``SETX`` acts at issue, so the next
+instruction already adds the new value.
+
+The first ``LOOP`` opens the outer loop and a ``LOOP`` inside its body opens
+the inner one, which runs to its end on every pass of the outer body. An
+instruction with E set ends the body of the innermost open loop. When it
+issues with iterations left, the next PC is the body's first word, like a
+taken branch and at no cost in cycles. At the last iteration the loop closes
+and the program goes on with the next word. E with no loop open does nothing.
+Reset and ``START`` close both loops and clear every index register and
+stride.
+
+B0 adds these program rules, which the assembler checks:
+
+6. Loops nest at most two deep, a ``LOOP`` with two loops open is never used,
+   and every loop body ends with exactly one word with E set. A body is
+   entered only through its ``LOOP`` and left only through its end.
+7. E is never set on a branch, ``HALT``, ``LOOP`` or ``SETX``, and a branch's
+   destination select is 0.
+8. Selects name registers only in fields of kind 0.
+
+Rule 1 applies on the loop's path back to the body's first word as on any
+other, with each operand taken at its indexed address, and the assembler
+follows the index registers through every iteration to check it.
+
 Reduction partition
 -------------------
 
