@@ -184,6 +184,40 @@ foreach pin $boundary {
 }
 result [expr {[llength $unsorted] == 0}] "$label: [expr {[llength $unsorted] == 0 ? "every partition port is in a class" : "ports in no class: [lrange $unsorted 0 4]"}]"
 
+# clock arrival at every register, by instance, in the SDC's unit (ps)
+set arrival [expr {$check eq "hold" ? "arrival_min_rise" : "arrival_max_rise"}]
+set register_arrival [dict create]
+set latencies [dict create]
+if {$clock_kind eq "propagated"} {
+  foreach clock [get_clocks *] {
+    foreach pin [all_registers -clock_pins -rise_clock $clock] {
+      set name [get_full_name $pin]
+      set instance [lindex [split $name /] 0]
+      set level [expr {$instance in $partitions ? $instance : "top"}]
+      set time [get_property $pin $arrival]
+      if {$time ne ""} {
+        dict set register_arrival [string range $name 0 [expr {[string last / $name] - 1}]] $time
+        dict lappend latencies [list [get_name $clock] $level] $time
+      }
+    }
+  }
+}
+
+proc instance_of {pin} {
+  set name [get_full_name $pin]
+  string range $name 0 [expr {[string last / $name] - 1}]
+}
+
+# The launching register's clock pin is the last pin of the clock network.
+proc launch_pin {path_end} {
+  set pins [lreverse [[$path_end path] pins]]
+  set first 0
+  while {$first < [llength $pins] - 1 && [sta::is_clock [lindex $pins [expr {$first + 1}]]]} {
+    incr first
+  }
+  lindex $pins $first
+}
+
 # worst path to every endpoint through each class of port
 set classes [dict create]
 foreach {class patterns} $class_ports {
@@ -196,29 +230,42 @@ foreach {class patterns} $class_ports {
     result 0 "$label, $class: no constrained path through [llength [dict get $class_pins $class]] ports"
     continue
   }
-  # Launch and capture clock arrivals, without the uncertainty that
-  # OpenSTA's own skew adds. Path ends live only until the next search, so
-  # only their figures are kept.
+  # Skew is the capturing register's clock arrival less the launching
+  # register's, both of the same kind (late at SS, early at FF), so the
+  # OCV derates between launch and capture are not counted as skew. Paths
+  # from or to a port have no register at one end and are left out. Path
+  # ends live only until the next search, so only their figures are kept.
   set worst_end ""
-  set skew_end ""
+  set skew_path ""
   set skew 0.0
+  set register_paths 0
   foreach path_end $ends {
     if {$worst_end eq "" || [$path_end slack] < [$worst_end slack]} {
       set worst_end $path_end
     }
-    set path_skew [expr {[$path_end target_clk_delay] - [$path_end source_clk_latency]}]
-    if {$skew_end eq "" || abs($path_skew) > abs($skew)} {
-      set skew_end $path_end
+    set launch [instance_of [launch_pin $path_end]]
+    set capture [instance_of [$path_end pin]]
+    if {![dict exists $register_arrival $launch] || ![dict exists $register_arrival $capture]} {
+      continue
+    }
+    incr register_paths
+    set path_skew [expr {[dict get $register_arrival $capture] - [dict get $register_arrival $launch]}]
+    if {$skew_path eq "" || abs($path_skew) > abs($skew)} {
+      set skew_path [crossing $path_end]
       set skew $path_skew
     }
   }
-  dict set classes $class [list $skew [crossing $skew_end]]
+  dict set classes $class [list $skew $skew_path $register_paths]
   result [expr {[$worst_end slack] >= 0}] \
     "$label, $class: [llength $ends] endpoints, worst slack [ps [$worst_end slack]] ps ([crossing $worst_end])"
 }
 
 # Clock latency by level and skew on boundary paths go to a report of their
-# own, which the targets check reads.
+# own, which the targets check reads. The skew limit is the S of the port
+# budgets, which holds for core-clock paths in functional mode. The ring and
+# shift budgets leave 3,750 and 1,750 ps over any skew, so their skew is
+# reported as a figure, and flat timing above checks their paths.
+set skew_classes {link chain band reset}
 set clock_report [open $::env(FLAT_CLOCK_REPORT) w]
 proc clock_result {ok text} {
   global clock_report
@@ -227,28 +274,22 @@ proc clock_result {ok text} {
 if {$clock_kind ne "propagated"} {
   clock_result 0 "$label: ideal clocks before the clock tree, so latency and skew are not measured"
 } else {
-  set arrival [expr {$check eq "hold" ? "arrival_min_rise" : "arrival_max_rise"}]
-  foreach clock [get_clocks *] {
-    set latencies [dict create]
-    foreach pin [all_registers -clock_pins -rise_clock $clock] {
-      set instance [lindex [split [get_full_name $pin] /] 0]
-      set level [expr {$instance in $partitions ? $instance : "top"}]
-      set time [get_property $pin $arrival]
-      if {$time ne ""} {
-        dict lappend latencies $level $time
-      }
-    }
-    dict for {level values} $latencies {
-      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-      set figure [format "FIGURE %s %s latency of %d registers in %s: min %.1f, mean %.1f, max %.1f ps" \
-        $label [get_name $clock] [llength $values] $level [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
-      puts $clock_report $figure
-    }
+  dict for {key values} $latencies {
+    lassign $key clock level
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts $clock_report [format "FIGURE %s %s latency of %d registers in %s: min %.1f, mean %.1f, max %.1f ps" \
+      $label $clock [llength $values] $level [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
   }
   dict for {class entry} $classes {
-    lassign $entry skew skew_path
-    clock_result [expr {abs($skew) * 1e12 <= $skew_limit}] \
-      "$label, $class: largest clock skew [ps $skew] ps, limit $skew_limit ps ($skew_path)"
+    lassign $entry skew skew_path register_paths
+    set text [format "%s, %s: largest clock skew %.1f ps over %d register-to-register paths" $label $class $skew $register_paths]
+    if {$register_paths == 0} {
+      clock_result 0 "$label, $class: no register-to-register path, so skew is not measured"
+    } elseif {$mode eq "func" && $class in $skew_classes} {
+      clock_result [expr {abs($skew) <= $skew_limit}] "$text, limit $skew_limit ps ($skew_path)"
+    } else {
+      puts $clock_report "FIGURE $text ($skew_path)"
+    }
   }
 }
 close $clock_report
