@@ -5,7 +5,9 @@ The plan was read against the requirements before design work, by readers who
 had no part in it, with concrete cases worked through it. Each row gives the
 failing case, its severity, the fix now in the specification and the test or run
 that covers it. Runs are named as in the testbench (``+test=NAME``). A cover
-marked "layout" is a report of the layout flow, not a simulation.
+marked "layout" is a report of the layout flow, not a simulation. Items B1 to
+B5 come from the same kind of reading of the specification's B0 section, with
+only the requirements and the specification, before the B0 RTL was final.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +166,37 @@ marked "layout" is a report of the layout flow, not a simulation.
      - One instruction takes at most ``LINK_FIFO_DEPTH`` words from one FIFO,
        and the assembler rejects more.
      - assembler reject case, ``links`` (the legal maximum)
+   * - B1
+     - ``SETX`` took its register number from bits 12:11, so ``SETX IX2`` set
+       E, and a sequencer that reads E without the opcode looped on the
+       ``SETX``.
+     - serious
+     - ``SETX`` takes n from bits 11:10, and bit 12 is E in every word.
+     - assembler rule 7 reject case, ``b0_loops`` (every register set)
+   * - B2
+     - An index sum over ten bits decides the bank, so the carry out of bit 7
+       reaches the bank checks, the source order and the omem enables on the
+       path from cmem's read data to the omem pins.
+     - serious
+     - The index adds to the offset only, modulo 256. Banks, checks and holds
+       come from the control word as on A0.
+     - layout: placed slack of that path on the B0 tile
+   * - B3
+     - ``LOOP`` with N = 0 was undefined and no rule rejected it.
+     - minor
+     - N = 0 is reserved, and rule 6 asks for 1 to 1,023.
+     - assembler rule 6 reject case
+   * - B4
+     - Read literally, "every body ends with exactly one word with E" rejects
+       every nested loop, whose outer body holds two such words.
+     - minor
+     - A body ends at the first word with E after its ``LOOP`` that does not
+       end a loop opened inside it.
+     - assembler rule 6 reject case, ``b0_loops`` (nested loops)
+   * - B5
+     - Rule 4 still made the B0 bits reserved, and a B0 program loaded into an
+       A0 tile runs ``LOOP`` and ``SETX`` as ``NOP`` without a sign.
+     - minor
+     - Rule 4 covers on B0 only what B0 leaves reserved. The loader reads the
+       tile's revision from its ``ID`` register.
+     - ``b0_loops`` (revision read from every tile)

@@ -240,7 +240,7 @@ Control word
    * - 23:13
      - source C
    * - 12:0
-     - reserved, must be zero
+     - reserved, must be zero (loop end and index selects on B0)
 
 .. list-table::
    :header-rows: 1
@@ -375,12 +375,16 @@ Revision B0
 Revision A0 is the base RTL. Revision B0 adds two nested hardware loops and
 four auto-incrementing index registers to each tile, so that the solver's
 inner loop fits the control store. B0 has no new ports and the same outline
-and pins. It is kept as a patch to the frozen A0 RTL and testbench, and both
-revisions ship. The ring's ID register reads revision ``0xB0``.
+and pins, and only the tile changes. It is kept as a patch to the frozen A0
+RTL and testbench, and both revisions ship. The ring's ``ID`` register of
+each tile reads revision ``0xB0``, and those of the top and the reduction
+partition read ``0xA0`` on both revisions.
 
 B0 gives the 13 reserved bits of the control word a meaning. Zero in all of
 them means no index register and no loop, so an A0 program runs unchanged on
-B0.
+B0. Opcodes 4 and 5 and these bits stay reserved on A0, so a B0 program must
+not be loaded into an A0 tile. The loader can read the revision from the
+tile's ``ID`` register before ``START``.
 
 .. list-table::
    :header-rows: 1
@@ -399,12 +403,15 @@ B0.
      - index select of source C
 
 An index select of 0 names no register, and 1 to 4 name ``IX0`` to ``IX3``.
-Codes 5 to 7 are reserved and act as 0. For a field of kind 0, the operand
-address is the field's ten bits plus the named register, modulo 1,024. A
-field of kind 1 is not changed. Each index register has a stride, and when an
-instruction issues, every register that one of its selects names adds its
-stride once, however many fields name it. The sum is formed in D, so the bank
-checks and holds of that section act on it, and a register keeps its value
+Codes 5 to 7 are reserved and act as 0. Each index register holds an 8-bit
+offset and an 8-bit stride. For a field of kind 0, the register is added to
+the field's offset, bits 7:0, modulo 256, and the bank, bits 9:8, is taken
+from the field as it stands. The bank of every access, and so every bank
+check and hold, therefore follows from the control word as on A0, and the
+adder feeds only the offset going to the omem address pins. A field of kind 1
+and a branch target are never changed. When an instruction other than
+``LOOP`` and ``SETX`` issues, every register that one of its selects names
+adds its stride once, however many fields name it. A register keeps its value
 while the instruction is held.
 
 .. list-table::
@@ -419,13 +426,14 @@ while the instruction is held.
        at the next word.
    * - 5
      - ``SETX``
-     - ``IXn`` = base (bits 55:46), its stride = bits 9:0 as a two's
-       complement number, where n is bits 12:11.
+     - ``IXn`` = offset (bits 53:46), its stride = bits 7:0 as a two's
+       complement number, where n is bits 11:10.
 
 ``LOOP`` and ``SETX`` take no operands, so their source fields name +0.0 like
-those of ``HALT``. Their bits 12:0 carry no selects, and bits that their
-operation does not use must be zero. A ``SETX`` acts at issue, so the next
-instruction already adds the new value.
+those of ``HALT``. Bit 12 is E in every word, so it is zero in ``LOOP`` and
+``SETX``, and the bits that their operation does not use are zero. A ``SETX``
+acts at issue, so the next instruction already adds the new value. N = 0 is
+reserved.
 
 The first ``LOOP`` opens the outer loop and a ``LOOP`` inside its body opens
 the inner one, which runs to its end on every pass of the outer body. An
@@ -433,21 +441,26 @@ instruction with E set ends the body of the innermost open loop. When it
 issues with iterations left, the next PC is the body's first word, like a
 taken branch and at no cost in cycles. At the last iteration the loop closes
 and the program goes on with the next word. E with no loop open does nothing.
-Reset and ``START`` close both loops and clear every index register and
-stride.
+The PC wraps from 511 to 0 as on A0, also for a body's first word. Reset and
+``START`` close both loops and clear every index register and stride.
+``HALT`` may stand in a body, and the loops stay open until the next
+``START``.
 
-B0 adds these program rules, which the assembler checks:
+On B0, rule 4 covers only the bits and codes that B0 leaves reserved. B0 adds
+these program rules, which the assembler checks:
 
-6. Loops nest at most two deep, a ``LOOP`` with two loops open is never used,
-   and every loop body ends with exactly one word with E set. A body is
-   entered only through its ``LOOP`` and left only through its end.
-7. E is never set on a branch, ``HALT``, ``LOOP`` or ``SETX``, and a branch's
-   destination select is 0.
+6. Loops nest at most two deep, so a ``LOOP`` is never used with two loops
+   open, and N is 1 to 1,023. A body ends at the first word with E after its
+   ``LOOP`` that does not end a loop opened inside it. A body is entered only
+   through its ``LOOP`` and left only through its end or a ``HALT``.
+7. E is never set on a branch, ``HALT``, ``LOOP`` or ``SETX``, and the
+   selects of a branch and of ``HALT`` are 0.
 8. Selects name registers only in fields of kind 0.
 
 Rule 1 applies on the loop's path back to the body's first word as on any
-other, with each operand taken at its indexed address, and the assembler
-follows the index registers through every iteration to check it.
+other, with each operand taken at its indexed address. The assembler follows
+the index registers along every path, starting from the zeros that ``START``
+leaves.
 
 Reduction partition
 -------------------
