@@ -98,3 +98,12 @@ fix. Timing is at SS (setup) and FF (hold) with the specification's derates.
      - 0
      - see R04
      - 3,198.1
+   * - R05
+     - ``cluster``
+     - whole sign-off
+     - +14.7
+     - 0
+     - +17.9
+     - 0
+     - 0
+     - 3,198.1

@@ -1,4 +1,20 @@
 name,figure,value
+cluster,bench_reduce_cycles,7
+cluster,bench_step_cycles,14
+cluster,bench_tile_issue_pct,86
+cluster,cell_area_um2,3198.14
+cluster,core_area_um2,52382.1
+cluster,die_area_um2,53016
+cluster,excepted_endpoints,148
+cluster,exceptions,14
+cluster,hold_slack_ns,0.017911
+cluster,max_delays_ns,1.111
+cluster,period_ns,1.111
+cluster,power_mw,115.227
+cluster,setup_slack_ns,0.014677
+cluster,synth_cells,11176
+cluster,timed_endpoints,20428
+cluster,wire_length_um,230654
 pe_tile,bench_reduce_cycles,7
 pe_tile,bench_step_cycles,14
 pe_tile,bench_tile_issue_pct,86
