@@ -412,7 +412,10 @@ adder feeds only the offset going to the omem address pins. A field of kind 1
 and a branch target are never changed. When an instruction other than
 ``LOOP`` and ``SETX`` issues, every register that one of its selects names
 adds its stride once, however many fields name it. A register keeps its value
-while the instruction is held.
+while the instruction is held. Two sources take one access when their fields
+and selects are equal. Sources whose indexed addresses happen to be equal
+otherwise take an access each, which costs a cycle and keeps the index adder
+off the hold decision.
 
 .. list-table::
    :header-rows: 1
@@ -441,7 +444,7 @@ instruction with E set ends the body of the innermost open loop. When it
 issues with iterations left, the next PC is the body's first word, like a
 taken branch and at no cost in cycles. At the last iteration the loop closes
 and the program goes on with the next word. E with no loop open does nothing.
-The PC wraps from 511 to 0 as on A0, also for a body's first word. Reset and
+Reset and
 ``START`` close both loops and clear every index register and stride.
 ``HALT`` may stand in a body, and the loops stay open until the next
 ``START``.
@@ -453,14 +456,15 @@ these program rules, which the assembler checks:
    open, and N is 1 to 1,023. A body ends at the first word with E after its
    ``LOOP`` that does not end a loop opened inside it. A body is entered only
    through its ``LOOP`` and left only through its end or a ``HALT``.
-7. E is never set on a branch, ``HALT``, ``LOOP`` or ``SETX``, and the
-   selects of a branch and of ``HALT`` are 0.
+7. E is set only on the last word of a body, never on a branch, ``HALT``,
+   ``LOOP`` or ``SETX``, and the selects of a branch and of ``HALT`` are 0.
 8. Selects name registers only in fields of kind 0.
 
 Rule 1 applies on the loop's path back to the body's first word as on any
 other, with each operand taken at its indexed address. The assembler follows
-the index registers along every path, starting from the zeros that ``START``
-leaves.
+the loop counters and index registers along every path, from the zeros that
+``START`` leaves, and takes each branch on the sign flag both ways. It rejects
+a program whose walk passes its limit of 2,000,000 steps.
 
 Reduction partition
 -------------------

@@ -74,6 +74,23 @@ SHIFT_C = PKG["SRC_C_LSB"]
 FIELD_MASK = (1 << PKG["FIELD_BITS"]) - 1
 RESERVED_MASK = (1 << SHIFT_C) - 1
 
+# B0 stepping
+# The tree's package is A0's, so the B0 opcodes and the fields in bits 12:0
+# are constants here.
+REVISIONS = ("A0", "B0")
+REVISION_IDS = {"A0": 0xA0, "B0": 0xB0}
+OP_LOOP = 4
+OP_SETX = 5
+BIT_END = 12
+SELECT_SHIFTS = (("D", 9), ("A", 6), ("B", 3), ("C", 0))
+INDEX_REGISTERS = 4
+INDEX_NAMES = ["ix%d" % register for register in range(INDEX_REGISTERS)]
+LOOP_DEPTH = 2
+COUNT_MAX = 1023
+OFFSET_WORDS = 256
+STRIDE_MIN = -128
+STRIDE_MAX = 127
+
 
 class AsmError(Exception):
     pass
@@ -95,18 +112,44 @@ class Instruction:
         self.b = (word >> SHIFT_B) & FIELD_MASK
         self.c = (word >> SHIFT_C) & FIELD_MASK
         self.reserved = word & RESERVED_MASK
+        self.end = (word >> BIT_END) & 1
+        self.selects = {position: (word >> shift) & 7 for position, shift in SELECT_SHIFTS}
 
     @property
     def target(self):
         return self.dest & 0x1FF
 
+    # LOOP and SETX operands
+    @property
+    def count(self):
+        return self.dest & 0x3FF
+
+    @property
+    def index_register(self):
+        return (self.word >> 10) & 3
+
+    @property
+    def base(self):
+        return self.dest & 0xFF
+
+    @property
+    def stride(self):
+        value = self.word & 0xFF
+        return value - 0x100 if value & 0x80 else value
+
+    def field(self, position):
+        return {"D": self.dest, "A": self.a, "B": self.b, "C": self.c}[position]
+
+    def source_positions(self):
+        if self.opcode in (OP_FMA, OP_FMAS):
+            return "ABC"
+        if self.opcode == OP_DIV:
+            return "AB"
+        return ""
+
     def sources(self):
         """Source fields that the operation reads, in the order A, B, C."""
-        if self.opcode in (OP_FMA, OP_FMAS):
-            return [self.a, self.b, self.c]
-        if self.opcode == OP_DIV:
-            return [self.a, self.b]
-        return []
+        return [self.field(position) for position in self.source_positions()]
 
     def all_sources(self):
         return [self.a, self.b, self.c]
@@ -147,6 +190,26 @@ class Instruction:
     def is_multiply_add(self):
         return self.opcode in ARITHMETIC
 
+    # B0 index registers
+
+    def named_registers(self):
+        """Index registers that step when the instruction issues on B0."""
+        if self.opcode in (OP_LOOP, OP_SETX):
+            return []
+        return sorted({select - 1 for select in self.selects.values() if 1 <= select <= INDEX_REGISTERS})
+
+    def address(self, position, index_values):
+        """The field at position with its index register added to the offset, as B0 forms it."""
+        field = self.field(position)
+        select = self.selects[position]
+        if field & KIND or not 1 <= select <= INDEX_REGISTERS or self.opcode in (OP_LOOP, OP_SETX) \
+                or self.opcode in BRANCHES:
+            return field
+        return indexed_address(field, index_values[select - 1])
+
+    def indexed_sources(self, index_values):
+        return [self.address(position, index_values) for position in self.source_positions()]
+
     def successors(self, address):
         if self.opcode == OP_HALT:
             return []
@@ -157,14 +220,39 @@ class Instruction:
         return [address + 1]
 
 
-def encode(opcode, dest=FIELD_NONE, a=FIELD_ZERO, b=FIELD_ZERO, c=FIELD_ZERO, np=0, nc=0, pop=0):
-    return ((opcode << SHIFT_OPCODE) | (nc << BIT_NC) | (np << BIT_NP) | (pop << BIT_POP)
-            | (dest << SHIFT_D) | (a << SHIFT_A) | (b << SHIFT_B) | (c << SHIFT_C))
+def indexed_address(field, offset):
+    """The bank comes from the field, and only its offset adds the register, modulo 256."""
+    return (field & ~(OFFSET_WORDS - 1)) | ((field + offset) % OFFSET_WORDS)
 
 
-def format_field(field, destination=False):
+def encode(opcode, dest=FIELD_NONE, a=FIELD_ZERO, b=FIELD_ZERO, c=FIELD_ZERO, np=0, nc=0, pop=0,
+           end=0, selects=(0, 0, 0, 0)):
+    word = ((opcode << SHIFT_OPCODE) | (nc << BIT_NC) | (np << BIT_NP) | (pop << BIT_POP)
+            | (dest << SHIFT_D) | (a << SHIFT_A) | (b << SHIFT_B) | (c << SHIFT_C) | (end << BIT_END))
+    for (_, shift), select in zip(SELECT_SHIFTS, selects):
+        word |= select << shift
+    return word
+
+
+def encode_loop(count, pop=0, end=0):
+    return encode(OP_LOOP, dest=count, pop=pop, end=end)
+
+
+def encode_setx(register, base, stride, pop=0, end=0):
+    return encode(OP_SETX, dest=base, pop=pop, end=end) | (register << 10) | (stride & 0xFF)
+
+
+def format_select(select):
+    if not select:
+        return ""
+    if select <= INDEX_REGISTERS:
+        return "+ix%d" % (select - 1)
+    return "+select%d" % select
+
+
+def format_field(field, destination=False, select=0):
     if not field & KIND:
-        return "r[0x%03x]" % field
+        return "r[0x%03x%s]" % (field, format_select(select))
     code = field & 0xF
     tag = (field >> 8) & 3
     if code in LINK_NAMES:
@@ -181,22 +269,34 @@ def format_field(field, destination=False):
         name = "port%d" % code
     if destination and tag:
         name += ":%d" % tag
-    return name
+    return name + format_select(select)
 
 
-def disassemble(word):
+def disassemble(word, revision="A0"):
     inst = Instruction(word)
+    b0 = revision == "B0"
+    if b0 and inst.opcode == OP_LOOP:
+        return "loop     %d" % inst.count
+    if b0 and inst.opcode == OP_SETX:
+        return "setx%s ix%d, 0x%02x, %d" % (".end    " if inst.end else "    ", inst.index_register, inst.base,
+                                           inst.stride)
     name = MNEMONICS.get(inst.opcode, "op%d" % inst.opcode)
     if inst.pop:
         name += ".pop"
+    if b0 and inst.end:
+        name += ".end"
+
+    def operand(position, destination=False):
+        return format_field(inst.field(position), destination, inst.selects[position] if b0 else 0)
+
     if inst.opcode in BRANCHES:
-        return "%-8s %d" % (name, inst.target)
+        return "%-8s %d%s" % (name, inst.target, format_select(inst.selects["D"]) if b0 else "")
     if inst.opcode in (OP_FMA, OP_FMAS):
-        a = ("-" if inst.np else "") + format_field(inst.a)
-        c = ("-" if inst.nc else "") + format_field(inst.c)
-        return "%-8s %s, %s, %s, %s" % (name, format_field(inst.dest, True), a, format_field(inst.b), c)
+        a = ("-" if inst.np else "") + operand("A")
+        c = ("-" if inst.nc else "") + operand("C")
+        return "%-8s %s, %s, %s, %s" % (name, operand("D", True), a, operand("B"), c)
     if inst.opcode == OP_DIV:
-        return "%-8s %s, %s, %s" % (name, format_field(inst.dest, True), format_field(inst.a), format_field(inst.b))
+        return "%-8s %s, %s, %s" % (name, operand("D", True), operand("A"), operand("B"))
     return name
 
 
@@ -205,12 +305,13 @@ def disassemble(word):
 class Program:
     """An assembled program: control words, operand data and symbols."""
 
-    def __init__(self):
+    def __init__(self, revision="A0"):
         self.code = {}
         self.data = {}
         self.labels = {}
         self.symbols = {}
         self.name = ""
+        self.revision = revision
 
     def words(self):
         return [self.code[address].word if address in self.code else 0 for address in range(CMEM_WORDS)]
@@ -227,14 +328,21 @@ def parse_int(text):
 
 
 class Parser:
-    def __init__(self, source_name):
+    def __init__(self, source_name, revision="A0"):
+        if revision not in REVISIONS:
+            raise AsmError("unknown revision %r" % revision)
         self.source_name = source_name
-        self.program = Program()
+        self.revision = revision
+        self.program = Program(revision)
         self.program.name = source_name
         self.pending = []
 
     def fail(self, line, message):
         raise AsmError("%s:%d: %s" % (self.source_name, line, message))
+
+    def need_b0(self, line, what):
+        if self.revision != "B0":
+            self.fail(line, "%s belongs to revision B0, assemble with --revision B0" % what)
 
     def value(self, line, text):
         text = text.strip()
@@ -253,15 +361,29 @@ class Parser:
             self.fail(line, "omem address out of range: %r" % text)
         return value
 
+    def indexed_address(self, line, text):
+        """Return (address, select) of the inside of r[...]."""
+        terms = [term.strip() for term in text.split("+")]
+        registers = [term for term in terms if term.lower() in INDEX_NAMES]
+        if not registers:
+            return self.address(line, text), 0
+        self.need_b0(line, "an index register")
+        if len(registers) > 1:
+            self.fail(line, "one index register per operand: r[%s]" % text)
+        rest = "+".join(term for term in terms if term.lower() not in INDEX_NAMES)
+        address = self.address(line, rest) if rest else 0
+        return address, INDEX_NAMES.index(registers[0].lower()) + 1
+
     def operand(self, line, text, destination=False):
-        """Return (field, negated)."""
+        """Return (field, negated, select)."""
         text = text.strip()
         negated = text.startswith("-")
         if negated:
             text = text[1:].strip()
         match = re.fullmatch(r"r\[(.+)\]", text)
         if match:
-            return self.address(line, match.group(1)), negated
+            address, select = self.indexed_address(line, match.group(1))
+            return address, negated, select
         name, _, tag_text = text.partition(":")
         name = name.strip()
         tag = 0
@@ -272,28 +394,36 @@ class Parser:
             if not 0 <= tag <= 3:
                 self.fail(line, "tag out of range: %r" % text)
         if name in PORT_LINK:
-            return KIND | (tag << 8) | PORT_LINK[name], negated
+            return KIND | (tag << 8) | PORT_LINK[name], negated, 0
         if destination:
             if name == "psum":
-                return KIND | (tag << 8) | PORT_PSUM, negated
+                return KIND | (tag << 8) | PORT_PSUM, negated, 0
             if name == "none":
-                return FIELD_NONE, negated
+                return FIELD_NONE, negated, 0
         else:
             if name == "bcast":
-                return KIND | PORT_BCAST, negated
+                return KIND | PORT_BCAST, negated, 0
             if name in ("zero", "0.0"):
-                return FIELD_ZERO, negated
+                return FIELD_ZERO, negated, 0
             if name in ("one", "1.0"):
-                return FIELD_ONE, negated
+                return FIELD_ONE, negated, 0
         if name in self.program.symbols:
-            return self.address(line, name), negated
+            return self.address(line, name), negated, 0
         self.fail(line, "unknown %s operand: %r" % ("destination" if destination else "source", text))
 
     def instruction(self, line, mnemonic, operand_text, text):
-        pop = 0
-        if mnemonic.endswith(".pop"):
-            pop = 1
-            mnemonic = mnemonic[:-4]
+        # split the suffixes off the mnemonic
+        base, *suffixes = mnemonic.split(".")
+        pop = end = 0
+        for suffix in suffixes:
+            if suffix == "pop" and not pop:
+                pop = 1
+            elif suffix == "end" and not end:
+                self.need_b0(line, "the loop end .end")
+                end = 1
+            else:
+                self.fail(line, "unknown mnemonic %r" % mnemonic)
+        mnemonic = base
         operands = [item.strip() for item in operand_text.split(",")] if operand_text.strip() else []
 
         def expect(count):
@@ -301,10 +431,10 @@ class Parser:
                 self.fail(line, "%s takes %d operands, got %d" % (mnemonic, count, len(operands)))
 
         def plain(field_text, destination=False):
-            field, negated = self.operand(line, field_text, destination)
+            field, negated, select = self.operand(line, field_text, destination)
             if negated:
                 self.fail(line, "operand cannot be negated here: %r" % field_text)
-            return field
+            return field, select
 
         if mnemonic in ("fma", "fmas", "mul", "add", "mov"):
             opcode = OPCODES["fmas" if mnemonic == "fmas" else "fma"]
@@ -321,23 +451,47 @@ class Parser:
             else:
                 expect(2)
                 dest_text, a_text, b_text, c_text = operands + ["one", "zero"]
-            dest = plain(dest_text, True)
-            a, negate_a = self.operand(line, a_text)
-            b, negate_b = self.operand(line, b_text)
-            c, nc = self.operand(line, c_text)
+            dest, select_d = plain(dest_text, True)
+            a, negate_a, select_a = self.operand(line, a_text)
+            b, negate_b, select_b = self.operand(line, b_text)
+            c, nc, select_c = self.operand(line, c_text)
             if negate_a and negate_b:
                 self.fail(line, "negate A or B, not both")
-            return encode(opcode, dest, a, b, c, np=int(negate_a or negate_b), nc=int(nc), pop=pop)
+            return encode(opcode, dest, a, b, c, np=int(negate_a or negate_b), nc=int(nc), pop=pop, end=end,
+                          selects=(select_d, select_a, select_b, select_c))
         if mnemonic == "div":
             expect(3)
-            return encode(OP_DIV, plain(operands[0], True), plain(operands[1]), plain(operands[2]), pop=pop)
+            dest, select_d = plain(operands[0], True)
+            a, select_a = plain(operands[1])
+            b, select_b = plain(operands[2])
+            return encode(OP_DIV, dest, a, b, pop=pop, end=end, selects=(select_d, select_a, select_b, 0))
         if mnemonic in ("jmp", "brn", "brp"):
             expect(1)
             self.pending.append((self.location, line, operands[0]))
-            return encode(OPCODES[mnemonic], 0, pop=pop)
+            return encode(OPCODES[mnemonic], 0, pop=pop, end=end)
         if mnemonic in ("nop", "halt"):
             expect(0)
-            return encode(OPCODES[mnemonic], pop=pop)
+            return encode(OPCODES[mnemonic], pop=pop, end=end)
+        if mnemonic == "loop":
+            self.need_b0(line, "loop")
+            expect(1)
+            count = self.value(line, operands[0])
+            if not 1 <= count <= COUNT_MAX:
+                self.fail(line, "loop count %d outside 1 to %d" % (count, COUNT_MAX))
+            return encode_loop(count, pop, end)
+        if mnemonic == "setx":
+            self.need_b0(line, "setx")
+            expect(3)
+            register = operands[0].lower()
+            if register not in INDEX_NAMES:
+                self.fail(line, "not an index register: %r" % operands[0])
+            base = self.value(line, operands[1])
+            if not 0 <= base < OFFSET_WORDS:
+                self.fail(line, "offset %d outside 0 to %d" % (base, OFFSET_WORDS - 1))
+            stride = self.value(line, operands[2])
+            if not STRIDE_MIN <= stride <= STRIDE_MAX:
+                self.fail(line, "stride %d outside %d to %d" % (stride, STRIDE_MIN, STRIDE_MAX))
+            return encode_setx(INDEX_NAMES.index(register), base, stride, pop, end)
         self.fail(line, "unknown mnemonic %r" % mnemonic)
 
     def data_values(self, line, directive, text):
@@ -388,7 +542,7 @@ class Parser:
                 name, _, value = rest.partition(",")
                 name = name.strip()
                 if not re.fullmatch(r"[A-Za-z_]\w*", name) or name in PORT_LINK or name in (
-                        "bcast", "psum", "zero", "one", "none"):
+                        "bcast", "psum", "zero", "one", "none") or name.lower() in INDEX_NAMES:
                     self.fail(number, "bad symbol name %r" % name)
                 self.program.symbols[name] = self.value(number, value)
             elif head == ".org":
@@ -436,20 +590,20 @@ class Parser:
         return self.program
 
 
-def assemble(text, source_name="<input>"):
-    return Parser(source_name).parse(text)
+def assemble(text, source_name="<input>", revision="A0"):
+    return Parser(source_name, revision).parse(text)
 
 
-def assemble_file(path):
+def assemble_file(path, revision="A0"):
     with open(path) as handle:
-        return assemble(handle.read(), path)
+        return assemble(handle.read(), path, revision)
 
 
-def from_words(words, source_name="<words>"):
-    program = Program()
+def from_words(words, source_name="<words>", revision="A0"):
+    program = Program(revision)
     program.name = source_name
     for address, word in enumerate(words):
-        program.code[address] = Instruction(word, address + 1, disassemble(word))
+        program.code[address] = Instruction(word, address + 1, disassemble(word, revision))
     return program
 
 
@@ -472,9 +626,13 @@ class Report:
         self.notes.append("%s:%d: %s (cmem %d)" % (self.name, inst.line, message, address))
 
 
-def check_encoding(report, address, inst):
+def check_encoding(report, address, inst, revision="A0"):
     """Rule 4: reserved bits zero and reserved codes unused."""
-    if inst.reserved:
+    if revision == "B0":
+        check_encoding_b0(report, address, inst)
+        if inst.opcode in (OP_LOOP, OP_SETX):
+            return
+    elif inst.reserved:
         report.violation(4, inst, address, "reserved bits 12:0 are 0x%04x" % inst.reserved)
     if inst.opcode not in MNEMONICS:
         report.violation(4, inst, address, "reserved opcode %d" % inst.opcode)
@@ -497,6 +655,107 @@ def check_encoding(report, address, inst):
     if inst.opcode not in (OP_FMA, OP_FMAS) and (inst.np or inst.nc):
         if inst.opcode != OP_DIV:
             report.violation(4, inst, address, "negate flags set on %s" % MNEMONICS[inst.opcode])
+
+
+def check_encoding_b0(report, address, inst):
+    """Rule 4 on the B0 fields: LOOP and SETX words and the reserved selects."""
+    if inst.opcode in (OP_LOOP, OP_SETX):
+        name = "LOOP" if inst.opcode == OP_LOOP else "SETX"
+        for position, field in zip("ABC", inst.all_sources()):
+            if field != FIELD_ZERO:
+                report.violation(4, inst, address, "unused source %s must name the constant +0.0" % position)
+        if inst.np or inst.nc or inst.pop:
+            report.violation(4, inst, address, "flag bits 59:57 set on %s" % name)
+        if inst.opcode == OP_LOOP:
+            if inst.dest & KIND:
+                report.violation(4, inst, address, "bit 56 of LOOP must be zero")
+            if inst.reserved & ~(1 << BIT_END):
+                report.violation(4, inst, address, "bits 11:0 of LOOP must be zero")
+        else:
+            if inst.dest & ~0xFF:
+                report.violation(4, inst, address, "bits 56:54 of SETX must be zero")
+            if inst.word & 0x300:
+                report.violation(4, inst, address, "bits 9:8 of SETX must be zero")
+        return
+    for position, select in inst.selects.items():
+        if select > INDEX_REGISTERS:
+            report.violation(4, inst, address, "reserved index select %d in %s" % (select, position))
+
+
+def check_selects(report, address, inst):
+    """Rules 6 to 8 on one word: the LOOP count, and where E and the selects may stand."""
+    if inst.opcode in (OP_LOOP, OP_SETX):
+        name = "LOOP" if inst.opcode == OP_LOOP else "SETX"
+        if inst.end:
+            report.violation(7, inst, address, "E set on %s" % name)
+        if inst.opcode == OP_LOOP and inst.count == 0:
+            report.violation(6, inst, address, "LOOP count 0, it must be 1 to %d" % COUNT_MAX)
+        return
+    if inst.opcode in BRANCHES or inst.opcode == OP_HALT:
+        name = MNEMONICS[inst.opcode].upper()
+        if inst.end:
+            report.violation(7, inst, address, "E set on %s" % name)
+        for position, select in inst.selects.items():
+            if select:
+                report.violation(7, inst, address, "%s with select %d in %s" % (name, select, position))
+        return
+    for position in "DABC":
+        select = inst.selects[position]
+        if 1 <= select <= INDEX_REGISTERS and inst.field(position) & KIND:
+            report.violation(8, inst, address, "%s names ix%d in a field of kind 1 (0x%03x)"
+                             % (position, select - 1, inst.field(position)))
+
+
+def ends_loop(inst):
+    return bool(inst.end) and inst.opcode not in BRANCHES + (OP_HALT, OP_LOOP, OP_SETX)
+
+
+def loop_context(report, code):
+    """Rule 6 by address: return the loops open at each word, outer first."""
+    context = {}
+    open_loops = []
+    for address in range(CMEM_WORDS):
+        context[address] = tuple(open_loops)
+        inst = code.get(address)
+        if inst is None:
+            continue
+        if inst.opcode == OP_LOOP:
+            if len(open_loops) == LOOP_DEPTH:
+                report.violation(6, inst, address, "LOOP with %d loops open" % LOOP_DEPTH)
+            else:
+                open_loops.append(address)
+        elif ends_loop(inst):
+            if open_loops:
+                open_loops.pop()
+            else:
+                report.violation(6, inst, address, "E set with no loop body open")
+    for loop in open_loops:
+        report.violation(6, code[loop], loop, "loop body has no word with E set")
+    return context
+
+
+def check_loops(report, code, reachable, entry):
+    """Rule 6 on every path: bodies are entered through their LOOP and left through their end or a HALT."""
+    context = loop_context(report, code)
+    if context[entry]:
+        report.violation(6, None, entry, "execution starts inside the body of the loop at cmem %d"
+                         % context[entry][-1])
+    for address in sorted(reachable):
+        inst = code.get(address)
+        if inst is None:
+            continue
+        here = context[address]
+        if inst.opcode not in BRANCHES:
+            continue
+        there = context[inst.target]
+        for loop in here:
+            if loop not in there:
+                report.violation(6, inst, address, "branch to cmem %d leaves the body of the loop at cmem %d"
+                                 % (inst.target, loop))
+        for loop in there:
+            if loop not in here:
+                report.violation(6, inst, address, "branch to cmem %d enters the body of the loop at cmem %d"
+                                 % (inst.target, loop))
 
 
 def check_fifo_words(report, address, inst, depth):
@@ -528,6 +787,133 @@ def check_latency(report, code):
             frontier = following
 
 
+# The B0 walk runs the program's control flow without its data: loop
+# counters, index registers and strides are exact, and each branch on the
+# sign flag is taken both ways. A state is the PC with those registers. At
+# branch targets the walk merges, for each state, the words written in the
+# last L - 1 instructions by distance, and stops once a state comes back with
+# nothing new.
+WALK_LIMIT = 2_000_000
+
+
+def loop_position(loops):
+    return "".join(", pass %d of %d of the loop at cmem %d" % (count - left + 1, count, start - 1)
+                   for start, count, left in loops)
+
+
+def walk_table(code):
+    """Each word's indexed reads and write, stepped registers and kind of next PC."""
+    table = {}
+    for address, inst in code.items():
+        def indexed(position):
+            select = inst.selects[position]
+            return inst.field(position), select - 1 if 1 <= select <= INDEX_REGISTERS else -1
+
+        reads = tuple(indexed(position) for position in inst.source_positions()
+                      if not inst.field(position) & KIND)
+        write = indexed("D") if inst.writes() is not None else None
+        if inst.opcode in (OP_HALT, OP_JMP, OP_LOOP, OP_SETX):
+            flow = inst.opcode
+        elif inst.opcode in (OP_BRN, OP_BRP):
+            flow = OP_BRN
+        elif ends_loop(inst):
+            flow = "end"
+        else:
+            flow = None
+        table[address] = (reads, write, tuple(inst.named_registers()), flow)
+    return table
+
+
+def walk_b0(report, code, entry):
+    """Rule 1 on every path with the index registers at each step."""
+    table = walk_table(code)
+
+    # Every cycle of states passes a branch target, because loop counters
+    # only count down between one LOOP and the next, so merging there ends
+    # the walk.
+    joins = {entry} | {inst.target for inst in code.values() if inst.opcode in BRANCHES}
+    merged = {}
+    flagged = set()
+    steps = 0
+    empty = (frozenset(),) * (LATENCY - 1)
+    pending = [(entry, (), (0,) * INDEX_REGISTERS, (0,) * INDEX_REGISTERS, empty)]
+    while pending:
+        pc, loops, index, strides, window = pending.pop()
+        while pc in table:
+            reads, write, named, flow = table[pc]
+
+            # merge at a join and stop when nothing is new
+            if pc in joins:
+                key = (pc, loops, index, strides)
+                known = merged.get(key)
+                if known is not None:
+                    window = tuple(old | new for old, new in zip(known, window))
+                    if window == known:
+                        break
+                merged[key] = window
+            steps += 1
+            if steps > WALK_LIMIT:
+                report.violation(1, None, None, "not checked, the walk of the index registers passed %d "
+                                 "instructions" % WALK_LIMIT)
+                return
+
+            # reads against the writes of the last L - 1 instructions
+            addresses = [field if select < 0 else indexed_address(field, index[select]) for field, select in reads]
+            for distance, writes in enumerate(window, 1):
+                for written, producer in writes:
+                    if written in addresses and (producer, pc) not in flagged:
+                        flagged.add((producer, pc))
+                        report.violation(1, code[pc], pc, "reads r[0x%03x] %d instruction%s after its write at "
+                                         "line %d (cmem %d)%s, L is %d"
+                                         % (written, distance, "s" if distance > 1 else "", code[producer].line,
+                                            producer, loop_position(loops), LATENCY))
+            if write is None:
+                window = (frozenset(),) + window[:-1]
+            else:
+                field, select = write
+                written = field if select < 0 else indexed_address(field, index[select])
+                window = (frozenset([(written, pc)]),) + window[:-1]
+
+            # step the index registers
+            if flow == OP_SETX:
+                inst = code[pc]
+                register = inst.index_register
+                index = index[:register] + (inst.base,) + index[register + 1:]
+                strides = strides[:register] + (inst.stride,) + strides[register + 1:]
+            elif named:
+                stepped = list(index)
+                for register in named:
+                    stepped[register] = (stepped[register] + strides[register]) % OFFSET_WORDS
+                index = tuple(stepped)
+
+            # next PC
+            if flow is None or flow == OP_SETX:
+                pc += 1
+            elif flow == OP_HALT:
+                break
+            elif flow == OP_JMP:
+                pc = code[pc].target
+            elif flow == OP_BRN:
+                pending.append((code[pc].target, loops, index, strides, window))
+                pc += 1
+            elif flow == OP_LOOP:
+                if len(loops) == LOOP_DEPTH:
+                    break
+                count = code[pc].count
+                loops = loops + ((pc + 1, count, count),)
+                pc += 1
+            elif loops:
+                start, count, left = loops[-1]
+                if left > 1:
+                    loops = loops[:-1] + ((start, count, left - 1),)
+                    pc = start
+                else:
+                    loops = loops[:-1]
+                    pc += 1
+            else:
+                pc += 1
+
+
 def check_paths(report, code, entry):
     """Every reachable instruction exists and every branch target is code."""
     seen = set()
@@ -548,27 +934,44 @@ def check_paths(report, code, entry):
     return seen
 
 
-def check_banks(report, code):
+def bank_extra(inst, revision="A0"):
+    """Extra read cycles of one word. On B0 the bank and the words come from the control word."""
+    banks = {}
+    for position in inst.source_positions():
+        field = inst.field(position)
+        if not field & KIND:
+            select = inst.selects[position] if revision == "B0" and inst.selects[position] <= INDEX_REGISTERS else 0
+            banks.setdefault(field >> 8, set()).add((field, select))
+    return sum(len(words) - 1 for words in banks.values())
+
+
+def check_banks(report, code, revision="A0"):
     """Rule 5: bank conflicts are legal, so they are only reported."""
     extra_total = 0
     for address, inst in sorted(code.items()):
-        banks = {}
-        for field in inst.reads():
-            banks.setdefault(field >> 8, set()).add(field)
-        extra = sum(len(words) - 1 for words in banks.values())
+        extra = bank_extra(inst, revision)
         if extra:
             extra_total += extra
             report.note(inst, address, "bank conflict, %d extra cycle%s" % (extra, "s" if extra > 1 else ""))
     return extra_total
 
 
-def check_program(program, depth=LINK_FIFO_DEPTH, entry=0):
-    """Check rules 1, 2, 4 and 5 on one program and return the report."""
+def check_program(program, depth=LINK_FIFO_DEPTH, entry=0, revision=None):
+    """Check rules 1, 2, 4 and 5, and 6 to 8 on B0, on one program and return the report."""
+    revision = revision or program.revision
     report = Report(program.name)
     code = program.code
     for address, inst in sorted(code.items()):
-        check_encoding(report, address, inst)
+        check_encoding(report, address, inst, revision)
         check_fifo_words(report, address, inst, depth)
+        if revision == "B0":
+            check_selects(report, address, inst)
+    if revision == "B0":
+        reachable = check_paths(report, code, entry)
+        check_loops(report, code, reachable, entry)
+        walk_b0(report, code, entry)
+        report.bank_extra = check_banks(report, code, revision)
+        return report
     check_latency(report, code)
     check_paths(report, code, entry)
     report.bank_extra = check_banks(report, code)
@@ -628,6 +1031,8 @@ def main(argv=None):
     parser.add_argument("--depth", type=int, default=LINK_FIFO_DEPTH,
                         help="link FIFO depth for the checks (default from the RTL package)")
     parser.add_argument("--entry", type=int, default=0, help="start PC (default 0)")
+    parser.add_argument("--revision", choices=REVISIONS, default="A0",
+                        help="stepping whose control word and rules apply (default A0)")
     parser.add_argument("-q", "--quiet", action="store_true", help="do not list bank conflicts")
     args = parser.parse_args(argv)
 
@@ -635,7 +1040,7 @@ def main(argv=None):
         check_package()
         if args.cluster:
             import cluster
-            failures = cluster.check_case(args.cluster, depth=args.depth)
+            failures = cluster.check_case(args.cluster, depth=args.depth, revision=args.revision)
             return 1 if failures else 0
         if args.check_hex:
             words = read_hex(args.check_hex)
@@ -643,9 +1048,9 @@ def main(argv=None):
                 raise AsmError("%s: more than %d words" % (args.check_hex, CMEM_WORDS))
             while len(words) > 1 and words[-1] == 0:
                 words.pop()
-            program = from_words(words, args.check_hex)
+            program = from_words(words, args.check_hex, args.revision)
         elif args.source:
-            program = assemble_file(args.source)
+            program = assemble_file(args.source, args.revision)
         else:
             parser.error("give a source file, --check-hex or --cluster")
     except (AsmError, OSError, KeyError) as error:

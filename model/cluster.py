@@ -41,6 +41,15 @@ def edge_name(index, link):
     return link if link in ("w", "e") else "%s%d" % (link, index)
 
 
+def node_id(hop, revision="A0"):
+    """The ring's ID register of the node at hop. B0 changes only the tiles, so only they read 0xB0."""
+    if hop == 0:
+        return (asm.REVISION_IDS["A0"] << 8) | asm.PKG["NODE_TOP"]
+    if hop <= NUM_TILES:
+        return (asm.REVISION_IDS[revision] << 8) | asm.PKG["NODE_TILE"]
+    return (asm.REVISION_IDS["A0"] << 8) | asm.PKG["NODE_REDUCTION"]
+
+
 class Tile:
     def __init__(self, index, program, omem, depth):
         self.index = index
@@ -58,6 +67,11 @@ class Tile:
         self.issued = 0
         self.trace = []
         self.blocked = ""
+
+        # B0 loops and index registers, cleared by reset and START
+        self.index_registers = [0] * asm.INDEX_REGISTERS
+        self.strides = [0] * asm.INDEX_REGISTERS
+        self.loops = []
 
     def read(self, field, popped):
         if not field & asm.KIND:
@@ -77,7 +91,11 @@ class Tile:
 class Cluster:
     """Four tiles, their links, the reduction partition and a one-cluster network."""
 
-    def __init__(self, programs, images, depth=asm.LINK_FIFO_DEPTH, edge_inputs=None, record_trace=False):
+    def __init__(self, programs, images, depth=asm.LINK_FIFO_DEPTH, edge_inputs=None, record_trace=False,
+                 revision="A0"):
+        if revision not in asm.REVISIONS:
+            raise ValueError("unknown revision %r" % revision)
+        self.revision = revision
         self.depth = depth
         self.tiles = [Tile(index, programs[index], images[index], depth) for index in range(NUM_TILES)]
         self.psum = [deque() for _ in range(NUM_TILES)]
@@ -190,16 +208,18 @@ class Cluster:
         # execute
         next_pc = tile.pc + 1
         opcode = inst.opcode
+        b0 = self.revision == "B0"
         if opcode in asm.ARITHMETIC:
             tile.issued += 1
-            operands = [tile.read(field, tile.fifo) for field in inst.sources()]
+            sources = inst.indexed_sources(tile.index_registers) if b0 else inst.sources()
+            operands = [tile.read(field, tile.fifo) for field in sources]
             if opcode == asm.OP_DIV:
                 result = fp32.tile_divide(operands[0], operands[1])
             else:
                 result = fp32.fma(operands[0], operands[1], operands[2], inst.np, inst.nc)
                 if opcode == asm.OP_FMAS:
                     tile.flag = fp32.sign_of(result)
-            dest = inst.dest
+            dest = inst.address("D", tile.index_registers) if b0 else inst.dest
             if not dest & asm.KIND:
                 tile.omem[dest] = result
                 tile.written.add(dest)
@@ -215,10 +235,33 @@ class Cluster:
             next_pc = inst.target
         elif opcode == asm.OP_HALT:
             tile.halted = True
+        if b0:
+            next_pc = self.step_b0(tile, inst, next_pc)
         if inst.pop:
             tile.bcast.popleft()
         tile.pc = next_pc % asm.CMEM_WORDS
         return True
+
+    def step_b0(self, tile, inst, next_pc):
+        """Index registers and loops of an issued instruction, return the next PC."""
+        if inst.opcode == asm.OP_SETX:
+            tile.index_registers[inst.index_register] = inst.base
+            tile.strides[inst.index_register] = inst.stride
+            return next_pc
+        for register in inst.named_registers():
+            stepped = tile.index_registers[register] + tile.strides[register]
+            tile.index_registers[register] = stepped % asm.OFFSET_WORDS
+        if inst.opcode == asm.OP_LOOP:
+            if len(tile.loops) == asm.LOOP_DEPTH:
+                raise Deadlock("tile %d: LOOP with %d loops open at cmem %d" % (tile.index, asm.LOOP_DEPTH, tile.pc))
+            tile.loops.append([(tile.pc + 1) % asm.CMEM_WORDS, inst.count])
+        elif asm.ends_loop(inst) and tile.loops:
+            loop = tile.loops[-1]
+            if loop[1] > 1:
+                loop[1] -= 1
+                return loop[0]
+            tile.loops.pop()
+        return next_pc
 
     def run(self, step_limit=STEP_LIMIT):
         steps = 0
@@ -259,7 +302,7 @@ class Cluster:
 HALT_ONLY = "halt\n"
 
 
-def load_case(folder):
+def load_case(folder, revision="A0"):
     """Assemble tileN.s and read tileN.omem.hex of a case folder."""
     programs = []
     images = []
@@ -268,9 +311,9 @@ def load_case(folder):
     for index in range(NUM_TILES):
         source = os.path.join(folder, "tile%d.s" % index)
         if os.path.exists(source):
-            program = asm.assemble_file(source)
+            program = asm.assemble_file(source, revision)
         else:
-            program = asm.assemble(HALT_ONLY, "tile%d (no program, halts)" % index)
+            program = asm.assemble(HALT_ONLY, "tile%d (no program, halts)" % index, revision)
         image_path = os.path.join(folder, "tile%d.omem.hex" % index)
         base = asm.read_hex(image_path, asm.OMEM_WORDS) if os.path.exists(image_path) else None
         if base is not None:
@@ -295,16 +338,16 @@ def check_rules(programs, depth):
     return failures
 
 
-def check_case(folder, depth=asm.LINK_FIFO_DEPTH):
-    """Check rules 1 to 4 on a case folder, rule 3 by running the four programs."""
-    programs, images, edge_inputs = load_case(folder)
+def check_case(folder, depth=asm.LINK_FIFO_DEPTH, revision="A0"):
+    """Check the rules on a case folder, rule 3 by running the four programs."""
+    programs, images, edge_inputs = load_case(folder, revision)
     failures = check_rules(programs, depth)
     if not failures:
         try:
-            Cluster(programs, images, depth, edge_inputs).run()
+            Cluster(programs, images, depth, edge_inputs, revision=revision).run()
         except Deadlock as bounded:
             try:
-                Cluster(programs, images, 1 << 30, edge_inputs).run()
+                Cluster(programs, images, 1 << 30, edge_inputs, revision=revision).run()
                 failures.append("%s: rule 3: the programs deadlock at LINK_FIFO_DEPTH %d and finish with "
                                 "unbounded FIFOs, so a tile has more unread words on a link than the depth: %s"
                                 % (folder, depth, bounded))
@@ -362,10 +405,12 @@ def main(argv=None):
     parser.add_argument("--mask", choices=("all", "written"), default="all",
                         help="compare every omem word (default) or only the words the programs write")
     parser.add_argument("--depth", type=int, default=asm.LINK_FIFO_DEPTH, help="link FIFO depth")
+    parser.add_argument("--revision", choices=asm.REVISIONS, default="A0",
+                        help="stepping to assemble for and run (default A0)")
     args = parser.parse_args(argv)
 
     try:
-        programs, images, edge_inputs = load_case(args.folder)
+        programs, images, edge_inputs = load_case(args.folder, args.revision)
     except (asm.AsmError, OSError) as error:
         print("error: %s" % error, file=sys.stderr)
         return 1
@@ -376,7 +421,7 @@ def main(argv=None):
         return 1
 
     print("running %s" % args.folder)
-    model = Cluster(programs, images, args.depth, edge_inputs)
+    model = Cluster(programs, images, args.depth, edge_inputs, revision=args.revision)
     try:
         model.run()
     except Deadlock as error:

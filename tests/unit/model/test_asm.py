@@ -45,6 +45,18 @@ REJECTS = [
     ("rule4_unused_source.cmem.hex", ["--check-hex"], "rule 4: unused source"),
     ("path_fall_off.s", [], "holds no instruction"),
     ("syntax_source_tag.s", [], "a tag is only given"),
+    ("rule1_indexed_loop.s", ["--revision", "B0"], "rule 1: reads r[0x210] 3 instructions"),
+    ("rule4_reserved_select.cmem.hex", ["--revision", "B0", "--check-hex"], "rule 4: reserved index select"),
+    ("rule6_depth.s", ["--revision", "B0"], "rule 6: LOOP with 2 loops open"),
+    ("rule6_branch_out.s", ["--revision", "B0"], "rule 6: branch to cmem 5 leaves"),
+    ("rule6_enter.s", ["--revision", "B0"], "rule 6: branch to cmem 2 enters"),
+    ("rule6_no_end.s", ["--revision", "B0"], "rule 6: loop body has no word with E set"),
+    ("rule6_count_zero.cmem.hex", ["--revision", "B0", "--check-hex"], "rule 6: LOOP count 0"),
+    ("rule7_end_on_branch.s", ["--revision", "B0"], "rule 7: E set on JMP"),
+    ("rule7_branch_select.cmem.hex", ["--revision", "B0", "--check-hex"], "rule 7: JMP with select 2 in D"),
+    ("rule7_setx_end.s", ["--revision", "B0"], "rule 7: E set on SETX"),
+    ("rule8_select_on_port.cmem.hex", ["--revision", "B0", "--check-hex"], "rule 8: A names ix0 in a field of kind 1"),
+    ("revision_a0_loop.s", [], "loop belongs to revision B0"),
 ]
 print("rejected programs")
 listed = set()
@@ -64,6 +76,32 @@ code, output = run([os.path.join(CASES, "rule2_fifo_words.s")])
 report("rule 2 holds at the package depth", code == 0, output)
 code, output = run(["--cluster", os.path.join(CASES, "rule3_halo"), "--depth", "8"])
 report("rule 3 holds at depth 8", code == 0, output)
+code, output = run(["--revision", "B0", os.path.join(CASES, "revision_a0_loop.s")])
+report("LOOP assembles for B0", code == 0, output)
+with open(os.path.join(CASES, "rule1_indexed_loop.s")) as handle:
+    strided = handle.read().replace("setx  ix1, 0x010, 1", "setx  ix1, 0x010, 2")
+checked = asm.check_program(asm.assemble(strided, "stride_2", "B0"))
+report("rule 1 holds with a stride of 2", not checked.violations, checked.violations)
+checked = asm.check_program(asm.assemble(strided.replace("loop  4", "loop  1"), "one_pass", "B0"))
+report("rule 1 holds with a count of 1", not checked.violations, checked.violations)
+
+# Follow the registers through a branch that skips a step
+source = """
+    setx  ix0, 0x010, 1
+    loop  3
+    fmas  none, r[0x000+ix0], one, zero
+    brn   skip
+    mov   r[0x200+ix0], one
+skip:
+    mov.end r[0x300+ix0], r[0x1f0+ix0]
+    halt
+"""
+checked = asm.check_program(asm.assemble(source, "skip", "B0"))
+report("branch inside a body is legal", not checked.violations, checked.violations)
+checked = asm.check_program(asm.assemble(source.replace("r[0x1f0+ix0]", "r[0x2ff+ix0]"), "skip", "B0"))
+report("indexed read meets the write on the path that does not branch",
+       len(checked.violations) == 1 and "rule 1: reads r[0x211] 1 instruction after" in checked.violations[0],
+       checked.violations)
 
 # Report bank conflicts without rejecting
 source = """
@@ -91,6 +129,21 @@ branch = asm.assemble("top:\n    nop\n    brn top\n", "branch").code[1].word
 report("branch target in 54:46", (branch >> 46) & 0x1FF == 0 and branch >> 60 == 9, "%016x" % branch)
 report("disassembly", asm.disassemble(word).split() == ["fmas.pop", "e:3,", "-r[0x105],", "bcast,", "-one"],
        asm.disassemble(word))
+
+# Check the B0 fields
+source = "    loop 1023\n    setx ix3, 0xff, -128\n    fma.end r[0x010+ix3], r[ix0], r[2+ix1], -r[ix2+0x3ff]\n"
+words = [inst.word for _, inst in sorted(asm.assemble(source, "b0", "B0").code.items())]
+report("LOOP count in 55:46", words[0] >> 60 == 4 and (words[0] >> 46) & 0x7FF == 1023
+       and words[0] & 0x1FFF == 0, "%016x" % words[0])
+report("SETX offset, register and stride", words[1] >> 60 == 5 and (words[1] >> 46) & 0x7FF == 0xFF
+       and words[1] & 0x1FFF == (3 << 10) | 0x80, "%016x" % words[1])
+report("E and the four selects", words[2] & 0x1FFF == (1 << 12) | (4 << 9) | (1 << 6) | (2 << 3) | 3
+       and (words[2] >> 13) & 0x7FF == 0x3FF and (words[2] >> 58) & 1, "%016x" % words[2])
+report("B0 disassembly", [asm.disassemble(word, "B0").split() for word in words]
+       == [["loop", "1023"], ["setx", "ix3,", "0xff,", "-128"],
+           ["fma.end", "r[0x010+ix3],", "r[0x000+ix0],", "r[0x002+ix1],", "-r[0x3ff+ix2]"]])
+a0 = [inst.word for inst in asm.assemble("    fmas.pop e:3, -r[0x105], bcast, -one\n", "a0", "B0").code.values()]
+report("A0 syntax assembles to the same word for B0", a0 == [word])
 
 # Check the package constants the assembler reads
 print("package")

@@ -26,15 +26,15 @@ def report(name, ok, detail=""):
         print("FAIL %s %s" % (name, detail))
 
 
-for case in ("cg", "fpvec"):
+for case, revision in (("cg", "A0"), ("fpvec", "A0"), ("b0_loops", "B0")):
     folder = os.path.join(ROOT, "tests", "cases", case)
     print("checking %s" % case)
-    programs, images, edge_inputs = cluster.load_case(folder)
+    programs, images, edge_inputs = cluster.load_case(folder, revision)
     violations = cluster.check_rules(programs, asm.LINK_FIFO_DEPTH)
     report("%s rules" % case, not violations, violations)
 
     # Rerun the model and compare every file it writes
-    model = cluster.Cluster(programs, images, edge_inputs=edge_inputs)
+    model = cluster.Cluster(programs, images, edge_inputs=edge_inputs, revision=revision)
     model.run()
     for index, tile in enumerate(model.tiles):
         prefix = os.path.join(folder, "tile%d" % index)
@@ -45,6 +45,11 @@ for case in ("cg", "fpvec"):
         report("%s tile %d halted" % (case, index), tile.halted)
     report("%s network sums" % case, asm.read_hex(os.path.join(folder, "net.hex")) == model.net)
     report("%s broadcast words" % case, asm.read_hex(os.path.join(folder, "bcast.hex")) == model.bcast)
+    for name in cluster.EDGE_NAMES:
+        path = os.path.join(folder, "edge_out_%s.hex" % name)
+        if os.path.exists(path) or name in model.edge_out:
+            report("%s words out on %s" % (case, name),
+                   os.path.exists(path) and asm.read_hex(path) == model.edge_out.get(name), name)
     report("%s nothing left in a FIFO" % case, not model.leftovers(), model.leftovers())
 
 # Estimate the CG case again at the testbench's mean network delay

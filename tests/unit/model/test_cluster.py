@@ -26,8 +26,8 @@ def report(name, ok, detail=""):
         print("FAIL %s %s" % (name, detail))
 
 
-def run(sources, data=None):
-    programs = [asm.assemble(source, "tile%d" % index) for index, source in enumerate(sources)]
+def run(sources, data=None, revision="A0"):
+    programs = [asm.assemble(source, "tile%d" % index, revision) for index, source in enumerate(sources)]
     for program in programs:
         checked = asm.check_program(program)
         if checked.violations:
@@ -38,7 +38,7 @@ def run(sources, data=None):
         for address, value in (data or [{}] * 4)[index].items():
             image[address] = value
         images.append(image)
-    model = cluster.Cluster(programs, images)
+    model = cluster.Cluster(programs, images, revision=revision)
     model.run()
     return model
 
@@ -122,6 +122,53 @@ try:
     report("missing partials are a deadlock", False)
 except cluster.Deadlock as error:
     report("missing partials are a deadlock", "broadcast FIFO empty" in str(error), str(error))
+
+# B0 index registers: one step a word, the offset wraps in its bank
+print("B0 index registers")
+program = ("    setx ix0, 0xfe, 3\n    mov r[0x305+ix0], r[0x300+ix0]\n    mov r[0x306+ix0], r[0x301+ix0]\n"
+           "    setx ix1, 0x01, -2\n    mov r[0x010+ix1], r[0x000+ix1]\n    mov r[0x020+ix1], r[0x000+ix1]\n"
+           "    setx ix2, 0x20, 0\n    mov r[0x100+ix2], r[0x200+ix2]\n    mov r[0x101+ix2], r[0x200+ix2]\n"
+           + WAIT + "    halt\n")
+words = {address: bits(float(address + 1)) for address in (0x3fe, 0x302, 0x001, 0x0ff, 0x220)}
+model = run([program] * 4, [words] * 4, "B0")
+omem = model.tiles[0].omem
+report("SETX is used by the next word, the offset wraps in bank 3", omem[0x303] == bits(0x3ff))
+report("two fields of one register step it once", omem[0x307] == bits(0x303))
+report("negative stride wraps below 0 in bank 0", omem[0x011] == bits(0x002) and omem[0x01f] == bits(0x100))
+report("zero stride keeps the register", omem[0x120] == bits(0x221) and omem[0x121] == bits(0x221))
+report("registers after the run", model.tiles[0].index_registers[:3] == [0x04, 0xfd, 0x20]
+       and model.tiles[0].strides[:3] == [3, -2, 0], (model.tiles[0].index_registers, model.tiles[0].strides))
+
+# B0 loops: passes, the inner loop reopened, a count of 1 and the word after the end
+print("B0 loops")
+program = ("    setx ix0, 0x00, 1\n    setx ix1, 0x40, 1\n    setx ix2, 0x80, 1\n"
+           "    loop 3\n    loop 4\n    mov.end r[0x300+ix0], one\n"
+           "    loop 1\n    mov.end r[0x300+ix1], one\n    mov.end r[0x300+ix2], one\n"
+           "    mov r[0x3ff], one\n    halt\n")
+model = run([program] * 4, None, "B0")
+tile = model.tiles[0]
+report("inner loop runs 4 passes on each of 3", tile.index_registers[0] == 12
+       and all(tile.omem[0x300 + k] == fp32.ONE for k in range(12)) and tile.omem[0x30c] == 0)
+report("count of 1 runs once a pass", tile.index_registers[1] == 0x43)
+report("outer loop runs 3 passes", tile.index_registers[2] == 0x83)
+report("every loop closed", tile.loops == [] and tile.omem[0x3ff] == fp32.ONE)
+report("LOOP and SETX are executed, not issued", tile.executed == 3 + 1 + 3 * (1 + 4 + 1 + 1 + 1) + 2
+       and tile.issued == 3 * 6 + 1, (tile.executed, tile.issued))
+
+# A0 runs the B0 words as no-operations and ignores bits 12:0
+print("A0 stepping")
+program = asm.assemble("    setx ix0, 0x010, 1\n    mov r[0x000+ix0], one\n    halt\n", "b0", "B0")
+images = [[0] * asm.OMEM_WORDS for _ in range(4)]
+halts = [asm.assemble("    halt\n", "halt")] * 3
+model = cluster.Cluster([program] + halts, images)
+model.run()
+report("SETX is a no-operation and the select is ignored", model.tiles[0].omem[0x000] == fp32.ONE
+       and model.tiles[0].omem[0x010] == 0)
+
+# Ring ID of each node
+print("ring ID")
+report("A0 IDs", [cluster.node_id(hop) for hop in range(6)] == [0xA001, 0xA002, 0xA002, 0xA002, 0xA002, 0xA003])
+report("B0 IDs, tiles only", [cluster.node_id(hop, "B0") for hop in range(6)] == [0xA001] + [0xB002] * 4 + [0xA003])
 
 print("%d passed, %d failed" % (passed, failed))
 sys.exit(1 if failed else 0)
