@@ -4,6 +4,7 @@ THREADS ?= 4
 
 SYNTH ?= gatesyn
 PNR ?= laypnr -threads $(THREADS) -no_splash -exit
+pnr_with_threads = laypnr -threads $(1) -no_splash -exit
 SIM ?= poppy sim
 EQUIV ?= THREADS=$(THREADS) bash tools/equiv.sh
 
