@@ -9,7 +9,6 @@ set constraints constraints/$level.func.sdc
 source $flow_dir/platform.tcl
 source $flow_dir/$level.cfg.tcl
 
-set_thread_count 8
 
 # Read the kit, the SRAMs and any hardened partitions for both corners.
 proc read_libraries {} {

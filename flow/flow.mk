@@ -17,7 +17,12 @@ flow_common = flow/common.tcl flow/platform.tcl flow/$(1).cfg.tcl
 view_files = build/$(1)/views/$(1).lef build/$(1)/views/$(1)_ss.lib build/$(1)/views/$(1)_tt.lib build/$(1)/views/$(1)_ff.lib
 partition_views = $(if $(filter cluster,$(1)),$(foreach block,$(PARTITIONS),$(call view_files,$(block))))
 partition_gds = $(if $(filter cluster,$(1)),$(foreach block,$(PARTITIONS),build/$(block)/final.gds))
-stage_command = $(call build_dir_setting,$(1))LEVEL=$(1) timeout $(STAGE_TIMEOUT) $(PNR) flow/$(2).tcl
+# Threads by level, pinned so that a stage repeats exactly, and so that the
+# partitions can run side by side within the machine's cores.
+STAGE_THREADS_pe_tile ?= 8
+STAGE_THREADS_reduction ?= 4
+STAGE_THREADS_cluster ?= 8
+stage_command = $(call build_dir_setting,$(1))LEVEL=$(1) timeout $(STAGE_TIMEOUT) $(call pnr_with_threads,$(STAGE_THREADS_$(1))) flow/$(2).tcl
 
 # Keep every stage's database, which make would otherwise take as an
 # intermediate file of the chain and remove.
