@@ -443,7 +443,8 @@ the inner one, which runs to its end on every pass of the outer body. An
 instruction with E set ends the body of the innermost open loop. When it
 issues with iterations left, the next PC is the body's first word, like a
 taken branch and at no cost in cycles. At the last iteration the loop closes
-and the program goes on with the next word. E with no loop open does nothing.
+and the program goes on with the next word. E with no loop open does nothing,
+and E is ignored on ``LOOP``, ``SETX`` and every opcode from 8 up.
 Reset and
 ``START`` close both loops and clear every index register and stride.
 ``HALT`` may stand in a body, and the loops stay open until the next
@@ -740,3 +741,83 @@ budget. Each is bounded to 1,111 ps from its pin to its synchronizer, with no
 hold check. Every path between ``clk`` and ``ring_clk`` is bounded the same
 way in both modes, which keeps the skew among held bits far below the two
 destination cycles of a synchronizer.
+
+Outline
+-------
+
+The outline is derived from the first synthesis of A0 and of the B0 patch,
+each measured by this specification's definition of utilization: the area of
+the cells, taps and end caps over the core area that the macros leave free,
+on the netlist with scan flops before timing repair. The tile is sized for
+B0 at 55% and the reduction partition at 58%, and both partitions share one
+row height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells synthesized
+     - Cell area with scan, taps and end caps (um2)
+     - Utilization in the outline
+   * - PE tile, A0
+     - 13,333
+     - 2,249
+     - 51.5%
+   * - PE tile, B0
+     - 14,288
+     - 2,393
+     - 54.8%
+   * - Reduction partition
+     - 7,876
+     - 1,228
+     - 57.6%
+
+The six SRAMs take 2,809 um2 of the tile, so the tile core needs at least
+2,809 + 2,393 / 0.55 = 7,160 um2, and the reduction core at least
+1,228 / 0.58 = 2,117 um2. The die is six times as wide as it is high. Its
+height is the row height H plus the two bands of about 10.95 um, and its
+width is the west region, four tiles, four channels, the reduction partition
+and an east margin. With the tile width at 7,160 / H and the reduction width
+at 2,117 / H, the row closes at H = 68 um. At 252 rows (68.04 um) the
+dimensions are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Basis
+   * - West region
+     - 44.976
+     - engine, unload FIFO and slices; the top's west-region cells filled
+       44% of it at the first outline
+   * - Tiles
+     - 4 x 105.462
+     - 1,953 sites, at least 7,160 / 68.04 = 105.23 um
+   * - Channels between tiles
+     - 3 x 8.778
+     - the tile pitch of 114.24 um less the tile
+   * - Channel to the reduction partition
+     - 7.914
+     - the reduction partition's x on the M5 grid
+   * - Reduction partition
+     - 31.320
+     - 580 sites, at least 2,117 / 68.04 = 31.11 um
+   * - East margin
+     - 7.308
+     - the east link's boundary registers and the ring's exit
+   * - Die
+     - 539.700
+     - 6 x 89.95
+
+The die height is 10.944 + 68.04 + 10.966 = 89.95 um. The south band starts
+the row at 10.944 um, a multiple of the M4 and M6 pitches, and the top's core
+rows stop two rows short of each edge. The tile pitch is a multiple of the
+M5 pitch (0.048 um) and fourteen times the top's M7 strap pitch of 8.16 um,
+so every tile meets the same tracks and the same feed points. At 251 rows the
+east margin would shrink to about 5 um, and at 253 rows the channels would
+pass 9 um.
+
+The outline is the same for both revisions, with the same pins. Its areas
+(die_area_um2) are 7,175.6 um2 for the tile, 2,131.0 um2 for the reduction
+partition and 48,546.0 um2 for the cluster.

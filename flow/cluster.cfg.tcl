@@ -7,30 +7,31 @@ set top_layer M7
 # outline: the 6:1 strip. The rows stop two rows short of the north and
 # south edges, so that the supply vias of the outer rails keep clear of the
 # link pins on M5.
-set die_area {0 0 564 94}
-set core_area {0 0.54 564 93.42}
+set die_area {0 0 539.7 89.95}
+set core_area {0 0.54 539.7 89.37}
 
 # Partitions sit in one row between the north and south bands. The tile
-# pitch of 112.032 um is a multiple of the M5 pitch, so every partition's
+# pitch of 114.24 um is a multiple of the M5 pitch, so every partition's
 # north and south pins lie on the top's M5 tracks and are single tracks.
-set tile_origins {44.976 157.008 269.040 381.072}
+set tile_origins {44.976 159.216 273.456 387.696}
 set row_y 10.944
 set macros [list \
   tile0 pe_tile R0 [lindex $tile_origins 0] $row_y \
   tile1 pe_tile R0 [lindex $tile_origins 1] $row_y \
   tile2 pe_tile R0 [lindex $tile_origins 2] $row_y \
   tile3 pe_tile R0 [lindex $tile_origins 3] $row_y \
-  reduction reduction R0 493.008 $row_y]
+  reduction reduction R0 501.072 $row_y]
 set macro_halo 1.0
 set channels {}
 set partition_channel_limit 10.0
 set tap_distance 25
 
-# Power grid: rails in the top's rows, fed from M7 straps at a 16 um pitch.
-# Each tile sees them 32 nm further east than the one before, which moves
-# the points where they feed its M6 straps by no more than 0.1 um.
+# Power grid: rails in the top's rows, fed from M7 straps at 8.16 um, a
+# fourteenth of the tile pitch, so every tile meets them at the same points.
+# The pitch is half that of a grid that merely feeds the rails, because the
+# partitions draw their current through these crossings.
 set pdn_straps {
-  {M7 0.576 0.384 16.000 8.000}
+  {M7 0.576 0.384 8.160 4.080}
 }
 # Space the V6 cuts of the rail stacks as the deck's V6 spacing rule needs.
 set pdn_connects {
@@ -57,7 +58,7 @@ set pin_groups {
   {west M6 11.0 44.0 {dma_out_tvalid dma_out_tlast dma_out_tready dma_out_tdata}}
   {west M4 45.0 56.0 {scan_in rst_n ring_rst_n clk ring_clk scan_en
                       scan_ring_in scan_ring_out scan_out}}
-  {west M4 57.0 78.0 {red_out_valid red_out_data red_out_ready
+  {west M4 57.0 75.2 {red_out_valid red_out_data red_out_ready
                       red_in_ready red_in_valid red_in_data}}
 }
 set pin_mirrors [list \

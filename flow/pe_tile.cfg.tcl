@@ -4,8 +4,8 @@ set top_module pe_tile
 set partitions {}
 set top_layer M6
 
-# outline: 1,926 sites by 267 rows, die and core alike
-set die_area {0 0 104.004 72.09}
+# outline: 1,953 sites by 252 rows, die and core alike
+set die_area {0 0 105.462 68.04}
 set core_area $die_area
 
 # SRAM row along the south edge: wrapper, master, orientation, lower left
@@ -13,20 +13,20 @@ set core_area $die_area
 # backs of neighboring pairs stand 0.096 um apart, because the SRAMs' M4
 # obstructions need the 0.072 um spacing of wide metal.
 set macros {
-  omem0 fakeram7_256x32 MY  6.496 0
-  omem1 fakeram7_256x32 R0 22.848 0
-  cmem0 fakeram_256x64  MY 31.304 0
-  cmem1 fakeram_256x64  R0 56.016 0
-  omem2 fakeram7_256x32 MY 72.832 0
-  omem3 fakeram7_256x32 R0 89.184 0
+  omem0 fakeram7_256x32 MY  7.216 0
+  omem1 fakeram7_256x32 R0 23.568 0
+  cmem0 fakeram_256x64  MY 32.024 0
+  cmem1 fakeram_256x64  R0 56.736 0
+  omem2 fakeram7_256x32 MY 73.552 0
+  omem3 fakeram7_256x32 R0 89.904 0
 }
 set macro_halo 1.0
 
 # pin channels between the pin edges of each pair
 set channels {
-  {14.856 22.848}
-  {48.024 56.016}
-  {81.192 89.184}
+  {15.576 23.568}
+  {48.744 56.736}
+  {81.912 89.904}
 }
 set macro_top 42.0
 
@@ -55,10 +55,10 @@ set pdn_pin_layer M6
 
 # pins: edge, layer, span along the edge, ports in order
 set pin_groups {
-  {west  M4 44.0 71.0 {link_w_rx_valid link_w_rx_data link_w_rx_credit
+  {west  M4 44.0 67.0 {link_w_rx_valid link_w_rx_data link_w_rx_credit
                        link_w_tx_credit link_w_tx_valid link_w_tx_data
                        ring_in_frame ring_in_data}}
-  {west  M6  1.0 71.0 {load_in_valid load_in_header load_in_data
+  {west  M6  1.0 67.0 {load_in_valid load_in_header load_in_data
                        unload_out_valid unload_out_halted unload_out_data}}
   {north M5  8.0 40.0 {link_n_tx_valid link_n_tx_data link_n_tx_credit
                        link_n_rx_credit link_n_rx_valid link_n_rx_data}}

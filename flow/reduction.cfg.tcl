@@ -4,8 +4,8 @@ set top_module reduction
 set partitions {}
 set top_layer M6
 
-# outline: 982 sites by 267 rows, die and core alike
-set die_area {0 0 53.028 72.09}
+# outline: 580 sites by 252 rows, die and core alike
+set die_area {0 0 31.32 68.04}
 set core_area $die_area
 
 set macros {}
@@ -28,12 +28,12 @@ set pdn_pin_layer M6
 
 # pins: edge, layer, span along the edge, ports in order
 set pin_groups {
-  {north M5  1.0 31.0 {psum0_valid psum0_data psum0_credit psum1_valid psum1_data psum1_credit
+  {north M5  0.6 19.8 {psum0_valid psum0_data psum0_credit psum1_valid psum1_data psum1_credit
                        psum2_valid psum2_data psum2_credit psum3_valid psum3_data psum3_credit}}
-  {north M5 32.0 41.5 {bcast_credit bcast_valid bcast_data}}
-  {north M5 42.5 52.0 {scan_in rst_n ring_rst_n clk ring_clk scan_en
+  {north M5 20.4 26.0 {bcast_credit bcast_valid bcast_data}}
+  {north M5 26.6 30.7 {scan_in rst_n ring_rst_n clk ring_clk scan_en
                        scan_ring_in scan_ring_out scan_out}}
-  {south M5  4.0 49.0 {net_out_valid net_out_data net_out_ready
+  {south M5  1.0 30.3 {net_out_valid net_out_data net_out_ready
                        net_in_ready net_in_valid net_in_data}}
 }
 
@@ -55,7 +55,7 @@ set scan_head port
 set sync_first_stage {*stage1_q*}
 
 # placement
-set place_density 0.60
+set place_density 0.70
 set sram_paths {}
 
 # clock tree: clock wires estimated on M5

@@ -95,9 +95,10 @@ module = "load_node"
 text = ["(command_q == CMD_LOAD_OMEM) || (command_q == CMD_UNLOAD_OMEM)"]
 reason = "The engine sends data beats into the load wave only behind a LOAD_CMEM, LOAD_OMEM or UNLOAD_OMEM header, so a named data beat never meets another command."
 
-# IR drop fed only where the top's M7 straps cross the M6 straps, as the
-# floorplan document tabulates, so that the drop along the partition's own
-# straps is counted
+# IR drop fed only where the top's M7 straps cross the M6 straps, so that
+# the drop along the partition's own straps is counted. The sources are
+# written by: python3 flow/feed_points.py --top-straps 0.576 0.384 8.16 4.08
+#   --partition-straps 0.288 0.096 5.4 2.7 --origin 44.976 --size 105.462 68.04
 [power]
-sources.VSS = [["M6", 11.024, 2.700], ["M6", 11.024, 8.100], ["M6", 11.024, 13.500], ["M6", 11.024, 18.900], ["M6", 11.024, 24.300], ["M6", 11.024, 29.700], ["M6", 11.024, 35.100], ["M6", 11.024, 40.500], ["M6", 11.024, 45.900], ["M6", 11.024, 51.300], ["M6", 11.024, 56.700], ["M6", 11.024, 62.100], ["M6", 11.024, 67.500], ["M6", 27.024, 2.700], ["M6", 27.024, 8.100], ["M6", 27.024, 13.500], ["M6", 27.024, 18.900], ["M6", 27.024, 24.300], ["M6", 27.024, 29.700], ["M6", 27.024, 35.100], ["M6", 27.024, 40.500], ["M6", 27.024, 45.900], ["M6", 27.024, 51.300], ["M6", 27.024, 56.700], ["M6", 27.024, 62.100], ["M6", 27.024, 67.500], ["M6", 43.024, 2.700], ["M6", 43.024, 8.100], ["M6", 43.024, 13.500], ["M6", 43.024, 18.900], ["M6", 43.024, 24.300], ["M6", 43.024, 29.700], ["M6", 43.024, 35.100], ["M6", 43.024, 40.500], ["M6", 43.024, 45.900], ["M6", 43.024, 51.300], ["M6", 43.024, 56.700], ["M6", 43.024, 62.100], ["M6", 43.024, 67.500], ["M6", 59.024, 2.700], ["M6", 59.024, 8.100], ["M6", 59.024, 13.500], ["M6", 59.024, 18.900], ["M6", 59.024, 24.300], ["M6", 59.024, 29.700], ["M6", 59.024, 35.100], ["M6", 59.024, 40.500], ["M6", 59.024, 45.900], ["M6", 59.024, 51.300], ["M6", 59.024, 56.700], ["M6", 59.024, 62.100], ["M6", 59.024, 67.500], ["M6", 75.024, 2.700], ["M6", 75.024, 8.100], ["M6", 75.024, 13.500], ["M6", 75.024, 18.900], ["M6", 75.024, 24.300], ["M6", 75.024, 29.700], ["M6", 75.024, 35.100], ["M6", 75.024, 40.500], ["M6", 75.024, 45.900], ["M6", 75.024, 51.300], ["M6", 75.024, 56.700], ["M6", 75.024, 62.100], ["M6", 75.024, 67.500], ["M6", 91.024, 2.700], ["M6", 91.024, 8.100], ["M6", 91.024, 13.500], ["M6", 91.024, 18.900], ["M6", 91.024, 24.300], ["M6", 91.024, 29.700], ["M6", 91.024, 35.100], ["M6", 91.024, 40.500], ["M6", 91.024, 45.900], ["M6", 91.024, 51.300], ["M6", 91.024, 56.700], ["M6", 91.024, 62.100], ["M6", 91.024, 67.500]]
-sources.VDD = [["M6", 11.984, 3.084], ["M6", 11.984, 8.484], ["M6", 11.984, 13.884], ["M6", 11.984, 19.284], ["M6", 11.984, 24.684], ["M6", 11.984, 30.084], ["M6", 11.984, 35.484], ["M6", 11.984, 40.884], ["M6", 11.984, 46.284], ["M6", 11.984, 51.684], ["M6", 11.984, 57.084], ["M6", 11.984, 62.484], ["M6", 11.984, 67.884], ["M6", 27.984, 3.084], ["M6", 27.984, 8.484], ["M6", 27.984, 13.884], ["M6", 27.984, 19.284], ["M6", 27.984, 24.684], ["M6", 27.984, 30.084], ["M6", 27.984, 35.484], ["M6", 27.984, 40.884], ["M6", 27.984, 46.284], ["M6", 27.984, 51.684], ["M6", 27.984, 57.084], ["M6", 27.984, 62.484], ["M6", 27.984, 67.884], ["M6", 43.984, 3.084], ["M6", 43.984, 8.484], ["M6", 43.984, 13.884], ["M6", 43.984, 19.284], ["M6", 43.984, 24.684], ["M6", 43.984, 30.084], ["M6", 43.984, 35.484], ["M6", 43.984, 40.884], ["M6", 43.984, 46.284], ["M6", 43.984, 51.684], ["M6", 43.984, 57.084], ["M6", 43.984, 62.484], ["M6", 43.984, 67.884], ["M6", 59.984, 3.084], ["M6", 59.984, 8.484], ["M6", 59.984, 13.884], ["M6", 59.984, 19.284], ["M6", 59.984, 24.684], ["M6", 59.984, 30.084], ["M6", 59.984, 35.484], ["M6", 59.984, 40.884], ["M6", 59.984, 46.284], ["M6", 59.984, 51.684], ["M6", 59.984, 57.084], ["M6", 59.984, 62.484], ["M6", 59.984, 67.884], ["M6", 75.984, 3.084], ["M6", 75.984, 8.484], ["M6", 75.984, 13.884], ["M6", 75.984, 19.284], ["M6", 75.984, 24.684], ["M6", 75.984, 30.084], ["M6", 75.984, 35.484], ["M6", 75.984, 40.884], ["M6", 75.984, 46.284], ["M6", 75.984, 51.684], ["M6", 75.984, 57.084], ["M6", 75.984, 62.484], ["M6", 75.984, 67.884], ["M6", 91.984, 3.084], ["M6", 91.984, 8.484], ["M6", 91.984, 13.884], ["M6", 91.984, 19.284], ["M6", 91.984, 24.684], ["M6", 91.984, 30.084], ["M6", 91.984, 35.484], ["M6", 91.984, 40.884], ["M6", 91.984, 46.284], ["M6", 91.984, 51.684], ["M6", 91.984, 57.084], ["M6", 91.984, 62.484], ["M6", 91.984, 67.884]]
+sources.VSS = [["M6", 8.064, 2.700], ["M6", 8.064, 8.100], ["M6", 8.064, 13.500], ["M6", 8.064, 18.900], ["M6", 8.064, 24.300], ["M6", 8.064, 29.700], ["M6", 8.064, 35.100], ["M6", 8.064, 40.500], ["M6", 8.064, 45.900], ["M6", 8.064, 51.300], ["M6", 8.064, 56.700], ["M6", 8.064, 62.100], ["M6", 8.064, 67.500], ["M6", 16.224, 2.700], ["M6", 16.224, 8.100], ["M6", 16.224, 13.500], ["M6", 16.224, 18.900], ["M6", 16.224, 24.300], ["M6", 16.224, 29.700], ["M6", 16.224, 35.100], ["M6", 16.224, 40.500], ["M6", 16.224, 45.900], ["M6", 16.224, 51.300], ["M6", 16.224, 56.700], ["M6", 16.224, 62.100], ["M6", 16.224, 67.500], ["M6", 24.384, 2.700], ["M6", 24.384, 8.100], ["M6", 24.384, 13.500], ["M6", 24.384, 18.900], ["M6", 24.384, 24.300], ["M6", 24.384, 29.700], ["M6", 24.384, 35.100], ["M6", 24.384, 40.500], ["M6", 24.384, 45.900], ["M6", 24.384, 51.300], ["M6", 24.384, 56.700], ["M6", 24.384, 62.100], ["M6", 24.384, 67.500], ["M6", 32.544, 2.700], ["M6", 32.544, 8.100], ["M6", 32.544, 13.500], ["M6", 32.544, 18.900], ["M6", 32.544, 24.300], ["M6", 32.544, 29.700], ["M6", 32.544, 35.100], ["M6", 32.544, 40.500], ["M6", 32.544, 45.900], ["M6", 32.544, 51.300], ["M6", 32.544, 56.700], ["M6", 32.544, 62.100], ["M6", 32.544, 67.500], ["M6", 40.704, 2.700], ["M6", 40.704, 8.100], ["M6", 40.704, 13.500], ["M6", 40.704, 18.900], ["M6", 40.704, 24.300], ["M6", 40.704, 29.700], ["M6", 40.704, 35.100], ["M6", 40.704, 40.500], ["M6", 40.704, 45.900], ["M6", 40.704, 51.300], ["M6", 40.704, 56.700], ["M6", 40.704, 62.100], ["M6", 40.704, 67.500], ["M6", 48.864, 2.700], ["M6", 48.864, 8.100], ["M6", 48.864, 13.500], ["M6", 48.864, 18.900], ["M6", 48.864, 24.300], ["M6", 48.864, 29.700], ["M6", 48.864, 35.100], ["M6", 48.864, 40.500], ["M6", 48.864, 45.900], ["M6", 48.864, 51.300], ["M6", 48.864, 56.700], ["M6", 48.864, 62.100], ["M6", 48.864, 67.500], ["M6", 57.024, 2.700], ["M6", 57.024, 8.100], ["M6", 57.024, 13.500], ["M6", 57.024, 18.900], ["M6", 57.024, 24.300], ["M6", 57.024, 29.700], ["M6", 57.024, 35.100], ["M6", 57.024, 40.500], ["M6", 57.024, 45.900], ["M6", 57.024, 51.300], ["M6", 57.024, 56.700], ["M6", 57.024, 62.100], ["M6", 57.024, 67.500], ["M6", 65.184, 2.700], ["M6", 65.184, 8.100], ["M6", 65.184, 13.500], ["M6", 65.184, 18.900], ["M6", 65.184, 24.300], ["M6", 65.184, 29.700], ["M6", 65.184, 35.100], ["M6", 65.184, 40.500], ["M6", 65.184, 45.900], ["M6", 65.184, 51.300], ["M6", 65.184, 56.700], ["M6", 65.184, 62.100], ["M6", 65.184, 67.500], ["M6", 73.344, 2.700], ["M6", 73.344, 8.100], ["M6", 73.344, 13.500], ["M6", 73.344, 18.900], ["M6", 73.344, 24.300], ["M6", 73.344, 29.700], ["M6", 73.344, 35.100], ["M6", 73.344, 40.500], ["M6", 73.344, 45.900], ["M6", 73.344, 51.300], ["M6", 73.344, 56.700], ["M6", 73.344, 62.100], ["M6", 73.344, 67.500], ["M6", 81.504, 2.700], ["M6", 81.504, 8.100], ["M6", 81.504, 13.500], ["M6", 81.504, 18.900], ["M6", 81.504, 24.300], ["M6", 81.504, 29.700], ["M6", 81.504, 35.100], ["M6", 81.504, 40.500], ["M6", 81.504, 45.900], ["M6", 81.504, 51.300], ["M6", 81.504, 56.700], ["M6", 81.504, 62.100], ["M6", 81.504, 67.500], ["M6", 89.664, 2.700], ["M6", 89.664, 8.100], ["M6", 89.664, 13.500], ["M6", 89.664, 18.900], ["M6", 89.664, 24.300], ["M6", 89.664, 29.700], ["M6", 89.664, 35.100], ["M6", 89.664, 40.500], ["M6", 89.664, 45.900], ["M6", 89.664, 51.300], ["M6", 89.664, 56.700], ["M6", 89.664, 62.100], ["M6", 89.664, 67.500], ["M6", 97.824, 2.700], ["M6", 97.824, 8.100], ["M6", 97.824, 13.500], ["M6", 97.824, 18.900], ["M6", 97.824, 24.300], ["M6", 97.824, 29.700], ["M6", 97.824, 35.100], ["M6", 97.824, 40.500], ["M6", 97.824, 45.900], ["M6", 97.824, 51.300], ["M6", 97.824, 56.700], ["M6", 97.824, 62.100], ["M6", 97.824, 67.500]]
+sources.VDD = [["M6", 0.864, 3.084], ["M6", 0.864, 8.484], ["M6", 0.864, 13.884], ["M6", 0.864, 19.284], ["M6", 0.864, 24.684], ["M6", 0.864, 30.084], ["M6", 0.864, 35.484], ["M6", 0.864, 40.884], ["M6", 0.864, 46.284], ["M6", 0.864, 51.684], ["M6", 0.864, 57.084], ["M6", 0.864, 62.484], ["M6", 0.864, 67.884], ["M6", 9.024, 3.084], ["M6", 9.024, 8.484], ["M6", 9.024, 13.884], ["M6", 9.024, 19.284], ["M6", 9.024, 24.684], ["M6", 9.024, 30.084], ["M6", 9.024, 35.484], ["M6", 9.024, 40.884], ["M6", 9.024, 46.284], ["M6", 9.024, 51.684], ["M6", 9.024, 57.084], ["M6", 9.024, 62.484], ["M6", 9.024, 67.884], ["M6", 17.184, 3.084], ["M6", 17.184, 8.484], ["M6", 17.184, 13.884], ["M6", 17.184, 19.284], ["M6", 17.184, 24.684], ["M6", 17.184, 30.084], ["M6", 17.184, 35.484], ["M6", 17.184, 40.884], ["M6", 17.184, 46.284], ["M6", 17.184, 51.684], ["M6", 17.184, 57.084], ["M6", 17.184, 62.484], ["M6", 17.184, 67.884], ["M6", 25.344, 3.084], ["M6", 25.344, 8.484], ["M6", 25.344, 13.884], ["M6", 25.344, 19.284], ["M6", 25.344, 24.684], ["M6", 25.344, 30.084], ["M6", 25.344, 35.484], ["M6", 25.344, 40.884], ["M6", 25.344, 46.284], ["M6", 25.344, 51.684], ["M6", 25.344, 57.084], ["M6", 25.344, 62.484], ["M6", 25.344, 67.884], ["M6", 33.504, 3.084], ["M6", 33.504, 8.484], ["M6", 33.504, 13.884], ["M6", 33.504, 19.284], ["M6", 33.504, 24.684], ["M6", 33.504, 30.084], ["M6", 33.504, 35.484], ["M6", 33.504, 40.884], ["M6", 33.504, 46.284], ["M6", 33.504, 51.684], ["M6", 33.504, 57.084], ["M6", 33.504, 62.484], ["M6", 33.504, 67.884], ["M6", 41.664, 3.084], ["M6", 41.664, 8.484], ["M6", 41.664, 13.884], ["M6", 41.664, 19.284], ["M6", 41.664, 24.684], ["M6", 41.664, 30.084], ["M6", 41.664, 35.484], ["M6", 41.664, 40.884], ["M6", 41.664, 46.284], ["M6", 41.664, 51.684], ["M6", 41.664, 57.084], ["M6", 41.664, 62.484], ["M6", 41.664, 67.884], ["M6", 49.824, 3.084], ["M6", 49.824, 8.484], ["M6", 49.824, 13.884], ["M6", 49.824, 19.284], ["M6", 49.824, 24.684], ["M6", 49.824, 30.084], ["M6", 49.824, 35.484], ["M6", 49.824, 40.884], ["M6", 49.824, 46.284], ["M6", 49.824, 51.684], ["M6", 49.824, 57.084], ["M6", 49.824, 62.484], ["M6", 49.824, 67.884], ["M6", 57.984, 3.084], ["M6", 57.984, 8.484], ["M6", 57.984, 13.884], ["M6", 57.984, 19.284], ["M6", 57.984, 24.684], ["M6", 57.984, 30.084], ["M6", 57.984, 35.484], ["M6", 57.984, 40.884], ["M6", 57.984, 46.284], ["M6", 57.984, 51.684], ["M6", 57.984, 57.084], ["M6", 57.984, 62.484], ["M6", 57.984, 67.884], ["M6", 66.144, 3.084], ["M6", 66.144, 8.484], ["M6", 66.144, 13.884], ["M6", 66.144, 19.284], ["M6", 66.144, 24.684], ["M6", 66.144, 30.084], ["M6", 66.144, 35.484], ["M6", 66.144, 40.884], ["M6", 66.144, 46.284], ["M6", 66.144, 51.684], ["M6", 66.144, 57.084], ["M6", 66.144, 62.484], ["M6", 66.144, 67.884], ["M6", 74.304, 3.084], ["M6", 74.304, 8.484], ["M6", 74.304, 13.884], ["M6", 74.304, 19.284], ["M6", 74.304, 24.684], ["M6", 74.304, 30.084], ["M6", 74.304, 35.484], ["M6", 74.304, 40.884], ["M6", 74.304, 46.284], ["M6", 74.304, 51.684], ["M6", 74.304, 57.084], ["M6", 74.304, 62.484], ["M6", 74.304, 67.884], ["M6", 82.464, 3.084], ["M6", 82.464, 8.484], ["M6", 82.464, 13.884], ["M6", 82.464, 19.284], ["M6", 82.464, 24.684], ["M6", 82.464, 30.084], ["M6", 82.464, 35.484], ["M6", 82.464, 40.884], ["M6", 82.464, 46.284], ["M6", 82.464, 51.684], ["M6", 82.464, 57.084], ["M6", 82.464, 62.484], ["M6", 82.464, 67.884], ["M6", 90.624, 3.084], ["M6", 90.624, 8.484], ["M6", 90.624, 13.884], ["M6", 90.624, 19.284], ["M6", 90.624, 24.684], ["M6", 90.624, 30.084], ["M6", 90.624, 35.484], ["M6", 90.624, 40.884], ["M6", 90.624, 46.284], ["M6", 90.624, 51.684], ["M6", 90.624, 57.084], ["M6", 90.624, 62.484], ["M6", 90.624, 67.884], ["M6", 98.784, 3.084], ["M6", 98.784, 8.484], ["M6", 98.784, 13.884], ["M6", 98.784, 19.284], ["M6", 98.784, 24.684], ["M6", 98.784, 30.084], ["M6", 98.784, 35.484], ["M6", 98.784, 40.884], ["M6", 98.784, 46.284], ["M6", 98.784, 51.684], ["M6", 98.784, 57.084], ["M6", 98.784, 62.484], ["M6", 98.784, 67.884]]

@@ -83,9 +83,10 @@ what = "unread_input"
 names = ["psum1_data[32]", "psum1_data[33]", "psum2_data[32]", "psum2_data[33]", "psum3_data[32]", "psum3_data[33]"]
 reason = "A sum carries the tag of tile 0's partial, so the tags of the other tiles' partials are not read."
 
-# IR drop fed only where the top's M7 straps cross the M6 straps, as the
-# floorplan document tabulates, so that the drop along the partition's own
-# straps is counted
+# IR drop fed only where the top's M7 straps cross the M6 straps, so that
+# the drop along the partition's own straps is counted. The sources are
+# written by: python3 flow/feed_points.py --top-straps 0.576 0.384 8.16 4.08
+#   --partition-straps 0.288 0.096 5.4 2.7 --origin 501.072 --size 31.32 68.04
 [power]
-sources.VSS = [["M6", 10.992, 2.700], ["M6", 10.992, 8.100], ["M6", 10.992, 13.500], ["M6", 10.992, 18.900], ["M6", 10.992, 24.300], ["M6", 10.992, 29.700], ["M6", 10.992, 35.100], ["M6", 10.992, 40.500], ["M6", 10.992, 45.900], ["M6", 10.992, 51.300], ["M6", 10.992, 56.700], ["M6", 10.992, 62.100], ["M6", 10.992, 67.500], ["M6", 26.992, 2.700], ["M6", 26.992, 8.100], ["M6", 26.992, 13.500], ["M6", 26.992, 18.900], ["M6", 26.992, 24.300], ["M6", 26.992, 29.700], ["M6", 26.992, 35.100], ["M6", 26.992, 40.500], ["M6", 26.992, 45.900], ["M6", 26.992, 51.300], ["M6", 26.992, 56.700], ["M6", 26.992, 62.100], ["M6", 26.992, 67.500], ["M6", 42.992, 2.700], ["M6", 42.992, 8.100], ["M6", 42.992, 13.500], ["M6", 42.992, 18.900], ["M6", 42.992, 24.300], ["M6", 42.992, 29.700], ["M6", 42.992, 35.100], ["M6", 42.992, 40.500], ["M6", 42.992, 45.900], ["M6", 42.992, 51.300], ["M6", 42.992, 56.700], ["M6", 42.992, 62.100], ["M6", 42.992, 67.500]]
-sources.VDD = [["M6", 11.952, 3.084], ["M6", 11.952, 8.484], ["M6", 11.952, 13.884], ["M6", 11.952, 19.284], ["M6", 11.952, 24.684], ["M6", 11.952, 30.084], ["M6", 11.952, 35.484], ["M6", 11.952, 40.884], ["M6", 11.952, 46.284], ["M6", 11.952, 51.684], ["M6", 11.952, 57.084], ["M6", 11.952, 62.484], ["M6", 11.952, 67.884], ["M6", 27.952, 3.084], ["M6", 27.952, 8.484], ["M6", 27.952, 13.884], ["M6", 27.952, 19.284], ["M6", 27.952, 24.684], ["M6", 27.952, 30.084], ["M6", 27.952, 35.484], ["M6", 27.952, 40.884], ["M6", 27.952, 46.284], ["M6", 27.952, 51.684], ["M6", 27.952, 57.084], ["M6", 27.952, 62.484], ["M6", 27.952, 67.884], ["M6", 43.952, 3.084], ["M6", 43.952, 8.484], ["M6", 43.952, 13.884], ["M6", 43.952, 19.284], ["M6", 43.952, 24.684], ["M6", 43.952, 30.084], ["M6", 43.952, 35.484], ["M6", 43.952, 40.884], ["M6", 43.952, 46.284], ["M6", 43.952, 51.684], ["M6", 43.952, 57.084], ["M6", 43.952, 62.484], ["M6", 43.952, 67.884]]
+sources.VSS = [["M6", 0.768, 2.700], ["M6", 0.768, 8.100], ["M6", 0.768, 13.500], ["M6", 0.768, 18.900], ["M6", 0.768, 24.300], ["M6", 0.768, 29.700], ["M6", 0.768, 35.100], ["M6", 0.768, 40.500], ["M6", 0.768, 45.900], ["M6", 0.768, 51.300], ["M6", 0.768, 56.700], ["M6", 0.768, 62.100], ["M6", 0.768, 67.500], ["M6", 8.928, 2.700], ["M6", 8.928, 8.100], ["M6", 8.928, 13.500], ["M6", 8.928, 18.900], ["M6", 8.928, 24.300], ["M6", 8.928, 29.700], ["M6", 8.928, 35.100], ["M6", 8.928, 40.500], ["M6", 8.928, 45.900], ["M6", 8.928, 51.300], ["M6", 8.928, 56.700], ["M6", 8.928, 62.100], ["M6", 8.928, 67.500], ["M6", 17.088, 2.700], ["M6", 17.088, 8.100], ["M6", 17.088, 13.500], ["M6", 17.088, 18.900], ["M6", 17.088, 24.300], ["M6", 17.088, 29.700], ["M6", 17.088, 35.100], ["M6", 17.088, 40.500], ["M6", 17.088, 45.900], ["M6", 17.088, 51.300], ["M6", 17.088, 56.700], ["M6", 17.088, 62.100], ["M6", 17.088, 67.500], ["M6", 25.248, 2.700], ["M6", 25.248, 8.100], ["M6", 25.248, 13.500], ["M6", 25.248, 18.900], ["M6", 25.248, 24.300], ["M6", 25.248, 29.700], ["M6", 25.248, 35.100], ["M6", 25.248, 40.500], ["M6", 25.248, 45.900], ["M6", 25.248, 51.300], ["M6", 25.248, 56.700], ["M6", 25.248, 62.100], ["M6", 25.248, 67.500]]
+sources.VDD = [["M6", 1.728, 3.084], ["M6", 1.728, 8.484], ["M6", 1.728, 13.884], ["M6", 1.728, 19.284], ["M6", 1.728, 24.684], ["M6", 1.728, 30.084], ["M6", 1.728, 35.484], ["M6", 1.728, 40.884], ["M6", 1.728, 46.284], ["M6", 1.728, 51.684], ["M6", 1.728, 57.084], ["M6", 1.728, 62.484], ["M6", 1.728, 67.884], ["M6", 9.888, 3.084], ["M6", 9.888, 8.484], ["M6", 9.888, 13.884], ["M6", 9.888, 19.284], ["M6", 9.888, 24.684], ["M6", 9.888, 30.084], ["M6", 9.888, 35.484], ["M6", 9.888, 40.884], ["M6", 9.888, 46.284], ["M6", 9.888, 51.684], ["M6", 9.888, 57.084], ["M6", 9.888, 62.484], ["M6", 9.888, 67.884], ["M6", 18.048, 3.084], ["M6", 18.048, 8.484], ["M6", 18.048, 13.884], ["M6", 18.048, 19.284], ["M6", 18.048, 24.684], ["M6", 18.048, 30.084], ["M6", 18.048, 35.484], ["M6", 18.048, 40.884], ["M6", 18.048, 46.284], ["M6", 18.048, 51.684], ["M6", 18.048, 57.084], ["M6", 18.048, 62.484], ["M6", 18.048, 67.884], ["M6", 26.208, 3.084], ["M6", 26.208, 8.484], ["M6", 26.208, 13.884], ["M6", 26.208, 19.284], ["M6", 26.208, 24.684], ["M6", 26.208, 30.084], ["M6", 26.208, 35.484], ["M6", 26.208, 40.884], ["M6", 26.208, 46.284], ["M6", 26.208, 51.684], ["M6", 26.208, 57.084], ["M6", 26.208, 62.484], ["M6", 26.208, 67.884]]
