@@ -707,7 +707,8 @@ def check_selects(report, address, inst):
 
 
 def ends_loop(inst):
-    return bool(inst.end) and inst.opcode not in BRANCHES + (OP_HALT, OP_LOOP, OP_SETX)
+    """E acts on opcodes 0 to 7 other than LOOP and SETX, as the sequencer decodes it."""
+    return bool(inst.end) and inst.opcode < 8 and inst.opcode not in (OP_LOOP, OP_SETX)
 
 
 def loop_context(report, code):
