@@ -45,6 +45,9 @@ endif
 # The project's own checks
 include checks/checks.mk
 
+# Revision B0
+include eco/b0/b0.mk
+
 .PHONY: help synth equiv test lock bench-signoff early ci signoff cases
 
 help:
