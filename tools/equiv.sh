@@ -8,9 +8,11 @@ shift 2
 sources=("$@")
 
 # Run in the real build folder, because eqcheck refuses a path through a link
-# and inputs in its own folder
-work=$(realpath build)/$level/equiv
-rm -rf "$work" "build/$level/equiv.pass"
+# and inputs in its own folder. EQUIV_DIR names a revision's folder.
+out=${EQUIV_DIR:-build/$level}
+mkdir -p "$out"
+work=$(realpath "$out")/equiv
+rm -rf "$work" "$out/equiv.pass"
 mkdir -p "$work/in"
 echo "equiv $level: $netlist against the RTL in $work"
 
@@ -53,8 +55,8 @@ body = re.sub(r"^(\s*)output(\s+(?:\[[^]]*\]\s*)?scan_(?:ring_)?out\s*;)", r"\1w
 open(target, "w").write(text[:start] + header + body + text[end:])
 PYTHON
 hints=""
-if [ "$netlist" = "build/$level/synth.v" ] && [ -d "build/$level/stages" ]; then
-  cp -r "build/$level/stages" "$work/in/stages"
+if [ "$netlist" = "$out/synth.v" ] && [ -d "$out/stages" ]; then
+  cp -r "$out/stages" "$work/in/stages"
   hints="hints: ['in/stages']"
 fi
 
@@ -85,7 +87,7 @@ EOF
 cd "$work"
 if eqcheck --config job.yaml; then
   cd - > /dev/null
-  echo "$netlist" > "build/$level/equiv.pass"
+  echo "$netlist" > "$out/equiv.pass"
   echo "equiv $level: EQUIVALENT"
 else
   status=$?

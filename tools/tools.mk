@@ -29,7 +29,7 @@ $(FLOW_ROOT)/%/synth.v: FORCE
 # EQUIV_NETLIST_level names another netlist than the synthesized one.
 equiv_netlist = $(or $(EQUIV_NETLIST_$(1)),$(FLOW_ROOT)/$(1)/synth.v)
 equiv_inputs = $(call rtl_files,$(1)) $(call equiv_netlist,$(1)) tools/equiv.sh
-equiv_command = $(EQUIV) $(1) $(call equiv_netlist,$(1)) $(call rtl_files,$(1))
+equiv_command = $(if $(filter-out build,$(FLOW_ROOT)),EQUIV_DIR=$(FLOW_ROOT)/$(1) )$(EQUIV) $(1) $(call equiv_netlist,$(1)) $(call rtl_files,$(1))
 
 $(FLOW_ROOT)/%/equiv.pass: $$(call equiv_netlist,$$*) FORCE
 	$(call stamped,$@,$(call equiv_inputs,$*),$(call equiv_command,$*),$(@D)/equiv.log,$(EQUIV_VERSION) $(SYNTH_VERSION))
