@@ -132,11 +132,12 @@ only the requirements and the specification, before the B0 RTL was final.
        instance sees the straps at other places (overhangs of 2 to 18 um), and
        one tile IR analysis cannot cover all four.
      - moderate
-     - The M7 strap pitch is 16 um, seven to the tile pitch (112.032 um as
-       built, for the M5 grid), so every tile sees the feed points within
-       0.1 um of each other, and the tile's analysis uses them.
+     - The M7 strap pitch is a whole fraction of the tile pitch: 8.16 um,
+       fourteen to the tile pitch of 114.24 um in the derived outline (16 um,
+       seven to 112.032 um, in the first one), so every tile meets the
+       straps at the same points, and the tile's analysis uses them.
      - floorplan document's feed-point table, sign-off ``ir`` of the tile
-       fed at those points (1.01%)
+       fed at those points
    * - S2
      - An instruction with a bank conflict reads its first word, is held while
        W writes it, and issues L cycles after the producer with the old value.

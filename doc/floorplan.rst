@@ -1,12 +1,13 @@
 Lepe-PEA cluster floorplan
 ==========================
 
-The cluster is a strip of 564 x 94 um. Its partitions stand in one row across
-the middle, with the top's west region at the west end, and a north and a
-south band of about 11 um each for the top's east-west wires, boundary
-registers and repeaters. Every partition is hardened once and placed as a
-block, so the four tiles are the same layout. The partitions route up to M6
-and the top up to M7.
+The cluster is a strip of 539.7 x 89.95 um, six times as wide as it is high.
+Its partitions stand in one row across the middle, with the top's west region
+at the west end, a south band of 10.944 um and a north band of 10.966 um for
+the top's east-west wires, boundary registers and repeaters. Every partition
+is hardened once and placed as a block, so the four tiles are the same
+layout. The partitions route up to M6 and the top up to M7. The sizes are
+derived in "Lepe-PEA cluster specification", section "Outline".
 
 All coordinates are in um from the lower left corner of the level's die. The
 row height is 0.27 um and the site width 0.054 um. The layout scripts in
@@ -28,59 +29,56 @@ Cluster
      - 0
      - 44.976
      - 0
-     - 94
+     - 89.95
    * - ``u_tile0``
      - 44.976
-     - 148.980
+     - 150.438
      - 10.944
-     - 83.034
+     - 78.984
    * - ``u_tile1``
-     - 157.008
-     - 261.012
+     - 159.216
+     - 264.678
      - 10.944
-     - 83.034
+     - 78.984
    * - ``u_tile2``
-     - 269.040
-     - 373.044
+     - 273.456
+     - 378.918
      - 10.944
-     - 83.034
+     - 78.984
    * - ``u_tile3``
-     - 381.072
-     - 485.076
+     - 387.696
+     - 493.158
      - 10.944
-     - 83.034
+     - 78.984
    * - ``u_reduction``
-     - 493.008
-     - 546.036
+     - 501.072
+     - 532.392
      - 10.944
-     - 83.034
+     - 78.984
    * - East margin
-     - 546.036
-     - 564
+     - 532.392
+     - 539.7
      - 0
-     - 94
+     - 89.95
    * - South band
      - 0
-     - 564
+     - 539.7
      - 0
      - 10.944
    * - North band
      - 0
-     - 564
-     - 83.034
-     - 94
+     - 539.7
+     - 78.984
+     - 89.95
 
-The tile pitch is 112.032 um, a multiple of the M5 pitch, so the channels
-between tiles are 8.028 um and the channel to the reduction partition is
-7.932 um. Every partition's north and south pins then lie on the top's M5
-tracks as single 0.024 um tracks, which M5's width table needs. All partitions are placed in
-R0. The row's y origin, 10.944 um, is a multiple of both the M4 pitch
-(0.048 um) and the M6 pitch (0.064 um), so every west and east pin of a
-partition lies on a track of the top. The x origins of tile 0, tile 3 and the
-reduction partition are multiples of the M5 pitch. The tile pitch is not, so
-tiles 1 and 2 lie 16 nm and 32 nm off the top's M5 tracks. Their north and
-south pins are therefore 72 nm wide on M5, which always holds one whole track
-of the top.
+The tile pitch is 114.24 um, which leaves channels of 8.778 um between the
+tiles and 7.914 um to the reduction partition, within the specification's
+10 um. The x origin of every partition is a multiple of the M5 pitch
+(0.048 um), so every partition's north and south pins lie on the top's M5
+tracks as single 0.024 um tracks, which M5's width table needs. All
+partitions are placed in R0. The row's y origin, 10.944 um, is a multiple of
+both the M4 pitch (0.048 um) and the M6 pitch (0.064 um), so every west and
+east pin of a partition lies on a track of the top.
 
 The west region holds the load and unload engine, the DMA and network slices,
 the ring's first node, the reset synchronizers and the west boundary link. The
@@ -92,12 +90,12 @@ to reach the east edge.
 Tile
 ----
 
-The tile's die and core are the same, 104.004 x 72.09 um (1,926 sites by
-267 rows). The six SRAMs stand in one row on the south edge, in pairs around
+The tile's die and core are the same, 105.462 x 68.04 um (1,953 sites by
+252 rows). The six SRAMs stand in one row on the south edge, in pairs around
 three pin channels. Each SRAM has all its pins on its west edge in R0, so the
 west SRAM of a pair is mirrored (MY) and the east one is not, and every pin
-edge faces its channel. The backs of neighboring pairs stand 0.096 um apart, because the SRAMs' M4
-obstructions need 0.072 um of spacing.
+edge faces its channel. The backs of neighboring pairs stand 0.096 um apart,
+because the SRAMs' M4 obstructions need 0.072 um of spacing.
 
 .. list-table::
    :header-rows: 1
@@ -110,41 +108,41 @@ obstructions need 0.072 um of spacing.
    * - ``omem0``
      - ``fakeram7_256x32``
      - MY
-     - 6.496
-     - 14.856
+     - 7.216
+     - 15.576
    * - ``omem1``
      - ``fakeram7_256x32``
      - R0
-     - 22.848
-     - 22.848
+     - 23.568
+     - 23.568
    * - ``cmem0``
      - ``fakeram_256x64``
      - MY
-     - 31.304
-     - 48.024
+     - 32.024
+     - 48.744
    * - ``cmem1``
      - ``fakeram_256x64``
      - R0
-     - 56.016
-     - 56.016
+     - 56.736
+     - 56.736
    * - ``omem2``
      - ``fakeram7_256x32``
      - MY
-     - 72.832
-     - 81.192
+     - 73.552
+     - 81.912
    * - ``omem3``
      - ``fakeram7_256x32``
      - R0
-     - 89.184
-     - 89.184
+     - 89.904
+     - 89.904
 
 Every SRAM has its lower left corner at y = 0 and is 42 um tall. The pin edges
 are placed so that the centers of the SRAM pins lie on M5 tracks, which gives
-channels of 7.992 um. The middle channel (48.024 to 56.016) is centered on the
-tile. The sequencer and address logic are placed above it, and the
-multiply-add above the middle of the row. The SRAM row and its channels take
-91.048 um of the width, which leaves 6.496 um on the west and 6.460 um on the
-east for rows of cells beside the SRAMs.
+channels of 7.992 um. The middle channel (48.744 to 56.736) is centered on the
+tile to within 0.01 um. The sequencer and address logic are placed above it,
+and the multiply-add above the middle of the row. The SRAM row and its
+channels take 91.048 um of the width, which leaves 7.216 um on the west and
+7.198 um on the east for rows of cells beside the SRAMs.
 
 Keep-outs are as follows:
 
@@ -153,25 +151,21 @@ Keep-outs are as follows:
   and another covers its mouth, 4 um above the row cut and 2 um wider on each
   side. Global placement puts no cell there. Timing repair, hold repair and
   legalization may, so the channels hold the hold buffers of the flop-driven
-  SRAM inputs (about 55 ps each at FF) and the mouths stay free for the wires
-  that leave the channels.
+  SRAM inputs and the mouths stay free for the wires that leave the channels.
 
 The utilization is defined in the specification as the area of the cells,
 taps and end caps over the core area that the macros leave free, measured on
-the netlist with scan flops before timing repair. The tile's free area is
-7,497.6 - 2,809.0 = 4,688.6 um2, so 55% allows 2,579 um2. The first A0
-synthesis (12,974 cells, 2,935 flops) gives 46.9% once the flops are scan
-flops and the taps and end caps are in. With B0's 8% more cells it comes to
-about 50%, within the 55% that the outline is sized for.
+the netlist with scan flops before timing repair. The SRAMs take 2,809.0 um2 of
+the tile's 7,175.6 um2, which leaves 4,367 um2, so 55% allows 2,402 um2. The
+A0 tile comes to 51.5%. B0, synthesized and placed in the same outline, comes
+to 54.8%, within the 55% that the outline is sized for.
 
 Reduction partition
 -------------------
 
-The reduction partition's die and core are the same, 53.028 x 72.09 um (982
-sites by 267 rows), with no macros. At the specification's 58% it allows
-2,217 um2 of cells. The first synthesis (7,876 cells) gives 32.3%, so the
-partition is larger than its logic needs. Its outline is kept as the
-specification gives it until the estimate is derived again.
+The reduction partition's die and core are the same, 31.32 x 68.04 um (580
+sites by 252 rows), with no macros. Its area is 2,131 um2, so the
+specification's 58% allows 1,236 um2 of cells. The partition comes to 57.6%.
 
 Pins
 ----
@@ -191,11 +185,11 @@ of its settings, and committed. Pins are at least two tracks apart and keep
      - Ports
    * - Tile
      - west
-     - M4, y 44 to 71
+     - M4, y 44 to 67
      - ``link_w_*``, ``ring_in_*``
    * - Tile
      - west
-     - M6, y 1 to 71
+     - M6, y 1 to 67
      - ``load_in_*``, ``unload_out_*``
    * - Tile
      - east
@@ -219,11 +213,19 @@ of its settings, and committed. Pins are at least two tracks apart and keep
      - ``link_s_*``
    * - Reduction
      - north
-     - M5, x 1 to 52
-     - ``psum0_*`` to ``psum3_*``, ``bcast_*``, clocks, resets, scan
+     - M5, x 0.6 to 19.8
+     - ``psum0_*`` to ``psum3_*``
+   * - Reduction
+     - north
+     - M5, x 20.4 to 26
+     - ``bcast_*``
+   * - Reduction
+     - north
+     - M5, x 26.6 to 30.7
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``scan_*``
    * - Reduction
      - south
-     - M5, x 4 to 49
+     - M5, x 1 to 30.3
      - ``net_out_*``, ``net_in_*``
    * - Reduction
      - west, east
@@ -235,8 +237,16 @@ of its settings, and committed. Pins are at least two tracks apart and keep
      - ``link_w_*``
    * - Cluster
      - west
-     - M4 and M6, y 11 to 78
-     - ``dma_in_*`` (M4), ``dma_out_*`` (M6), clocks, resets, scan, ``red_*``
+     - M4 and M6, y 11 to 44
+     - ``dma_in_*`` (M4), ``dma_out_*`` (M6)
+   * - Cluster
+     - west
+     - M4, y 45 to 56
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``scan_*``
+   * - Cluster
+     - west
+     - M4, y 57 to 75.2
+     - ``red_out_*``, ``red_in_*``
    * - Cluster
      - west, east
      - M4, at the tile's ring height plus 10.944
@@ -259,10 +269,10 @@ wires:
   with the matching input of the next one.
 * A tile's south pins sit under its north link pins, ``link_s_rx`` under
   ``link_n_tx`` and ``link_s_tx`` under ``link_n_rx``.
-* The cluster's north pins of tile i sit above that tile's own north pins,
-  snapped to the top's M5 track, and its south pins mirror them. A cluster's
-  north outputs therefore sit exactly under the south inputs of the cluster
-  above. Both edges are in tile order from west to east.
+* The cluster's north pins of tile i sit exactly above that tile's own north
+  pins, and its south pins mirror them. A cluster's north outputs therefore
+  sit exactly under the south inputs of the cluster above. Both edges are in
+  tile order from west to east.
 * The cluster's east pins mirror its west link and ring pins in the same way,
   and the ring runs at one height from ``ring_in`` through every partition to
   ``ring_out``.
@@ -301,20 +311,21 @@ Power grid
    * - Top
      - M7
      - 0.576
-     - 16.0
-     - 8.000, 8.960
+     - 8.16
+     - 4.080, 5.040
 
 The partitions' M6 straps are their power pins, and the SRAMs' M4 supply pins
 are joined to the M5 straps that cross them. The top feeds its rows through
 stacked vias from M7 to M2, and each partition through vias from M7 onto the
 partition's M6 straps, with V6 cuts at a pitch of 0.34 by 0.08 um for the
-deck's V6 spacing rule. The M7 pitch of 16 um is seven to a tile pitch, so
-every tile sees the M7 straps at nearly the same places: each tile is 32 nm
-further east against them than the one before, which moves its feed points by
-less than 0.1 um.
+deck's V6 spacing rule. The M7 pitch of 8.16 um is a fourteenth of the tile
+pitch, so every tile meets the M7 straps at the same points. The pitch is half
+that of a grid that would only feed the top's rails, because the partitions
+draw their current through these crossings.
 
 A partition's IR analysis is fed only where the top's M7 straps cross its M6
-straps. In partition coordinates these points are:
+straps, at every strap that lies wholly over the partition. The points are the
+same for all four tiles. In partition coordinates they are:
 
 .. list-table::
    :header-rows: 1
@@ -325,20 +336,27 @@ straps. In partition coordinates these points are:
      - y
    * - Tile
      - VSS
-     - 11.024 + 16k, k = 0 to 5
+     - 8.064 + 8.16k, k = 0 to 11
      - 2.700 + 5.4j, j = 0 to 12
    * - Tile
      - VDD
-     - 11.984 + 16k, k = 0 to 5
+     - 0.864 + 8.16k, k = 0 to 12
      - 3.084 + 5.4j, j = 0 to 12
    * - Reduction
      - VSS
-     - 10.992 + 16k, k = 0 to 2
+     - 0.768 + 8.16k, k = 0 to 3
      - 2.700 + 5.4j, j = 0 to 12
    * - Reduction
      - VDD
-     - 11.952 + 16k, k = 0 to 2
+     - 1.728 + 8.16k, k = 0 to 3
      - 3.084 + 5.4j, j = 0 to 12
+
+``flow/feed_points.py`` writes these points into the ``[power]`` table of the
+partition's sign-off settings, with its command line in the comment above
+them. Run it again whenever a strap setting or a partition's origin changes.
+The VSS strap centered 0.096 um west of each tile's west edge overlaps the
+tile by 0.192 um and is joined to the tile's M6 straps through narrow vias.
+The analysis leaves that column out, so it errs towards more drop.
 
 Scan chains
 -----------

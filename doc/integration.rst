@@ -9,9 +9,9 @@ pins and power grid in "Lepe-PEA cluster floorplan".
 Placement and abutment
 ----------------------
 
-The cluster is a 564 x 94 um strip. It is placed in R0 only, in rows whose
-pitch the accelerator fixes. Its north pins lie exactly above the south pins
-of the same link index, so a cluster's north outputs meet the south inputs of
+The cluster is a 539.7 x 89.95 um strip. It is placed in R0 only, in rows
+whose pitch the accelerator fixes. Its north pins lie exactly above the south
+pins of the same link index, so a cluster's north outputs meet the south inputs of
 the cluster above it by abutment, and the west and east links meet the
 neighbors in the row the same way. The pin order is the committed table
 ``flow/pins/cluster.pins``, written by ``flow/pin_order.tcl``. Treat it as
@@ -53,8 +53,8 @@ inverted. ``build/LEVEL/scan_chains.txt`` lists every chain in shift order.
 Power
 -----
 
-The cluster's supplies are VDD and VSS on its M7 straps, 0.576 um wide at a
-16 um pitch. Connect the chip's grid to every M7 strap. The static IR-drop
+The cluster's supplies are VDD and VSS on its M7 straps, 0.576 um wide at an
+8.16 um pitch. Connect the chip's grid to every M7 strap. The static IR-drop
 limit of 3% a rail is shared as 2% inside each partition and 1% at the top,
 and the chip's own drop comes on top of it. Measured on the CG workload at SS,
 the top drops 0.71% and a tile 1.01% when fed only at the M7 crossings. A tile
