@@ -761,7 +761,7 @@ row height.
      - Utilization in the outline
    * - PE tile, A0
      - 13,333
-     - 2,249
+     - 2,250
      - 51.5%
    * - PE tile, B0
      - 14,288
@@ -812,7 +812,7 @@ dimensions are these.
 
 The die height is 10.944 + 68.04 + 10.966 = 89.95 um. The south band starts
 the row at 10.944 um, a multiple of the M4 and M6 pitches, and the top's core
-rows stop two rows short of each edge. The tile pitch is a multiple of the
+rows stop at least two rows short of each edge. The tile pitch is a multiple of the
 M5 pitch (0.048 um) and fourteen times the top's M7 strap pitch of 8.16 um,
 so every tile meets the same tracks and the same feed points. At 251 rows the
 east margin would shrink to about 5 um, and at 253 rows the channels would
@@ -821,3 +821,13 @@ pass 9 um.
 The outline is the same for both revisions, with the same pins. Its areas
 (die_area_um2) are 7,175.6 um2 for the tile, 2,131.0 um2 for the reduction
 partition and 48,546.0 um2 for the cluster.
+
+RTL freeze
+----------
+
+The A0 RTL is frozen from the commit that declares it, after the outline
+above was derived and every level was rebuilt and run through sign-off in
+it. From then on an RTL change needs a reason from a report, a review or a
+failing test, and is named with it in its commit. The B0 drop stays a patch
+on the frozen RTL and testbench. The outline (die, pins and partition
+ports) is fixed for both revisions.

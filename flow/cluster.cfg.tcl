@@ -4,8 +4,8 @@ set top_module cluster
 set partitions {pe_tile reduction}
 set top_layer M7
 
-# outline: the 6:1 strip. The rows stop two rows short of the north and
-# south edges, so that the supply vias of the outer rails keep clear of the
+# outline: the 6:1 strip. The rows stop at least two rows short of the
+# north and south edges, so that the supply vias of the outer rails keep clear of the
 # link pins on M5.
 set die_area {0 0 539.7 89.95}
 set core_area {0 0.54 539.7 89.37}
