@@ -59,6 +59,8 @@ help:
 	@echo "make bench-signoff  sign-off checks of the RTL and testbench at every level"
 	@echo "make early          early sign-off of every level's constraints"
 	@echo "make signoff        route every level and run its whole sign-off and the own checks"
+	@echo "make handoff        GDS, netlist, LEF, Liberty, SPEF, SDC and pins of every level"
+	@echo "make b0-test        the testbench on revision B0 (see eco/b0/README.rst)"
 	@echo "make ci             what continuous integration runs"
 
 # Synthesis

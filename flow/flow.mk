@@ -80,8 +80,8 @@ $(FLOW_ROOT)/%.def: $(FLOW_ROOT)/%.odb
 	@test -f $@ || { echo "$@ is missing: remove $< to run its stage again"; exit 1; }
 
 # abstract and timing views of a routed partition, one session a corner
-$(FLOW_ROOT)/%/views/views.done: $(FLOW_ROOT)/%/final.odb FORCE
-	$(call stamped,$@,$< flow/views.tcl $(call flow_common,$*),mkdir -p $(@D) && $(foreach corner,ss tt ff,CORNER=$(corner) $(call stage_command,$*,views) &&) touch $@,$(@D)/views.log,$(PNR_VERSION))
+$(FLOW_ROOT)/%/views/views.done: $(FLOW_ROOT)/%/final.odb $$(call partition_views,$$*) FORCE
+	$(call stamped,$@,$< flow/views.tcl $(call flow_common,$*) $(call partition_views,$*),mkdir -p $(@D) && $(foreach corner,ss tt ff,CORNER=$(corner) $(call stage_command,$*,views) &&) touch $@,$(@D)/views.log,$(PNR_VERSION))
 
 $(foreach block,$(PARTITIONS),$(call view_files,$(block))): build/%: build/$$(firstword $$(subst /, ,$$*))/views/views.done
 	@test -f $@
@@ -108,7 +108,22 @@ pins-%: build/%/synth.v
 check-floorplan-%: $(FLOW_ROOT)/%/placed.def $(FLOW_ROOT)/%/scan_swap.def
 	$(call build_dir_setting,$*)LEVEL=$* timeout 600 $(OPENROAD) -exit -no_init flow/check_floorplan.tcl
 
-.PHONY: place route images check-floorplan
+# Hand-off of every level: GDS, netlist, abstract, timing views at SS, TT
+# and FF, parasitics, constraints by mode and the pin order table
+HANDOFF_DIR := build/handoff
+handoff_views = $(foreach corner,ss tt ff,build/$(1)/views/$(1)_$(corner).lib) build/$(1)/views/$(1).lef build/$(1)/views/$(1).spef
+
+handoff-%: $(FLOW_ROOT)/%/final.gds $(FLOW_ROOT)/%/views/views.done
+	@rm -rf $(HANDOFF_DIR)/$* && mkdir -p $(HANDOFF_DIR)/$*
+	cp build/$*/final.gds $(HANDOFF_DIR)/$*/$*.gds
+	cp build/$*/final.v $(HANDOFF_DIR)/$*/$*.v
+	cp $(call handoff_views,$*) $(HANDOFF_DIR)/$*/
+	cp constraints/$*.func.sdc constraints/$*.shift.sdc flow/pins/$*.pins $(HANDOFF_DIR)/$*/
+	@echo "Hand-off of $* in $(HANDOFF_DIR)/$*"
+
+handoff: $(foreach level,$(PLACE_LEVELS),handoff-$(level))
+
+.PHONY: place route images check-floorplan handoff
 place-%: $(FLOW_ROOT)/%/placed.rpt
 	@true
 

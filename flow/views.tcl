@@ -11,8 +11,14 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $sram_lefs] {
   read_lef $lef
 }
+foreach block $partitions {
+  read_lef build/$block/views/$block.lef
+}
 foreach lib [concat [corner_libs [string toupper $corner]] $sram_libs] {
   read_liberty $lib
+}
+foreach block $partitions {
+  read_liberty build/$block/views/${block}_$corner.lib
 }
 read_db $build_dir/final.odb
 
