@@ -94,8 +94,8 @@ check-targets: check-floorplan flat-sessions $(foreach level,$(CHECK_LEVELS),$(c
 	  --clock-reports $(foreach session,func_SS func_FF shift_SS shift_FF,$(FLAT_DIR)/$(session).clock)
 
 # Every check on its bad input under tests/cases, where it must fail
-check-rejects: $(CHECK_DIR)/models/cells.v
-	CHECK_DIR=$(CHECK_DIR) FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash checks/reject_cases.sh
+check-rejects: $(CHECK_DIR)/models/cells.v build/pe_tile/placed.def build/pe_tile/scan_swap.def
+	CHECK_DIR=$(CHECK_DIR) FOUR_STATE_SIM="$(FOUR_STATE_SIM)" OPENROAD=$(OPENROAD) bash checks/reject_cases.sh
 
 # CI shows every own check failing on its bad input
 CI_TARGETS += check-rejects

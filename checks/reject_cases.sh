@@ -70,6 +70,15 @@ expect_failure "targets" $? "$work/targets.log" \
   "^FAIL SLVT slvt_heavy: 66.7%" "^FAIL pins u_tile0 east to u_tile1 west" \
   "^FAIL pins cluster north over u_tile2" "^FAIL clocks: func SS setup, link: largest clock skew"
 
+# floorplan: the tile's settings with the middle channel moved, M7 and a low
+# utilization limit, held against the placed tile
+echo "== floorplan check with $cases/floorplan_reject/pe_tile.cfg.tcl"
+CHECK_CFG=$cases/floorplan_reject/pe_tile.cfg.tcl LEVEL=pe_tile \
+  timeout 600 ${OPENROAD:-openroad} -exit -no_init flow/check_floorplan.tcl > "$work/floorplan.log" 2>&1
+expect_failure "floorplan check" $? "$work/floorplan.log" \
+  "^FAIL utilization: .* limit 40%" "^FAIL pin_edge: u_cmem0.u_macro pins at x 48.744 face no channel" \
+  "^PASS pin_edge: u_omem0.u_macro pins at x 15.576 face a channel" "^FAIL top_layer"
+
 if [ $missed -eq 0 ]; then
   echo "Reject cases: PASS, every check failed on its bad input"
 else
