@@ -1,0 +1,74 @@
+R06: the outline derived for B0, and every level rebuilt in it
+==============================================================
+
+The B0 patch synthesized to 14,288 cells (A0 13,333) and 2,393 um2 of
+cells, taps and end caps once its flops were scan flops, so the tile was
+sized again for B0 at 55% and the reduction partition, which used 32.3% of
+its first core, at 58%. The derivation is in the specification's section
+"Outline". Every level was then placed, routed and streamed again from
+commit ``8999139`` on (settings, pins and feed points), and the
+partitions were signed off whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First outline (R03, R04)
+     - Derived outline
+   * - Die
+     - 564 x 94 um
+     - 539.7 x 89.95 um
+   * - Tile, reduction partition
+     - 104.004 x 72.09, 53.028 x 72.09 um
+     - 105.462 x 68.04, 31.32 x 68.04 um
+   * - Utilization (scan netlist): A0 tile, B0 tile, reduction
+     - 48.0%, not measured, 32.3%
+     - 51.5%, 54.8%, 57.6%
+   * - Top's M7 straps
+     - 16 um pitch
+     - 8.16 um pitch, fourteen to the tile pitch
+   * - Routed cells: tile, reduction, top
+     - 17,245, 9,211, 22,705
+     - 17,429, 9,263, 22,537
+   * - Setup WNS at SS (routed report): tile, reduction, top
+     - +27.5, +17.8, +12.3 ps
+     - +30.6, +14.5, +29.3 ps
+   * - Hold WNS at FF (routed report): tile, reduction, top
+     - +16.9, +13.4, +18.2 ps
+     - +17.5, +12.2, +15.2 ps
+   * - Router markers
+     - 0
+     - 0
+
+The tile's whole sign-off run gave SIGNOFF PASS (setup +40.1 ps, hold
++18.5 ps, 27.61 mW), and so did the reduction partition's (setup +19.4 ps,
+hold +15.6 ps, 1.03 mW). Both runs are recorded in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS pe_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS reduction: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The B0 tile, placed in the same outline from ``make b0-place``, measured
+54.8% by the floorplan check, with setup WNS +46.7 ps at SS. The path from
+the control store's read data to the omem address pins, through B0's index
+adder, had 371.5 ps of slack, so B0 keeps more than the 300 ps that A0
+reserves on it.
+
+Cross-level skew was measured on the rebuilt layouts with the flow's
+netlists and parasitics (flat timing, functional mode). At SS the largest
+skew between the registers of a boundary path was 30.3 ps on links,
+39.2 ps on the load and unload chains, 48.5 ps on the band paths and
+34.8 ps on the reset, against 30 ps. Tile 0's registers sat at a mean of
+638.6 ps and tile 1's at 646.9 ps, against 661 ps for tiles 2 and 3 and
+the top's own registers and 673.4 ps for the reduction partition.
+
+An attempt to balance the partitions in the top's clock-tree stage added
+buffers ahead of each partition's clock pin until the middle of its view's
+insertion delay met the mean arrival of the top's registers, both estimated
+from placement. The estimate put every partition early, so every one got
+one or two buffers, and after routing the partitions' registers were 30 to
+57 ps later than before: 75.1 ps of skew on links and 74.4 ps on the reset.
+The step was taken out again, and the layout of this record is the one
+without it. Balancing at this grain needs the routed arrivals, as an ECO on
+the routed top, and stays open.
