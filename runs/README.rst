@@ -107,3 +107,30 @@ fix. Timing is at SS (setup) and FF (hold) with the specification's derates.
      - 0
      - 0
      - 3,198.1
+   * - R06
+     - ``pe_tile``
+     - derived outline, whole sign-off
+     - +40.1
+     - 0
+     - +18.5
+     - 0
+     - 0
+     - 2,538.2
+   * - R06
+     - ``reduction``
+     - derived outline, whole sign-off
+     - +19.4
+     - 0
+     - +15.6
+     - 0
+     - 0
+     - 1,335.5
+   * - R06
+     - ``cluster``
+     - derived outline, GDS
+     - +29.3
+     - 0
+     - +15.2
+     - 0
+     - 0
+     - 3,152.7
