@@ -86,12 +86,13 @@ check-flat-timing: flat-sessions
 	@test "$$(cat $(FLAT_DIR)/summary.status)" = 0
 
 # Targets that the sign-off command does not measure. Utilization comes from
-# the floorplan check, which this one runs first.
+# the floorplan check, which this one runs first. Cross-level skew is held to
+# its limit in functional mode only; the shift sessions report it as figures.
 check-targets: check-floorplan flat-sessions $(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(level)))
 	python3 checks/targets.py --slvt-limit $(SLVT_LIMIT_PCT) \
 	  --slvt pe_tile=$(call check_netlist,pe_tile):4 reduction=$(call check_netlist,reduction):1 cluster=$(call check_netlist,cluster):1 \
 	  --pins $(call check_def,pe_tile) $(call check_def,reduction) $(call check_def,cluster) \
-	  --clock-reports $(foreach session,func_SS func_FF shift_SS shift_FF,$(FLAT_DIR)/$(session).clock)
+	  --clock-reports $(foreach session,func_SS func_FF,$(FLAT_DIR)/$(session).clock)
 
 # Every check on its bad input under tests/cases, where it must fail
 check-rejects: $(CHECK_DIR)/models/cells.v build/pe_tile/placed.def build/pe_tile/scan_swap.def

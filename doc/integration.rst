@@ -56,9 +56,11 @@ Power
 The cluster's supplies are VDD and VSS on its M7 straps, 0.576 um wide at an
 8.16 um pitch. Connect the chip's grid to every M7 strap. The static IR-drop
 limit of 3% a rail is shared as 2% inside each partition and 1% at the top,
-and the chip's own drop comes on top of it. Measured on the CG workload at SS,
-the top drops 0.71% and a tile 1.01% when fed only at the M7 crossings. A tile
-takes about 27.6 mW, most of it in its six SRAMs.
+and the chip's own drop comes on top of it. Measured on the CG workload at SS
+in the whole sign-off runs of the derived outline, the top drops 0.63% with
+every partition's power drawn through it, a tile 0.75% and the reduction
+partition 0.21% when fed only at the M7 crossings. A tile takes about
+27.6 mW, most of it in its six SRAMs.
 
 Views
 -----

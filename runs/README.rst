@@ -127,10 +127,10 @@ fix. Timing is at SS (setup) and FF (hold) with the specification's derates.
      - 1,335.5
    * - R06
      - ``cluster``
-     - derived outline, GDS
-     - +29.3
+     - derived outline, whole sign-off
+     - +30.0
      - 0
-     - +15.2
+     - +16.4
      - 0
      - 0
      - 3,152.7

@@ -42,12 +42,17 @@ partitions were signed off whole.
 
 The tile's whole sign-off run gave SIGNOFF PASS (setup +40.1 ps, hold
 +18.5 ps, 27.61 mW), and so did the reduction partition's (setup +19.4 ps,
-hold +15.6 ps, 1.03 mW). Both runs are recorded in ``runs/signoff.csv``.
+hold +15.6 ps, 1.03 mW). The top's whole run on their passing reports gave
+SIGNOFF PASS as well (setup +30.0 ps, hold +16.4 ps, 115.1 mW, IR drop
+0.64% with every partition's power drawn through the top, against 1.87% on
+the 16 um straps of R05). All three runs are recorded in
+``runs/signoff.csv``.
 
 .. code-block:: text
 
    SIGNOFF PASS pe_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
    SIGNOFF PASS reduction: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The B0 tile, placed in the same outline from ``make b0-place``, measured
 54.8% by the floorplan check, with setup WNS +46.7 ps at SS. The path from
@@ -55,13 +60,15 @@ the control store's read data to the omem address pins, through B0's index
 adder, had 371.5 ps of slack, so B0 keeps more than the 300 ps that A0
 reserves on it.
 
-Cross-level skew was measured on the rebuilt layouts with the flow's
-netlists and parasitics (flat timing, functional mode). At SS the largest
-skew between the registers of a boundary path was 30.3 ps on links,
-39.2 ps on the load and unload chains, 48.5 ps on the band paths and
-34.8 ps on the reset, against 30 ps. Tile 0's registers sat at a mean of
-638.6 ps and tile 1's at 646.9 ps, against 661 ps for tiles 2 and 3 and
-the top's own registers and 673.4 ps for the reduction partition.
+The own checks ran on the signed-off netlists and parasitics (``make
+checks``): every scan chain shifts, no control output is unknown after
+reset, and flat timing meets every path at SS and FF in both modes. The
+targets check failed only on cross-level skew. At SS the largest skew
+between the registers of a boundary path was -30.5 ps on links, 35.1 ps on
+the load and unload chains, 52.0 ps on the band paths and -33.5 ps on the
+reset, and 37.6 ps on the band paths at FF, against 30 ps. On the flow's netlists of the same layouts, tile 0's registers sat at a
+mean of 638.6 ps and tile 1's at 646.9 ps, against 661 ps for tiles 2 and 3
+and the top's own registers and 673.4 ps for the reduction partition.
 
 An attempt to balance the partitions in the top's clock-tree stage added
 buffers ahead of each partition's clock pin until the middle of its view's

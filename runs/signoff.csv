@@ -2,48 +2,48 @@ name,figure,value
 cluster,bench_reduce_cycles,7
 cluster,bench_step_cycles,14
 cluster,bench_tile_issue_pct,86
-cluster,cell_area_um2,3198.14
-cluster,core_area_um2,52382.1
-cluster,die_area_um2,53016
+cluster,cell_area_um2,3152.71
+cluster,core_area_um2,47939.4
+cluster,die_area_um2,48546
 cluster,excepted_endpoints,148
 cluster,exceptions,14
-cluster,hold_slack_ns,0.017911
+cluster,hold_slack_ns,0.016409
 cluster,max_delays_ns,1.111
 cluster,period_ns,1.111
-cluster,power_mw,115.227
-cluster,setup_slack_ns,0.014677
+cluster,power_mw,115.137
+cluster,setup_slack_ns,0.029963
 cluster,synth_cells,11176
 cluster,timed_endpoints,20428
-cluster,wire_length_um,230654
+cluster,wire_length_um,229318
 pe_tile,bench_reduce_cycles,7
 pe_tile,bench_step_cycles,14
 pe_tile,bench_tile_issue_pct,86
-pe_tile,cell_area_um2,2519.74
-pe_tile,core_area_um2,7497.65
-pe_tile,die_area_um2,7497.65
+pe_tile,cell_area_um2,2538.25
+pe_tile,core_area_um2,7175.63
+pe_tile,die_area_um2,7175.63
 pe_tile,excepted_endpoints,920
 pe_tile,exceptions,10
-pe_tile,hold_slack_ns,0.007348
+pe_tile,hold_slack_ns,0.018451
 pe_tile,max_delays_ns,1.111
 pe_tile,period_ns,1.111
-pe_tile,power_mw,27.6201
-pe_tile,setup_slack_ns,0.038013
+pe_tile,power_mw,27.6061
+pe_tile,setup_slack_ns,0.040102
 pe_tile,synth_cells,13327
 pe_tile,timed_endpoints,13478
-pe_tile,wire_length_um,145522
+pe_tile,wire_length_um,145011
 reduction,bench_reduce_cycles,7
 reduction,bench_step_cycles,14
 reduction,bench_tile_issue_pct,86
-reduction,cell_area_um2,1331.04
-reduction,core_area_um2,3822.79
-reduction,die_area_um2,3822.79
+reduction,cell_area_um2,1335.54
+reduction,core_area_um2,2131.01
+reduction,die_area_um2,2131.01
 reduction,excepted_endpoints,404
 reduction,exceptions,10
-reduction,hold_slack_ns,0.009984
+reduction,hold_slack_ns,0.015639
 reduction,max_delays_ns,1.111
 reduction,period_ns,1.111
-reduction,power_mw,1.06225
-reduction,setup_slack_ns,0.023357
+reduction,power_mw,1.03109
+reduction,setup_slack_ns,0.019406
 reduction,synth_cells,7876
 reduction,timed_endpoints,6594
-reduction,wire_length_um,34644.6
+reduction,wire_length_um,33848.9

@@ -7,57 +7,67 @@ cycle on 1,024 operands in four single-port banks. The tiles exchange words
 over credit-based neighbor links, a reduction partition sums their
 dot-product partials for the chip's reduction network and broadcasts the CG
 step size, and the top loads and unloads the tiles as a diagonal wave from two
-128-bit AXI4-Stream ports. The cluster is a 564 x 94 um strip with four
+128-bit AXI4-Stream ports. The cluster is a 539.7 x 89.95 um strip with four
 hardened tiles, one reduction partition and a thin top.
 
 ![Routed cluster](doc/images/cluster_routed.png)
 
-The picture is the routed cluster of run R03 (`make route`, layout as of
-commit `8708dce`): the west region, the four tiles, the reduction partition
+The picture is the routed cluster of run R06 (`make route`, layouts of
+commit `cb3b500`): the west region, the four tiles, the reduction partition
 and the north and south bands.
 
 ## Status
 
-Revision A0 (RTL, testbench, constraints and layout flow) is complete at full
-size. Every level is placed, routed with no router markers and streamed to
-GDS, with setup and hold met at SS and FF in both modes.
+Revision A0 is signed off at every level in the outline derived for the
+final RTL drop, and its RTL is frozen (see the specification's section "RTL
+freeze"). Revision B0, the final drop, is drafted as a patch in `eco/b0/`:
+its testbench passes, its tile netlist is proved equal to its RTL and it
+places in the frozen outline at 54.8%, but it has not been routed or signed
+off.
 
-| Level | Sign-off | Open |
+| Level | Sign-off (whole `signoff run`, layouts of commit `cb3b500`) | Open |
 |---|---|---|
-| `reduction` | **SIGNOFF PASS**, whole run on the layout and RTL of commit `3faf2e2` | none |
-| `pe_tile` | **SIGNOFF PASS**, whole run on the layout and RTL of commit `331951c` | none |
-| `cluster` | not signed off: its whole run on the layout of commit `8708dce` passed 26 checks and failed crossings, DRC, levels and record. Crossings and DRC were fixed (commits `485bcaf`, `3faf2e2`) and pass in `--only` runs, and levels passes now that both partitions do. The whole run with `--record` was not repeated | `signoff/pending` |
+| `pe_tile` | **SIGNOFF PASS**, 27 checks | none |
+| `reduction` | **SIGNOFF PASS**, 26 checks | none |
+| `cluster` | **SIGNOFF PASS**, 29 checks, on the partitions' passing reports | none |
 
-The cluster is therefore **not signed off** as a whole. Every open item stands
-in `signoff/pending` with its figure and cause. The project's own checks pass
-(scan shift through every chain, four-state reset, flat timing across the
-hierarchy at SS and FF in both modes), except the cross-level skew figure of
-the targets check, which is listed there. RTL freeze is not declared, the
-outline is not yet derived for the final RTL drop, and revision B0 is not
-started.
+Each run was recorded into `runs/signoff.csv` (record R06). The project's own
+checks were run on the same netlists and parasitics (`make checks`): scan
+shift through every chain, four-state reset, flat timing across the hierarchy
+at SS and FF in both modes, and the targets below. One own target is missed
+and stands in `signoff/pending`: the cross-level skew between the registers
+of a boundary path is 30 to 49 ps at SS against the 30 ps that the port
+budgets assume, although flat timing meets every boundary path (see R06).
 
-Figures below are from commit `3faf2e2` unless a row names another. Sign-off
-figures are from whole `signoff run` reports (run record R04), flow figures
-from the routed reports of R03.
+Figures below are from commit `cb3b500` and run R06 unless a row names
+another. Sign-off figures are from the whole `signoff run` reports, flow
+figures from the routed reports.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| Core clock 900 MHz at SS, setup | WNS +38.0 ps tile, +23.4 ps reduction, +16.2 ps top | sign-off `slack` |
-| Hold at FF | WNS +7.3 ps tile, +10.0 ps reduction, +15.8 ps top | sign-off `slack` |
-| Shift mode at 100 MHz | met, setup WNS above +580 ps at every level | sign-off `slack` |
+| Core clock 900 MHz at SS, setup | WNS +40.1 ps tile, +19.4 ps reduction, +30.0 ps top | sign-off `slack` |
+| Hold at FF | WNS +18.5 ps tile, +15.6 ps reduction, +16.4 ps top | sign-off `slack` |
+| Shift mode at 100 MHz | met at every level | sign-off `slack` |
 | 85% issue per tile on the CG workload | 86% (lowest tile, 86.99%) | bench `workload` |
 | Reduction at most 10 cycles | 7 | bench `reduction` |
 | Step size at most 20 cycles | 14 | bench `reduction` |
 | Neighbor transfer in 1 cycle | 1, flop to flop | bench `links` |
-| About 110,000 placed cells | 101,000 routed (4 x 17,245, 9,211, 22,705); estimates corrected | R03 |
+| About 110,000 placed cells | 101,000 routed (4 x 17,429, 9,263, 22,537); estimates corrected | routed reports |
 | Link FIFO depth 2 to 6 | 6 | R01 |
-| Utilization sized for B0: tile 55%, reduction 58% | A0 tile 46.9%, reduction 32.3%; outline not yet derived for B0 | R02 |
-| SLVT at most 35% of cells | 4.2% tile, 2.1% reduction, 1.8% top | R03 |
+| Utilization sized for B0: tile 55%, reduction 58% | B0 tile 54.8%, A0 tile 51.5%, reduction 57.6% | floorplan check |
+| Outline 6:1, channels at most 10 um | 539.7 x 89.95 um; channels 8.778 and 7.914 um | floorplan check |
+| SLVT at most 35% of cells | 3.4% tile, 2.1% reduction, 3.3% top | routed reports |
 | Routing layers: partitions M6, top M7 | met | floorplan check, sign-off `routing` |
-| Static IR drop (2% a partition, 1% the top) | 1.01% tile and 0.19% reduction, fed only at the top's M7 crossings; 0.71% top | sign-off `ir`, commit `e9bbf8d` |
-| Power on the CG workload | 27.6 mW a tile (24.3 mW of it SRAM), 1.05 mW reduction | sign-off `power` |
-| Coverage 90% of lines and branches | 100% lines, 99.7% to 100% branches | sign-off `coverage` |
+| Static IR drop (2% a partition, 1% the top) | 0.75% tile and 0.21% reduction, fed only at the top's M7 crossings; 0.64% top with the partitions' power | sign-off `ir` |
+| Power on the CG workload at SS | 27.6 mW a tile (most of it SRAM), 1.03 mW reduction, 115 mW cluster | sign-off `power` |
+| Coverage 90% of lines and branches | 100% at every level | sign-off `coverage` |
 | Mutants 85% (all) and 70% (control) | top 93% and 100%, tile 87% and 95%, reduction 90% and 75% | sign-off `mutants` |
+
+Revision B0 (`make b0-test`, `b0-equiv`, `b0-place`): 14 testbench runs pass,
+the 12 A0 runs cycle for cycle as on A0 and `b0_loops` with two seeds; the
+B0 tile has 14,288 cells (A0 13,333), is equivalent to its RTL and places at
+setup WNS +46.7 ps. Its routing, views and sign-off configuration are the
+next work.
 
 The CG workload that reaches 86% is a 100 x 2 Poisson strip, 50 points a tile.
 Squarer blocks (4 x 11 or 3 x 15 points a tile) reach about 84% in the
@@ -81,6 +91,8 @@ constraints, and every own check on its bad input. It takes about 20 minutes.
 | `make synth` | synthesizes every level into `build/LEVEL/synth.v` |
 | `make place`, `make route` | runs the layout flow of every level to placement, or to GDS |
 | `make signoff` | routes every level, runs its whole sign-off and the own checks |
+| `make handoff` | GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF, SDC and pin table of every level in `build/handoff` |
+| `make b0-test`, `b0-synth`, `b0-equiv`, `b0-place` | revision B0 from the patches in `eco/b0` |
 | `make checks` | scan shift, four-state reset, flat timing and targets checks |
 | `make test` | unit tests and the testbench |
 | `make cases` | writes every generated test case again from its generator |
