@@ -311,7 +311,7 @@ passed on unchanged.
      - R
      - 
      - bits 7:0 node kind (1 top, 2 tile, 3 reduction), bits 15:8 revision
-       (0xA0)
+       (0xA0, and 0xB0 in the tiles of revision B0)
    * - 0x01
      - ``STATUS``
      - R
