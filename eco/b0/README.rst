@@ -39,6 +39,9 @@ builds from that copy into ``build/b0``.
      - the B0 tile's netlist proved equal to the B0 RTL
    * - ``make b0-place``
      - the B0 tile placed in the frozen outline, and its floorplan check
+   * - ``make b0-route``
+     - the B0 tile routed and streamed in the frozen outline, with the A0
+       tile's pins
 
 Only the tile changes. The top and the reduction partition are the A0
 netlists and layouts, and their ring nodes read revision ``0xA0`` on both

@@ -8,7 +8,7 @@ B0_PATCHES := eco/b0/rtl.patch eco/b0/tb.patch
 B0_BASE = $(sort $(shell find rtl tb designs tests/cases -type f)) design.json
 B0_MAKE = $(MAKE) --no-print-directory FLOW_ROOT=$(B0_ROOT) SRC_ROOT=$(B0_SOURCE)
 
-.PHONY: b0-source b0-synth b0-place b0-test b0-equiv
+.PHONY: b0-source b0-synth b0-place b0-route b0-test b0-equiv
 
 # Copy the base sources and apply the patches in order.
 $(B0_SOURCE)/patched: FORCE
@@ -25,6 +25,10 @@ b0-equiv: b0-synth
 # The B0 tile placed in the base outline, with its floorplan check
 b0-place: b0-source
 	@$(B0_MAKE) $(B0_ROOT)/pe_tile/placed.rpt check-floorplan-pe_tile
+
+# The B0 tile routed and streamed in the base outline
+b0-route: b0-source
+	@$(B0_MAKE) $(B0_ROOT)/pe_tile/routed.rpt $(B0_ROOT)/pe_tile/final.gds
 
 b0-test: b0-source
 	BENCH_BUILD=$(CURDIR)/$(B0_ROOT)/bench bash $(B0_SOURCE)/tb/run_bench.sh

@@ -63,11 +63,13 @@ figures from the routed reports.
 | Coverage 90% of lines and branches | 100% at every level | sign-off `coverage` |
 | Mutants 85% (all) and 70% (control) | top 93% and 100%, tile 87% and 95%, reduction 90% and 75% | sign-off `mutants` |
 
-Revision B0 (`make b0-test`, `b0-equiv`, `b0-place`): 14 testbench runs pass,
-the 12 A0 runs cycle for cycle as on A0 and `b0_loops` with two seeds; the
-B0 tile has 14,288 cells (A0 13,333), is equivalent to its RTL and places at
-setup WNS +46.7 ps. Its routing, views and sign-off configuration are the
-next work.
+Revision B0 (`make b0-test`, `b0-equiv`, `b0-place`, `b0-route`): 14
+testbench runs pass, the 12 A0 runs cycle for cycle as on A0 and `b0_loops`
+with two seeds. The B0 tile synthesizes to 14,288 cells (A0 13,333), is
+equivalent to its RTL, and routes in the frozen outline and pins with no
+router markers, setup WNS +47.7 ps at SS and hold +15.4 ps at FF (routed
+report, 18,145 cells). Its views, the top with them and a sign-off
+configuration of its own are the next work, so B0 is not signed off.
 
 The CG workload that reaches 86% is a 100 x 2 Poisson strip, 50 points a tile.
 Squarer blocks (4 x 11 or 3 x 15 points a tile) reach about 84% in the
@@ -92,7 +94,7 @@ constraints, and every own check on its bad input. It takes about 20 minutes.
 | `make place`, `make route` | runs the layout flow of every level to placement, or to GDS |
 | `make signoff` | routes every level, runs its whole sign-off and the own checks |
 | `make handoff` | GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF, SDC and pin table of every level in `build/handoff` |
-| `make b0-test`, `b0-synth`, `b0-equiv`, `b0-place` | revision B0 from the patches in `eco/b0` |
+| `make b0-test`, `b0-synth`, `b0-equiv`, `b0-place`, `b0-route` | revision B0 from the patches in `eco/b0` |
 | `make checks` | scan shift, four-state reset, flat timing and targets checks |
 | `make test` | unit tests and the testbench |
 | `make cases` | writes every generated test case again from its generator |
