@@ -21,8 +21,8 @@ and the north and south bands.
 Revision A0 is signed off at every level in the outline derived for the
 final RTL drop, and its RTL is frozen (see the specification's section "RTL
 freeze"). Revision B0, the final drop, is drafted as a patch in `eco/b0/`:
-its testbench passes, its tile netlist is proved equal to its RTL and it
-places in the frozen outline at 54.8%, but it has not been routed or signed
+its testbench passes, its tile netlist is proved equal to its RTL, and it
+places at 54.8% and routes clean in the frozen outline, but it is not signed
 off.
 
 | Level | Sign-off (whole `signoff run`, layouts of commit `cb3b500`) | Open |
