@@ -58,7 +58,9 @@ The B0 tile, placed in the same outline from ``make b0-place``, measured
 54.8% by the floorplan check, with setup WNS +46.7 ps at SS. The path from
 the control store's read data to the omem address pins, through B0's index
 adder, had 371.5 ps of slack, so B0 keeps more than the 300 ps that A0
-reserves on it.
+reserves on it. Routed with the A0 tile's pins (``make b0-route``), the B0
+tile had no router markers, setup WNS +47.7 ps at SS, hold +15.4 ps at FF
+and 18,145 cells. B0 has no views, top run or sign-off yet.
 
 The own checks ran on the signed-off netlists and parasitics (``make
 checks``): every scan chain shifts, no control output is unknown after
