@@ -79,5 +79,47 @@ from placement. The estimate put every partition early, so every one got
 one or two buffers, and after routing the partitions' registers were 30 to
 57 ps later than before: 75.1 ps of skew on links and 74.4 ps on the reset.
 The step was taken out again, and the layout of this record is the one
-without it. Balancing at this grain needs the routed arrivals, as an ECO on
-the routed top, and stays open.
+without it.
+
+Two more attempts were judged on the routed top with the flow's netlists and
+parasitics (flat timing at SS), each in a build folder of its own, and
+neither was kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top layout
+     - Link
+     - Chain
+     - Band
+     - Reset
+   * - As signed off
+     - -30.3
+     - 39.2
+     - 48.5
+     - -34.8
+   * - One BUFx2 ahead of tile 0's and tile 1's clock pins
+     - -45.9
+     - 34.9
+     - 29.0
+     - 31.5
+   * - One BUFx2 ahead of tile 0's clock pin
+     - -37.6
+     - 35.7
+     - 41.3
+     - 31.3
+   * - Tree built with a skew limit of 8 ps instead of 20 ps
+     - -30.3
+     - 39.2
+     - 48.5
+     - -34.8
+
+A buffer moved its tile's registers by about 25 ps, which cured the band
+paths and then broke the links from tile 1 to the top's south boundary
+registers. The tighter limit left the tree unchanged: the tree builder keeps
+about 73 ps back for skew that it spends on timing and reports that any limit
+below 86 ps passes. The cause lies in the top itself, whose own registers
+spread from 633 to 684 ps at SS, wider than the 30 ps that the port budgets
+assume for skew between two blocks. Closing it needs the top's boundary
+registers balanced among themselves and against the partitions from routed
+arrivals, as an ECO on the routed top, and stays open in ``signoff/pending``.
