@@ -36,7 +36,7 @@ checks were run on the same netlists and parasitics (`make checks`): scan
 shift through every chain, four-state reset, flat timing across the hierarchy
 at SS and FF in both modes, and the targets below. One own target is missed
 and stands in `signoff/pending`: the cross-level skew between the registers
-of a boundary path is 30 to 49 ps at SS against the 30 ps that the port
+of a boundary path is 30 to 52 ps at SS against the 30 ps that the port
 budgets assume, although flat timing meets every boundary path (see R06).
 
 Figures below are from commit `cb3b500` and run R06 unless a row names
