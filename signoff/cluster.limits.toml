@@ -69,3 +69,7 @@ max = 10
 [[goal]]
 figure = "bench_max_step_cycles"
 max = 20
+
+[[goal]]
+figure = "die_area_um2"
+max = 48547
