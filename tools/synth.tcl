@@ -50,9 +50,14 @@ read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
 # the tree is built, and not from the clock port
 set_clock_latency 0 [all_clocks]
 
-# Keep 300 ps of every path out of the control store for the B0 index adders
-if {$level eq "pe_tile"} {
-  set_path_margin 300 -from [get_cells -filter "ref_name == fakeram_256x64" *]
+# Keep 300 ps of every path out of the control store for the B0 index adders.
+# SRAM_PATH_RESERVE gives another reserve, and 0 times the paths as they are.
+set sram_path_reserve 300
+if {[info exists ::env(SRAM_PATH_RESERVE)]} {
+  set sram_path_reserve $::env(SRAM_PATH_RESERVE)
+}
+if {$level eq "pe_tile" && $sram_path_reserve > 0} {
+  set_path_margin $sram_path_reserve -from [get_cells -filter "ref_name == fakeram_256x64" *]
 }
 
 # Synthesize
