@@ -5,6 +5,7 @@ CHECK_DIR := build/checks
 CHECK_THREADS ?= 4
 OPENROAD ?= openroad
 FOUR_STATE_SIM ?= bash tools/four_state.sh
+FOUR_STATE_DESIGN ?= design.json
 SKEW_LIMIT_PS ?= 30
 SLVT_LIMIT_PCT ?= 35
 
@@ -65,7 +66,7 @@ check-scan-%: $(CHECK_DIR)/models/cells.v $$(call hierarchy_netlists,$$*) FORCE
 FOUR_STATE_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv checks/models/clock_gate_cells.v
 
 check-four-state:
-	python3 checks/four_state.py --design design.json --partitions pe_tile reduction \
+	python3 checks/four_state.py --design $(FOUR_STATE_DESIGN) --partitions pe_tile reduction \
 	  --models $(FOUR_STATE_MODELS) --work $(CHECK_DIR)/four_state --simulator "$(FOUR_STATE_SIM)"
 
 # Flat timing of the cluster with every partition's netlist

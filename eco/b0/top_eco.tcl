@@ -1,0 +1,317 @@
+# Revision B0 top by ECO
+
+source [file join [file dirname [file normalize [info script]]] .. .. flow common.tcl]
+
+# The routed and balanced A0 top, and the folder of each partition's views
+set base_dir $::env(ECO_BASE)
+set base_stage $::env(ECO_STAGE)
+set partition_dirs $::env(PARTITION_DIRS)
+file mkdir $build_dir
+
+# read the kit, the SRAMs and the partitions' own views
+define_corners ss ff
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $sram_lefs] {
+  read_lef $lef
+}
+foreach block $partitions {
+  read_lef [dict get $partition_dirs $block]/views/$block.lef
+}
+set corner_libs {}
+foreach corner {ss ff} {
+  set libs [concat [corner_libs [string toupper $corner]] $sram_libs]
+  foreach block $partitions {
+    lappend libs [dict get $partition_dirs $block]/views/${block}_$corner.lib
+  }
+  foreach lib $libs {
+    read_liberty -corner $corner $lib
+  }
+  dict set corner_libs $corner $libs
+}
+
+# The stage before fill needs no filler removed.
+puts "Loading $base_dir/$base_stage.odb"
+read_db $base_dir/$base_stage.odb
+
+# Time both modes in one session: the corners' scenes take the functional
+# constraints and two more scenes take scan shift, so that every repair
+# sees all four.
+set ::clock_tree_built 1
+read_sdc -mode func constraints/cluster.func.sdc
+set_propagated_clock [all_clocks]
+read_sdc -mode shift constraints/cluster.shift.sdc
+foreach corner {ss ff} {
+  define_scene shift_$corner -mode shift -liberty [dict get $corner_libs $corner]
+}
+set_mode shift
+set_propagated_clock [all_clocks]
+set_mode func
+set scene_names {ss "func SS" ff "func FF" shift_ss "shift SS" shift_ff "shift FF"}
+
+source $rc_script
+set_dont_use $dont_use_cells
+routing_layers
+
+# Extract the top's wires and time every scene on them.
+proc extract_top {spef} {
+  global rcx_rules scene_names
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $spef
+  foreach scene [dict keys $scene_names] {
+    read_spef -corner $scene $spef
+  }
+}
+
+# Collect the worst slacks and the limit violations under a label.
+proc collect_slack {label} {
+  global scene_names slack violations
+  foreach {scene name} $scene_names {
+    dict set slack $label "$name setup WNS" [worst_slack -max -scene $scene]
+    dict set slack $label "$name hold WNS" [worst_slack -min -scene $scene]
+    puts [format "%s: %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label $name \
+      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+  }
+  dict set violations $label slew [sta::max_slew_violation_count]
+  dict set violations $label capacitance [sta::max_capacitance_violation_count]
+  dict set violations $label fanout [sta::max_fanout_violation_count]
+  puts [format "%s: %d slew, %d capacitance and %d fanout violations" $label \
+    [dict get $violations $label slew] [dict get $violations $label capacitance] \
+    [dict get $violations $label fanout]]
+}
+
+proc worst_of {kind} {
+  global scene_names
+  set worst 1e9
+  foreach scene [dict keys $scene_names] {
+    set worst [expr {min($worst, [worst_slack $kind -scene $scene])}]
+  }
+  return $worst
+}
+
+# time the A0 top with the B0 tiles
+define_process_corner -ext_model_index 0 X
+extract_top $build_dir/before.spef
+collect_slack before
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/before_limits.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end > $build_dir/before_setup.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end > $build_dir/before_hold.rpt
+
+# Note every cell's master, place and status, to find what the ECO changes.
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# Repairs may only size cells and add buffers, so pin swaps, gate copies,
+# buffer removal and clock tree changes are turned off. The port nets keep
+# the dont_touch that placement gave them.
+set repair_options {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp}
+global_route -start_incremental
+
+# Mend slew, load and fanout one pin at a time. repair_design is left out
+# because it also buffers long nets and nets over the partitions that break
+# no limit (149 buffers and 30 ps of setup at SS for a single slew miss).
+proc limit_violators {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set names {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+      dict set names $name 1
+    }
+  }
+  return [dict keys $names]
+}
+
+proc find_pin {name} {
+  return [get_pins [string map {[ \\[ ] \\]} $name]]
+}
+
+# Larger drives of a cell's family at the same threshold, smallest first
+proc larger_drives {cell} {
+  if {![regexp {^(.*x)(\d+)(_ASAP7_75t_\w+)$} $cell -> family drive vt]} {
+    return {}
+  }
+  set sizes {}
+  foreach lib_cell [get_lib_cells */$family*$vt] {
+    set name [get_name $lib_cell]
+    if {[regexp "^${family}(\\d+)${vt}\$" $name -> size] && $size > $drive} {
+      dict set sizes $name $size
+    }
+  }
+  return [lsort -integer -index 1 -stride 2 $sizes]
+}
+
+set limit_buffer BUFx4_ASAP7_75t_R
+foreach name [limit_violators] {
+  set pin [find_pin $name]
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] == 1 && ![get_property [get_cells -of_objects $driver] is_macro]} {
+    set inst [get_cells -of_objects $driver]
+    foreach {size drive} [larger_drives [get_property $inst ref_name]] {
+      if {$name ni [limit_violators]} {
+        break
+      }
+      puts "Sizing [get_full_name $inst] up to $size for $name"
+      replace_cell $inst $size
+    }
+  }
+  if {$name in [limit_violators] && [get_property $pin direction] eq "input"} {
+    puts "Buffering $name"
+    insert_buffer -buffer_cell $limit_buffer -load_pins $pin -buffer_name eco_limit -net_name eco_limit
+  }
+}
+
+# repair setup, at SS in both modes
+if {[worst_of -max] < 0} {
+  repair_timing -setup {*}$repair_options
+}
+
+# Repair hold, at FF in both modes. The ECO keeps a small margin because the
+# new wires are extracted only once the route is done.
+set eco_hold_margin 5
+if {[worst_of -min] < 0} {
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$repair_options
+}
+
+# List the cells that the repairs added, resized or moved, and stop if the
+# logic changed. A new cell must be a buffer, and a resized cell must keep
+# its function, which the kit's names give ahead of the drive strength.
+proc cell_function {master} {
+  regsub {x[0-9p].*$} $master {} function
+  return $function
+}
+set changed {}
+set changed_names {}
+set logic_changes {}
+set changed_file [open $build_dir/changed_cells.txt w]
+puts $changed_file "change\tinstance\tA0 master\tB0 master"
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before $name]} {
+    set change added
+    set old_master -
+    if {![get_property [lindex [get_lib_cells */$master] 0] is_buffer]} {
+      lappend logic_changes $name
+    }
+  } else {
+    lassign [dict get $before $name] old_master old_location
+    if {$master ne $old_master} {
+      set change resized
+      if {[cell_function $master] ne [cell_function $old_master]} {
+        lappend logic_changes $name
+      }
+    } elseif {[$inst getLocation] ne $old_location} {
+      set change moved
+    } else {
+      continue
+    }
+  }
+  lappend changed $inst
+  dict set changed_names $name 1
+  puts $changed_file "$change\t$name\t$old_master\t$master"
+}
+foreach name [dict keys $before] {
+  if {[$block findInst $name] eq "NULL"} {
+    puts $changed_file "removed\t$name\t[lindex [dict get $before $name] 0]\t-"
+    lappend logic_changes $name
+  }
+}
+close $changed_file
+puts "ECO changed [llength $changed] cells, listed in $build_dir/changed_cells.txt"
+if {[llength $logic_changes] > 0} {
+  error "the repairs changed the logic at [llength $logic_changes] cells: [lrange $logic_changes 0 9]"
+}
+
+# Legalize only the changed cells: every other cell is locked around the
+# placer and then given its own status back.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $changed_names [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Take the wires off every net of a changed cell, so that the router
+# draws them again to the new pins.
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "Rerouting [dict size $touched] nets"
+global_route -end_incremental -guide_file $build_dir/route.guide -congestion_report_file $build_dir/congestion.rpt
+
+# route the touched nets on the tracks
+detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer \
+  -verbose 1
+set markers [regexp -all {violation type:} [read [open $build_dir/route_drc.rpt]]]
+puts "Router markers after the ECO: $markers"
+
+# fill the rows and join the supplies of the new cells
+filler_placement $fill_cells
+global_connect
+check_placement
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# check the rules over the whole top, not only where the router worked
+drt::check_drc -output_file $build_dir/drc.rpt
+set drc_markers [regexp -all {violation type:} [read [open $build_dir/drc.rpt]]]
+
+# time the B0 top on its own wires
+extract_top $build_dir/final.spef
+collect_slack after
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/after_limits.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end > $build_dir/after_setup.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end > $build_dir/after_hold.rpt
+
+# write the report
+set report [open $build_dir/eco.rpt w]
+puts $report "B0 top ECO on $base_dir/$base_stage.odb"
+puts $report ""
+dict for {block dir} $partition_dirs {
+  puts $report [format "%-10s views from %s" $block $dir/views]
+}
+puts $report ""
+puts $report [format "%-28s %10s %10s" "" "before" "after"]
+foreach key [dict keys [dict get $slack before]] {
+  puts $report [format "%-28s %10.1f %10.1f" "$key (ps)" [dict get $slack before $key] [dict get $slack after $key]]
+}
+foreach limit {slew capacitance fanout} {
+  puts $report [format "%-28s %10d %10d" "$limit violations" [dict get $violations before $limit] \
+    [dict get $violations after $limit]]
+}
+puts $report ""
+puts $report [format "changed cells      %d" [llength $changed]]
+puts $report [format "rerouted nets      %d" [dict size $touched]]
+puts $report [format "router markers     %d" $markers]
+puts $report [format "DRC of the top     %d" $drc_markers]
+close $report
+
+# write the B0 top
+puts "Writing $build_dir/final.odb, final.def and final.v"
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
