@@ -1,41 +1,148 @@
 diff -ruN a/tb/cluster_tb.sv b/tb/cluster_tb.sv
---- a/tb/cluster_tb.sv	2026-12-21 13:23:41.853823189 +0000
-+++ b/tb/cluster_tb.sv	2026-12-21 13:42:41.411367893 +0000
-@@ -232,6 +232,7 @@
+--- a/tb/cluster_tb.sv	2026-12-21 17:08:26.661413100 +0000
++++ b/tb/cluster_tb.sv	2026-12-21 17:08:40.384754302 +0000
+@@ -232,25 +232,62 @@
    `include "run_core.svh"
    `include "run_traffic.svh"
    `include "run_resets.svh"
 +  `include "run_loops.svh"
  
    // Run selection
++  //
++  // +seeds=N runs the same run again for the N-1 seeds after +seed, each from
++  // a reset, so that one run of the bench list covers several seeds.
    bit bench_ready = 1'b0;
-@@ -250,7 +251,7 @@
++  int seed = 0;
++  int seed_count = 1;
++  int seed_done = 1;
++  longint unsigned random_origin;
++
++  function automatic bit next_seed();
++    if (seed_done >= seed_count)
++      return 1'b0;
++    seed++;
++    seed_done++;
++    random_state = random_origin ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
++    $display("bench: run %s, seed %0d, %0d of %0d seeds", test_name, seed, seed_done, seed_count);
++    clear_records();
++    return 1'b1;
++  endfunction
++
++  // Drop what the last seed left in the port models' records
++  function automatic void clear_records();
++    net_sums.delete();
++    net_sum_valid_edge.delete();
++    net_returns.delete();
++    net_return_due.delete();
++    net_return_accept_edge.delete();
++    net_sum_count = 0;
++    net_returned_count = 0;
++    for (int k = 0; k < LINKS; k++) begin
++      link_send_head[k] = 0;
++      link_send_tail[k] = 0;
++      link_got_count[k] = 0;
++      link_pop_head[k] = 0;
++      link_pop_tail[k] = 0;
++      link_peak_outstanding[k] = 0;
++    end
++  endfunction
+ 
+   initial begin
+-    int seed;
++    random_origin = random_state;
+     if (!$value$plusargs("test=%s", test_name)) begin
+       test_name = "none";
+       fail("no +test=NAME given");
+     end
+     void'($value$plusargs("mismatches=%d", mismatch_lines));
++    void'($value$plusargs("seeds=%d", seed_count));
+     if ($value$plusargs("seed=%d", seed))
+       random_state = random_state ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
+-    else
+-      seed = 0;
      $display("bench: run %s, seed %0d, LINK_FIFO_DEPTH %0d, clk half period %0.4f ns",
               test_name, seed, DEPTH, clk_half_ns);
      if (!(test_name inside {"workload", "cg_stress", "dma", "fpvec", "hazards", "links", "reduction", "ring",
 -                            "reset_core", "reset_ring"})) begin
-+                            "reset_core", "reset_ring", "b0_loops"})) begin
++                            "reset_core", "reset_ring", "b0_loops", "b0_cg"})) begin
        fail($sformatf("unknown run %s", test_name));
        finish_bench();
      end
-@@ -337,6 +338,14 @@
+@@ -278,6 +315,8 @@
+     wait (bench_ready);
+     if (test_name == "dma") begin
+       run_dma();
++      while (next_seed())
++        run_dma();
+       finish_bench();
+     end
+   end
+@@ -302,6 +341,8 @@
+     wait (bench_ready);
+     if (test_name == "links") begin
+       run_links();
++      while (next_seed())
++        run_links();
+       finish_bench();
+     end
+   end
+@@ -337,6 +378,24 @@
        finish_bench();
      end
    end
 +
 +  initial begin
 +    wait (bench_ready);
++    if (test_name == "b0_cg") begin
++      run_workload(1'b0, "tests/cases/b0_cg");
++      finish_bench();
++    end
++  end
++
++  initial begin
++    wait (bench_ready);
 +    if (test_name == "b0_loops") begin
 +      run_b0_loops();
++      while (next_seed())
++        run_b0_loops();
 +      finish_bench();
 +    end
 +  end
  
    task automatic finish_bench();
      repeat (4) @(posedge clk);
+diff -ruN a/tb/run_core.svh b/tb/run_core.svh
+--- a/tb/run_core.svh	2026-12-21 17:08:26.661698066 +0000
++++ b/tb/run_core.svh	2026-12-21 17:08:40.385114437 +0000
+@@ -2,7 +2,7 @@
+ 
+   // Reset both domains and wait until every port is out of reset
+   task automatic bench_begin(longint watchdog);
+-    watchdog_cycles = watchdog;
++    watchdog_cycles = cycle + watchdog;
+     set_stage("reset");
+     rst_n = 1'b0;
+     ring_rst_n = 1'b0;
+@@ -47,14 +47,14 @@
+   //
+   // The stressed variant adds gaps on dma_in, backpressure on dma_out and
+   // red_out and late returned sums. Its issue rate is not a figure.
+-  task automatic run_workload(bit stressed);
++  task automatic run_workload(bit stressed, string folder = "tests/cases/cg");
+     int lowest;
+     logic [31:0] issued;
+     logic [31:0] active;
+     logic [31:0] held;
+ 
+     bench_begin(stressed ? 80000 : 60000);
+-    load_case("tests/cases/cg");
++    load_case(folder);
+     net_auto_return = 1'b1;
+     if (stressed) begin
+       dma_in_gap_percent = 30;
 diff -ruN a/tb/run_loops.svh b/tb/run_loops.svh
 --- a/tb/run_loops.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/run_loops.svh	2026-12-21 13:42:41.411677224 +0000
++++ b/tb/run_loops.svh	2026-12-21 17:08:26.673800734 +0000
 @@ -0,0 +1,65 @@
 +// Revision B0 loop run
 +
@@ -103,8 +210,8 @@ diff -ruN a/tb/run_loops.svh b/tb/run_loops.svh
 +    end
 +  endtask
 diff -ruN a/tb/run_resets.svh b/tb/run_resets.svh
---- a/tb/run_resets.svh	2026-12-21 13:23:41.854127797 +0000
-+++ b/tb/run_resets.svh	2026-12-21 13:42:41.411522014 +0000
+--- a/tb/run_resets.svh	2026-12-21 17:08:26.661762339 +0000
++++ b/tb/run_resets.svh	2026-12-21 17:08:26.674104965 +0000
 @@ -2,10 +2,17 @@
  
    localparam logic [31:0] TILE_HALTED_AT_ZERO = 32'h0000_0001;
@@ -127,11 +234,22 @@ diff -ruN a/tb/run_resets.svh b/tb/run_resets.svh
  
    // Configuration ring
 diff -ruN a/tb/runs.txt b/tb/runs.txt
---- a/tb/runs.txt	2026-12-21 13:23:41.854183635 +0000
-+++ b/tb/runs.txt	2026-12-21 13:42:41.411629286 +0000
-@@ -10,3 +10,5 @@
- +test=dma +seed=2
- +test=links +seed=2
+--- a/tb/runs.txt	2026-12-21 17:08:26.661865120 +0000
++++ b/tb/runs.txt	2026-12-21 17:08:40.386088313 +0000
+@@ -1,12 +1,12 @@
+ +test=workload
+-+test=dma +seed=1
+++test=dma +seed=1 +seeds=2
+ +test=fpvec
+-+test=links +seed=1
+++test=links +seed=1 +seeds=2
+ +test=reduction +seed=1
+ +test=ring +seed=1
+ +test=hazards
+ +test=reset_core +seed=1
+ +test=reset_ring +seed=1
+-+test=dma +seed=2
+-+test=links +seed=2
  +test=cg_stress +seed=3
-++test=b0_loops +seed=1
-++test=b0_loops +seed=2
+++test=b0_loops +seed=1 +seeds=2
+++test=b0_cg
