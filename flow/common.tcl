@@ -10,6 +10,15 @@ source $flow_dir/platform.tcl
 source $flow_dir/$level.cfg.tcl
 
 
+# Folder of each hardened partition's layout and views. PARTITION_DIRS
+# names others, as for a top built with another revision's partitions.
+proc partition_dir {block} {
+  if {[info exists ::env(PARTITION_DIRS)] && [dict exists $::env(PARTITION_DIRS) $block]} {
+    return [dict get $::env(PARTITION_DIRS) $block]
+  }
+  return build/$block
+}
+
 # Read the kit, the SRAMs and any hardened partitions for both corners.
 proc read_libraries {} {
   global tech_lef cell_lefs sram_lefs sram_libs partitions
@@ -22,7 +31,7 @@ proc read_libraries {} {
     read_lef $lef
   }
   foreach block $partitions {
-    read_lef build/$block/views/$block.lef
+    read_lef [partition_dir $block]/views/$block.lef
   }
   foreach corner {ss ff} {
     foreach lib [corner_libs [string toupper $corner]] {
@@ -32,7 +41,7 @@ proc read_libraries {} {
       read_liberty -corner $corner $lib
     }
     foreach block $partitions {
-      read_liberty -corner $corner build/$block/views/${block}_$corner.lib
+      read_liberty -corner $corner [partition_dir $block]/views/${block}_$corner.lib
     }
   }
 }

@@ -1,17 +1,13 @@
 # GDS stream-out of a level
 
-set flow_dir [file dirname [file normalize [info script]]]
-set level $::env(LEVEL)
-set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
-source $flow_dir/platform.tcl
-source $flow_dir/$level.cfg.tcl
+source [file join [file dirname [file normalize [info script]]] common.tcl]
 
 # Partitions come in as abstracts and leave as their own layouts.
 set lefs [concat [list $tech_lef] $cell_lefs $sram_lefs]
 set blocks {}
 foreach block $partitions {
-  lappend lefs build/$block/views/$block.lef
-  lappend blocks build/$block/final.gds
+  lappend lefs [partition_dir $block]/views/$block.lef
+  lappend blocks [partition_dir $block]/final.gds
 }
 
 puts "Streaming $build_dir/final.def to $build_dir/final.gds"

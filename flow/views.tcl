@@ -12,13 +12,13 @@ foreach lef [concat $cell_lefs $sram_lefs] {
   read_lef $lef
 }
 foreach block $partitions {
-  read_lef build/$block/views/$block.lef
+  read_lef [partition_dir $block]/views/$block.lef
 }
 foreach lib [concat [corner_libs [string toupper $corner]] $sram_libs] {
   read_liberty $lib
 }
 foreach block $partitions {
-  read_liberty build/$block/views/${block}_$corner.lib
+  read_liberty [partition_dir $block]/views/${block}_$corner.lib
 }
 read_db $build_dir/final.odb
 
