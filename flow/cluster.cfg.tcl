@@ -82,6 +82,25 @@ set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_max_skew 20
 
+# Clock balance on the routed top. The tree builder reaches the partitions'
+# clock pins through a macro tree balanced on placement estimates, so after
+# routing some partitions and some small leaves of the top's boundary
+# registers miss the registers that they meet. A balance buffer adds about
+# 22 ps at SS and 11 ps at FF, so the partitions' tolerance is about half of
+# it; the leaves' is wider, and an edit must gain a margin.
+set balance_clock clk
+set balance_buffer BUFx2_ASAP7_75t_R
+set balance_buffer_delay 22
+set balance_tolerance 10
+set balance_leaf_tolerance 20
+set balance_gain 5
+set balance_parent_edits 2
+set balance_rounds 3
+set balance_sizes {
+  BUF {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+  ICG {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}
+}
+
 # The slew at register clock pins aims well under the 60 ps limit at TT,
 # because the routed leaves came out 20 ps slower than the tree's estimate.
 set clock_sink_slew 40

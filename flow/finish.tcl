@@ -1,7 +1,8 @@
 # Fill and final database
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
-load_stage routed
+# A level with clock balance edits finishes from their stage.
+load_stage [expr {[info exists balance_clock] ? "clock_eco" : "routed"}]
 
 # Fill every gap in the rows; the taps stay where the floorplan put them.
 filler_placement $fill_cells

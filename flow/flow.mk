@@ -28,7 +28,7 @@ stage_command = $(call build_dir_setting,$(1))LEVEL=$(1) timeout $(STAGE_TIMEOUT
 # intermediate file of the chain and remove.
 .NOTINTERMEDIATE: $(FLOW_ROOT)/%/floorplan.odb $(FLOW_ROOT)/%/scan_swap.odb $(FLOW_ROOT)/%/pdn.odb \
   $(FLOW_ROOT)/%/global_place.odb $(FLOW_ROOT)/%/scan_stitch.odb $(FLOW_ROOT)/%/placed.odb $(FLOW_ROOT)/%.def \
-  $(FLOW_ROOT)/%/placed.rpt $(FLOW_ROOT)/%/cts.odb $(FLOW_ROOT)/%/global_route.odb $(FLOW_ROOT)/%/routed.odb $(FLOW_ROOT)/%/final.odb \
+  $(FLOW_ROOT)/%/placed.rpt $(FLOW_ROOT)/%/cts.odb $(FLOW_ROOT)/%/global_route.odb $(FLOW_ROOT)/%/routed.odb $(FLOW_ROOT)/%/clock_eco.odb $(FLOW_ROOT)/%/final.odb \
   $(FLOW_ROOT)/%/final.gds $(FLOW_ROOT)/%/routed.rpt $(FLOW_ROOT)/%/views/views.done
 
 # Stages, each on the database of the one before. PNR comes from
@@ -64,7 +64,18 @@ $(FLOW_ROOT)/%/global_route.odb: $(FLOW_ROOT)/%/cts.odb FORCE
 $(FLOW_ROOT)/%/routed.odb: $(FLOW_ROOT)/%/global_route.odb FORCE
 	$(call stamped,$@,$< flow/detail_route.tcl $(call flow_common,$*),$(call stage_command,$*,detail_route),$(@D)/detail_route.log,$(PNR_VERSION))
 
-$(FLOW_ROOT)/%/final.odb: $(FLOW_ROOT)/%/routed.odb FORCE
+# The top's clock balance edits on the routed database come before fill.
+BALANCED_LEVELS := cluster
+finish_input = $(FLOW_ROOT)/$(1)/$(if $(filter $(BALANCED_LEVELS),$(1)),clock_eco,routed).odb
+
+# The balance times the top flat with the partitions' netlists and wires.
+partition_layouts = $(foreach block,$(PARTITIONS),build/$(block)/final.v build/$(block)/final.spef)
+
+$(FLOW_ROOT)/%/clock_eco.odb: $(FLOW_ROOT)/%/routed.odb $$(call partition_layouts) FORCE
+	$(call stamped,$@,$< flow/clock_eco.tcl flow/clock_boundary.tcl $(call flow_common,$*) $(call partition_views,$*) $(partition_layouts),TIMING_SESSION="$(call pnr_with_threads,4)" $(call stage_command,$*,clock_eco),$(@D)/clock_eco.log,$(PNR_VERSION))
+	@grep -h "^clock balance" $(@D)/clock_eco.log
+
+$(FLOW_ROOT)/%/final.odb: $$(call finish_input,$$*) FORCE
 	$(call stamped,$@,$< flow/finish.tcl $(call flow_common,$*),$(call stage_command,$*,finish),$(@D)/finish.log,$(PNR_VERSION))
 
 $(FLOW_ROOT)/%/routed.rpt: $(FLOW_ROOT)/%/final.odb FORCE
@@ -74,6 +85,14 @@ $(FLOW_ROOT)/%/routed.rpt: $(FLOW_ROOT)/%/final.odb FORCE
 # GDS with the cells' and partitions' own layouts
 $(FLOW_ROOT)/%/final.gds: $(FLOW_ROOT)/%/final.def $$(call partition_gds,$$*) FORCE
 	$(call stamped,$@,$< flow/stream.tcl flow/stream_gds.py $(call flow_common,$*) $(call partition_gds,$*) $(call partition_views,$*),$(call build_dir_setting,$*)LEVEL=$* timeout 900 tclsh flow/stream.tcl,$(@D)/stream.log,$(KLAYOUT_VERSION))
+
+# The final netlist comes with the final database, and the extracted wires
+# with the routed report.
+$(foreach level,$(PLACE_LEVELS),$(FLOW_ROOT)/$(level)/final.v): %/final.v: %/final.odb
+	@test -f $@
+
+$(foreach level,$(PLACE_LEVELS),$(FLOW_ROOT)/$(level)/final.spef): %/final.spef: %/routed.rpt
+	@test -f $@
 
 # The DEF of each stage comes with its database.
 $(FLOW_ROOT)/%.def: $(FLOW_ROOT)/%.odb
