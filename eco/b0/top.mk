@@ -1,10 +1,12 @@
 # Top of revision B0
-# The B0 top is the routed and clock-balanced A0 top with the B0 tile's views in place of A0's,
-# mended by the ECO script. Each folder below can be named on the command
-# line, so that a run on copies leaves the official ones alone.
+# The B0 top is the routed A0 top with the B0 tile's views in place of A0's:
+# the ECO script repairs it, the top's clock balance runs again against the
+# B0 tiles, and the flow's finish and report stages fill and extract it.
+# Each folder below can be named on the command line, so that a run on
+# copies leaves the official ones alone.
 
 B0_TOP_BASE ?= build/cluster
-B0_TOP_STAGE ?= clock_eco
+B0_TOP_STAGE ?= routed
 B0_TOP_TILE ?= $(B0_ROOT)/pe_tile
 B0_TOP_REDUCTION ?= build/reduction
 B0_TOP_DIR ?= $(B0_ROOT)/cluster
@@ -13,19 +15,36 @@ B0_TOP_TIMEOUT ?= 3600
 
 b0_top_views = $(foreach file,pe_tile.lef pe_tile_ss.lib pe_tile_ff.lib,$(B0_TOP_TILE)/views/$(file)) \
   $(foreach file,reduction.lef reduction_ss.lib reduction_ff.lib,$(B0_TOP_REDUCTION)/views/$(file))
+b0_top_layouts = $(foreach dir,$(B0_TOP_TILE) $(B0_TOP_REDUCTION),$(dir)/final.v $(dir)/final.spef)
 b0_top_gds = $(B0_TOP_TILE)/final.gds $(B0_TOP_REDUCTION)/final.gds
 b0_top_setting = LEVEL=cluster BUILD_DIR=$(B0_TOP_DIR) PARTITION_DIRS="pe_tile $(B0_TOP_TILE) reduction $(B0_TOP_REDUCTION)"
-b0_top_inputs = $(B0_TOP_BASE)/$(B0_TOP_STAGE).odb $(b0_top_views) eco/b0/top_eco.tcl $(call flow_common,cluster) \
+b0_top_command = $(b0_top_setting) timeout $(B0_TOP_TIMEOUT) $(call pnr_with_threads,$(B0_TOP_THREADS))
+b0_top_common = flow/common.tcl flow/platform.tcl flow/cluster.cfg.tcl
+b0_top_inputs = $(B0_TOP_BASE)/$(B0_TOP_STAGE).odb $(b0_top_views) eco/b0/top_eco.tcl $(b0_top_common) \
   constraints/cluster.func.sdc constraints/cluster.shift.sdc
 
 .PHONY: b0-top b0-top-inputs b0-top-eco
+.NOTINTERMEDIATE: $(B0_TOP_DIR)/routed.odb $(B0_TOP_DIR)/clock_eco.odb $(B0_TOP_DIR)/final.odb
 
-# Time, repair, route and fill the A0 top with the B0 tiles. The views and
+# Time, repair and route the A0 top with the B0 tiles. The views and
 # layouts are no prerequisites here, so that the ECO alone never starts the
 # partitions' stages; b0-top-inputs brings them up to date first.
-$(B0_TOP_DIR)/final.odb: FORCE
+$(B0_TOP_DIR)/routed.odb: FORCE
 	$(call stamped,$@,$(b0_top_inputs),$(b0_top_setting) ECO_BASE=$(B0_TOP_BASE) ECO_STAGE=$(B0_TOP_STAGE) timeout $(B0_TOP_TIMEOUT) $(call pnr_with_threads,$(B0_TOP_THREADS)) eco/b0/top_eco.tcl,$(@D)/eco.log,$(PNR_VERSION))
 	@cat $(@D)/eco.rpt
+
+# Balance the top's clock against the B0 tiles' own registers.
+$(B0_TOP_DIR)/clock_eco.odb: $(B0_TOP_DIR)/routed.odb FORCE
+	$(call stamped,$@,$< flow/clock_eco.tcl flow/clock_boundary.tcl $(b0_top_common) $(b0_top_views) $(b0_top_layouts),TIMING_SESSION="$(call pnr_with_threads,4)" $(b0_top_command) flow/clock_eco.tcl,$(@D)/clock_eco.log,$(PNR_VERSION))
+	@grep -h "^clock balance" $(@D)/clock_eco.log
+
+# Fill, and extract the final top.
+$(B0_TOP_DIR)/final.odb: $(B0_TOP_DIR)/clock_eco.odb FORCE
+	$(call stamped,$@,$< flow/finish.tcl $(b0_top_common),$(b0_top_command) flow/finish.tcl,$(@D)/finish.log,$(PNR_VERSION))
+
+$(B0_TOP_DIR)/routed.rpt: $(B0_TOP_DIR)/final.odb FORCE
+	$(call stamped,$@,$< flow/report_routed.tcl $(b0_top_common) $(b0_top_views),$(b0_top_command) flow/report_routed.tcl,$(@D)/report_routed.log,$(PNR_VERSION))
+	@cat $@
 
 $(B0_TOP_DIR)/final.def $(B0_TOP_DIR)/final.v: $(B0_TOP_DIR)/final.odb
 	@test -f $@
@@ -36,11 +55,12 @@ $(B0_TOP_DIR)/final.gds: $(B0_TOP_DIR)/final.def FORCE
 
 # The A0 top and reduction partition, then the B0 tile's views and GDS
 b0-top-inputs: b0-source
-	@$(MAKE) --no-print-directory $(B0_TOP_BASE)/$(B0_TOP_STAGE).odb $(B0_TOP_REDUCTION)/views/views.done $(B0_TOP_REDUCTION)/final.gds
-	@$(B0_MAKE) $(B0_TOP_TILE)/views/views.done $(B0_TOP_TILE)/final.gds
+	@$(MAKE) --no-print-directory $(B0_TOP_BASE)/$(B0_TOP_STAGE).odb $(B0_TOP_REDUCTION)/views/views.done \
+	  $(B0_TOP_REDUCTION)/final.gds $(B0_TOP_REDUCTION)/final.spef
+	@$(B0_MAKE) $(B0_TOP_TILE)/views/views.done $(B0_TOP_TILE)/final.gds $(B0_TOP_TILE)/final.spef
 
 # The ECO alone, on the folders as they stand
-b0-top-eco: $(B0_TOP_DIR)/final.gds
+b0-top-eco: $(B0_TOP_DIR)/routed.rpt $(B0_TOP_DIR)/final.gds
 
 b0-top: b0-top-inputs
 	@$(MAKE) --no-print-directory b0-top-eco

@@ -269,8 +269,7 @@ detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer M2 -to
 set markers [regexp -all {violation type:} [read [open $build_dir/route_drc.rpt]]]
 puts "Router markers after the ECO: $markers"
 
-# fill the rows and join the supplies of the new cells
-filler_placement $fill_cells
+# join the supplies of the new cells; fill follows the clock balance
 global_connect
 check_placement
 check_power_grid -net VDD
@@ -281,7 +280,7 @@ drt::check_drc -output_file $build_dir/drc.rpt
 set drc_markers [regexp -all {violation type:} [read [open $build_dir/drc.rpt]]]
 
 # time the B0 top on its own wires
-extract_top $build_dir/final.spef
+extract_top $build_dir/eco.spef
 collect_slack after
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/after_limits.rpt
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end > $build_dir/after_setup.rpt
@@ -310,8 +309,7 @@ puts $report [format "router markers     %d" $markers]
 puts $report [format "DRC of the top     %d" $drc_markers]
 close $report
 
-# write the B0 top
-puts "Writing $build_dir/final.odb, final.def and final.v"
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+# write the repaired B0 top, routed and not yet balanced or filled
+puts "Writing $build_dir/routed.odb and routed.def"
+write_db $build_dir/routed.odb
+write_def $build_dir/routed.def
