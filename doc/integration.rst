@@ -62,10 +62,92 @@ every partition's power drawn through it, a tile 0.75% and the reduction
 partition 0.21% when fed only at the M7 crossings. A tile takes about
 27.6 mW, most of it in its six SRAMs.
 
-Views
------
+Hand-off
+--------
 
-``make signoff`` writes, for each level, the GDS, the routed netlist, the
-extracted parasitics and the constraints, and for each partition its abstract
-LEF and Liberty views at SS, TT and FF, each corner from a session of its own.
-The cluster's own Liberty and LEF for the chip are not written yet.
+Both revisions of the cluster are handed over, each with every level's
+layout, netlist, views and constraints. You write them with
+``make handoff``. Make first brings every layout and view of both revisions
+up to date, the B0 top included, and then copies them into
+``build/handoff/a0`` and ``build/handoff/b0``, one folder a level. Each
+level's folder holds these files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - the layout, with the cells' and partitions' own layouts merged in
+   * - ``LEVEL.v``
+     - the routed netlist
+   * - ``LEVEL.lef``
+     - the abstract
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - the timing views at SS, TT and FF, each written in a session of its
+       own corner
+   * - ``LEVEL.spef``
+     - the extracted parasitics of the level's own wires
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the constraints of the functional and the scan shift mode
+
+The folders are written from these layouts. Every timing view of a top is
+written with the partitions' views of its own revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Written from
+     - Partitions' views
+   * - ``a0/pe_tile``
+     - ``build/pe_tile``
+     -
+   * - ``a0/reduction``
+     - ``build/reduction``
+     -
+   * - ``a0/cluster``
+     - ``build/cluster``
+     - A0 tile, reduction partition
+   * - ``b0/pe_tile``
+     - ``build/b0/pe_tile``
+     -
+   * - ``b0/reduction``
+     - a copy of ``a0/reduction``, with a ``README`` that says so
+     -
+   * - ``b0/cluster``
+     - ``build/b0/cluster``
+     - B0 tile, A0 reduction partition
+
+Between the revisions only the tile's netlist, GDS and timing views change.
+The outline, pins and pin order of every level are identical. The B0 top is
+the A0 top with its own clock balance edits and ECO sizing, so its netlist
+differs from A0's by those edits alone, and its GDS and timing views by
+those edits and the B0 tiles.
+
+Each revision's folder also holds ``pin_order.tsv``, the pin order of the
+cluster and both partitions, written from the final DEFs of that revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``level``
+     - ``pe_tile``, ``reduction`` or ``cluster``
+   * - ``pin``
+     - the port bit
+   * - ``edge``
+     - ``north``, ``south``, ``west`` or ``east``
+   * - ``order``
+     - the pin's place along its edge, from 1 at the west or south end
+   * - ``layer``
+     - the pin's metal layer
+   * - ``position_um``
+     - the center of the pin along the edge, x on north and south and y on
+       west and east
+
+``make handoff`` fails unless the two tables are byte-identical, and then
+removes both and lists the pins that differ. ``make handoff-reject`` shows
+the comparison refusing a tile whose ``clk`` pin has moved by one M5 track,
+from the DEF fragments in ``tests/cases/pin_order_reject``.

@@ -127,20 +127,40 @@ pins-%: build/%/synth.v
 check-floorplan-%: $(FLOW_ROOT)/%/placed.def $(FLOW_ROOT)/%/scan_swap.def
 	$(call build_dir_setting,$*)LEVEL=$* timeout 600 $(OPENROAD) -exit -no_init flow/check_floorplan.tcl
 
-# Hand-off of every level: GDS, netlist, abstract, timing views at SS, TT
-# and FF, parasitics, constraints by mode and the pin order table
-HANDOFF_DIR := build/handoff
-handoff_views = $(foreach corner,ss tt ff,build/$(1)/views/$(1)_$(corner).lib) build/$(1)/views/$(1).lef build/$(1)/views/$(1).spef
+# Hand-off of every level
+# Each revision gets a folder with every level's GDS, netlist, abstract,
+# timing views at SS, TT and FF, parasitics and constraints by mode. The
+# layouts and views are brought up to date first, and the copies then take
+# them as they stand. Revision B0 adds its own inputs and copies.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_INPUTS += $(foreach level,$(PLACE_LEVELS),build/$(level)/final.gds build/$(level)/views/views.done)
+HANDOFF_COPIES += $(addprefix handoff-a0-,$(PLACE_LEVELS))
+handoff_views = $(foreach corner,ss tt ff,$(1)/views/$(2)_$(corner).lib) $(1)/views/$(2).lef $(1)/views/$(2).spef
 
-handoff-%: $(FLOW_ROOT)/%/final.gds $(FLOW_ROOT)/%/views/views.done
-	@rm -rf $(HANDOFF_DIR)/$* && mkdir -p $(HANDOFF_DIR)/$*
-	cp build/$*/final.gds $(HANDOFF_DIR)/$*/$*.gds
-	cp build/$*/final.v $(HANDOFF_DIR)/$*/$*.v
-	cp $(call handoff_views,$*) $(HANDOFF_DIR)/$*/
-	cp constraints/$*.func.sdc constraints/$*.shift.sdc flow/pins/$*.pins $(HANDOFF_DIR)/$*/
-	@echo "Hand-off of $* in $(HANDOFF_DIR)/$*"
+# $(call handoff_copy,LAYOUT_DIR,LEVEL,FOLDER)
+define handoff_copy
+@rm -rf $(3) && mkdir -p $(3)
+cp $(1)/final.gds $(3)/$(2).gds
+cp $(1)/final.v $(3)/$(2).v
+cp $(call handoff_views,$(1),$(2)) $(3)/
+cp constraints/$(2).func.sdc constraints/$(2).shift.sdc $(3)/
+@echo "Hand-off of $(2) in $(3)"
+endef
 
-handoff: $(foreach level,$(PLACE_LEVELS),handoff-$(level))
+.PHONY: handoff-inputs handoff-copies $(addprefix handoff-a0-,$(PLACE_LEVELS))
+$(addprefix handoff-a0-,$(PLACE_LEVELS)): handoff-a0-%:
+	$(call handoff_copy,build/$*,$*,$(HANDOFF_DIR)/a0/$*)
+
+# Bring the inputs up to date one after the other, because the B0 top's
+# views read the B0 tile's.
+handoff-inputs:
+	@for target in $(HANDOFF_INPUTS); do $(MAKE) --no-print-directory $$target || exit 1; done
+
+handoff-copies: $$(HANDOFF_COPIES)
+
+handoff:
+	@$(MAKE) --no-print-directory handoff-inputs
+	@$(MAKE) --no-print-directory handoff-copies
 
 .PHONY: place route images check-floorplan handoff
 place-%: $(FLOW_ROOT)/%/placed.rpt

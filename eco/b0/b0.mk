@@ -129,3 +129,5 @@ b0-checks: b0-source
 	  --pins $(B0_TILE)/final.def build/reduction/final.def $(B0_ROOT)/cluster/final.def \
 	  --clock-reports $(B0_CHECK_DIR)/flat/func_SS.clock $(B0_CHECK_DIR)/flat/func_FF.clock || status=1; \
 	exit $$status
+
+include eco/b0/handoff.mk
