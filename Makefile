@@ -58,9 +58,10 @@ help:
 	@echo "make lock           compare the locked limits with their copies"
 	@echo "make bench-signoff  sign-off checks of the RTL and testbench at every level"
 	@echo "make early          early sign-off of every level's constraints"
-	@echo "make signoff        route every level and run its whole sign-off and the own checks"
-	@echo "make handoff        GDS, netlist, LEF, Liberty, SPEF, SDC and pins of every level"
+	@echo "make signoff        route every level of both revisions, run every whole sign-off and the own checks"
+	@echo "make handoff        GDS, netlist, LEF, Liberty, SPEF, SDC and pin order of both revisions"
 	@echo "make b0-test        the testbench on revision B0 (see eco/b0/README.rst)"
+	@echo "make b0-top         the B0 top, an ECO on the routed A0 top with the B0 tile's views"
 	@echo "make ci             what continuous integration runs"
 
 # Synthesis
@@ -108,17 +109,37 @@ bench-signoff:
 	  $(SIGNOFF) run signoff/$(level).toml --only $(or $(BENCH_CHECKS_$(level)),$(BENCH_CHECKS)) -j $(JOBS) --out build/signoff-$(level)-bench || status=1;) \
 	exit $$status
 
-# Whole sign-off of every level, partitions first because the top's check
-# of its levels reads their reports, then the own checks
+# Whole sign-off of every level of both revisions and the own checks. The
+# partitions run first, because each top's check of its levels reads their
+# reports, and two runs go side by side. A run that fails leaves its status
+# and the others go on.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS_reduction ?= 4
+SIGNOFF_PARALLEL ?= 2
+SIGNOFF_CONFIGS := pe_tile reduction cluster pe_tile_b0 cluster_b0
 
-signoff: route
+signoff-run-%:
+	@mkdir -p build/signoff
+	@echo "== sign-off of $*, log in build/signoff/$*.log"
+	@$(SIGNOFF) run signoff/$*.toml -j $(or $(SIGNOFF_JOBS_$*),$(SIGNOFF_JOBS)) --out build/signoff/$* > build/signoff/$*.log 2>&1; \
+	  echo $$? > build/signoff/$*.status; tail -n 1 build/signoff/$*.log
+
+signoff-run-cluster: signoff-run-pe_tile signoff-run-reduction
+signoff-run-cluster_b0: signoff-run-pe_tile_b0 signoff-run-reduction
+
+signoff:
 	@status=0; \
-	for level in $(LEVELS); do \
-	  echo "== sign-off of $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
+	$(MAKE) --no-print-directory route || status=1; \
+	$(MAKE) --no-print-directory b0-route b0-views || status=1; \
+	$(MAKE) --no-print-directory b0-top || status=1; \
+	rm -f $(foreach config,$(SIGNOFF_CONFIGS),build/signoff/$(config).status); \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(foreach config,$(SIGNOFF_CONFIGS),signoff-run-$(config)); \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  test "$$(cat build/signoff/$$config.status 2>/dev/null)" = 0 || { echo "sign-off of $$config did not pass"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory b0-checks || status=1; \
+	$(MAKE) --no-print-directory b0-start-reject || status=1; \
 	exit $$status
 
 # Early sign-off reads the placed DEF that the flow names in EARLY_LEVEL, else
@@ -133,7 +154,7 @@ early: $(foreach level,$(LEVELS),$(call early_input,$(level)))
 
 # Continuous integration
 # Every target runs, also after a failure. The flow adds its own to CI_TARGETS.
-CI_TARGETS += test bench-signoff equiv early
+CI_TARGETS += test bench-signoff equiv early handoff-reject
 
 ci:
 	@status=0; failed=""; \
