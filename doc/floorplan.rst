@@ -157,8 +157,9 @@ The utilization is defined in the specification as the area of the cells,
 taps and end caps over the core area that the macros leave free, measured on
 the netlist with scan flops before timing repair. The SRAMs take 2,809.0 um2 of
 the tile's 7,175.6 um2, which leaves 4,367 um2, so 55% allows 2,402 um2. The
-A0 tile comes to 51.5%. B0, synthesized and placed in the same outline, comes
-to 54.8%, within the 55% that the outline is sized for.
+A0 tile comes to 51.5%. B0 came to 54.8% with the control-store reserve of
+its first synthesis, and its final netlist, which keeps none, comes to
+53.0%, within the 55% that the outline is sized for.
 
 Reduction partition
 -------------------

@@ -772,6 +772,11 @@ row height.
      - 1,228
      - 57.6%
 
+The B0 row was measured on the netlist that still kept 300 ps on every path
+out of the control store for the index adders. The final B0 netlist, which
+holds the adders and keeps no reserve, has 13,743 cells and fills 53.0% of
+the outline, so the outline keeps the earlier, larger figure as its margin.
+
 The six SRAMs take 2,809 um2 of the tile, so the tile core needs at least
 2,809 + 2,393 / 0.55 = 7,160 um2, and the reduction core at least
 1,228 / 0.58 = 2,117 um2. The die is six times as wide as it is high. Its
