@@ -46,7 +46,7 @@ $(B0_TOP_DIR)/routed.rpt: $(B0_TOP_DIR)/final.odb FORCE
 	$(call stamped,$@,$< flow/report_routed.tcl $(b0_top_common) $(b0_top_views),$(b0_top_command) flow/report_routed.tcl,$(@D)/report_routed.log,$(PNR_VERSION))
 	@cat $@
 
-$(B0_TOP_DIR)/final.def $(B0_TOP_DIR)/final.v: $(B0_TOP_DIR)/final.odb
+$(B0_TOP_DIR)/final.def: $(B0_TOP_DIR)/final.odb
 	@test -f $@
 
 # Stream with the B0 tile's layout and the A0 reduction partition's.
