@@ -359,6 +359,41 @@ The VSS strap centered 0.096 um west of each tile's west edge overlaps the
 tile by 0.192 um and is joined to the tile's M6 straps through narrow vias.
 The analysis leaves that column out, so it errs towards more drop.
 
+Clock tree
+----------
+
+``clk`` and ``ring_clk`` enter the cluster on the west edge at y = 50.0 and
+50.5 um. Each partition has its clock pins on its north edge (the tile's at
+x = 51.7 um, the reduction partition's at x = 28.2 um) and builds its own
+tree from them, so the partitions' registers are clocked a fixed insertion
+delay after their pins.
+
+The top's tree is built from each port over the top's registers, its clock
+gates and the five partitions' clock pins. The tree builder takes each
+partition's insertion delay from the ``max_clock_tree_path`` and
+``min_clock_tree_path`` arcs of its timing view and drives the pin early by
+that amount, so that the partition's registers and the top's land at one
+arrival. It balances that on placement estimates, and after routing the
+partitions and a few small leaves of the top's boundary registers miss by
+up to 40 ps, because the partitions hang on a deep macro tree whose branches
+run back and forth along the 540 um strip. The clock balance stage
+(``flow/clock_eco.tcl``) therefore measures the routed top flat with the
+partitions' netlists and wires at SS and FF and edits the routed database
+until the registers on each side of a partition port meet within the skew
+that the port budgets allow (30 ps):
+
+* a partition's pin gets a balance buffer (about 22 ps at SS) or is fed one
+  stage earlier, when its boundary paths are off on average by more than
+  10 ps,
+* a leaf of the top's boundary registers early by more than 20 ps gets a
+  balance buffer, and a late one a larger driver and clock gate,
+* hold is repaired where an edit broke it, and the edited nets are routed
+  again incrementally, in up to three rounds.
+
+The B0 top runs the same stage against the B0 tiles, whose insertion delay
+is about 38 ps longer at SS. The resulting insertion delays are in the
+integration notes, section "Clocks and resets".
+
 Scan chains
 -----------
 

@@ -28,10 +28,47 @@ Clocks and resets
 
 ``clk`` (900 MHz) and ``ring_clk`` (50 MHz) enter on the west edge. The two
 are asynchronous, and the cluster crosses between them only through its own
-synchronizers. The cluster's clock tree has a mean insertion delay of about
-742 ps at SS from ``clk`` to its registers. Balance ``clk`` between clusters
-that share a link, because the link budgets of 400 ps count from the mean
-clock arrival at each cluster's port registers.
+synchronizers. Balance ``clk`` between clusters that share a link, because
+the link budgets of 400 ps count from the mean clock arrival at each
+cluster's port registers. The insertion delays below are from ``clk`` to the
+registers, measured flat on the routed layouts with extracted wires and
+the specification's derates (late at SS, early at FF). A partition's own
+insertion is from its clock pin to its registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Insertion delay (ps, mean)
+     - A0 at SS
+     - A0 at FF
+     - B0 at SS
+     - B0 at FF
+   * - Cluster, from ``clk`` to the top's registers
+     - 661
+     - 316
+     - 666
+     - 318
+   * - Cluster, from ``clk`` to the tiles' and reduction partition's registers
+     - 651 to 673
+     - 315 to 323
+     - 651 to 662
+     - 311 to 327
+   * - PE tile, from its ``clk`` pin
+     - 216
+     - 100
+     - 254
+     - 118
+   * - Reduction partition, from its ``clk`` pin
+     - 170
+     - 79
+     - 170
+     - 79
+
+The top's registers spread from 640 to 689 ps at SS and from 304 to 341 ps
+at FF. For the chip's tree, take the cluster's ``clk`` pin as a sink whose
+insertion is the top's mean. The figures come from the layouts of run R08,
+and the timing views of each revision carry the same insertion in their
+clock tree path arcs.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and are synchronized inside.
 Hold each low for at least eight cycles of its clock, with both clocks

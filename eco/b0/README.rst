@@ -121,13 +121,16 @@ obstructions on each layer must be equal. The result is in
 Top
 ---
 
-The B0 top is the routed A0 top after its clock balance edits, with the B0
-tile's views in place of A0's. ``top_eco.tcl`` times it at SS and FF in both
-modes with the top's extracted wires, repairs what fails by sizing and
-buffers with incremental routing, fills it again and checks it, and
-``top_stream.tcl`` streams it with the B0 tile's and the A0 reduction
-partition's layouts. The top's logic and ports do not change. Run
-``make b0-top``, whose report is ``build/b0/cluster/eco.rpt``.
+The B0 top starts from the routed A0 top before its clock balance, with the
+B0 tile's views in place of A0's. ``top_eco.tcl`` times it at SS and FF in
+both modes with the top's extracted wires and repairs what fails by sizing
+and buffers with incremental routing. The flow's clock balance stage then
+runs on it against the B0 tiles' netlists and wires, because the B0 tile
+clocks its registers about 38 ps later at SS than A0's, and the flow's
+finish and report stages fill and extract it. ``top_stream.tcl`` streams it
+with the B0 tile's and the A0 reduction partition's layouts. The top's logic
+and ports do not change. Run ``make b0-top``, whose reports are
+``build/b0/cluster/eco.rpt``, ``clock_eco.log`` and ``routed.rpt``.
 
 Sign-off
 --------
