@@ -134,3 +134,57 @@ fix. Timing is at SS (setup) and FF (hold) with the specification's derates.
      - 0
      - 0
      - 3,152.7
+   * - R07
+     - ``cluster``
+     - routed, clock balance stage (layouts of R06)
+     - +30.3
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 3,154.1
+   * - R08
+     - ``pe_tile``
+     - clean ``make signoff``, whole sign-off
+     - +40.1
+     - 0
+     - +18.5
+     - 0
+     - 0
+     - 2,538.2
+   * - R08
+     - ``reduction``
+     - clean ``make signoff``, whole sign-off
+     - +19.4
+     - 0
+     - +15.6
+     - 0
+     - 0
+     - 1,335.5
+   * - R08
+     - ``cluster``
+     - clean ``make signoff``, whole sign-off
+     - +29.9
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 3,154.1
+   * - R08
+     - ``pe_tile_b0``
+     - clean ``make signoff``, whole sign-off
+     - +51.2
+     - 0
+     - +15.7
+     - 0
+     - 0
+     - 2,606.1
+   * - R08
+     - ``cluster_b0``
+     - clean ``make signoff``, whole sign-off
+     - +30.5
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 3,160.7

@@ -15,6 +15,22 @@ cluster,setup_slack_ns,0.029963
 cluster,synth_cells,11176
 cluster,timed_endpoints,20428
 cluster,wire_length_um,229318
+cluster_b0,bench_reduce_cycles,7
+cluster_b0,bench_step_cycles,14
+cluster_b0,bench_tile_issue_pct,86
+cluster_b0,cell_area_um2,3160.65
+cluster_b0,core_area_um2,47939.4
+cluster_b0,die_area_um2,48546
+cluster_b0,excepted_endpoints,148
+cluster_b0,exceptions,14
+cluster_b0,hold_slack_ns,0.002774
+cluster_b0,max_delays_ns,1.111
+cluster_b0,period_ns,1.111
+cluster_b0,power_mw,115.978
+cluster_b0,setup_slack_ns,0.030529
+cluster_b0,synth_cells,11176
+cluster_b0,timed_endpoints,20428
+cluster_b0,wire_length_um,229463
 pe_tile,bench_reduce_cycles,7
 pe_tile,bench_step_cycles,14
 pe_tile,bench_tile_issue_pct,86
@@ -31,6 +47,22 @@ pe_tile,setup_slack_ns,0.040102
 pe_tile,synth_cells,13327
 pe_tile,timed_endpoints,13478
 pe_tile,wire_length_um,145011
+pe_tile_b0,bench_reduce_cycles,7
+pe_tile_b0,bench_step_cycles,14
+pe_tile_b0,bench_tile_issue_pct,86
+pe_tile_b0,cell_area_um2,2606.12
+pe_tile_b0,core_area_um2,7175.63
+pe_tile_b0,die_area_um2,7175.63
+pe_tile_b0,excepted_endpoints,920
+pe_tile_b0,exceptions,10
+pe_tile_b0,hold_slack_ns,0.015722
+pe_tile_b0,max_delays_ns,1.111
+pe_tile_b0,period_ns,1.111
+pe_tile_b0,power_mw,27.8144
+pe_tile_b0,setup_slack_ns,0.051215
+pe_tile_b0,synth_cells,13737
+pe_tile_b0,timed_endpoints,13946
+pe_tile_b0,wire_length_um,143030
 reduction,bench_reduce_cycles,7
 reduction,bench_step_cycles,14
 reduction,bench_tile_issue_pct,86

@@ -12,69 +12,84 @@ hardened tiles, one reduction partition and a thin top.
 
 ![Routed cluster](doc/images/cluster_routed.png)
 
-The picture is the routed cluster of run R06 (`make route`, layouts of
-commit `cb3b500`): the west region, the four tiles, the reduction partition
+The picture is the routed A0 cluster of run R08 (`make images`, layouts of
+commit `723287e`): the west region, the four tiles, the reduction partition
 and the north and south bands.
 
 ## Status
 
-Revision A0 is signed off at every level in the outline derived for the
-final RTL drop, and its RTL is frozen (see the specification's section "RTL
-freeze"). Revision B0, the final drop, is drafted as a patch in `eco/b0/`:
-its testbench passes, its tile netlist is proved equal to its RTL, and it
-places at 54.8% and routes clean in the frozen outline, but it is not signed
-off.
+Revision A0 is signed off at every level, and every own check passes, in
+one `make signoff` from a clean checkout of commit `723287e` (run R08).
+Revision B0, the final RTL drop, is the patch in `eco/b0/`, laid out in A0's
+outline and pins from A0's databases. In the same run it passed every
+sign-off check but the run record, which a new configuration gets from its
+first `--record` run, and every own check but the cross-level skew. Its
+`--record` runs on the same layouts then gave SIGNOFF PASS at both B0
+levels.
 
-| Level | Sign-off (whole `signoff run`, layouts of commit `cb3b500`) | Open |
+| Configuration | Whole `signoff run`, run R08, commit `723287e` | Open |
 |---|---|---|
-| `pe_tile` | **SIGNOFF PASS**, 27 checks | none |
-| `reduction` | **SIGNOFF PASS**, 26 checks | none |
-| `cluster` | **SIGNOFF PASS**, 29 checks, on the partitions' passing reports | none |
+| `pe_tile` | **SIGNOFF PASS**, 29 checks | none |
+| `reduction` | **SIGNOFF PASS**, 28 checks | none |
+| `cluster` | **SIGNOFF PASS**, 30 checks, on the partitions' passing reports | none |
+| `pe_tile_b0` | **SIGNOFF PASS**, 29 checks, in its first `--record` run on the R08 layout; the clean run itself failed only `record`, which had no rows yet | none |
+| `cluster_b0` | **SIGNOFF PASS**, 30 checks, in its first `--record` run on the R08 layout, on the B0 tile's passing report; the clean run itself failed only `record` and `levels`, which reads the tile's report | none |
 
-Each run was recorded into `runs/signoff.csv` (record R06). The project's own
-checks were run on the same netlists and parasitics (`make checks`): scan
-shift through every chain, four-state reset, flat timing across the hierarchy
-at SS and FF in both modes, and the targets below. One own target is missed
-and stands in `signoff/pending`: the cross-level skew between the registers
-of a boundary path is 30 to 52 ps at SS against the 30 ps that the port
-budgets assume, although flat timing meets every boundary path (see R06).
+The project's own checks ran in the same run on the signed-off netlists of
+both revisions: scan shift through every chain of every level, four-state
+reset, flat timing at SS and FF in both modes, and the targets. All pass on
+A0. On B0 the cross-level skew misses at SS on two paths (link -31.6 ps,
+chain -40.1 ps, against 30 ps) and stands in `signoff/pending` with its
+cause. The top's insertion delay was not cut: an own trunk along the strip
+came out later than the stock tree (R07), so the tree stays at a mean of
+668 ps at SS.
 
-Figures below are from commit `cb3b500` and run R06 unless a row names
+Release 1.0 is not signed off and no release tag is set, because revision
+B0 still misses the project's own cross-level skew target (see below and
+`signoff/pending`), so no `signoff run --release` was made. The hand-off goes on from the routed databases of R08:
+`make handoff` wrote both revisions, and their pin order tables are
+identical (2,320 pins).
+
+Figures below are from commit `723287e` and run R08 unless a row names
 another. Sign-off figures are from the whole `signoff run` reports, flow
 figures from the routed reports.
 
-| Target (specification) | Measured | Source |
-|---|---|---|
-| Core clock 900 MHz at SS, setup | WNS +40.1 ps tile, +19.4 ps reduction, +30.0 ps top | sign-off `slack` |
-| Hold at FF | WNS +18.5 ps tile, +15.6 ps reduction, +16.4 ps top | sign-off `slack` |
-| Shift mode at 100 MHz | met at every level | sign-off `slack` |
-| 85% issue per tile on the CG workload | 86% (lowest tile, 86.99%) | bench `workload` |
-| Reduction at most 10 cycles | 7 | bench `reduction` |
-| Step size at most 20 cycles | 14 | bench `reduction` |
-| Neighbor transfer in 1 cycle | 1, flop to flop | bench `links` |
-| About 110,000 placed cells | 101,000 routed (4 x 17,429, 9,263, 22,537); estimates corrected | routed reports |
-| Link FIFO depth 2 to 6 | 6 | R01 |
-| Utilization sized for B0: tile 55%, reduction 58% | B0 tile 54.8%, A0 tile 51.5%, reduction 57.6% | floorplan check |
-| Outline 6:1, channels at most 10 um | 539.7 x 89.95 um; channels 8.778 and 7.914 um | floorplan check |
-| SLVT at most 35% of cells | 3.4% tile, 2.1% reduction, 3.3% top | routed reports |
-| Routing layers: partitions M6, top M7 | met | floorplan check, sign-off `routing` |
-| Static IR drop (2% a partition, 1% the top) | 0.75% tile and 0.21% reduction, fed only at the top's M7 crossings; 0.64% top with the partitions' power | sign-off `ir` |
-| Power on the CG workload at SS | 27.6 mW a tile (most of it SRAM), 1.03 mW reduction, 115 mW cluster | sign-off `power` |
-| Coverage 90% of lines and branches | 100% at every level | sign-off `coverage` |
-| Mutants 85% (all) and 70% (control) | top 93% and 100%, tile 87% and 95%, reduction 90% and 75% | sign-off `mutants` |
+| Target (specification) | A0 | B0 | Source |
+|---|---|---|---|
+| Core clock 900 MHz at SS, setup | WNS +40.1 ps tile, +19.4 ps reduction, +29.9 ps top | WNS +51.2 ps tile, +19.4 ps reduction, +30.5 ps top | sign-off `slack` |
+| Hold at FF | WNS +18.5 ps tile, +15.6 ps reduction, +8.3 ps top | +15.7 ps tile, +15.6 ps reduction, +2.8 ps top | sign-off `slack` |
+| Shift mode at 100 MHz | met at every level | met at every level | sign-off `slack` |
+| 85% issue per tile on the CG workload | 86% (100 x 2 strip, lowest tile 86.99%) | 86.1% (`b0_cg`, 256 x 2, lowest tile) | bench `workload`, `b0_cg` |
+| Reduction at most 10 cycles | 7 | 7 | bench `reduction` |
+| Step size at most 20 cycles | 14 | 14 | bench `reduction` |
+| Neighbor transfer in 1 cycle | 1, flop to flop | 1 | bench `links` |
+| About 110,000 placed cells | 101,000 routed (4 x 17,429, 9,263, 22,544) | 101,000 routed (4 x 17,781, 9,263, 22,535) | routed reports |
+| Utilization sized for B0: tile 55%, reduction 58% | tile 51.5%, reduction 57.6% | tile 53.0% | floorplan check |
+| Outline and pins | 539.7 x 89.95 um; channels 8.778 and 7.914 um | identical, pin order identical (2,320 pins) | floorplan check, `make handoff` |
+| Cross-level skew at most 30 ps (own target) | met: at SS 29.8 link, 12.3 chain, 24.1 band, 19.7 reset; at FF 23.1, 15.6, 20.8, 12.5 ps | missed at SS: -31.6 link, -40.1 chain; met at FF | flat timing |
+| SLVT at most 35% of cells | 3.4% tile, 2.1% reduction, 3.3% top | 6.3% tile, 3.3% top | routed reports |
+| Routing layers: partitions M6, top M7 | met | met | sign-off `routing` |
+| Static IR drop (2% a partition, 1% the top) | 0.75% tile, 0.21% reduction, 0.64% top with the partitions' power | 0.74% tile, 0.64% top with the partitions' power | sign-off `ir` |
+| Power on the CG workload at SS | 27.6 mW a tile, 1.03 mW reduction, 115 mW | 27.8 mW a tile, 116 mW cluster | sign-off `power` |
+| Coverage 90% of lines and branches | 100% at every level | 100% at both B0 levels | sign-off `coverage` |
+| Mutants 85% (all) and 70% (control) | top 93% and 100%, tile 87% and 95%, reduction 90% and 75% | top 93% and 100%, tile 87% and 95% | sign-off `mutants` |
 
-Revision B0 (`make b0-test`, `b0-equiv`, `b0-place`, `b0-route`): 14
-testbench runs pass, the 12 A0 runs cycle for cycle as on A0 and `b0_loops`
-with two seeds. The B0 tile synthesizes to 14,288 cells (A0 13,333), is
-equivalent to its RTL, and routes in the frozen outline and pins with no
-router markers, setup WNS +47.7 ps at SS and hold +15.4 ps at FF (routed
-report, 18,145 cells). Its views, the top with them and a sign-off
-configuration of its own are the next work, so B0 is not signed off.
+A tile's 27.6 mW splits into 24.4 mW in the six SRAMs, 0.82 mW in the clock
+tree, 1.36 mW in the registers and 1.02 mW in the logic, with 0.87 mW of
+leakage within these. The SRAM figure is the fakeram views' own power at the
+workload, an estimate from abstract, typical-only models, and it lies far
+above the 8.8 mW (2 x 2.0 + 4 x 1.2 mW) that the specification gives the
+SRAMs and that the IR drop analysis takes.
 
-The CG workload that reaches 86% is a 100 x 2 Poisson strip, 50 points a tile.
-Squarer blocks (4 x 11 or 3 x 15 points a tile) reach about 84% in the
-generator's estimate, because classic CG cannot fill the step-size round trip
-of each iteration and fewer of their points fit in 512 control words.
+A0 reaches 85% issue only on two-row strips of 48 to 50 points a tile: the
+generator estimates 85.1% for a 96 x 2 grid and 86.9% for 100 x 2, and the
+bench measures 86% on 100 x 2. Squarer blocks of 3 x 15 and 4 x 11 points a
+tile estimate 83.5% and 83.8%. Two things bound it: the step size's round
+trip through the reduction network in every CG iteration, which a tile can
+only cover with enough points of its own, and the 512-word control store,
+which holds no more than about 50 points a tile when the loop is unrolled.
+B0's loops lift the second bound, and its `b0_cg` run solves 256 x 2 (128
+points a tile) in 208 control words at 86.1%.
 
 ## Using the repository
 
@@ -84,18 +99,21 @@ The test command, which continuous integration runs, is:
 
 It runs the unit tests, the model tests and the testbench, the sign-off
 checks `lock`, `design`, `bench` and `coverage` at every level with `mutants`
-at the top, synthesis and equivalence of every level, the tile's layout flow
-through placement with its floorplan check, early sign-off of every level's
-constraints, and every own check on its bad input. It takes about 20 minutes.
+at the top, the bench sign-off of the B0 tile, synthesis and equivalence of
+every level, the tile's layout flow through placement with its floorplan
+check, early sign-off of every level's constraints, and every own check on
+its bad input, the pin order's included. It takes about 20 minutes.
 
 | Target | Does |
 |---|---|
 | `make synth` | synthesizes every level into `build/LEVEL/synth.v` |
-| `make place`, `make route` | runs the layout flow of every level to placement, or to GDS |
-| `make signoff` | routes every level, runs its whole sign-off and the own checks |
-| `make handoff` | GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF, SDC and pin table of every level in `build/handoff` |
-| `make b0-test`, `b0-synth`, `b0-equiv`, `b0-place`, `b0-route` | revision B0 from the patches in `eco/b0` |
-| `make checks` | scan shift, four-state reset, flat timing and targets checks |
+| `make place`, `make route` | runs the layout flow of every level to placement, or to GDS, the top's clock balance included |
+| `make signoff` | routes both revisions, runs the five whole sign-off runs, two at a time, and every own check on both |
+| `make handoff` | GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF and SDC of every level of both revisions, and their pin order, in `build/handoff/a0` and `build/handoff/b0` |
+| `make b0-test`, `b0-synth`, `b0-equiv` | revision B0's testbench, netlist and equivalence from the patches in `eco/b0` |
+| `make b0-place`, `b0-route`, `b0-views`, `b0-top` | the B0 tile from the A0 tile's database, its views, and the B0 top as an ECO on the routed A0 top |
+| `make b0-bench`, `b0-checks` | bench sign-off of the B0 tile, and the own checks on the B0 netlists |
+| `make checks` | scan shift, four-state reset, flat timing and targets checks on A0 |
 | `make test` | unit tests and the testbench |
 | `make cases` | writes every generated test case again from its generator |
 
@@ -117,8 +135,9 @@ OpenROAD with OpenSTA, Yosys, KLayout, ImageMagick for the pictures, Python
 |---|---|
 | `doc/plan.rst` | specification: units, pipeline, control word, rules, latencies, clocks, port budgets |
 | `doc/interface.rst` | ports, DMA and ring formats, registers, resets, meeting requests |
-| `doc/floorplan.rst` | outline, macro and pin placement, power grid, scan chains |
-| `doc/integration.rst` | placement, abutment, clocks, resets, scan, power and views at the chip |
+| `doc/floorplan.rst` | outline, macro and pin placement, power grid, clock tree, scan chains |
+| `doc/integration.rst` | placement, abutment, clocks and insertion delays, resets, scan, power and hand-off |
 | `doc/design_review.rst` | plan review: failing cases, fixes and covering runs |
 | `model/README.rst` | reference model, assembler and CG workload generator |
+| `eco/b0/README.rst` | revision B0: patches, tile start, top ECO and sign-off |
 | `runs/README.rst` | table of synthesis and layout runs, with a record of each |
