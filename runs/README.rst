@@ -188,3 +188,12 @@ fix. Timing is at SS (setup) and FF (hold) with the specification's derates.
      - 0
      - 0
      - 3,160.7
+   * - R09
+     - ``cluster_b0``
+     - clock balance variants on copies, not kept
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - not measured

@@ -40,7 +40,8 @@ both revisions: scan shift through every chain of every level, four-state
 reset, flat timing at SS and FF in both modes, and the targets. All pass on
 A0. On B0 the cross-level skew misses at SS on two paths (link -31.6 ps,
 chain -40.1 ps, against 30 ps) and stands in `signoff/pending` with its
-cause. The top's insertion delay was not cut: an own trunk along the strip
+cause, after the balance stage of R08 and two variants of it that flat
+timing judged worse (R09). The top's insertion delay was not cut: an own trunk along the strip
 came out later than the stock tree (R07), so the tree stays at a mean of
 668 ps at SS.
 
