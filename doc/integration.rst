@@ -31,9 +31,10 @@ are asynchronous, and the cluster crosses between them only through its own
 synchronizers. Balance ``clk`` between clusters that share a link, because
 the link budgets of 400 ps count from the mean clock arrival at each
 cluster's port registers. The insertion delays below are from ``clk`` to the
-registers, measured flat on the routed layouts with extracted wires and
-the specification's derates (late at SS, early at FF). A partition's own
-insertion is from its clock pin to its registers.
+registers, measured flat on the routed layouts with the sign-off's
+parasitics and the specification's derates (late at SS, early at FF). A
+partition's own insertion is from its clock pin to its registers, on the
+flow's own extraction.
 
 .. list-table::
    :header-rows: 1
@@ -44,15 +45,15 @@ insertion is from its clock pin to its registers.
      - B0 at SS
      - B0 at FF
    * - Cluster, from ``clk`` to the top's registers
-     - 661
-     - 316
-     - 666
-     - 318
+     - 668
+     - 321
+     - 673
+     - 323
    * - Cluster, from ``clk`` to the tiles' and reduction partition's registers
-     - 651 to 673
-     - 315 to 323
-     - 651 to 662
-     - 311 to 327
+     - 662 to 678
+     - 321 to 331
+     - 659 to 669
+     - 317 to 334
    * - PE tile, from its ``clk`` pin
      - 216
      - 100
@@ -64,8 +65,8 @@ insertion is from its clock pin to its registers.
      - 170
      - 79
 
-The top's registers spread from 640 to 689 ps at SS and from 304 to 341 ps
-at FF. For the chip's tree, take the cluster's ``clk`` pin as a sink whose
+The top's registers spread from 646 to 700 ps at SS and from 308 to 349 ps
+at FF (A0). For the chip's tree, take the cluster's ``clk`` pin as a sink whose
 insertion is the top's mean. The figures come from the layouts of run R08,
 and the timing views of each revision carry the same insertion in their
 clock tree path arcs.
