@@ -10,6 +10,7 @@ set check [expr {$corner eq "FF" ? "hold" : "setup"}]
 set path_delay [expr {$check eq "hold" ? "min" : "max"}]
 set label "$mode $corner $check"
 source flow/platform.tcl
+source flow/boundary_paths.tcl
 
 set failures 0
 set report [open $report_file w]
@@ -105,20 +106,7 @@ set total [sta::total_negative_slack_cmd $path_delay]
 set worst_end [lindex [find_timing_paths -path_delay $path_delay -group_path_count 1] 0]
 
 # list the partitions and their ports, clocks and the scan enable aside
-set partitions {}
-set boundary {}
-foreach cell [get_cells *] {
-  if {![get_property $cell is_hierarchical]} {
-    continue
-  }
-  lappend partitions [get_full_name $cell]
-  foreach pin [get_pins [get_full_name $cell]/*] {
-    set port [get_property $pin lib_pin_name]
-    if {$port ni {clk ring_clk scan_en}} {
-      lappend boundary $pin
-    }
-  }
-}
+lassign [partition_ports] partitions boundary
 if {[llength $partitions] == 0} {
   result 0 "$top has no partition instances"
   finish
@@ -157,31 +145,7 @@ set worst_path [expr {$worst_end eq "" ? "no path" : [crossing $worst_end]}]
 result [expr {$worst >= 0}] "$label, whole design: worst slack [ps $worst] ps ($worst_path), total negative [ps $total] ps"
 
 # Sort the partition ports into the classes of boundary path.
-set class_ports {
-  link  {link_*}
-  chain {load_* unload_*}
-  band  {psum* bcast_* net_*}
-  reset {rst_n ring_rst_n}
-  ring  {ring_in_* ring_out_*}
-  scan  {scan_in* scan_out* scan_ring_*}
-}
-set class_pins [dict create]
-set unsorted {}
-foreach pin $boundary {
-  set port [get_property $pin lib_pin_name]
-  set sorted 0
-  foreach {class patterns} $class_ports {
-    foreach pattern $patterns {
-      if {!$sorted && [string match $pattern $port]} {
-        dict lappend class_pins $class $pin
-        set sorted 1
-      }
-    }
-  }
-  if {!$sorted} {
-    lappend unsorted [get_full_name $pin]
-  }
-}
+lassign [sort_ports $boundary [dict keys $class_ports]] class_pins unsorted
 result [expr {[llength $unsorted] == 0}] "$label: [expr {[llength $unsorted] == 0 ? "every partition port is in a class" : "ports in no class: [lrange $unsorted 0 4]"}]"
 
 # clock arrival at every register, by instance, in the SDC's unit (ps)
@@ -189,33 +153,7 @@ set arrival [expr {$check eq "hold" ? "arrival_min_rise" : "arrival_max_rise"}]
 set register_arrival [dict create]
 set latencies [dict create]
 if {$clock_kind eq "propagated"} {
-  foreach clock [get_clocks *] {
-    foreach pin [all_registers -clock_pins -rise_clock $clock] {
-      set name [get_full_name $pin]
-      set instance [lindex [split $name /] 0]
-      set level [expr {$instance in $partitions ? $instance : "top"}]
-      set time [get_property $pin $arrival]
-      if {$time ne ""} {
-        dict set register_arrival [string range $name 0 [expr {[string last / $name] - 1}]] $time
-        dict lappend latencies [list [get_name $clock] $level] $time
-      }
-    }
-  }
-}
-
-proc instance_of {pin} {
-  set name [get_full_name $pin]
-  string range $name 0 [expr {[string last / $name] - 1}]
-}
-
-# The launching register's clock pin is the last pin of the clock network.
-proc launch_pin {path_end} {
-  set pins [lreverse [[$path_end path] pins]]
-  set first 0
-  while {$first < [llength $pins] - 1 && [sta::is_clock [lindex $pins [expr {$first + 1}]]]} {
-    incr first
-  }
-  lindex $pins $first
+  lassign [register_arrivals $arrival $partitions] register_arrival latencies
 }
 
 # worst path to every endpoint through each class of port
@@ -224,8 +162,7 @@ foreach {class patterns} $class_ports {
   if {![dict exists $class_pins $class]} {
     continue
   }
-  set ends [find_timing_paths -through [dict get $class_pins $class] -path_delay $path_delay \
-    -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  set ends [boundary_ends [dict get $class_pins $class] $path_delay]
   if {[llength $ends] == 0} {
     result 0 "$label, $class: no constrained path through [llength [dict get $class_pins $class]] ports"
     continue
@@ -265,7 +202,6 @@ foreach {class patterns} $class_ports {
 # budgets, which holds for core-clock paths in functional mode. The ring and
 # shift budgets leave 3,750 and 1,750 ps over any skew, so their skew is
 # reported as a figure, and flat timing above checks their paths.
-set skew_classes {link chain band reset}
 set clock_report [open $::env(FLAT_CLOCK_REPORT) w]
 proc clock_result {ok text} {
   global clock_report

@@ -1,6 +1,7 @@
 # Boundary clock arrivals of the flat top
 
 source [file join [file dirname [file normalize [info script]]] platform.tcl]
+source [file join [file dirname [file normalize [info script]]] boundary_paths.tcl]
 
 # Read the kit at one corner, every level's netlist and its parasitics.
 set corner $::env(BOUNDARY_CORNER)
@@ -30,98 +31,56 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 set path_delay [expr {$corner eq "SS" ? "max" : "min"}]
 set arrival [expr {$corner eq "SS" ? "arrival_max_rise" : "arrival_min_rise"}]
 
-set partitions {}
-set boundary {}
-foreach cell [get_cells *] {
-  if {[get_property $cell is_hierarchical]} {
-    lappend partitions [get_full_name $cell]
-    foreach pin [get_pins [get_full_name $cell]/*] {
-      if {[get_property $pin lib_pin_name] ni {clk ring_clk scan_en}} {
-        lappend boundary $pin
-      }
-    }
-  }
-}
+lassign [partition_ports] partitions boundary
+lassign [sort_ports $boundary $skew_classes] class_pins unsorted
+lassign [register_arrivals $arrival $partitions] register_arrival latencies
 
-proc instance_of {name} {
-  string range $name 0 [expr {[string last / $name] - 1}]
-}
-
-proc launch_pin {path_end} {
-  set pins [lreverse [[$path_end path] pins]]
-  set first 0
-  while {$first < [llength $pins] - 1 && [sta::is_clock [lindex $pins [expr {$first + 1}]]]} {
-    incr first
-  }
-  lindex $pins $first
-}
-
-# clock pins of the registers, gates left out
-set register_clocks [dict create]
-foreach pin [all_registers -clock_pins] {
-  dict set register_clocks [get_full_name $pin] 1
-}
-
-# For every worst path to an endpoint across a partition port, the top's
-# register is late by its arrival less the partition register's.
+# Take the worst path to each endpoint through each class of port, as the
+# skew between levels is judged, where both ends are registers. For a path
+# between the top and a partition, the top's register is late by its
+# arrival less the partition register's; this goes to the top's leaf net
+# and to the partition. Every path also counts for its pair of levels (a
+# partition instance or "top") and class, with the skew as the check takes
+# it: the capturing register's arrival less the launching register's.
 set lateness [dict create]
 set partition_lateness [dict create]
-# Take the worst path to each endpoint through each class of port, as
-# the skew between levels is judged.
-set class_ports {
-  link  {link_*}
-  chain {load_* unload_*}
-  band  {psum* bcast_* net_*}
-  reset {rst_n ring_rst_n}
-}
-set ends {}
-foreach {class patterns} $class_ports {
-  set pins {}
-  foreach pin $boundary {
-    foreach pattern $patterns {
-      if {[string match $pattern [get_property $pin lib_pin_name]]} {
-        lappend pins $pin
-        break
-      }
+set pairs [dict create]
+foreach class $skew_classes {
+  if {![dict exists $class_pins $class]} {
+    continue
+  }
+  foreach path_end [boundary_ends [dict get $class_pins $class] $path_delay] {
+    set launch [launch_pin $path_end]
+    set launch_register [instance_of $launch]
+    set capture_register [instance_of [$path_end pin]]
+    if {![dict exists $register_arrival $launch_register] || ![dict exists $register_arrival $capture_register]} {
+      continue
     }
+    set launch_time [dict get $register_arrival $launch_register]
+    set capture_time [dict get $register_arrival $capture_register]
+    set launch_level [lindex [split $launch_register /] 0]
+    set capture_level [lindex [split $capture_register /] 0]
+    set launch_level [expr {$launch_level in $partitions ? $launch_level : "top"}]
+    set capture_level [expr {$capture_level in $partitions ? $capture_level : "top"}]
+    if {$launch_level eq $capture_level} {
+      continue
+    }
+    dict lappend pairs [list $class $launch_level $capture_level] [expr {$capture_time - $launch_time}]
+    if {$launch_level eq "top"} {
+      set top_pin [get_pins $launch_register/CLK]
+      set partition $capture_level
+      set late [expr {$launch_time - $capture_time}]
+    } elseif {$capture_level eq "top"} {
+      set top_pin [get_pins $capture_register/CLK]
+      set partition $launch_level
+      set late [expr {$capture_time - $launch_time}]
+    } else {
+      continue
+    }
+    set leaf [get_full_name [get_nets -of_objects $top_pin]]
+    dict lappend lateness $leaf $late
+    dict lappend partition_lateness $partition $late
   }
-  if {[llength $pins] > 0} {
-    lappend ends {*}[find_timing_paths -through $pins -path_delay $path_delay \
-      -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-  }
-}
-foreach path_end $ends {
-  set launch [launch_pin $path_end]
-  set capture [$path_end pin]
-  if {[get_property $launch $arrival] eq "" || ![string match */CLK [get_full_name $launch]]} {
-    continue
-  }
-  set capture_clock [get_pins -quiet [instance_of [get_full_name $capture]]/CLK]
-  if {$capture_clock eq "" || ![dict exists $register_clocks [get_full_name $capture_clock]]
-      || ![dict exists $register_clocks [get_full_name $launch]]} {
-    continue
-  }
-  set launch_level [lindex [split [get_full_name $launch] /] 0]
-  set capture_level [lindex [split [get_full_name $capture] /] 0]
-  set launch_top [expr {$launch_level ni $partitions}]
-  set capture_top [expr {$capture_level ni $partitions}]
-  if {$launch_top == $capture_top} {
-    continue
-  }
-  set launch_time [get_property $launch $arrival]
-  set capture_time [get_property $capture_clock $arrival]
-  if {$launch_top} {
-    set top_pin $launch
-    set partition $capture_level
-    set late [expr {$launch_time - $capture_time}]
-  } else {
-    set top_pin $capture_clock
-    set partition $launch_level
-    set late [expr {$capture_time - $launch_time}]
-  }
-  set leaf [get_full_name [get_nets -of_objects $top_pin]]
-  dict lappend lateness $leaf $late
-  dict lappend partition_lateness $partition $late
 }
 
 # one line a leaf net of the top's tree and one a partition
@@ -139,6 +98,9 @@ dict for {leaf values} $lateness {
 }
 dict for {partition values} $partition_lateness {
   puts $report "partition $partition [summary $values]"
+}
+dict for {key values} $pairs {
+  puts $report "pair [join $key " "] [summary $values]"
 }
 close $report
 puts "Boundary arrivals of [dict size $lateness] leaf nets and [dict size $partition_lateness] partitions at $corner written to $::env(BOUNDARY_REPORT)"

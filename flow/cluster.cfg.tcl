@@ -85,13 +85,13 @@ set clock_max_skew 20
 # Clock balance on the routed top. The tree builder reaches the partitions'
 # clock pins through a macro tree balanced on placement estimates, so after
 # routing some partitions and some small leaves of the top's boundary
-# registers miss the registers that they meet. A balance buffer adds about
-# 22 ps at SS and 11 ps at FF, so the partitions' tolerance is about half of
-# it; the leaves' is wider, and an edit must gain a margin.
+# registers miss the registers that they meet. A partition's pin takes the
+# edit that best evens out every pair of levels; a top leaf whose registers
+# lie beyond the leaves' tolerance takes one if it gains a margin. A balance
+# buffer adds about 22 ps at SS and 11 ps at FF.
 set balance_clock clk
 set balance_buffer BUFx2_ASAP7_75t_R
 set balance_buffer_delay 22
-set balance_tolerance 10
 set balance_leaf_tolerance 20
 set balance_gain 5
 set balance_parent_edits 2

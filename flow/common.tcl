@@ -46,6 +46,35 @@ proc read_libraries {} {
   }
 }
 
+# Extract the wires of the loaded database into SPEF and time with them,
+# for every corner of the session or those named.
+proc extract_wires {spef {corners {}}} {
+  global rcx_rules
+  if {![info exists ::extraction_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::extraction_corner X
+  }
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $spef
+  if {[llength $corners] == 0} {
+    read_spef $spef
+  } else {
+    foreach corner $corners {
+      read_spef -corner $corner $spef
+    }
+  }
+}
+
+# The output pin that drives a net, or "" for a net driven from a port
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 # Settings that the database does not keep.
 proc session_settings {} {
   global constraints rc_script dont_use_cells

@@ -21,9 +21,13 @@ foreach inst [$block getInsts] {
 }
 puts "Took [expr {[llength $sram_clocks] / 2}] SRAM clock pins off the clock"
 
-# build the trees of every clock
+# build the trees of every clock, with any options that the level's
+# settings add
+if {![info exists clock_tree_options]} {
+  set clock_tree_options {}
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-  -max_sink_slew $clock_sink_slew
+  -max_sink_slew $clock_sink_slew {*}$clock_tree_options
 
 # Clock each SRAM at the level of the registers around it: a copy of the
 # nearest register's leaf buffer, fed from the same net, drives the SRAM's
@@ -115,6 +119,11 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency -clock clk
+
+# A step of the level's own on the built tree, where its settings name one
+if {[info exists clock_tree_script]} {
+  source $clock_tree_script
+}
 
 # legalize the tree's cells
 detailed_placement

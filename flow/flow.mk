@@ -72,11 +72,23 @@ finish_input = $(FLOW_ROOT)/$(1)/$(if $(filter $(BALANCED_LEVELS),$(1)),clock_ec
 partition_layouts = $(foreach block,$(PARTITIONS),build/$(block)/final.v build/$(block)/final.spef)
 
 $(FLOW_ROOT)/%/clock_eco.odb: $(FLOW_ROOT)/%/routed.odb $$(call partition_layouts) FORCE
-	$(call stamped,$@,$< flow/clock_eco.tcl flow/clock_boundary.tcl $(call flow_common,$*) $(call partition_views,$*) $(partition_layouts),TIMING_SESSION="$(call pnr_with_threads,4)" $(call stage_command,$*,clock_eco),$(@D)/clock_eco.log,$(PNR_VERSION))
+	$(call stamped,$@,$< flow/clock_eco.tcl flow/clock_edits.tcl flow/clock_boundary.tcl flow/boundary_paths.tcl $(call flow_common,$*) $(call partition_views,$*) $(partition_layouts),TIMING_SESSION="$(call pnr_with_threads,4)" $(call stage_command,$*,clock_eco),$(@D)/clock_eco.log,$(PNR_VERSION))
 	@grep -h "^clock balance" $(@D)/clock_eco.log
 
 $(FLOW_ROOT)/%/final.odb: $$(call finish_input,$$*) FORCE
 	$(call stamped,$@,$< flow/finish.tcl $(call flow_common,$*),$(call stage_command,$*,finish),$(@D)/finish.log,$(PNR_VERSION))
+
+# The clock tree of a routed level at one corner: its stages, clock gates
+# and the insertion delay of its registers from the clock port
+$(FLOW_ROOT)/%/clock_tree_ss.txt: $(FLOW_ROOT)/%/final.odb FORCE
+	$(call stamped,$@,$< flow/clock_tree_report.tcl $(call flow_common,$*),CORNER=ss TREE_REPORT=$@ $(call stage_command,$*,clock_tree_report),$(@D)/clock_tree_ss.log,$(PNR_VERSION))
+	@grep -h "^insertion" $@
+
+$(FLOW_ROOT)/%/clock_tree_ff.txt: $(FLOW_ROOT)/%/final.odb FORCE
+	$(call stamped,$@,$< flow/clock_tree_report.tcl $(call flow_common,$*),CORNER=ff TREE_REPORT=$@ $(call stage_command,$*,clock_tree_report),$(@D)/clock_tree_ff.log,$(PNR_VERSION))
+	@grep -h "^insertion" $@
+
+clock-trees: $(foreach level,$(PARTITIONS),$(foreach corner,ss ff,$(FLOW_ROOT)/$(level)/clock_tree_$(corner).txt))
 
 $(FLOW_ROOT)/%/routed.rpt: $(FLOW_ROOT)/%/final.odb FORCE
 	$(call stamped,$@,$< flow/report_routed.tcl $(call flow_common,$*),$(call stage_command,$*,report_routed),$(@D)/report_routed.log,$(PNR_VERSION))
@@ -162,7 +174,7 @@ handoff:
 	@$(MAKE) --no-print-directory handoff-inputs
 	@$(MAKE) --no-print-directory handoff-copies
 
-.PHONY: place route images check-floorplan handoff
+.PHONY: place route images check-floorplan handoff clock-trees
 place-%: $(FLOW_ROOT)/%/placed.rpt
 	@true
 

@@ -4,12 +4,7 @@ source [file join [file dirname [file normalize [info script]]] common.tcl]
 load_stage final
 
 # extracted wires for both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/final.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/final.spef
-}
+extract_wires $build_dir/final.spef {ss ff}
 
 set block [ord::get_db_block]
 set report_file $build_dir/routed.rpt

@@ -8,15 +8,6 @@ set block [ord::get_db_block]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set band_height [expr {[ord::microns_to_dbu 0.27] * 4}]
 
-proc output_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 # Follow a clock net back through gates and buffers to its port.
 proc clock_port {flop} {
   set net [[$flop findITerm CLK] getNet]
@@ -24,7 +15,7 @@ proc clock_port {flop} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
-    set driver [output_driver $net]
+    set driver [driver_of $net]
     if {$driver eq ""} {
       return ""
     }
@@ -184,7 +175,7 @@ proc stitch {chain_name head_net flops out_port} {
 proc free_port {port} {
   global block
   set net [[$block findBTerm $port] getNet]
-  set driver [output_driver $net]
+  set driver [driver_of $net]
   while {$driver ne ""} {
     set cell [$driver getInst]
     $driver disconnect
@@ -206,7 +197,7 @@ proc free_port {port} {
     odb::dbInst_destroy $cell
     set driver ""
     foreach input $inputs {
-      set upstream [output_driver $input]
+      set upstream [driver_of $input]
       if {$upstream ne "" && [llength [$input getITerms]] == 1 && [llength [$input getBTerms]] == 0} {
         set driver $upstream
       }
@@ -219,7 +210,7 @@ proc free_port {port} {
 proc take_driver {port chain_name} {
   global block
   set net [[$block findBTerm $port] getNet]
-  set driver [output_driver $net]
+  set driver [driver_of $net]
   if {$driver eq ""} {
     error "port $port has no driver to head chain $chain_name"
   }

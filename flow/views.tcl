@@ -38,10 +38,7 @@ set ::clock_tree_built 1
 read_sdc $views_dir/$level.views.sdc
 set_propagated_clock [all_clocks]
 source $rc_script
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $views_dir/$level.spef
-read_spef $views_dir/$level.spef
+extract_wires $views_dir/$level.spef
 
 # abstract once, timing view for this corner
 if {$corner eq "ss"} {
