@@ -20,8 +20,10 @@ $(B0_SOURCE)/patched: FORCE
 b0-source: $(B0_SOURCE)/patched
 
 # Copy the layout scripts and put the B0 tile settings behind the tile's own.
+# The B0 tile's own clock tree steps join the copy.
+B0_TILE_SCRIPTS := eco/b0/tile_tree.tcl eco/b0/tile_clock.tcl
 $(B0_FLOW)/copied: FORCE
-	$(call stamped,$@,$(sort $(shell find flow -type f)) eco/b0/pe_tile.cfg.tcl,rm -rf $(B0_FLOW) && cp -r flow $(B0_FLOW) && cat eco/b0/pe_tile.cfg.tcl >> $(B0_FLOW)/pe_tile.cfg.tcl && touch $@,$(B0_ROOT)/flow.log,)
+	$(call stamped,$@,$(sort $(shell find flow -type f)) eco/b0/pe_tile.cfg.tcl $(B0_TILE_SCRIPTS),rm -rf $(B0_FLOW) && cp -r flow $(B0_FLOW) && cat eco/b0/pe_tile.cfg.tcl >> $(B0_FLOW)/pe_tile.cfg.tcl && cp $(B0_TILE_SCRIPTS) $(B0_FLOW)/ && touch $@,$(B0_ROOT)/flow.log,)
 
 b0-flow: $(B0_FLOW)/copied
 
@@ -31,9 +33,15 @@ b0-flow: $(B0_FLOW)/copied
 # which is part of the netlist's stamp, and the stages run the copied scripts.
 ifeq ($(FLOW_ROOT),$(B0_ROOT))
 SYNTH := SRAM_PATH_RESERVE=0 $(SYNTH)
-flow_common = $(B0_FLOW)/common.tcl $(B0_FLOW)/platform.tcl $(B0_FLOW)/$(1).cfg.tcl
+flow_common = $(B0_FLOW)/common.tcl $(B0_FLOW)/platform.tcl $(B0_FLOW)/$(1).cfg.tcl $(B0_FLOW)/tile_tree.tcl
 stage_command = $(call build_dir_setting,$(1))LEVEL=$(1) timeout $(STAGE_TIMEOUT) $(call pnr_with_threads,$(STAGE_THREADS_$(1))) $(B0_FLOW)/$(2).tcl
+# The B0 tile's clock trim on the routed tile comes before fill.
+BALANCED_LEVELS += pe_tile
 endif
+
+$(B0_TILE)/clock_eco.odb: $(B0_TILE)/routed.odb FORCE
+	$(call stamped,$@,$< eco/b0/tile_clock.tcl flow/clock_edits.tcl $(call flow_common,pe_tile),$(call stage_command,pe_tile,tile_clock),$(@D)/tile_clock.log,$(PNR_VERSION))
+	@grep -h "^tile clock trim" $(@D)/tile_clock.log
 
 b0-synth: b0-source
 	@$(B0_MAKE) $(B0_TILE)/synth.v
@@ -88,6 +96,12 @@ $(B0_TILE)/views/lef_match.rpt: $(B0_TILE)/views/views.done $(A0_TILE)/views/pe_
 	  || { cat $@.tmp; rm -f $@.tmp; exit 1; }
 	@mv $@.tmp $@
 	@cat $@
+
+# The B0 tile's clock tree beside A0's, at SS and FF
+.PHONY: b0-clock-trees
+b0-clock-trees: b0-source b0-flow
+	@$(MAKE) --no-print-directory clock-trees
+	@$(B0_MAKE) $(B0_TILE)/clock_tree_ss.txt $(B0_TILE)/clock_tree_ff.txt
 
 b0-views: b0-source b0-flow
 	@$(B0_MAKE) $(B0_TILE)/views/views.done $(B0_TILE)/final.gds $(B0_TILE)/views/lef_match.rpt

@@ -35,7 +35,7 @@ $(B0_TOP_DIR)/routed.odb: FORCE
 
 # Balance the top's clock against the B0 tiles' own registers.
 $(B0_TOP_DIR)/clock_eco.odb: $(B0_TOP_DIR)/routed.odb FORCE
-	$(call stamped,$@,$< flow/clock_eco.tcl flow/clock_boundary.tcl $(b0_top_common) $(b0_top_views) $(b0_top_layouts),TIMING_SESSION="$(call pnr_with_threads,4)" $(b0_top_command) flow/clock_eco.tcl,$(@D)/clock_eco.log,$(PNR_VERSION))
+	$(call stamped,$@,$< flow/clock_eco.tcl flow/clock_edits.tcl flow/clock_boundary.tcl flow/boundary_paths.tcl $(b0_top_common) $(b0_top_views) $(b0_top_layouts),TIMING_SESSION="$(call pnr_with_threads,4)" $(b0_top_command) flow/clock_eco.tcl,$(@D)/clock_eco.log,$(PNR_VERSION))
 	@grep -h "^clock balance" $(@D)/clock_eco.log
 
 # Fill, and extract the final top.

@@ -55,11 +55,7 @@ routing_layers
 # Extract the top's wires and time every scene on them.
 proc extract_top {spef} {
   global rcx_rules scene_names
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $spef
-  foreach scene [dict keys $scene_names] {
-    read_spef -corner $scene $spef
-  }
+  extract_wires $spef [dict keys $scene_names]
 }
 
 # Collect the worst slacks and the limit violations under a label.
@@ -90,7 +86,6 @@ proc worst_of {kind} {
 }
 
 # time the A0 top with the B0 tiles
-define_process_corner -ext_model_index 0 X
 extract_top $build_dir/before.spef
 collect_slack before
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/before_limits.rpt
