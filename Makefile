@@ -48,7 +48,7 @@ include checks/checks.mk
 # Revision B0
 include eco/b0/b0.mk
 
-.PHONY: help synth equiv test lock bench-signoff early ci signoff cases
+.PHONY: help synth equiv test lock bench-signoff early ci signoff release cases
 
 help:
 	@echo "make synth          synthesize every level into build/LEVEL/synth.v"
@@ -141,6 +141,25 @@ signoff:
 	$(MAKE) --no-print-directory b0-checks || status=1; \
 	$(MAKE) --no-print-directory b0-start-reject || status=1; \
 	exit $$status
+
+# Release sign-off: the release bars, where nothing may be open, on every
+# configuration, from the layouts and reports that make signoff left. Each
+# run writes a folder of its own, so the whole runs' reports stay.
+signoff-release-%:
+	@mkdir -p build/signoff-release
+	@echo "== release sign-off of $*, log in build/signoff-release/$*.log"
+	@$(SIGNOFF) run signoff/$*.toml --release -j $(or $(SIGNOFF_JOBS_$*),$(SIGNOFF_JOBS)) --out build/signoff-release/$* > build/signoff-release/$*.log 2>&1; \
+	  echo $$? > build/signoff-release/$*.status; tail -n 1 build/signoff-release/$*.log
+
+signoff-release-cluster: signoff-release-pe_tile signoff-release-reduction
+signoff-release-cluster_b0: signoff-release-pe_tile_b0 signoff-release-reduction
+
+release:
+	@rm -f $(foreach config,$(SIGNOFF_CONFIGS),build/signoff-release/$(config).status)
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(foreach config,$(SIGNOFF_CONFIGS),signoff-release-$(config))
+	@status=0; for config in $(SIGNOFF_CONFIGS); do \
+	  test "$$(cat build/signoff-release/$$config.status 2>/dev/null)" = 0 || { echo "release sign-off of $$config did not pass"; status=1; }; \
+	done; exit $$status
 
 # Early sign-off reads the placed DEF that the flow names in EARLY_LEVEL, else
 # the synthesized netlist

@@ -41,7 +41,7 @@ endif
 
 $(B0_TILE)/clock_eco.odb: $(B0_TILE)/routed.odb FORCE
 	$(call stamped,$@,$< eco/b0/tile_clock.tcl flow/clock_edits.tcl $(call flow_common,pe_tile),$(call stage_command,pe_tile,tile_clock),$(@D)/tile_clock.log,$(PNR_VERSION))
-	@grep -h "^tile clock trim" $(@D)/tile_clock.log
+	@grep -h -E "^tile clock trim (round|after)|^tile clock trim: ([0-9]+ drivers|setup)" $(@D)/tile_clock.log
 
 b0-synth: b0-source
 	@$(B0_MAKE) $(B0_TILE)/synth.v
