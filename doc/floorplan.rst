@@ -377,22 +377,45 @@ arrival. It balances that on placement estimates, and after routing the
 partitions and a few small leaves of the top's boundary registers miss by
 up to 40 ps, because the partitions hang on a deep macro tree whose branches
 run back and forth along the 540 um strip. The clock balance stage
-(``flow/clock_eco.tcl``) therefore measures the routed top flat with the
+(``flow/clock_eco.tcl``) therefore times the routed top flat with the
 partitions' netlists and wires at SS and FF and edits the routed database
 until the registers on each side of a partition port meet within the skew
-that the port budgets allow (30 ps):
+that the port budgets allow (30 ps). It measures every boundary path of the
+link, chain, band and reset classes whose two ends are registers, by the
+pair of levels that it joins: the top and a partition, or two partitions.
 
-* a partition's pin gets a balance buffer (about 22 ps at SS) or is fed one
-  stage earlier, when its boundary paths are off on average by more than
-  10 ps,
-* a leaf of the top's boundary registers early by more than 20 ps gets a
-  balance buffer, and a late one a larger driver and clock gate,
-* hold is repaired where an edit broke it, and the edited nets are routed
-  again incrementally, in up to three rounds.
+* First each partition's clock pin takes at most one edit. The stage tries
+  each on the timer and undoes it: the pin's leaf buffer or, where that
+  parent drives the leaf alone, its parent sized to each balance size
+  (shifts of a few ps up to about 15 ps at SS, either way), a balance buffer
+  ahead of the leaf (about 24 ps at SS), or the stage above the leaf
+  skipped (about 40 to 45 ps earlier), alone or with a balance buffer. It
+  then chooses one edit a partition so that the worst pair of levels is
+  best: between two partitions by the largest skew that the shifts leave,
+  and between the top and a partition by the mean lateness of the top's
+  registers plus the leaves' tolerance of 20 ps, which the next step
+  works off.
+* Then, in up to three rounds, a leaf of the top's boundary registers early
+  by more than 20 ps gets a balance buffer, and a late one a larger driver
+  and clock gate.
+* Hold is repaired where an edit broke it, and the edited nets are routed
+  again incrementally.
 
-The B0 top runs the same stage against the B0 tiles, whose insertion delay
-is about 38 ps longer at SS. The resulting insertion delays are in the
-integration notes, section "Clocks and resets".
+The B0 top runs the same stage against the B0 tiles. The resulting insertion
+delays are in the integration notes, section "Clocks and resets", and
+``make clock-trees`` writes each partition's tree, stage by stage, with the
+insertion of its registers at SS and FF (``build/LEVEL/clock_tree_ss.txt``,
+``clock_tree_ff.txt``; ``make b0-clock-trees`` adds the B0 tile's).
+
+The B0 tile builds its tree to A0's insertion (``eco/b0``). Its netlist led
+the tree builder's default clusters to eight or nine registers a leaf and
+to a sixth stage, with the root 30 um from the pin, which clocked its
+registers 43 ps later at SS than A0's. Its tree is built with leaf clusters
+of up to 30 registers and with BUFx16f and BUFx24 among the tree's cells,
+which gives five stages as in A0; the root is moved beside the ``clk`` pin,
+as A0's stands; and after routing a trim sizes each leaf driver whose
+registers lie more than 7 ps from the tree's mean at SS (or 3.5 ps at FF)
+toward it, or the parent of a late one.
 
 Scan chains
 -----------

@@ -97,9 +97,34 @@ The B0 stages are these. Each one reads the database of the one before.
      - ``tile_supply.tcl``, ``start_facts.tcl``
      - ``pdn.odb``: the new cells joined to the grid, and the floorplan held
        to A0's
-   * - Placement to stream-out
-     - ``flow/global_place.tcl`` to ``flow/stream.tcl``
+   * - Placement to detailed routing
+     - ``flow/global_place.tcl`` to ``flow/detail_route.tcl``, the tree
+       stage with ``tile_tree.tcl``
+     - as for A0, with the B0 tree
+   * - Clock trim
+     - ``tile_clock.tcl``
+     - ``clock_eco.odb``: leaf drivers sized toward the tree's mean
+   * - Fill to stream-out
+     - ``flow/finish.tcl`` to ``flow/stream.tcl``
      - as for A0
+
+The B0 tile's clock tree is built to the A0 tile's insertion, because the
+top's tree is balanced to it (integration notes, "Partition insertion
+budgets"; run R10). Three steps of its own do it:
+
+* ``pe_tile.cfg.tcl`` gives the tree builder leaf clusters of up to 30
+  registers and BUFx16f and BUFx24 among its cells, which gives five stages
+  as in A0 where the defaults gave six for the B0 netlist.
+* ``tile_tree.tcl``, which the tree stage sources through
+  ``clock_tree_script``, moves the tree's root beside the ``clk`` pin before
+  the stage legalizes the tree.
+* ``tile_clock.tcl`` runs between detailed routing and fill
+  (``build/b0/pe_tile/clock_eco.odb``). It extracts the tile, and sizes each
+  leaf driver whose registers lie more than 7 ps from the tree's mean at SS
+  (3.5 ps at FF) toward it, in any Vt, or the parent of a late one, then
+  repairs hold and routes the edits again, in up to three rounds.
+
+``make b0-clock-trees`` writes both tiles' trees and insertion at SS and FF.
 
 The supplies stage fails unless the B0 database has exactly the floorplan
 facts of ``build/pe_tile/pdn.odb``. These are the die and core, every row
@@ -125,8 +150,7 @@ The B0 top starts from the routed A0 top before its clock balance, with the
 B0 tile's views in place of A0's. ``top_eco.tcl`` times it at SS and FF in
 both modes with the top's extracted wires and repairs what fails by sizing
 and buffers with incremental routing. The flow's clock balance stage then
-runs on it against the B0 tiles' netlists and wires, because the B0 tile
-clocks its registers about 38 ps later at SS than A0's, and the flow's
+runs on it against the B0 tiles' netlists and wires, and the flow's
 finish and report stages fill and extract it. ``top_stream.tcl`` streams it
 with the B0 tile's and the A0 reduction partition's layouts. The top's logic
 and ports do not change. Run ``make b0-top``, whose reports are
