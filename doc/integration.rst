@@ -32,9 +32,8 @@ synchronizers. Balance ``clk`` between clusters that share a link, because
 the link budgets of 400 ps count from the mean clock arrival at each
 cluster's port registers. The insertion delays below are from ``clk`` to the
 registers, measured flat on the routed layouts with the sign-off's
-parasitics and the specification's derates (late at SS, early at FF). A
-partition's own insertion is from its clock pin to its registers, on the
-flow's own extraction.
+parasitics and the specification's derates (late at SS, early at FF), in
+the clean run R11 (commit ``017cc48``).
 
 .. list-table::
    :header-rows: 1
@@ -47,29 +46,59 @@ flow's own extraction.
    * - Cluster, from ``clk`` to the top's registers
      - 668
      - 321
-     - 673
-     - 323
+     - 668
+     - 321
    * - Cluster, from ``clk`` to the tiles' and reduction partition's registers
-     - 662 to 678
+     - 668 to 678
      - 321 to 331
-     - 659 to 669
-     - 317 to 334
-   * - PE tile, from its ``clk`` pin
-     - 216
-     - 100
-     - 254
-     - 118
-   * - Reduction partition, from its ``clk`` pin
-     - 170
-     - 79
-     - 170
-     - 79
+     - 673 to 679
+     - 325 to 335
 
-The top's registers spread from 646 to 700 ps at SS and from 308 to 349 ps
-at FF (A0). For the chip's tree, take the cluster's ``clk`` pin as a sink whose
-insertion is the top's mean. The figures come from the layouts of run R08,
-and the timing views of each revision carry the same insertion in their
-clock tree path arcs.
+The top's registers spread from 646 to 695 ps at SS and from 308 to 343 ps
+at FF (A0; B0 alike). For the chip's tree, take the cluster's ``clk`` pin as
+a sink whose insertion is the top's mean.
+
+Partition insertion budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition's own insertion, from its ``clk`` pin to its registers, is a
+budget: the top's tree is balanced to it, through the clock tree path arcs
+of the partition's timing views and then by the balance stage on the routed
+top, so a later drop of a partition must land its mean within 5 ps of these
+figures at SS and at FF, or the top's tree must be balanced again. Measure a
+drop as these were measured: ``make clock-trees`` (``make b0-clock-trees``
+for the B0 tile) times the routed level alone, one corner a session, with
+its constraints as written (``clk`` driven by their driving cell) and the
+specification's derates, on the flow's extraction, and writes
+``build/LEVEL/clock_tree_ss.txt`` and ``clock_tree_ff.txt``. Sign-off's
+``clocks`` check reports the means on its own parasitics
+(``clock_arrival_clk_func_SS_ns`` and ``_FF_ns``), about 17 ps lower at SS
+and 8 ps higher at FF than the tree report; hold a drop to the budget by
+the same measure as the budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition insertion from ``clk`` (ps, mean; spread)
+     - Budget at SS
+     - Budget at FF
+     - Sign-off at SS, FF; skew
+   * - PE tile, A0
+     - 223.6 (212.8 to 233.3)
+     - 102.4 (95.9 to 108.0)
+     - 206.7, 110.8; 18.0
+   * - PE tile, B0
+     - 223.7 (216.1 to 230.3)
+     - 105.8 (101.0 to 111.3)
+     - 206.5, 115.3; 13.7
+   * - Reduction partition
+     - 198.2 (189.4 to 206.4)
+     - 88.3 (82.9 to 93.7)
+     - 181.5, 95.2; 15.5
+
+The B0 tile's tree was built to the A0 tile's budget (run R10): it
+differs by 0.1 ps at SS and 3.4 ps at FF, and by 0.2 and 4.5 ps by
+sign-off. The reduction partition has one revision.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and are synchronized inside.
 Hold each low for at least eight cycles of its clock, with both clocks

@@ -197,3 +197,75 @@ fix. Timing is at SS (setup) and FF (hold) with the specification's derates.
      - 0
      - 0
      - not measured
+   * - R10
+     - ``pe_tile_b0``
+     - tree to A0's insertion and clock trim, routed (flow's report)
+     - +25.2
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 2,626.1
+   * - R10
+     - ``cluster``
+     - balance stage over every pair of levels, routed (flow's report)
+     - +29.3
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 3,153.1
+   * - R10
+     - ``cluster_b0``
+     - balance stage over every pair of levels, routed (flow's report)
+     - +29.3
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 3,154.6
+   * - R11
+     - ``pe_tile``
+     - clean ``make signoff``, whole and release sign-off
+     - +40.1
+     - 0
+     - +18.5
+     - 0
+     - 0
+     - 2,538.2
+   * - R11
+     - ``reduction``
+     - clean ``make signoff``, whole and release sign-off
+     - +19.4
+     - 0
+     - +15.6
+     - 0
+     - 0
+     - 1,335.5
+   * - R11
+     - ``cluster``
+     - clean ``make signoff``, whole and release sign-off
+     - +28.7
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 3,153.1
+   * - R11
+     - ``pe_tile_b0``
+     - clean ``make signoff``, whole and release sign-off
+     - +36.5
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 2,626.1
+   * - R11
+     - ``cluster_b0``
+     - clean ``make signoff``, whole and release sign-off
+     - +28.8
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 3,154.6

@@ -12,68 +12,84 @@ hardened tiles, one reduction partition and a thin top.
 
 ![Routed cluster](doc/images/cluster_routed.png)
 
-The picture is the routed A0 cluster of run R08 (`make images`, layouts of
-commit `723287e`): the west region, the four tiles, the reduction partition
+The picture is the routed A0 cluster of run R11 (`make images`, layouts of
+commit `017cc48`): the west region, the four tiles, the reduction partition
 and the north and south bands.
 
 ## Status
 
-Revision A0 is signed off at every level, and every own check passes, in
-one `make signoff` from a clean checkout of commit `723287e` (run R08).
-Revision B0, the final RTL drop, is the patch in `eco/b0/`, laid out in A0's
-outline and pins from A0's databases. In the same run it passed every
-sign-off check but the run record, which a new configuration gets from its
-first `--record` run, and every own check but the cross-level skew. Its
-`--record` runs on the same layouts then gave SIGNOFF PASS at both B0
-levels.
+Release 1.0 is signed off and tagged `v1.0` on commit `017cc48`: from a
+clean checkout of that commit, one `make signoff` (run R11) and then
+`signoff run --release` on each of the five configurations gave SIGNOFF
+PASS, and nothing is open. The hand-off is `make handoff` on that tag;
+both revisions' pin order tables are identical (2,320 pins).
 
-| Configuration | Whole `signoff run`, run R08, commit `723287e` | Open |
-|---|---|---|
-| `pe_tile` | **SIGNOFF PASS**, 29 checks | none |
-| `reduction` | **SIGNOFF PASS**, 28 checks | none |
-| `cluster` | **SIGNOFF PASS**, 30 checks, on the partitions' passing reports | none |
-| `pe_tile_b0` | **SIGNOFF PASS**, 29 checks, in its first `--record` run on the R08 layout; the clean run itself failed only `record`, which had no rows yet | none |
-| `cluster_b0` | **SIGNOFF PASS**, 30 checks, in its first `--record` run on the R08 layout, on the B0 tile's passing report; the clean run itself failed only `record` and `levels`, which reads the tile's report | none |
+Both revisions are signed off at every level in one `make signoff` from a
+clean checkout of commit `017cc48` (run R11): each of the five
+configurations gave SIGNOFF PASS in that run itself, and every own check
+passed on both revisions. Revision B0, the final RTL drop, is the patch in
+`eco/b0/`, laid out in A0's outline and pins from A0's databases.
+
+| Configuration | Whole `signoff run`, R11, commit `017cc48` | `signoff run --release`, R11 | Open |
+|---|---|---|---|
+| `pe_tile` | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 29 checks | none |
+| `reduction` | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 28 checks | none |
+| `cluster` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 30 checks | none |
+| `pe_tile_b0` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 30 checks | none |
+| `cluster_b0` | **SIGNOFF PASS**, 31 checks | **SIGNOFF PASS**, 31 checks | none |
 
 The project's own checks ran in the same run on the signed-off netlists of
 both revisions: scan shift through every chain of every level, four-state
-reset, flat timing at SS and FF in both modes, and the targets. All pass on
-A0. On B0 the cross-level skew misses at SS on two paths (link -31.6 ps,
-chain -40.1 ps, against 30 ps) and stands in `signoff/pending` with its
-cause, after the balance stage of R08 and two variants of it that flat
-timing judged worse (R09). The top's insertion delay was not cut: an own trunk along the strip
-came out later than the stock tree (R07), so the tree stays at a mean of
-668 ps at SS.
+reset, flat timing at SS and FF in both modes, and the targets, the
+cross-level skew of 30 ps included. All pass on both: the largest
+cross-level skew is 24.5 ps on A0 and 20.9 ps on B0 (both on reset paths at
+SS). `signoff/pending` is empty.
 
-Release 1.0 is not signed off and no release tag is set, because revision
-B0 still misses the project's own cross-level skew target (see below and
-`signoff/pending`), so no `signoff run --release` was made. The hand-off goes on from the routed databases of R08:
-`make handoff` wrote both revisions, and their pin order tables are
-identical (2,320 pins).
+B0's cross-level skew, open since R08, closed in two steps (R10). The B0
+tile's clock tree is built to A0's insertion (its own scripts in
+`eco/b0`), so that the top's tree, balanced to the tile's insertion, needs
+about the same edits for both revisions; and the top's balance stage now
+plans the partitions' clock pins on every pair of levels that a boundary
+path joins, tile to tile and tile to reduction included, with edits finer
+than a stage. The top's insertion delay was not cut: an own trunk along the
+strip came out later than the stock tree (R07), so the tree stays at a mean
+of 668 ps at SS.
 
-Figures below are from commit `723287e` and run R08 unless a row names
+Figures below are from commit `017cc48` and run R11 unless a row names
 another. Sign-off figures are from the whole `signoff run` reports, flow
 figures from the routed reports.
 
 | Target (specification) | A0 | B0 | Source |
 |---|---|---|---|
-| Core clock 900 MHz at SS, setup | WNS +40.1 ps tile, +19.4 ps reduction, +29.9 ps top | WNS +51.2 ps tile, +19.4 ps reduction, +30.5 ps top | sign-off `slack` |
-| Hold at FF | WNS +18.5 ps tile, +15.6 ps reduction, +8.3 ps top | +15.7 ps tile, +15.6 ps reduction, +2.8 ps top | sign-off `slack` |
+| Core clock 900 MHz at SS, setup | WNS +40.1 ps tile, +19.4 ps reduction, +28.7 ps top | WNS +36.5 ps tile, +19.4 ps reduction, +28.8 ps top | sign-off `slack` |
+| Hold at FF | WNS +18.5 ps tile, +15.6 ps reduction, +8.3 ps top | +10.2 ps tile, +15.6 ps reduction, +8.3 ps top | sign-off `slack` |
 | Shift mode at 100 MHz | met at every level | met at every level | sign-off `slack` |
 | 85% issue per tile on the CG workload | 86% (100 x 2 strip, lowest tile 86.99%) | 86.1% (`b0_cg`, 256 x 2, lowest tile) | bench `workload`, `b0_cg` |
 | Reduction at most 10 cycles | 7 | 7 | bench `reduction` |
 | Step size at most 20 cycles | 14 | 14 | bench `reduction` |
 | Neighbor transfer in 1 cycle | 1, flop to flop | 1 | bench `links` |
-| About 110,000 placed cells | 101,000 routed (4 x 17,429, 9,263, 22,544) | 101,000 routed (4 x 17,781, 9,263, 22,535) | routed reports |
-| Utilization sized for B0: tile 55%, reduction 58% | tile 51.5%, reduction 57.6% | tile 53.0% | floorplan check |
+| About 110,000 placed cells | 101,000 routed (4 x 17,429, 9,263, 22,545) | 104,000 routed (4 x 18,004, 9,263, 22,547) | routed reports |
+| Utilization sized for B0: tile 55%, reduction 58% | tile 51.5%, reduction 57.6% | tile 53.0%, 2.0 points under (see below) | floorplan check |
 | Outline and pins | 539.7 x 89.95 um; channels 8.778 and 7.914 um | identical, pin order identical (2,320 pins) | floorplan check, `make handoff` |
-| Cross-level skew at most 30 ps (own target) | met: at SS 29.8 link, 12.3 chain, 24.1 band, 19.7 reset; at FF 23.1, 15.6, 20.8, 12.5 ps | missed at SS: -31.6 link, -40.1 chain; met at FF | flat timing |
-| SLVT at most 35% of cells | 3.4% tile, 2.1% reduction, 3.3% top | 6.3% tile, 3.3% top | routed reports |
+| Cross-level skew at most 30 ps (own target) | met: at SS 22.8 link, 12.3 chain, 20.5 band, 24.5 reset; at FF 14.8, -15.6, 20.9, 12.6 ps | met: at SS -19.9 link, -14.9 chain, 16.5 band, 20.9 reset; at FF -12.0, -16.5, 18.9, 18.5 ps | flat timing with sign-off's parasitics |
+| Partition insertion from `clk`, the top's budget (own) | tile 223.6 ps at SS, 102.4 at FF; reduction 198.2, 88.3 | tile 223.7, 105.8 (A0's within 0.1 and 3.4 ps) | `make clock-trees` |
+| SLVT at most 35% of cells | 3.4% tile, 2.1% reduction, 3.3% top | 4.2% tile, 3.3% top | routed reports |
 | Routing layers: partitions M6, top M7 | met | met | sign-off `routing` |
 | Static IR drop (2% a partition, 1% the top) | 0.75% tile, 0.21% reduction, 0.64% top with the partitions' power | 0.74% tile, 0.64% top with the partitions' power | sign-off `ir` |
-| Power on the CG workload at SS | 27.6 mW a tile, 1.03 mW reduction, 115 mW | 27.8 mW a tile, 116 mW cluster | sign-off `power` |
+| Power on the CG workload at SS | 27.6 mW a tile, 1.03 mW reduction, 115 mW | 27.9 mW a tile, 116 mW cluster | sign-off `power` |
 | Coverage 90% of lines and branches | 100% at every level | 100% at both B0 levels | sign-off `coverage` |
 | Mutants 85% (all) and 70% (control) | top 93% and 100%, tile 87% and 95%, reduction 90% and 75% | top 93% and 100%, tile 87% and 95% | sign-off `mutants` |
+
+The B0 tile fills 53.0% of the core that its SRAMs leave free (2,313 um2
+of cells, taps and end caps on the scan netlist over 4,367 um2), 2.0 points
+under the 55% that the specification sizes the outline for; the A0 tile
+fills 51.5%. The outline was derived at freeze (run R06) on the B0 netlist
+that still kept the 300 ps reserve on every path out of the control store
+for the index adders, 14,288 cells at 54.8%. The final B0 netlist holds the
+adders and keeps no reserve, 13,743 cells. At 55% that netlist would take a
+tile core of 7,014 um2, 103.14 um wide at the same 68.04 um height (1,910
+sites against the outline's 1,953), 2.32 um narrower. The outline stays as
+it is, since both revisions share it, and nothing is padded to fill it.
 
 A tile's 27.6 mW splits into 24.4 mW in the six SRAMs, 0.82 mW in the clock
 tree, 1.36 mW in the registers and 1.02 mW in the logic, with 0.87 mW of
@@ -91,6 +107,30 @@ only cover with enough points of its own, and the 512-word control store,
 which holds no more than about 50 points a tile when the loop is unrolled.
 B0's loops lift the second bound, and its `b0_cg` run solves 256 x 2 (128
 points a tile) in 208 control words at 86.1%.
+
+## Known weaknesses
+
+- The top's hold at FF is thin: +8.3 ps on both revisions (sign-off).
+- The B0 tile's insertion at FF lies 3.4 ps (tree report) and 4.5 ps
+  (sign-off) after A0's, within the 5 ps budget but close to it.
+- The balance stage and the B0 tile's trim time the layouts on the flow's
+  own extraction, which differs from sign-off's: the trim's figures and
+  sign-off's disagreed by up to 17 ps on four registers of one small leaf
+  (R10), and the stage's skew figures differ from the flat timing check's
+  on sign-off's parasitics by up to 3.8 ps (R10, R11). The stage takes a
+  skipped stage at the stage's own delay instead of trying it on the timer.
+- The tile's power is mostly the fakeram SRAM views' own estimate (above).
+- A0 reaches 85% issue only on two-row strips (above).
+- B0's same-word rule compares fields and selects, so two sources that
+  meet only through index registers take two accesses (a cycle).
+- The assembler's B0 rule-1 walk stops at 2,000,000 steps and then rejects
+  the program.
+- Mutants that the bench does not catch remain within the bars: 4 of 30 at
+  the tile (1 of 20 control), 3 of 30 at the reduction partition (5 of 20
+  control), 2 of 30 at the top; each run lists its survivors.
+- The tile's IR feed points leave out the M7 VSS strap that straddles each
+  tile's west edge by 0.192 um (13 more via stacks a tile), so the tile's
+  IR figure is slightly pessimistic.
 
 ## Using the repository
 
@@ -110,6 +150,8 @@ its bad input, the pin order's included. It takes about 20 minutes.
 | `make synth` | synthesizes every level into `build/LEVEL/synth.v` |
 | `make place`, `make route` | runs the layout flow of every level to placement, or to GDS, the top's clock balance included |
 | `make signoff` | routes both revisions, runs the five whole sign-off runs, two at a time, and every own check on both |
+| `make release` | after `make signoff`, the release sign-off (`signoff run --release`) of the five configurations, into `build/signoff-release` |
+| `make clock-trees`, `b0-clock-trees` | each partition's clock tree, stage by stage, with its insertion at SS and FF (`build/LEVEL/clock_tree_ss.txt`, `_ff.txt`), the B0 tile's too |
 | `make handoff` | GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF and SDC of every level of both revisions, and their pin order, in `build/handoff/a0` and `build/handoff/b0` |
 | `make b0-test`, `b0-synth`, `b0-equiv` | revision B0's testbench, netlist and equivalence from the patches in `eco/b0` |
 | `make b0-place`, `b0-route`, `b0-views`, `b0-top` | the B0 tile from the A0 tile's database, its views, and the B0 top as an ECO on the routed A0 top |
