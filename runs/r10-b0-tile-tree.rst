@@ -206,7 +206,7 @@ chain, band and reset classes whose two ends are registers, by the pair of
 levels that it joins and by class, with the skew as the flat timing check
 takes it (capture less launch). Both read the partitions, the classes, the
 register arrivals and the path ends from one file,
-``flow/boundary_paths.tcl``, which replaces the helper that both used to
+``flow/boundary_paths.tcl``, which replaces the path procedures that both used to
 repeat. The stage's partition round (``flow/clock_eco.tcl``) lists for each
 partition's clock pin the edits that it can take, each measured on the
 timer and undone: the pin's leaf sized to each balance size, its parent
