@@ -147,7 +147,8 @@ Top
 ---
 
 The B0 top starts from the routed A0 top before its clock balance, with the
-B0 tile's views in place of A0's. ``top_eco.tcl`` times it at SS and FF in
+B0 tile's views in place of A0's. The flow's timing ECO on a routed level
+(``flow/routed_eco.tcl``) times it at SS and FF in
 both modes with the top's extracted wires and repairs what fails by sizing
 and buffers with incremental routing. The flow's clock balance stage then
 runs on it against the B0 tiles' netlists and wires, and the flow's

@@ -20,7 +20,7 @@ b0_top_gds = $(B0_TOP_TILE)/final.gds $(B0_TOP_REDUCTION)/final.gds
 b0_top_setting = LEVEL=cluster BUILD_DIR=$(B0_TOP_DIR) PARTITION_DIRS="pe_tile $(B0_TOP_TILE) reduction $(B0_TOP_REDUCTION)"
 b0_top_command = $(b0_top_setting) timeout $(B0_TOP_TIMEOUT) $(call pnr_with_threads,$(B0_TOP_THREADS))
 b0_top_common = flow/common.tcl flow/platform.tcl flow/cluster.cfg.tcl
-b0_top_inputs = $(B0_TOP_BASE)/$(B0_TOP_STAGE).odb $(b0_top_views) eco/b0/top_eco.tcl $(b0_top_common) \
+b0_top_inputs = $(B0_TOP_BASE)/$(B0_TOP_STAGE).odb $(b0_top_views) flow/routed_eco.tcl $(b0_top_common) \
   constraints/cluster.func.sdc constraints/cluster.shift.sdc
 
 .PHONY: b0-top b0-top-inputs b0-top-eco
@@ -30,7 +30,7 @@ b0_top_inputs = $(B0_TOP_BASE)/$(B0_TOP_STAGE).odb $(b0_top_views) eco/b0/top_ec
 # layouts are no prerequisites here, so that the ECO alone never starts the
 # partitions' stages; b0-top-inputs brings them up to date first.
 $(B0_TOP_DIR)/routed.odb: FORCE
-	$(call stamped,$@,$(b0_top_inputs),$(b0_top_setting) ECO_BASE=$(B0_TOP_BASE) ECO_STAGE=$(B0_TOP_STAGE) timeout $(B0_TOP_TIMEOUT) $(call pnr_with_threads,$(B0_TOP_THREADS)) eco/b0/top_eco.tcl,$(@D)/eco.log,$(PNR_VERSION))
+	$(call stamped,$@,$(b0_top_inputs),$(b0_top_setting) ECO_BASE=$(B0_TOP_BASE) ECO_STAGE=$(B0_TOP_STAGE) timeout $(B0_TOP_TIMEOUT) $(call pnr_with_threads,$(B0_TOP_THREADS)) flow/routed_eco.tcl,$(@D)/eco.log,$(PNR_VERSION))
 	@cat $(@D)/eco.rpt
 
 # Balance the top's clock against the B0 tiles' own registers.

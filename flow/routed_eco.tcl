@@ -1,8 +1,8 @@
-# Revision B0 top by ECO
+# Timing ECO on a routed level
 
-source [file join [file dirname [file normalize [info script]]] .. .. flow common.tcl]
+source [file join [file dirname [file normalize [info script]]] common.tcl]
 
-# The routed and balanced A0 top, and the folder of each partition's views
+# The routed database to start from, and the folder of each partition's views
 set base_dir $::env(ECO_BASE)
 set base_stage $::env(ECO_STAGE)
 set partition_dirs $::env(PARTITION_DIRS)
@@ -37,9 +37,9 @@ read_db $base_dir/$base_stage.odb
 # constraints and two more scenes take scan shift, so that every repair
 # sees all four.
 set ::clock_tree_built 1
-read_sdc -mode func constraints/cluster.func.sdc
+read_sdc -mode func $constraints
 set_propagated_clock [all_clocks]
-read_sdc -mode shift constraints/cluster.shift.sdc
+read_sdc -mode shift [string map {.func.sdc .shift.sdc} $constraints]
 foreach corner {ss ff} {
   define_scene shift_$corner -mode shift -liberty [dict get $corner_libs $corner]
 }
@@ -52,8 +52,8 @@ source $rc_script
 set_dont_use $dont_use_cells
 routing_layers
 
-# Extract the top's wires and time every scene on them.
-proc extract_top {spef} {
+# Extract the level's wires and time every scene on them.
+proc extract_level {spef} {
   global rcx_rules scene_names
   extract_wires $spef [dict keys $scene_names]
 }
@@ -85,8 +85,8 @@ proc worst_of {kind} {
   return $worst
 }
 
-# time the A0 top with the B0 tiles
-extract_top $build_dir/before.spef
+# time the level as it stands, with the partitions' new views
+extract_level $build_dir/before.spef
 collect_slack before
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/before_limits.rpt
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end > $build_dir/before_setup.rpt
@@ -103,6 +103,10 @@ foreach inst [$block getInsts] {
 # buffer removal and clock tree changes are turned off. The port nets keep
 # the dont_touch that placement gave them.
 set repair_options {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp}
+set setup_options {}
+if {[info exists eco_setup_margin]} {
+  set setup_options [list -setup_margin $eco_setup_margin]
+}
 global_route -start_incremental
 
 # Mend slew, load and fanout one pin at a time. repair_design is left out
@@ -159,9 +163,17 @@ foreach name [limit_violators] {
   }
 }
 
+# Swap cells for others of the same footprint first, where the level's
+# settings ask for it: a faster threshold voltage keeps the cell's place and
+# wires.
+if {[info exists eco_footprint_round] && $eco_footprint_round && [worst_of -max] < 0} {
+  repair_timing -setup -match_cell_footprint -skip_buffering {*}$setup_options {*}$repair_options
+  collect_slack footprint
+}
+
 # repair setup, at SS in both modes
 if {[worst_of -max] < 0} {
-  repair_timing -setup {*}$repair_options
+  repair_timing -setup {*}$setup_options {*}$repair_options
 }
 
 # Repair hold, at FF in both modes. The ECO keeps a small margin because the
@@ -181,15 +193,18 @@ proc cell_function {master} {
 set changed {}
 set changed_names {}
 set logic_changes {}
+set added_inverters {}
 set changed_file [open $build_dir/changed_cells.txt w]
-puts $changed_file "change\tinstance\tA0 master\tB0 master"
+puts $changed_file "change\tinstance\tmaster before\tmaster after"
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {![dict exists $before $name]} {
     set change added
     set old_master -
-    if {![get_property [lindex [get_lib_cells */$master] 0] is_buffer]} {
+    if {[get_property [lindex [get_lib_cells */$master] 0] is_inverter]} {
+      lappend added_inverters $inst
+    } elseif {![get_property [lindex [get_lib_cells */$master] 0] is_buffer]} {
       lappend logic_changes $name
     }
   } else {
@@ -216,6 +231,37 @@ foreach name [dict keys $before] {
   }
 }
 close $changed_file
+
+# A new inverter must stand in a pair of new inverters, the first driving
+# only the second.
+proc single_load {inst} {
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [[$iterm getInst] getName]
+    }
+  }
+  return [expr {[llength $loads] == 1 && [llength [$output getBTerms]] == 0 ? [lindex $loads 0] : ""}]
+}
+set inverter_names {}
+foreach inst $added_inverters {
+  lappend inverter_names [$inst getName]
+}
+set paired [dict create]
+foreach inst $added_inverters {
+  set name [$inst getName]
+  set load [single_load $inst]
+  if {![dict exists $paired $name] && $load in $inverter_names && ![dict exists $paired $load]} {
+    dict set paired $name $load
+    dict set paired $load $name
+  }
+}
+foreach name $inverter_names {
+  if {![dict exists $paired $name]} {
+    lappend logic_changes $name
+  }
+}
 puts "ECO changed [llength $changed] cells, listed in $build_dir/changed_cells.txt"
 if {[llength $logic_changes] > 0} {
   error "the repairs changed the logic at [llength $logic_changes] cells: [lrange $logic_changes 0 9]"
@@ -270,12 +316,12 @@ check_placement
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# check the rules over the whole top, not only where the router worked
+# check the rules over the whole level, not only where the router worked
 drt::check_drc -output_file $build_dir/drc.rpt
 set drc_markers [regexp -all {violation type:} [read [open $build_dir/drc.rpt]]]
 
-# time the B0 top on its own wires
-extract_top $build_dir/eco.spef
+# time the level on its new wires
+extract_level $build_dir/eco.spef
 collect_slack after
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/after_limits.rpt
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end > $build_dir/after_setup.rpt
@@ -283,7 +329,7 @@ report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end > 
 
 # write the report
 set report [open $build_dir/eco.rpt w]
-puts $report "B0 top ECO on $base_dir/$base_stage.odb"
+puts $report "ECO of $level on $base_dir/$base_stage.odb"
 puts $report ""
 dict for {block dir} $partition_dirs {
   puts $report [format "%-10s views from %s" $block $dir/views]
@@ -301,10 +347,24 @@ puts $report ""
 puts $report [format "changed cells      %d" [llength $changed]]
 puts $report [format "rerouted nets      %d" [dict size $touched]]
 puts $report [format "router markers     %d" $markers]
-puts $report [format "DRC of the top     %d" $drc_markers]
+puts $report [format "DRC of the level   %d" $drc_markers]
+
+# standard cells by threshold voltage, taps and fill aside
+set vt_counts [dict create R 0 L 0 SL 0]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match TAPCELL* $master] && [regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt]} {
+    dict incr vt_counts $vt
+  }
+}
+set std_cells [tcl::mathop::+ {*}[dict values $vt_counts]]
+puts $report ""
+dict for {vt cells} $vt_counts {
+  puts $report [format "%-18s %d (%.1f %%)" "${vt}VT cells" $cells [expr {100.0 * $cells / max(1, $std_cells)}]]
+}
 close $report
 
-# write the repaired B0 top, routed and not yet balanced or filled
+# write the repaired level, routed and not yet balanced or filled
 puts "Writing $build_dir/routed.odb and routed.def"
 write_db $build_dir/routed.odb
 write_def $build_dir/routed.def
