@@ -1,0 +1,81 @@
+# Cluster, functional mode, 1.0 GHz grade
+# Written by constraints/speed_grade.py from cluster.func.sdc: edit that file and run make grade-constraints
+
+# Clocks
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name ring_clk -period 20000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [get_clocks {clk ring_clk}]
+set_clock_uncertainty -hold 10 [get_clocks {clk ring_clk}]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Mode
+# Hold scan_en low, because shift has its own mode and capture uses these constraints.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set ring_edge [at_mean_arrival ring_clk]
+
+# Mesh links
+set link_inputs [get_ports -filter "direction == input" link_*]
+set link_outputs [get_ports -filter "direction == output" link_*]
+set_input_delay {*}$core_edge -max 400 $link_inputs
+set_input_delay {*}$core_edge -min 0 $link_inputs
+set_output_delay {*}$core_edge -max 400 $link_outputs
+set_output_delay {*}$core_edge -min 0 $link_outputs
+
+# Reduction network
+set network_inputs [get_ports -filter "direction == input" red_*]
+set network_outputs [get_ports -filter "direction == output" red_*]
+set_input_delay {*}$core_edge -max 550 $network_inputs
+set_input_delay {*}$core_edge -min 0 $network_inputs
+set_output_delay {*}$core_edge -max 550 $network_outputs
+set_output_delay {*}$core_edge -min 0 $network_outputs
+
+# DMA streams
+set dma_inputs [get_ports -filter "direction == input" dma_*]
+set dma_outputs [get_ports -filter "direction == output" dma_*]
+set_input_delay {*}$core_edge -max 600 $dma_inputs
+set_input_delay {*}$core_edge -min 0 $dma_inputs
+set_output_delay {*}$core_edge -max 600 $dma_outputs
+set_output_delay {*}$core_edge -min 0 $dma_outputs
+
+# Core scan chains
+set_input_delay {*}$core_edge -max 600 [get_ports scan_in*]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_edge -max 600 [get_ports scan_out*]
+set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
+
+# Configuration ring and its scan chain
+set ring_inputs [get_ports {ring_in_* scan_ring_in}]
+set ring_outputs [get_ports {ring_out_* scan_ring_out}]
+set_input_delay {*}$ring_edge -max 8000 $ring_inputs
+set_input_delay {*}$ring_edge -min 0 $ring_inputs
+set_output_delay {*}$ring_edge -max 8000 $ring_outputs
+set_output_delay {*}$ring_edge -min 0 $ring_outputs
+
+# Asynchronous resets
+# rst_n and ring_rst_n are asynchronous at the pins and reach only the reset
+# synchronizers. Bound them to one core period and drop their hold checks.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Ring and core crossings
+# clk and ring_clk are asynchronous. Every path between them enters a
+# synchronizer or is held data that a synchronized toggle qualifies, so it is
+# bounded to one core period, which keeps its skew below the synchronizer's
+# two cycles, and has no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -1,0 +1,59 @@
+# Cluster, scan shift mode, 1.0 GHz grade
+# Written by constraints/speed_grade.py from cluster.shift.sdc: edit that file and run make grade-constraints
+
+# Clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [get_clocks {clk ring_clk}]
+set_clock_uncertainty -hold 10 [get_clocks {clk ring_clk}]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Mode
+# Hold scan_en high, because every chain shifts in this mode and the clock
+# gates pass the clock through their test enable.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set ring_edge [at_mean_arrival ring_clk]
+
+# Core ports
+set core_inputs [get_ports -filter "direction == input" {link_* red_* dma_* scan_in*}]
+set core_outputs [get_ports -filter "direction == output" {link_* red_* dma_* scan_out*}]
+set_input_delay {*}$core_edge -max 6000 $core_inputs
+set_input_delay {*}$core_edge -min 0 $core_inputs
+set_output_delay {*}$core_edge -max 6000 $core_outputs
+set_output_delay {*}$core_edge -min 0 $core_outputs
+
+# Ring ports
+set ring_inputs [get_ports {ring_in_* scan_ring_in}]
+set ring_outputs [get_ports {ring_out_* scan_ring_out}]
+set_input_delay {*}$ring_edge -max 6000 $ring_inputs
+set_input_delay {*}$ring_edge -min 0 $ring_inputs
+set_output_delay {*}$ring_edge -max 6000 $ring_outputs
+set_output_delay {*}$ring_edge -min 0 $ring_outputs
+
+# Asynchronous resets
+# rst_n and ring_rst_n are asynchronous at the pins and reach only the reset
+# synchronizers. Bound them to one core period and drop their hold checks.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Ring and core crossings
+# clk and ring_clk are asynchronous in shift too. The functional crossings keep
+# their one-period bound here, so both modes lay them out alike, and have no
+# hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

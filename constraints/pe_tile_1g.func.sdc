@@ -1,0 +1,74 @@
+# PE tile, functional mode, 1.0 GHz grade
+# Written by constraints/speed_grade.py from pe_tile.func.sdc: edit that file and run make grade-constraints
+
+# Clocks
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name ring_clk -period 20000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [get_clocks {clk ring_clk}]
+set_clock_uncertainty -hold 10 [get_clocks {clk ring_clk}]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# SRAMs
+# The SRAMs have a typical view only, so their arcs take 10% each way and
+# their setup and hold checks grow by 10%.
+set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+set_timing_derate -early -cell_check 1.10 $sram_cells
+set_timing_derate -late -cell_check 1.10 $sram_cells
+
+# Mode
+# Hold scan_en low, because shift has its own mode and capture uses these constraints.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set ring_edge [at_mean_arrival ring_clk]
+
+# Neighbor links, load and unload chains
+set chain_inputs [get_ports -filter "direction == input" {link_* load_* unload_*}]
+set chain_outputs [get_ports -filter "direction == output" {link_* load_* unload_*}]
+set_input_delay {*}$core_edge -max 545 $chain_inputs
+set_input_delay {*}$core_edge -min 0 $chain_inputs
+set_output_delay {*}$core_edge -max 545 $chain_outputs
+set_output_delay {*}$core_edge -min 0 $chain_outputs
+
+# Partial sums, broadcast and core scan chains
+set band_inputs [get_ports -filter "direction == input" {psum_* bcast_* scan_in*}]
+set band_outputs [get_ports -filter "direction == output" {psum_* bcast_* scan_out*}]
+set_input_delay {*}$core_edge -max 645 $band_inputs
+set_input_delay {*}$core_edge -min 0 $band_inputs
+set_output_delay {*}$core_edge -max 745 $band_outputs
+set_output_delay {*}$core_edge -min 0 $band_outputs
+
+# Core reset
+set_input_delay {*}$core_edge -max 300 [get_ports rst_n]
+set_input_delay {*}$core_edge -min 0 [get_ports rst_n]
+
+# Configuration ring, its reset and its scan chain
+set ring_inputs [get_ports {ring_in_* ring_rst_n scan_ring_in}]
+set ring_outputs [get_ports {ring_out_* scan_ring_out}]
+set_input_delay {*}$ring_edge -max 12000 $ring_inputs
+set_input_delay {*}$ring_edge -min 0 $ring_inputs
+set_output_delay {*}$ring_edge -max 12000 $ring_outputs
+set_output_delay {*}$ring_edge -min 0 $ring_outputs
+
+# Ring and core crossings
+# clk and ring_clk are asynchronous. Every path between them enters a
+# synchronizer or is held data that a synchronized toggle qualifies, so it is
+# bounded to one core period, which keeps its skew below the synchronizer's
+# two cycles, and has no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
