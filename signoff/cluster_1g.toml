@@ -1,0 +1,121 @@
+# Written by eco/1g/configs.py from signoff/cluster_b0.toml: edit that file and run make grade-configs
+include = "signoff/cluster_1g.limits.toml"
+design = "designs/cluster_1g.json"
+
+[files]
+synth = "build/cluster/synth.v"
+def = "build/1g/cluster/final.def"
+gds = "build/1g/cluster/final.gds"
+
+# The B0 top is an ECO on the routed A0 top, with the B0 tile in the A0
+# tile's sites, so its own logic, ports and pins stay those of A0
+[frozen]
+start = "build/b0/cluster/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "logic"]
+reason = "the 1.0 GHz grade is a timing ECO on the routed B0 level, which changes cell sizes, thresholds and buffers only, so the function, ports, pins and outline stay those of B0"
+
+# Targets of revision B0, which the grade keeps
+[[goal]]
+figure = "die_area_um2"
+max = 48547
+
+[[goal]]
+figure = "bench_tile_issue_pct"
+min = 85.0
+
+[[goal]]
+figure = "bench_max_reduce_cycles"
+max = 10
+
+[[goal]]
+figure = "bench_max_step_cycles"
+max = 20
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/cluster_1g.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cluster_1g.shift.sdc"]
+
+# Hardened partitions of the grade
+[[macro]]
+name = "pe_tile"
+lef = "build/1g/pe_tile/views/pe_tile.lef"
+gds = "build/1g/pe_tile/final.gds"
+lib = { slow = "build/1g/pe_tile/views/pe_tile_ss.lib", typical = "build/1g/pe_tile/views/pe_tile_tt.lib", fast = "build/1g/pe_tile/views/pe_tile_ff.lib" }
+report = "build/signoff/pe_tile_1g/report.json"
+
+[[macro]]
+name = "reduction"
+lef = "build/1g/reduction/views/reduction.lef"
+gds = "build/1g/reduction/final.gds"
+lib = { slow = "build/1g/reduction/views/reduction_ss.lib", typical = "build/1g/reduction/views/reduction_tt.lib", fast = "build/1g/reduction/views/reduction_ff.lib" }
+report = "build/signoff/reduction_1g/report.json"
+
+# SRAMs inside the tiles
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/b0/src/tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["build/b0/src/tb/models/fakeram7_256x32.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
+stage = "layout"
+reason = "the layout flow swaps the flops for scan flops and stitches the chains, whose RTL outputs are tied low"
+
+# Port budgets beside the locked ones
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["scan_ring_*"]
+modes = ["func"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized once by a two-stage synchronizer of its own clock"
+
+# Ring and core crossings of the top's ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ring_resetting_q*", "u_ring_node.snapshot_ack_q*"]
+reason = "ring reset flag and snapshot acknowledge, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.snapshot_request_q*"]
+gated_by = ["u_ring_node.u_ring_reset_sync.stage2_q*"]
+reason = "snapshot request, whose synchronizer the synchronized ring reset flag clears"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.snapshot_hold_q*"]
+reason = "snapshot words held while the acknowledge crosses"
+
+# Coverage
+[[coverage.exclude]]
+module = "load_node"
+text = ["(command_q == CMD_LOAD_OMEM) || (command_q == CMD_UNLOAD_OMEM)"]
+reason = "The engine sends data beats into the load wave only behind a LOAD_CMEM, LOAD_OMEM or UNLOAD_OMEM header, so a named data beat never meets another command."
