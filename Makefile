@@ -48,6 +48,9 @@ include checks/checks.mk
 # Revision B0
 include eco/b0/b0.mk
 
+# 1.0 GHz grade of revision B0
+include eco/1g/1g.mk
+
 .PHONY: help synth equiv test lock bench-signoff early ci signoff release cases
 
 help:

@@ -73,6 +73,8 @@ check-four-state:
 # Each session leaves its reports, also when it fails, and the targets check
 # reads their clock figures.
 FLAT_DIR := $(CHECK_DIR)/flat
+FLAT_SDC_FUNC ?= constraints/cluster.func.sdc
+FLAT_SDC_SHIFT ?= constraints/cluster.shift.sdc
 flat_spefs = .=$(call check_spef,cluster) $(foreach tile,0 1 2 3,u_tile$(tile)=$(call check_spef,pe_tile)) u_reduction=$(call check_spef,reduction)
 flat_inputs = $(call hierarchy_netlists,cluster) $(if $(filter placed,$(CHECK_STAGE)),$(foreach level,$(CHECK_LEVELS),$(call check_spef,$(level))))
 
@@ -80,7 +82,7 @@ flat-sessions: $(flat_inputs)
 	@mkdir -p $(FLAT_DIR)
 	@FLAT_WORK=$(FLAT_DIR) FLAT_TOP=cluster FLAT_NETLISTS="$(call hierarchy_netlists,cluster)" \
 	  FLAT_SPEFS="$(flat_spefs)" FLAT_PARASITICS="$(FLAT_PARASITICS)" FLAT_CLOCKS=$(FLAT_CLOCKS) \
-	  FLAT_SKEW_LIMIT=$(SKEW_LIMIT_PS) FLAT_SDC_func=constraints/cluster.func.sdc FLAT_SDC_shift=constraints/cluster.shift.sdc \
+	  FLAT_SKEW_LIMIT=$(SKEW_LIMIT_PS) FLAT_SDC_func=$(FLAT_SDC_FUNC) FLAT_SDC_shift=$(FLAT_SDC_SHIFT) \
 	  bash checks/flat_timing.sh 2>&1 | tee $(FLAT_DIR)/summary.log; echo $${PIPESTATUS[0]} > $(FLAT_DIR)/summary.status
 
 check-flat-timing: flat-sessions

@@ -188,7 +188,8 @@ if {[worst_of -min] < 0} {
 # its function, which the kit's names give ahead of the drive strength.
 proc cell_function {master} {
   regsub {x[0-9p].*$} $master {} function
-  return $function
+  # The kit's clock inverters are inverters of another layout.
+  return [string map {CKINVDC INV} $function]
 }
 set changed {}
 set changed_names {}

@@ -1,0 +1,191 @@
+# 1.0 GHz grade of revision B0
+# Each level of the grade is a timing ECO on the routed B0 level at a 1.0 ns
+# core clock: the B0 tile after its clock trim, the reduction partition that
+# B0 shares with A0, and the balanced B0 top with the grade's partition views.
+# The layouts and runs go under build/1g.
+
+G1_ROOT := build/1g
+G1_FLOW := $(G1_ROOT)/flow
+G1_LEVELS := pe_tile reduction cluster
+G1_THREADS_pe_tile ?= 8
+G1_THREADS_reduction ?= 4
+G1_THREADS_cluster ?= 8
+G1_TIMEOUT ?= 3600
+
+.PHONY: grade-constraints grade-constraints-check g1-flow g1-route g1-views g1-top g1-layouts
+
+# Constraints of the grade, written from the base constraints
+grade-constraints:
+	python3 constraints/speed_grade.py
+
+grade-constraints-check:
+	python3 constraints/speed_grade.py --check
+
+CI_TARGETS += grade-constraints-check
+
+# Copy the layout scripts with the grade's settings behind each level's.
+$(G1_FLOW)/copied: FORCE
+	$(call stamped,$@,$(sort $(shell find flow -type f)) eco/1g/grade.cfg.tcl,rm -rf $(G1_FLOW) && cp -r flow $(G1_FLOW) && for level in $(G1_LEVELS); do cat eco/1g/grade.cfg.tcl >> $(G1_FLOW)/$$level.cfg.tcl; done && touch $@,$(G1_ROOT)/flow.log,)
+
+g1-flow: $(G1_FLOW)/copied
+
+# Bases of the ECO and the partitions' folders by level
+g1_base_pe_tile = $(B0_ROOT)/pe_tile/clock_eco.odb
+g1_base_reduction = build/reduction/routed.odb
+g1_base_cluster = $(B0_ROOT)/cluster/clock_eco.odb
+g1_partition_dirs = $(if $(filter cluster,$(1)),pe_tile $(G1_ROOT)/pe_tile reduction $(G1_ROOT)/reduction)
+g1_views = $(if $(filter cluster,$(1)),$(foreach block,pe_tile reduction,$(foreach file,$(block).lef $(block)_ss.lib $(block)_ff.lib,$(G1_ROOT)/$(block)/views/$(file))))
+g1_layouts = $(if $(filter cluster,$(1)),$(foreach block,pe_tile reduction,$(G1_ROOT)/$(block)/final.gds))
+
+g1_common = $(G1_FLOW)/common.tcl $(G1_FLOW)/platform.tcl $(G1_FLOW)/$(1).cfg.tcl
+g1_setting = LEVEL=$(1) BUILD_DIR=$(G1_ROOT)/$(1) PARTITION_DIRS="$(call g1_partition_dirs,$(1))"
+g1_command = $(call g1_setting,$(1)) timeout $(G1_TIMEOUT) $(call pnr_with_threads,$(or $(3),$(G1_THREADS_$(1)))) $(G1_FLOW)/$(2).tcl
+
+.NOTINTERMEDIATE: $(G1_ROOT)/%/routed.odb $(G1_ROOT)/%/final.odb $(G1_ROOT)/%/routed.rpt $(G1_ROOT)/%/views/views.done \
+  $(G1_ROOT)/%/final.def $(G1_ROOT)/%/final.v $(G1_ROOT)/%/final.spef
+
+# Time, repair and route the level at the grade's clock. The bases and views
+# are no prerequisites, so that the ECO never starts another revision's
+# stages; g1-route brings them up to date first.
+$(G1_ROOT)/%/routed.odb: FORCE
+	$(call stamped,$@,$(g1_base_$*) $(G1_FLOW)/routed_eco.tcl $(call g1_common,$*) $(call g1_views,$*) constraints/$*_1g.func.sdc constraints/$*_1g.shift.sdc,ECO_BASE=$(patsubst %/,%,$(dir $(g1_base_$*))) ECO_STAGE=$(basename $(notdir $(g1_base_$*))) $(call g1_command,$*,routed_eco),$(@D)/eco.log,$(PNR_VERSION))
+	@cat $(@D)/eco.rpt
+
+# Fill, and extract the final level.
+$(G1_ROOT)/%/final.odb: $(G1_ROOT)/%/routed.odb FORCE
+	$(call stamped,$@,$< $(G1_FLOW)/finish.tcl $(call g1_common,$*),$(call g1_command,$*,finish),$(@D)/finish.log,$(PNR_VERSION))
+
+$(G1_ROOT)/%/routed.rpt: $(G1_ROOT)/%/final.odb FORCE
+	$(call stamped,$@,$< $(G1_FLOW)/report_routed.tcl $(call g1_common,$*) $(call g1_views,$*),$(call g1_command,$*,report_routed),$(@D)/report_routed.log,$(PNR_VERSION))
+	@cat $@
+
+$(G1_ROOT)/%/final.def $(G1_ROOT)/%/final.v: $(G1_ROOT)/%/final.odb
+	@test -f $@
+
+$(G1_ROOT)/%/final.spef: $(G1_ROOT)/%/routed.rpt
+	@test -f $@
+
+# Stream with the cells' layouts and, at the top, the grade's partitions.
+$(G1_ROOT)/%/final.gds: $(G1_ROOT)/%/final.def FORCE
+	$(call stamped,$@,$< eco/b0/top_stream.tcl flow/stream_gds.py flow/platform.tcl flow/$*.cfg.tcl $(call g1_layouts,$*) $(call g1_views,$*),$(call g1_setting,$*) timeout 900 tclsh eco/b0/top_stream.tcl,$(@D)/stream.log,$(KLAYOUT_VERSION))
+
+# abstract and timing views, one session a corner
+$(G1_ROOT)/%/views/views.done: $(G1_ROOT)/%/final.odb FORCE
+	$(call stamped,$@,$< $(G1_FLOW)/views.tcl $(call g1_common,$*) $(call g1_views,$*),mkdir -p $(@D) && $(foreach corner,ss tt ff,CORNER=$(corner) $(call g1_command,$*,views,4) &&) touch $@,$(@D)/views.log,$(PNR_VERSION))
+
+# The bases: B0's tile and top and the shared reduction partition
+g1-bases: b0-source b0-flow
+	@$(B0_MAKE) $(g1_base_pe_tile)
+	@$(MAKE) --no-print-directory $(g1_base_reduction)
+	@$(MAKE) --no-print-directory b0-top
+
+# The grade's partitions, then its top on their views
+g1-partition-%: g1-flow
+	@$(MAKE) --no-print-directory $(G1_ROOT)/$*/routed.rpt $(G1_ROOT)/$*/final.gds $(G1_ROOT)/$*/views/views.done
+
+g1-route: g1-bases g1-flow
+	@$(MAKE) --no-print-directory -j 2 g1-partition-pe_tile g1-partition-reduction
+	@$(MAKE) --no-print-directory $(G1_ROOT)/cluster/routed.rpt $(G1_ROOT)/cluster/final.gds
+
+# Designs and sign-off configurations of the grade, written from revision
+# B0's and the reduction partition's
+.PHONY: grade-configs grade-configs-check
+grade-configs:
+	python3 eco/1g/configs.py
+
+grade-configs-check:
+	python3 eco/1g/configs.py --check
+
+CI_TARGETS += grade-configs-check
+
+# Views of the grade's top, written against the grade's partitions, one
+# session a corner. The final database is a stamp input and no prerequisite,
+# so that the views never start the ECO.
+$(G1_ROOT)/cluster/views/views.done: FORCE
+	$(call stamped,$@,$(G1_ROOT)/cluster/final.odb $(G1_FLOW)/views.tcl $(call g1_common,cluster) $(call g1_views,cluster),mkdir -p $(@D) && $(foreach corner,ss tt ff,CORNER=$(corner) $(call g1_command,cluster,views,4) &&) touch $@,$(@D)/views.log,$(PNR_VERSION))
+
+# Whole sign-off of the grade's three levels and the own checks on them.
+# The partitions run first, because the top's check of its levels reads
+# their reports.
+G1_CONFIGS := pe_tile_1g reduction_1g cluster_1g
+signoff-run-cluster_1g: signoff-run-pe_tile_1g signoff-run-reduction_1g
+signoff-release-cluster_1g: signoff-release-pe_tile_1g signoff-release-reduction_1g
+SIGNOFF_JOBS_reduction_1g ?= 4
+
+.PHONY: g1-signoff g1-release g1-checks g1-early g1-handoff
+g1-signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory g1-route || status=1; \
+	rm -f $(foreach config,$(G1_CONFIGS),build/signoff/$(config).status); \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(foreach config,$(G1_CONFIGS),signoff-run-$(config)); \
+	for config in $(G1_CONFIGS); do \
+	  test "$$(cat build/signoff/$$config.status 2>/dev/null)" = 0 || { echo "sign-off of $$config did not pass"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory g1-checks || status=1; \
+	exit $$status
+
+g1-release:
+	@rm -f $(foreach config,$(G1_CONFIGS),build/signoff-release/$(config).status)
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(foreach config,$(G1_CONFIGS),signoff-release-$(config))
+	@status=0; for config in $(G1_CONFIGS); do \
+	  test "$$(cat build/signoff-release/$$config.status 2>/dev/null)" = 0 || { echo "release sign-off of $$config did not pass"; status=1; }; \
+	done; exit $$status
+
+# Own checks on the grade's signed-off netlists, with its constraints
+G1_CHECK_DIR := build/checks-1g
+g1_check_settings = CHECK_DIR=$(G1_CHECK_DIR) FLAT_DIR=$(G1_CHECK_DIR)/flat \
+  $(foreach level,pe_tile reduction cluster,CHECK_NETLIST_$(level)=build/signoff/$(level)_1g/layout/final.v \
+    CHECK_SPEF_$(level)=build/signoff/$(level)_1g/parasitics/%CORNER%.spef) \
+  CHECK_CHAINS_pe_tile=$(B0_TILE)/scan_chains.txt \
+  FOUR_STATE_DESIGN=$(B0_SOURCE)/design.json \
+  FLAT_SDC_FUNC=constraints/cluster_1g.func.sdc FLAT_SDC_SHIFT=constraints/cluster_1g.shift.sdc
+
+g1-checks: b0-source
+	@status=0; \
+	$(MAKE) --no-print-directory $(g1_check_settings) check-scan || status=1; \
+	$(MAKE) --no-print-directory $(g1_check_settings) check-four-state || status=1; \
+	$(MAKE) --no-print-directory $(g1_check_settings) check-flat-timing || status=1; \
+	python3 checks/targets.py --slvt-limit $(SLVT_LIMIT_PCT) \
+	  --slvt pe_tile=build/signoff/pe_tile_1g/layout/final.v:4 reduction=build/signoff/reduction_1g/layout/final.v:1 cluster=build/signoff/cluster_1g/layout/final.v:1 \
+	  --pins $(G1_ROOT)/pe_tile/final.def $(G1_ROOT)/reduction/final.def $(G1_ROOT)/cluster/final.def \
+	  --clock-reports $(G1_CHECK_DIR)/flat/func_SS.clock $(G1_CHECK_DIR)/flat/func_FF.clock || status=1; \
+	exit $$status
+
+# Early sign-off of the grade's constraints on the synthesized netlists,
+# which the grade shares with revision B0 and the base reduction partition
+g1_early_input_pe_tile = $(B0_TILE)/synth.v
+g1_early_input_reduction = build/reduction/synth.v
+g1_early_input_cluster = build/cluster/synth.v
+
+g1-early: b0-synth build/reduction/synth.v build/cluster/synth.v
+	@status=0; \
+	$(foreach level,pe_tile reduction cluster,echo "== early sign-off of $(level)_1g on $(g1_early_input_$(level))"; \
+	  $(SIGNOFF) run signoff/$(level)_1g.toml --early $(g1_early_input_$(level)) -j $(JOBS) --out build/signoff-$(level)_1g-early || status=1;) \
+	exit $$status
+
+CI_TARGETS += g1-early
+
+# Hand-off of the grade: every level's GDS, netlist, abstract, timing views,
+# parasitics and the grade's constraints, and the pin order, which must equal
+# the base revision's.
+g1_handoff_copy = $(subst constraints/$(2).func.sdc constraints/$(2).shift.sdc,constraints/$(2)_1g.func.sdc constraints/$(2)_1g.shift.sdc,$(call handoff_copy,$(1),$(2),$(3)))
+g1_pin_levels = $(foreach level,pe_tile reduction cluster,$(level) build/$(level)/final.def $(G1_ROOT)/$(level)/final.def)
+
+g1-handoff: handoff
+	@$(MAKE) --no-print-directory g1-route $(G1_ROOT)/cluster/views/views.done
+	$(call g1_handoff_copy,$(G1_ROOT)/pe_tile,pe_tile,$(HANDOFF_DIR)/1g/pe_tile)
+	$(call g1_handoff_copy,$(G1_ROOT)/reduction,reduction,$(HANDOFF_DIR)/1g/reduction)
+	$(call g1_handoff_copy,$(G1_ROOT)/cluster,cluster,$(HANDOFF_DIR)/1g/cluster)
+	tclsh flow/pin_table.tcl $(HANDOFF_DIR)/1g/base_pin_order.tsv $(HANDOFF_DIR)/1g/pin_order.tsv $(g1_pin_levels)
+	cmp $(HANDOFF_DIR)/1g/pin_order.tsv $(HANDOFF_DIR)/a0/pin_order.tsv
+	@rm -f $(HANDOFF_DIR)/1g/base_pin_order.tsv
+	@echo "The grade's pin order equals the base revision's: $(HANDOFF_DIR)/1g/pin_order.tsv"
+
+# Path classes at the grade's clock, on the signed-off netlists and
+# parasitics of revision B0 at 900 MHz and of the grade
+.PHONY: g1-classes-before g1-classes-after
+g1-classes-before:
+	bash eco/1g/path_classes.sh before pe_tile_b0 reduction cluster_b0 | tee $(G1_ROOT)/classes_before.log
+
+g1-classes-after:
+	bash eco/1g/path_classes.sh after pe_tile_1g reduction_1g cluster_1g | tee $(G1_ROOT)/classes_after.log

@@ -1,0 +1,26 @@
+
+# 1.0 GHz grade settings
+
+# Constraints of the grade, written by constraints/speed_grade.py
+set constraints constraints/${level}_1g.func.sdc
+
+# The timing ECO swaps cells for others of the same footprint before it
+# sizes or buffers, so that most repairs keep their places and wires.
+set eco_footprint_round 1
+
+# The repairs aim 10 ps past the clock, because the flow's extraction and
+# the sign-off's differ by several ps on these paths.
+set eco_setup_margin 10
+
+# The B0 tile's netlist holds the index adders, so its SRAM address paths
+# keep no reserve, as in revision B0.
+if {$level eq "pe_tile"} {
+  set sram_path_reserve 0
+  set sram_path_repair_margin 0
+}
+
+# The grade's top keeps revision B0's balanced tree, because the ECO changes
+# no clock net in any level, so it is filled from the repaired routed top.
+if {$level eq "cluster"} {
+  unset balance_clock
+}
