@@ -742,6 +742,41 @@ hold check. Every path between ``clk`` and ``ring_clk`` is bounded the same
 way in both modes, which keeps the skew among held bits far below the two
 destination cycles of a synchronizer.
 
+The 1.0 GHz grade of revision B0 keeps the cluster's budgets above, which
+belong to the neighbors and the network, and bounds the resets and the
+crossings to 1,000 ps. The partitions' budgets are derived again with
+T - U = 970 ps and the margins of the table above, so that each side of a
+boundary gives up the same share of the shorter period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - W
+     - O
+     - I
+     - Sender keeps
+     - Receiver keeps
+     - Margin
+   * - ``link_*``, ``load_*``, ``unload_*`` of the tile
+     - 5
+     - 545
+     - 545
+     - 425
+     - 425
+     - 85
+   * - ``psum_*``, ``bcast_*``, ``net_*``, ``scan_in*``, ``scan_out*`` of
+       both partitions
+     - 250
+     - 745
+     - 645
+     - 225
+     - 325
+     - 140
+
+``rst_n`` keeps its 300 ps, which leaves the partition 670 ps for its reset
+tree, and the ring and shift budgets do not depend on the core clock.
+
 Outline
 -------
 

@@ -3,7 +3,8 @@
 #
 # usage: eco/1g/path_classes.sh LABEL TILE_CONFIG REDUCTION_CONFIG TOP_CONFIG
 # Each level is timed on the netlist and parasitics of its sign-off run in
-# build/signoff, with the grade's constraints, one session a corner.
+# SIGNOFF_DIR (build/signoff), with the grade's constraints, one session a
+# corner.
 
 set -u
 label=$1
@@ -12,22 +13,23 @@ reduction=$3
 top=$4
 out=build/1g/classes
 threads=${CLASS_THREADS:-2}
+signoff_dir=${SIGNOFF_DIR:-build/signoff}
 mkdir -p $out
 
 run_level() {
   local level=$1 corner=$2 netlists=$3 spefs=$4
   local name=${label}_${level}_${corner}
   echo "Timing $level at $corner, log in $out/$name.log"
-  PATHS_TOP=$level PATHS_CORNER=$corner PATHS_COUNT=200 PATHS_REPORT=$out/$name.txt \
+  PATHS_TOP=$level PATHS_CORNER=$corner PATHS_COUNT=200 PATHS_WINDOW=${CLASS_WINDOW:-100} PATHS_REPORT=$out/$name.txt \
     PATHS_NETLISTS="$netlists" PATHS_SPEFS="$spefs" PATHS_SDC=constraints/${level}_1g.func.sdc \
-    timeout 1800 openroad -exit -no_init -threads $threads eco/1g/path_classes.tcl > $out/$name.log 2>&1
+    timeout 1800 sta -threads $threads -no_init -exit eco/1g/path_classes.tcl > $out/$name.log 2>&1
 }
 
 signed() {
-  echo build/signoff/$1/layout/final.v
+  echo $signoff_dir/$1/layout/final.v
 }
 spef() {
-  echo build/signoff/$1/parasitics/$2.spef
+  echo $signoff_dir/$1/parasitics/$2.spef
 }
 
 pids=()
@@ -56,7 +58,7 @@ for level in pe_tile reduction cluster; do
       status=1
       continue
     fi
-    grep -h "^path classes\|^class\|^worst" $log
+    grep -h "^path classes\|^class\|^endpoints\|^within\|^worst" $log
   done
 done
 exit $status

@@ -55,6 +55,7 @@ set partition_pattern {^(u_tile[0-3]|u_reduction)[./]}
 set rules {
   {multiply-add feedback} {*u_fp_unit.*} {*u_fp_unit.*}
   {reduction adder} {*} {*u_tree.*}
+  {scalar divide} {*u_divider.*} {*u_divider.*}
   {control store to operand address} {*u_cmem*} {*}
   {control store to operand address} {*} {*u_omem*}
 }
@@ -116,6 +117,29 @@ foreach path [lrange [lsort -real -index 0 $paths] 0 [expr {$count - 1}]] {
   dict set classes $class [lreplace [dict get $classes $class] 0 0 [expr {[lindex [dict get $classes $class] 0] + 1}]]
 }
 close $report
+
+# every endpoint within the window, by class
+set window $::env(PATHS_WINDOW)
+set wide [dict create]
+foreach path_end [find_timing_paths -path_delay $path_delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max [expr {$window * 1e-12}]] {
+  set pins [lreverse [[$path_end path] pins]]
+  set first 0
+  while {$first < [llength $pins] - 1 && [sta::is_clock [lindex $pins [expr {$first + 1}]]]} {
+    incr first
+  }
+  set slack [expr {[$path_end slack] * 1e12}]
+  set class [path_class [get_full_name [lindex $pins $first]] [get_full_name [$path_end pin]]]
+  if {![dict exists $wide $class]} {
+    dict set wide $class [list 0 0 $slack]
+  }
+  lassign [dict get $wide $class] count failing worst
+  dict set wide $class [list [incr count] [expr {$failing + ($slack < 0)}] [expr {min($worst, $slack)}]]
+}
+puts "endpoints of $top within $window ps, $check at $corner, by class:"
+dict for {class entry} $wide {
+  lassign $entry count failing worst
+  puts [format "within %-40s %5d endpoints, %5d failing, worst %7.1f ps" $class $count $failing $worst]
+}
 
 # summary by class, worst first
 puts "path classes of $top, $check at $corner, worst $count endpoints:"

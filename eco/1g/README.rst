@@ -1,0 +1,116 @@
+1.0 GHz grade
+=============
+
+The 1.0 GHz grade is revision B0 closed at a 1.000 ns core clock in the same
+outline, pins and RTL. The accelerator can place it in the same row and run
+the same programs cycle for cycle. Revision A0 stays at 900 MHz. Every other
+figure of the specification holds as it stands: the ring at 50 MHz, scan
+shift at 100 MHz, the uncertainties, the corners, the cluster's port budgets
+(mesh links 400 ps, reduction network 550 ps, DMA streams 600 ps, ring 8 ns),
+the IR drop, the layers, the SLVT share and the cross-level skew.
+
+Each level of the grade is a timing ECO on its routed B0 level, not a new
+synthesis. The B0 layouts are signed off, their clock trees meet the
+partitions' insertion budgets, and the top's tree is balanced to them. A
+repair that only swaps threshold voltage, sizes cells or adds buffers on data
+paths keeps all of that, and the netlist stays the B0 netlist in function.
+The ECO changes no clock net, so each partition keeps its insertion budget
+and the top keeps the balance edits of B0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Start of the ECO
+   * - ``pe_tile``
+     - ``build/b0/pe_tile/clock_eco.odb``, the routed B0 tile after its clock
+       trim
+   * - ``reduction``
+     - ``build/reduction/routed.odb``, the routed reduction partition that
+       both revisions share
+   * - ``cluster``
+     - ``build/b0/cluster/clock_eco.odb``, the routed and balanced B0 top,
+       with the grade's partition views
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``1g.mk``
+     - the make targets below
+   * - ``grade.cfg.tcl``
+     - the grade's layout settings, which make appends to every level's own
+       in a copy of ``flow`` (``build/1g/flow``)
+   * - ``configs.py``
+     - writes ``designs/LEVEL_1g.json`` and ``signoff/LEVEL_1g.toml`` from
+       B0's and the reduction partition's own files
+   * - ``path_classes.tcl``, ``path_classes.sh``
+     - the worst endpoints of every level at the grade's clock, sorted into
+       path classes
+
+The constraints are ``constraints/LEVEL_1g.func.sdc`` and ``.shift.sdc``,
+which ``constraints/speed_grade.py`` writes from the base constraints. The
+core clock and its one-period bounds take 1,000 ps. The partitions' port
+budgets are derived again for the shorter period with the margins of the
+base budgets (the plan's section "Port budgets"), and every other figure is
+the base's. ``make grade-constraints`` and ``make grade-configs`` write the
+generated files again, and CI fails if a committed copy is stale.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make g1-route``
+     - the B0 bases, then each level's ECO, fill, extraction, views and GDS in
+       ``build/1g/LEVEL``
+   * - ``make g1-signoff``
+     - ``g1-route``, the three whole sign-off runs (partitions first) and the
+       own checks on the grade's netlists
+   * - ``make g1-release``
+     - after ``g1-signoff``, the release sign-off of the three configurations
+   * - ``make g1-checks``
+     - scan shift, four-state reset, flat timing at SS and FF in both modes
+       and the targets, with the grade's constraints
+   * - ``make g1-handoff``
+     - ``make handoff``, then GDS, netlist, LEF, Liberty at SS, TT and FF,
+       SPEF and SDC of every grade level in ``build/handoff/1g``, and its pin
+       order, which must equal the base revision's byte for byte
+   * - ``make g1-classes-before``, ``g1-classes-after``
+     - the path classes of B0 and of the grade at 1.0 ns, from their sign-off
+       runs
+   * - ``make g1-early``
+     - early sign-off of the grade's constraints on the synthesized netlists
+
+ECO
+---
+
+``flow/routed_eco.tcl`` runs the ECO. It extracts the level and times it at
+SS and FF in both modes in one session. It then swaps cells for others of
+the same footprint, which on this kit means another threshold voltage of the
+same cell, so that most repairs keep their places and wires. A second
+round sizes cells and adds buffers where swaps are not enough, and hold is
+repaired last. Both setup rounds aim 10 ps past the clock, since the flow's
+extraction and sign-off's differ by several ps on these paths. Pin swaps,
+gate copies, buffer removal and changes to the clock tree are turned off.
+The script stops if a repair changed the logic: a new cell must be a buffer
+or one of a pair of new inverters, and a resized cell must keep its
+function. Only the changed cells are legalized, the nets of changed cells
+are routed again, and the level's whole layout is checked for DRC.
+
+The report of each level is ``build/1g/LEVEL/eco.rpt``, with its slack
+before and after in every mode and corner and its cells by threshold
+voltage. ``changed_cells.txt`` beside it lists every changed cell.
+
+Sign-off
+--------
+
+``signoff/pe_tile_1g.toml``, ``reduction_1g.toml`` and ``cluster_1g.toml``
+include the grade's locked limits, run exactly the B0 bench runs, and hold
+each level to its v1.0 B0 layout in a ``[frozen]`` table (logic, ports,
+pins, pin order and outline). The reduction partition is held to the base
+partition, which B0 uses.
