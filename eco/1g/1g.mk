@@ -189,3 +189,17 @@ g1-classes-before:
 
 g1-classes-after:
 	bash eco/1g/path_classes.sh after pe_tile_1g reduction_1g cluster_1g | tee $(G1_ROOT)/classes_after.log
+
+# The grade's partition clock trees, stage by stage, with their insertion at
+# SS and FF, to hold them to the partitions' budgets
+$(G1_ROOT)/%/clock_tree_ss.txt: $(G1_ROOT)/%/final.odb FORCE
+	$(call stamped,$@,$< $(G1_FLOW)/clock_tree_report.tcl $(call g1_common,$*),CORNER=ss TREE_REPORT=$@ $(call g1_command,$*,clock_tree_report,4),$(@D)/clock_tree_ss.log,$(PNR_VERSION))
+	@grep -h "^insertion" $@
+
+$(G1_ROOT)/%/clock_tree_ff.txt: $(G1_ROOT)/%/final.odb FORCE
+	$(call stamped,$@,$< $(G1_FLOW)/clock_tree_report.tcl $(call g1_common,$*),CORNER=ff TREE_REPORT=$@ $(call g1_command,$*,clock_tree_report,4),$(@D)/clock_tree_ff.log,$(PNR_VERSION))
+	@grep -h "^insertion" $@
+
+.PHONY: g1-clock-trees
+g1-clock-trees: g1-flow
+	@$(MAKE) --no-print-directory $(foreach level,pe_tile reduction,$(foreach corner,ss ff,$(G1_ROOT)/$(level)/clock_tree_$(corner).txt))
