@@ -109,6 +109,51 @@ if {[info exists eco_setup_margin]} {
 }
 global_route -start_incremental
 
+# Useful skew where the level's settings ask for it: each leaf clock net
+# whose loads are all registers of the named groups gets a buffer ahead of
+# its driver, which clocks those registers later. Only leaves that drive
+# nothing else are delayed, so that no other register moves.
+if {[info exists eco_late_registers]} {
+  source $flow_dir/clock_edits.tcl
+  set changed_nets {}
+  dict for {cell patterns} $eco_late_registers {
+    set leaves {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver [driver_of $net]
+      if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+        continue
+      }
+      set loads 0
+      set matched 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        incr loads
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+          foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+              incr matched
+              break
+            }
+          }
+        }
+      }
+      if {$loads > 0 && $matched == $loads} {
+        lappend leaves $net
+      }
+    }
+    foreach net $leaves {
+      puts "Delaying [$net getName] ([expr {[llength [$net getITerms]] - 1}] registers) with [delay_net $net $cell]"
+    }
+  }
+  collect_slack skew
+}
+
 # Mend slew, load and fanout one pin at a time. repair_design is left out
 # because it also buffers long nets and nets over the partitions that break
 # no limit (149 buffers and 30 ps of setup at SS for a single slew miss).

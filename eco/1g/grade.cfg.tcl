@@ -19,6 +19,16 @@ if {$level eq "pe_tile"} {
   set sram_path_repair_margin 0
 }
 
+# The reduction network's input slice stands halfway along the strip, so
+# the paths from the west pins reach its data registers with a few ps to
+# spare at 1.0 GHz, while its paths on to the reduction partition keep
+# over 140 ps. Its data registers are clocked one buffer later, on the
+# leaves that drive nothing else, which the cross-level skew and the port
+# skew allow.
+if {$level eq "cluster"} {
+  set eco_late_registers {BUFx2_ASAP7_75t_R {u_red_in_slice.main_q* u_red_in_slice.skid_q*}}
+}
+
 # The grade's top keeps revision B0's balanced tree, because the ECO changes
 # no clock net in any level, so it is filled from the repaired routed top.
 if {$level eq "cluster"} {
