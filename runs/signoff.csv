@@ -47,6 +47,22 @@ pe_tile,setup_slack_ns,0.040102
 pe_tile,synth_cells,13327
 pe_tile,timed_endpoints,13478
 pe_tile,wire_length_um,145011
+pe_tile_1g,bench_reduce_cycles,7
+pe_tile_1g,bench_step_cycles,14
+pe_tile_1g,bench_tile_issue_pct,86
+pe_tile_1g,cell_area_um2,2626.22
+pe_tile_1g,core_area_um2,7175.63
+pe_tile_1g,die_area_um2,7175.63
+pe_tile_1g,excepted_endpoints,920
+pe_tile_1g,exceptions,10
+pe_tile_1g,hold_slack_ns,0.010228
+pe_tile_1g,max_delays_ns,1
+pe_tile_1g,period_ns,1
+pe_tile_1g,power_mw,29.91
+pe_tile_1g,setup_slack_ns,0.013475
+pe_tile_1g,synth_cells,13737
+pe_tile_1g,timed_endpoints,13946
+pe_tile_1g,wire_length_um,143101
 pe_tile_b0,bench_reduce_cycles,7
 pe_tile_b0,bench_step_cycles,14
 pe_tile_b0,bench_tile_issue_pct,86
@@ -79,3 +95,19 @@ reduction,setup_slack_ns,0.019406
 reduction,synth_cells,7876
 reduction,timed_endpoints,6594
 reduction,wire_length_um,33848.9
+reduction_1g,bench_reduce_cycles,7
+reduction_1g,bench_step_cycles,14
+reduction_1g,bench_tile_issue_pct,86
+reduction_1g,cell_area_um2,1339.36
+reduction_1g,core_area_um2,2131.01
+reduction_1g,die_area_um2,2131.01
+reduction_1g,excepted_endpoints,404
+reduction_1g,exceptions,10
+reduction_1g,hold_slack_ns,0.015607
+reduction_1g,max_delays_ns,1
+reduction_1g,period_ns,1
+reduction_1g,power_mw,1.1792
+reduction_1g,setup_slack_ns,0.007995
+reduction_1g,synth_cells,7876
+reduction_1g,timed_endpoints,6594
+reduction_1g,wire_length_um,33936.9
