@@ -118,10 +118,11 @@ foreach path [lrange [lsort -real -index 0 $paths] 0 [expr {$count - 1}]] {
 }
 close $report
 
-# every endpoint within the window, by class
+# every endpoint within the window, by class; the window is in the
+# libraries' unit, ps
 set window $::env(PATHS_WINDOW)
 set wide [dict create]
-foreach path_end [find_timing_paths -path_delay $path_delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max [expr {$window * 1e-12}]] {
+foreach path_end [find_timing_paths -path_delay $path_delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max $window] {
   set pins [lreverse [[$path_end path] pins]]
   set first 0
   while {$first < [llength $pins] - 1 && [sta::is_clock [lindex $pins [expr {$first + 1}]]]} {
