@@ -117,37 +117,7 @@ if {[info exists eco_late_registers]} {
   source $flow_dir/clock_edits.tcl
   set changed_nets {}
   dict for {cell patterns} $eco_late_registers {
-    set leaves {}
-    foreach net [$block getNets] {
-      if {[$net getSigType] ne "CLOCK"} {
-        continue
-      }
-      set driver [driver_of $net]
-      if {$driver eq "" || ![is_buffer [$driver getInst]]} {
-        continue
-      }
-      set loads 0
-      set matched 0
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        incr loads
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isSequential]} {
-          foreach pattern $patterns {
-            if {[string match $pattern [$inst getName]]} {
-              incr matched
-              break
-            }
-          }
-        }
-      }
-      if {$loads > 0 && $matched == $loads} {
-        lappend leaves $net
-      }
-    }
-    foreach net $leaves {
+    foreach net [group_leaves $patterns] {
       puts "Delaying [$net getName] ([expr {[llength [$net getITerms]] - 1}] registers) with [delay_net $net $cell]"
     }
   }

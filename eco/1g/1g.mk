@@ -25,7 +25,7 @@ CI_TARGETS += grade-constraints-check
 
 # Copy the layout scripts with the grade's settings behind each level's.
 $(G1_FLOW)/copied: FORCE
-	$(call stamped,$@,$(sort $(shell find flow -type f)) eco/1g/grade.cfg.tcl,rm -rf $(G1_FLOW) && cp -r flow $(G1_FLOW) && for level in $(G1_LEVELS); do cat eco/1g/grade.cfg.tcl >> $(G1_FLOW)/$$level.cfg.tcl; done && touch $@,$(G1_ROOT)/flow.log,)
+	$(call stamped,$@,$(sort $(shell find flow -type f)) eco/1g/grade.cfg.tcl eco/1g/top_clock.tcl,rm -rf $(G1_FLOW) && cp -r flow $(G1_FLOW) && cp eco/1g/top_clock.tcl $(G1_FLOW)/ && for level in $(G1_LEVELS); do cat eco/1g/grade.cfg.tcl >> $(G1_FLOW)/$$level.cfg.tcl; done && touch $@,$(G1_ROOT)/flow.log,)
 
 g1-flow: $(G1_FLOW)/copied
 
@@ -41,7 +41,7 @@ g1_common = $(G1_FLOW)/common.tcl $(G1_FLOW)/platform.tcl $(G1_FLOW)/$(1).cfg.tc
 g1_setting = LEVEL=$(1) BUILD_DIR=$(G1_ROOT)/$(1) PARTITION_DIRS="$(call g1_partition_dirs,$(1))"
 g1_command = $(call g1_setting,$(1)) timeout $(G1_TIMEOUT) $(call pnr_with_threads,$(or $(3),$(G1_THREADS_$(1)))) $(G1_FLOW)/$(2).tcl
 
-.NOTINTERMEDIATE: $(G1_ROOT)/%/routed.odb $(G1_ROOT)/%/final.odb $(G1_ROOT)/%/routed.rpt $(G1_ROOT)/%/views/views.done \
+.NOTINTERMEDIATE: $(G1_ROOT)/%/routed.odb $(G1_ROOT)/%/clock_eco.odb $(G1_ROOT)/%/final.odb $(G1_ROOT)/%/routed.rpt $(G1_ROOT)/%/views/views.done \
   $(G1_ROOT)/%/final.def $(G1_ROOT)/%/final.v $(G1_ROOT)/%/final.spef
 
 # Time, repair and route the level at the grade's clock. The bases and views
@@ -51,8 +51,15 @@ $(G1_ROOT)/%/routed.odb: FORCE
 	$(call stamped,$@,$(g1_base_$*) $(G1_FLOW)/routed_eco.tcl $(call g1_common,$*) $(call g1_views,$*) constraints/$*_1g.func.sdc constraints/$*_1g.shift.sdc,ECO_BASE=$(patsubst %/,%,$(dir $(g1_base_$*))) ECO_STAGE=$(basename $(notdir $(g1_base_$*))) $(call g1_command,$*,routed_eco),$(@D)/eco.log,$(PNR_VERSION))
 	@cat $(@D)/eco.rpt
 
+# Delay the top's output slice on the repaired top (top_clock.tcl).
+$(G1_ROOT)/cluster/clock_eco.odb: $(G1_ROOT)/cluster/routed.odb FORCE
+	$(call stamped,$@,$< $(G1_FLOW)/top_clock.tcl $(G1_FLOW)/clock_edits.tcl $(call g1_common,cluster) $(call g1_views,cluster),$(call g1_command,cluster,top_clock),$(@D)/top_clock.log,$(PNR_VERSION))
+	@grep -h "^top clock" $(@D)/top_clock.log
+
 # Fill, and extract the final level.
-$(G1_ROOT)/%/final.odb: $(G1_ROOT)/%/routed.odb FORCE
+g1_finish_input = $(G1_ROOT)/$(1)/$(if $(filter cluster,$(1)),clock_eco,routed).odb
+
+$(G1_ROOT)/%/final.odb: $$(call g1_finish_input,$$*) FORCE
 	$(call stamped,$@,$< $(G1_FLOW)/finish.tcl $(call g1_common,$*),$(call g1_command,$*,finish),$(@D)/finish.log,$(PNR_VERSION))
 
 $(G1_ROOT)/%/routed.rpt: $(G1_ROOT)/%/final.odb FORCE

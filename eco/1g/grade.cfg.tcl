@@ -29,8 +29,12 @@ if {$level eq "cluster"} {
   set eco_late_registers {BUFx2_ASAP7_75t_R {u_red_in_slice.main_q* u_red_in_slice.skid_q*}}
 }
 
-# The grade's top keeps revision B0's balanced tree, because the ECO changes
-# no clock net in any level, so it is filled from the repaired routed top.
+# The output slice stands halfway too. Its data registers take the ready
+# from the west pins and the data from the reduction partition with no ps
+# to spare by sign-off, while their own paths to the west pins keep over
+# 60 ps. Their leaves are delayed by one buffer as well, on the repaired
+# and routed top (top_clock.tcl), so that the repairs stand as they are.
+# The top then fills from that stage, as a top with its clock balance does.
 if {$level eq "cluster"} {
-  unset balance_clock
+  set late_leaves {BUFx2_ASAP7_75t_R {u_red_out_slice.main_q* u_red_out_slice.skid_q*}}
 }

@@ -133,13 +133,13 @@ foreach path_end [find_timing_paths -path_delay $path_delay -group_path_count 10
   if {![dict exists $wide $class]} {
     dict set wide $class [list 0 0 $slack]
   }
-  lassign [dict get $wide $class] count failing worst
-  dict set wide $class [list [incr count] [expr {$failing + ($slack < 0)}] [expr {min($worst, $slack)}]]
+  lassign [dict get $wide $class] ends failing worst
+  dict set wide $class [list [incr ends] [expr {$failing + ($slack < 0)}] [expr {min($worst, $slack)}]]
 }
 puts "endpoints of $top within $window ps, $check at $corner, by class:"
 dict for {class entry} $wide {
-  lassign $entry count failing worst
-  puts [format "within %-40s %5d endpoints, %5d failing, worst %7.1f ps" $class $count $failing $worst]
+  lassign $entry ends failing worst
+  puts [format "within %-40s %5d endpoints, %5d failing, worst %7.1f ps" $class $ends $failing $worst]
 }
 
 # summary by class, worst first
