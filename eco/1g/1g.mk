@@ -164,11 +164,16 @@ g1_early_input_pe_tile = $(B0_TILE)/synth.v
 g1_early_input_reduction = build/reduction/synth.v
 g1_early_input_cluster = build/cluster/synth.v
 
+# The three runs go side by side, each with its own log, to keep CI short.
 g1-early: b0-synth build/reduction/synth.v build/cluster/synth.v
-	@status=0; \
-	$(foreach level,pe_tile reduction cluster,echo "== early sign-off of $(level)_1g on $(g1_early_input_$(level))"; \
-	  $(SIGNOFF) run signoff/$(level)_1g.toml --early $(g1_early_input_$(level)) -j $(JOBS) --out build/signoff-$(level)_1g-early || status=1;) \
-	exit $$status
+	@$(foreach level,pe_tile reduction cluster,mkdir -p build/signoff-$(level)_1g-early.logs; \
+	  echo "== early sign-off of $(level)_1g on $(g1_early_input_$(level)), log in build/signoff-$(level)_1g-early.logs/run.log"; \
+	  ( $(SIGNOFF) run signoff/$(level)_1g.toml --early $(g1_early_input_$(level)) -j $(JOBS) --out build/signoff-$(level)_1g-early \
+	    > build/signoff-$(level)_1g-early.logs/run.log 2>&1; echo $$? > build/signoff-$(level)_1g-early.logs/status ) &) wait
+	@status=0; for level in pe_tile reduction cluster; do \
+	  tail -n 1 build/signoff-$${level}_1g-early.logs/run.log; \
+	  test "$$(cat build/signoff-$${level}_1g-early.logs/status 2>/dev/null)" = 0 || status=1; \
+	done; exit $$status
 
 CI_TARGETS += g1-early
 
