@@ -269,3 +269,31 @@ fix. Timing is at SS (setup) and FF (hold) with the specification's derates.
      - 0
      - 0
      - 3,154.6
+   * - R12
+     - ``pe_tile_1g``
+     - timing ECO on the routed B0 tile at 1.0 ns, whole sign-off
+     - +13.5
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 2,626.2
+   * - R12
+     - ``reduction_1g``
+     - timing ECO on the routed reduction partition at 1.0 ns, whole sign-off
+     - +8.0
+     - 0
+     - +15.6
+     - 0
+     - 0
+     - 1,339.4
+   * - R12
+     - ``cluster_1g``
+     - timing ECO on the routed B0 top, five attempts; whole sign-off of
+       attempt 2, slack check of attempt 5
+     - -0.4 (attempt 2), +0.5 (attempt 5)
+     - -1.0, 0
+     - +8.0, +7.9
+     - 0
+     - 0
+     - 3,161.5
