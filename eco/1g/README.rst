@@ -45,6 +45,8 @@ Files
    * - ``grade.cfg.tcl``
      - the grade's layout settings, which make appends to every level's own
        in a copy of ``flow`` (``build/1g/flow``)
+   * - ``top_clock.tcl``
+     - the late clock of the top's output slice, on the repaired top
    * - ``configs.py``
      - writes ``designs/LEVEL_1g.json`` and ``signoff/LEVEL_1g.toml`` from
        B0's and the reduction partition's own files
@@ -101,6 +103,17 @@ The script stops if a repair changed the logic: a new cell must be a buffer
 or one of a pair of new inverters, and a resized cell must keep its
 function. Only the changed cells are legalized, the nets of changed cells
 are routed again, and the level's whole layout is checked for DRC.
+
+The top takes useful skew in two places, both on the reduction network's
+register slices, which stand halfway along the strip. At 1.0 GHz the paths
+from the west pins reach the slices' data registers with a few ps to
+spare, while the slices' other sides keep 40 ps or more. The ECO clocks the
+input slice's data registers one BUFx2 later, ahead of its repairs
+(``eco_late_registers`` in ``grade.cfg.tcl``). ``top_clock.tcl`` then does
+the same for the output slice on the repaired and routed top
+(``build/1g/cluster/clock_eco.odb``), so that the repairs stand as they
+are, and the top fills from that stage. Only leaves that drive nothing but
+those registers are delayed (run R12).
 
 The report of each level is ``build/1g/LEVEL/eco.rpt``, with its slack
 before and after in every mode and corner and its cells by threshold
