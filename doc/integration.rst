@@ -129,6 +129,65 @@ every partition's power drawn through it, a tile 0.75% and the reduction
 partition 0.21% when fed only at the M7 crossings. A tile takes about
 27.6 mW, most of it in its six SRAMs.
 
+1.0 GHz grade
+-------------
+
+The 1.0 GHz grade of revision B0 takes ``clk`` at 1.000 ns and is placed,
+pinned and abutted exactly as the 900 MHz cluster. Its link budgets of
+400 ps, the reduction network's 550 ps, the DMA streams' 600 ps and the
+ring's 8 ns are those above, counted from the mean clock arrival at the
+cluster's port registers. Use the grade's constraints
+(``constraints/LEVEL_1g.func.sdc`` and ``.shift.sdc``, or the hand-off's
+copies), in which the resets and the crossings are bounded to 1,000 ps and
+the partitions' own budgets are derived for the shorter period (plan,
+"Port budgets").
+
+Every level of the grade is a timing ECO on the routed B0 level, which
+changes no clock net in either partition. The partitions therefore keep
+their insertion budgets, measured as above (``make g1-clock-trees``, run
+R13).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition insertion from ``clk`` (ps, mean)
+     - Budget at SS, FF
+     - Grade at SS, FF
+     - Sign-off at SS
+   * - PE tile
+     - 223.7, 105.8
+     - 223.7, 105.9
+     - 206.5
+   * - Reduction partition
+     - 198.2, 88.3
+     - 198.7, 88.5
+     - 181.9
+
+The top keeps B0's tree and balance edits. Its ECO clocks the data
+registers of the two reduction-network slices one buffer later (about
+20 ps at SS), so the cluster's insertion to its own registers spreads a
+little wider than B0's. Measured flat with sign-off's parasitics in run
+R13, the top's registers have a mean of 669 ps at SS (646 to 705) and
+321 ps at FF (308 to 344), and the partitions' registers 673 to 679 ps at
+SS and 325 to 335 ps at FF. For the chip's tree, take the cluster's ``clk``
+pin as a sink whose insertion is the top's mean, as for the 900 MHz
+cluster.
+
+At 1.0 GHz on the CG workload at SS, a tile takes 29.9 mW, the reduction
+partition 1.18 mW and the cluster 124.9 mW, most of it in the SRAM views'
+own power, as at 900 MHz (run R13). The static IR drop stays under its
+shares: 0.80% in a tile, 0.24% in the reduction partition and 0.69% at the
+top. The threshold swaps of the ECO raise the SLVT share to 5.0% of a
+tile's cells, 5.1% of the reduction partition's and 3.7% of the top's,
+against 35%.
+
+Two own checks of the grade remain open at the top (README, "Known
+weaknesses"): flat timing at SS misses by 5.9 ps on 22 of the top's port
+paths, and the band class of the cross-level skew reaches 35.6 ps at SS,
+from the reduction partition to the input slice, whose data registers are
+clocked later. Treat the grade's top as closed by the sign-off command
+only.
+
 Hand-off
 --------
 
@@ -136,8 +195,10 @@ Both revisions of the cluster are handed over, each with every level's
 layout, netlist, views and constraints. You write them with
 ``make handoff``. Make first brings every layout and view of both revisions
 up to date, the B0 top included, and then copies them into
-``build/handoff/a0`` and ``build/handoff/b0``, one folder a level. Each
-level's folder holds these files.
+``build/handoff/a0`` and ``build/handoff/b0``, one folder a level.
+``make g1-handoff`` adds the 1.0 GHz grade in ``build/handoff/1g``, with
+the grade's constraints, and fails unless its pin order table equals the
+base revision's byte for byte. Each level's folder holds these files.
 
 .. list-table::
    :header-rows: 1
