@@ -297,3 +297,31 @@ fix. Timing is at SS (setup) and FF (hold) with the specification's derates.
      - 0
      - 0
      - 3,161.5
+   * - R13
+     - ``pe_tile_1g``
+     - clean run of both releases, whole and release sign-off
+     - +13.5
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 2,626.2
+   * - R13
+     - ``reduction_1g``
+     - clean run of both releases, whole and release sign-off
+     - +8.0
+     - 0
+     - +15.6
+     - 0
+     - 0
+     - 1,339.4
+   * - R13
+     - ``cluster_1g``
+     - clean run of both releases, whole and release sign-off; the five
+       900 MHz levels identical to R11 and signed off again
+     - +0.5 (flat check: -5.9)
+     - 0 (flat check: -58.9)
+     - +7.9
+     - 0
+     - 0
+     - 3,162.1

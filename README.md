@@ -1,7 +1,8 @@
 # Lepe-PEA solver cluster
 
 Lepe-PEA is a four-tile FP32 solver cluster for a physics-simulation
-accelerator, built in ASAP7 for a 900 MHz core clock. Each PE tile runs its own
+accelerator, built in ASAP7 for a 900 MHz core clock, and its final revision
+also in a 1.0 GHz grade. Each PE tile runs its own
 program from a 512-word control store and issues one fused multiply-add per
 cycle on 1,024 operands in four single-port banks. The tiles exchange words
 over credit-based neighbor links, a reduction partition sums their
@@ -18,32 +19,51 @@ and the north and south bands.
 
 ## Status
 
-Release 1.0 is signed off and tagged `v1.0` on commit `017cc48`: from a
-clean checkout of that commit, one `make signoff` (run R11) and then
-`signoff run --release` on each of the five configurations gave SIGNOFF
-PASS, and nothing is open. The hand-off is `make handoff` on that tag;
-both revisions' pin order tables are identical (2,320 pins).
+| Release | Content | Commit | Run | Configurations | Whole `signoff run` | `signoff run --release` |
+|---|---|---|---|---|---|---|
+| 1.0 | A0 and B0 at 900 MHz | `017cc48` | R11 | `pe_tile`, `reduction`, `cluster`, `pe_tile_b0`, `cluster_b0` | SIGNOFF PASS, each | SIGNOFF PASS, each |
+| 1.1 | B0 at 1.0 GHz (the grade), with 1.0 rebuilt | `8885704` | R13 | `pe_tile_1g`, `reduction_1g`, `cluster_1g`, and the five of 1.0 | SIGNOFF PASS, each of the eight | SIGNOFF PASS, each of the three grade configurations |
 
-Both revisions are signed off at every level in one `make signoff` from a
-clean checkout of commit `017cc48` (run R11): each of the five
-configurations gave SIGNOFF PASS in that run itself, and every own check
-passed on both revisions. Revision B0, the final RTL drop, is the patch in
-`eco/b0/`, laid out in A0's outline and pins from A0's databases.
+A release is named by its commit. No tag stands in this repository for
+either release.
 
-| Configuration | Whole `signoff run`, R11, commit `017cc48` | `signoff run --release`, R11 | Open |
+Release 1.1 adds the 1.0 GHz grade of revision B0: the same B0 RTL, run
+cycle for cycle as before, closed at a 1.000 ns core clock in the same
+outline, pins and pin order (`eco/1g/README.rst`). Revision A0 stays at
+900 MHz. In one clean run from a fresh clone of commit `8885704` (run R13),
+the three grade configurations and the five of release 1.0 each gave
+SIGNOFF PASS in that run itself. Every v1.0 layout came out identical, DEF
+for DEF, to R11's, so release 1.0 still rebuilds as released.
+Then `signoff run --release` on the three grade configurations gave SIGNOFF
+PASS for each, in the same checkout.
+
+| Configuration | Whole `signoff run`, R13, commit `8885704` | `signoff run --release`, R13 | Open |
 |---|---|---|---|
-| `pe_tile` | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 29 checks | none |
-| `reduction` | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 28 checks | none |
-| `cluster` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 30 checks | none |
-| `pe_tile_b0` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 30 checks | none |
-| `cluster_b0` | **SIGNOFF PASS**, 31 checks | **SIGNOFF PASS**, 31 checks | none |
+| `pe_tile_1g` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 30 checks | none |
+| `reduction_1g` | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 29 checks | none |
+| `cluster_1g` | **SIGNOFF PASS**, 31 checks | **SIGNOFF PASS**, 31 checks | two own checks (below) |
+| `pe_tile` | **SIGNOFF PASS**, 29 checks | not run in R13 (R11: PASS) | none |
+| `reduction` | **SIGNOFF PASS**, 28 checks | not run in R13 (R11: PASS) | none |
+| `cluster` | **SIGNOFF PASS**, 30 checks | not run in R13 (R11: PASS) | none |
+| `pe_tile_b0` | **SIGNOFF PASS**, 30 checks | not run in R13 (R11: PASS) | none |
+| `cluster_b0` | **SIGNOFF PASS**, 31 checks | not run in R13 (R11: PASS) | none |
 
-The project's own checks ran in the same run on the signed-off netlists of
-both revisions: scan shift through every chain of every level, four-state
-reset, flat timing at SS and FF in both modes, and the targets, the
-cross-level skew of 30 ps included. All pass on both: the largest
-cross-level skew is 24.5 ps on A0 and 20.9 ps on B0 (both on reset paths at
-SS). `signoff/pending` is empty.
+The project's own checks ran in the same run. On both 900 MHz revisions
+all pass, as in R11: scan shift through every chain of every level,
+four-state reset, flat timing at SS and FF in both modes, and the targets,
+the cross-level skew of 30 ps included (largest 24.5 ps on A0 and 20.9 ps
+on B0). On the grade, scan shift, four-state reset, flat hold at FF, both
+shift sessions and the SLVT and pin targets pass, and two items fail at the
+top: flat setup timing at SS misses by 5.9 ps on 22 of the top's port
+paths, which sign-off, timing the top with the partitions' views, passes
+by 0.5 ps; and the band class of the cross-level skew reaches 35.6 ps at
+SS, against 30 ps, because the useful skew on the reduction network's input
+slice was chosen without its paths from the reduction partition's ready.
+**The grade is therefore signed off by the sign-off command at every level,
+but its top is not closed by the project's own checks.** Both items stand
+in `signoff/pending` with the change that would close them (run R13).
+`make g1-handoff` writes the grade's hand-off, whose pin order table
+equals release 1.0's byte for byte.
 
 B0's cross-level skew, open since R08, closed in two steps (R10). The B0
 tile's clock tree is built to A0's insertion (its own scripts in
@@ -69,7 +89,7 @@ figures from the routed reports.
 | Step size at most 20 cycles | 14 | 14 | bench `reduction` |
 | Neighbor transfer in 1 cycle | 1, flop to flop | 1 | bench `links` |
 | About 110,000 placed cells | 101,000 routed (4 x 17,429, 9,263, 22,545) | 104,000 routed (4 x 18,004, 9,263, 22,547) | routed reports |
-| Utilization sized for B0: tile 55%, reduction 58% | tile 51.5%, reduction 57.6% | tile 53.0%, 2.0 points under (see below) | floorplan check |
+| Utilization sized for B0: tile 55%, reduction 58% | floorplan check (the specification's measure, scan netlist before the tree and repairs): tile 51.5%, reduction 57.6%; routed fill: tile 59.4%, reduction 63.5% | floorplan check: tile 53.0%, 2.0 points under (see below); routed fill: tile 61.5% | floorplan check, routed reports |
 | Outline and pins | 539.7 x 89.95 um; channels 8.778 and 7.914 um | identical, pin order identical (2,320 pins) | floorplan check, `make handoff` |
 | Cross-level skew at most 30 ps (own target) | met: at SS 22.8 link, 12.3 chain, 20.5 band, 24.5 reset; at FF 14.8, -15.6, 20.9, 12.6 ps | met: at SS -19.9 link, -14.9 chain, 16.5 band, 20.9 reset; at FF -12.0, -16.5, 18.9, 18.5 ps | flat timing with sign-off's parasitics |
 | Partition insertion from `clk`, the top's budget (own) | tile 223.6 ps at SS, 102.4 at FF; reduction 198.2, 88.3 | tile 223.7, 105.8 (A0's within 0.1 and 3.4 ps) | `make clock-trees` |
@@ -108,7 +128,53 @@ which holds no more than about 50 points a tile when the loop is unrolled.
 B0's loops lift the second bound, and its `b0_cg` run solves 256 x 2 (128
 points a tile) in 208 control words at 86.1%.
 
+### 1.0 GHz grade
+
+The grade's figures are from commit `8885704` and run R13, beside the
+specification's. Each level is a timing ECO on its routed B0 level, not a
+new synthesis: the failing logic at 1.0 ns was RVT and LVT, so threshold
+swaps of the same footprint, which keep every place and wire and leave the
+clock trees alone, closed both partitions (run R12). The top takes one
+buffer of useful skew on each of its two reduction-network slices as well.
+
+| Target (specification) | Grade | Source |
+|---|---|---|
+| Core clock 1.0 GHz at SS, setup (B0 at 1.0 ns before the ECO) | WNS +13.5 ps tile (-74.5), +8.0 ps reduction (-91.6), +0.5 ps top (-87.7, flat); **the own flat check of the cluster: -5.9 ps** on 22 of the top's port paths | sign-off `slack`; R12 and R13 path classes; flat timing |
+| Hold at FF | +10.2 ps tile, +15.6 ps reduction, +7.9 ps top | sign-off `slack` |
+| Shift mode at 100 MHz, ring at 50 MHz | met at every level | sign-off `slack` |
+| 85% issue, reduction 10 cycles, step size 20 cycles, 1-cycle neighbor transfer | 86%, 7, 14, 1 (B0's bench runs, unchanged RTL) | bench |
+| Cross-level skew at most 30 ps (own target) | **not met in one class**: at SS link -20.0, chain -14.9, band 35.6 (over 30), reset 20.8 ps; at FF -12.0, -16.5, 18.8, 18.4 ps | flat timing with sign-off's parasitics |
+| Partition insertion held to its budget (own) | tile 223.7 / 105.9 ps at SS / FF (budget 223.7 / 105.8), reduction 198.7 / 88.5 (198.2 / 88.3) | `make g1-clock-trees` |
+| SLVT at most 35% of cells | 5.0% tile, 5.1% reduction, 3.7% top | routed reports |
+| Static IR drop (2% a partition, 1% the top) | 0.80% tile, 0.24% reduction, 0.69% top | sign-off `ir` |
+| Power on the CG workload at SS, 1.0 GHz | 29.9 mW a tile, 1.18 mW reduction, 124.9 mW cluster | sign-off `power` |
+| Utilization sized for B0: tile 55%, reduction 58% | floorplan check: B0's netlists, tile 53.0%, reduction 57.6%; routed fill: tile 61.5%, reduction 63.7% | floorplan check, routed reports |
+| Outline, pins and pin order | identical to v1.0 B0's at every level (sign-off `frozen`) | sign-off `frozen` |
+| Port budgets | the cluster's as the specification's; the partitions' derived again for 1.0 ns (plan, "Port budgets") | constraints |
+
 ## Known weaknesses
+
+- The grade's top meets setup at SS by 0.5 ps (sign-off), on the
+  reduction network's ready from the west pins into the output slice. Its
+  reduction-network slices stand halfway along the strip, and the flow's
+  timer and sign-off differ by up to 7 ps on these paths, so the ECO cannot
+  place them finer. The flow's own timer reads the grade's top at -11.9 ps,
+  because it counts the output slice's paths to the west pins against the
+  reference register's early clock, where sign-off's output check gives
+  42.5 ps. A second register slice on each reduction-network port beside
+  the west pins would give these paths most of a cycle, at one more cycle
+  of reduction latency; that is an RTL change, which the grade does not make.
+- Two own checks of the grade fail at the top (R13, `signoff/pending`):
+  flat setup timing at SS (-5.9 ps on 22 port paths, because the flat
+  session's mean clock arrival takes in the partitions' later registers)
+  and the band class of the cross-level skew at SS (35.6 ps, from the input
+  slice's useful skew, chosen without its paths from the reduction
+  partition's ready). A delay of about 10 ps on the input slice, later
+  clocks on the DMA input slice and on the remaining leaves of the output
+  slice, or the RTL slices above, would close them; none was tried.
+- The flat timing check labels its whole-design worst slack with the first
+  path of the first path group, which need not be the worst path (R13).
+  `eco/1g/path_classes.tcl` names the failing endpoints correctly.
 
 - The top's hold at FF is thin: +8.3 ps on both revisions (sign-off).
 - The B0 tile's insertion at FF lies 3.4 ps (tree report) and 4.5 ps
@@ -142,8 +208,10 @@ It runs the unit tests, the model tests and the testbench, the sign-off
 checks `lock`, `design`, `bench` and `coverage` at every level with `mutants`
 at the top, the bench sign-off of the B0 tile, synthesis and equivalence of
 every level, the tile's layout flow through placement with its floorplan
-check, early sign-off of every level's constraints, and every own check on
-its bad input, the pin order's included. It takes about 20 minutes.
+check, early sign-off of every level's constraints and of the grade's,
+a check that the grade's generated constraints, designs and configurations
+are current, and every own check on its bad input, the pin order's
+included. It takes about 20 minutes.
 
 | Target | Does |
 |---|---|
@@ -157,6 +225,9 @@ its bad input, the pin order's included. It takes about 20 minutes.
 | `make b0-place`, `b0-route`, `b0-views`, `b0-top` | the B0 tile from the A0 tile's database, its views, and the B0 top as an ECO on the routed A0 top |
 | `make b0-bench`, `b0-checks` | bench sign-off of the B0 tile, and the own checks on the B0 netlists |
 | `make checks` | scan shift, four-state reset, flat timing and targets checks on A0 |
+| `make g1-route`, `g1-signoff`, `g1-release` | the 1.0 GHz grade: the timing ECO of every level on its routed B0 level, its three whole sign-off runs with the own checks, and its release sign-off |
+| `make g1-handoff`, `g1-clock-trees`, `g1-classes-before`, `g1-classes-after` | the grade's hand-off in `build/handoff/1g`, its partitions' clock trees, and the path classes at 1.0 ns of B0 and of the grade |
+| `make grade-constraints`, `grade-configs` | writes the grade's constraints, designs and sign-off configurations again from the base files |
 | `make test` | unit tests and the testbench |
 | `make cases` | writes every generated test case again from its generator |
 
@@ -183,4 +254,5 @@ OpenROAD with OpenSTA, Yosys, KLayout, ImageMagick for the pictures, Python
 | `doc/design_review.rst` | plan review: failing cases, fixes and covering runs |
 | `model/README.rst` | reference model, assembler and CG workload generator |
 | `eco/b0/README.rst` | revision B0: patches, tile start, top ECO and sign-off |
+| `eco/1g/README.rst` | the 1.0 GHz grade: timing ECO of every level, useful skew at the top, sign-off |
 | `runs/README.rst` | table of synthesis and layout runs, with a record of each |
