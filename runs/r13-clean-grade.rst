@@ -189,3 +189,8 @@ release 1.0's byte for byte.
 
 What was not run: the release runs of the five 900 MHz configurations in
 this run (R11 ran them on the same layouts), and a sixth attempt at the top.
+
+Continuous integration (``.ci/run``) passed in a fresh clone of commit
+``320ebfb`` with an empty ``HOME`` and an empty build folder in 22.2
+minutes, the grade's early sign-off runs and generated-file checks
+included.
