@@ -103,7 +103,8 @@ if {[llength $sram_cells] > 0} {
 # time the whole flat design
 set worst [sta::worst_slack_cmd $path_delay]
 set total [sta::total_negative_slack_cmd $path_delay]
-set worst_end [lindex [find_timing_paths -path_delay $path_delay -group_path_count 1] 0]
+# Sort by slack, because the paths come group by group.
+set worst_end [lindex [find_timing_paths -path_delay $path_delay -group_path_count 1 -sort_by_slack] 0]
 
 # list the partitions and their ports, clocks and the scan enable aside
 lassign [partition_ports] partitions boundary

@@ -61,6 +61,18 @@ FLAT_WORK=$work/flat_timing FLAT_TOP=reject_top \
 expect_failure "flat timing" $? "$work/flat_timing.log" \
   "^FAIL func SS setup, link: 3 endpoints, worst slack -" "^Flat timing of reject_top: FAIL"
 
+# flat timing: the worst path named when another group comes first
+echo "== flat timing on $cases/flat_timing_reject with an input group"
+FLAT_WORK=$work/flat_timing_group FLAT_TOP=reject_top \
+  FLAT_NETLISTS="$cases/flat_timing_reject/reject_part.v $cases/flat_timing_reject/reject_top.v" \
+  FLAT_SPEFS="" FLAT_PARASITICS="" FLAT_CLOCKS=propagated FLAT_SKEW_LIMIT=30 \
+  FLAT_SDC_func="$cases/flat_timing_reject/reject_top.func.sdc $cases/flat_timing_reject/reject_top.input_group.sdc" \
+  FLAT_SDC_shift=$cases/flat_timing_reject/reject_top.shift.sdc \
+  bash checks/flat_timing.sh > "$work/flat_timing_group.log" 2>&1
+expect_failure "flat timing worst path" $? "$work/flat_timing_group.log" \
+  "^FAIL func SS setup, whole design: worst slack -[0-9.]* ps (u_left/link_q/CLK via u_left/link_e_tx_data to u_right/link_q/D)" \
+  "^PASS func FF hold, whole design: worst slack [0-9.]* ps (u_right/link_q/CLK via u_right/link_e_tx_data to link_e_tx_data)"
+
 # targets: too many SLVT cells, pins apart, and the late clock's skew
 echo "== targets on $cases/targets_reject"
 python3 checks/targets.py --slvt slvt_heavy=$cases/targets_reject/slvt_heavy.v:1 \
