@@ -107,6 +107,12 @@ set setup_options {}
 if {[info exists eco_setup_margin]} {
   set setup_options [list -setup_margin $eco_setup_margin]
 }
+
+# Setup repairs start where the worst slack lies under this, 0 ps unless
+# the level's settings ask for a margin that the level must keep.
+if {![info exists eco_repair_below]} {
+  set eco_repair_below 0
+}
 global_route -start_incremental
 
 # Useful skew where the level's settings ask for it: each leaf clock net
@@ -178,22 +184,55 @@ foreach name [limit_violators] {
   }
 }
 
+# Swap hold buffers on the paths under the setup margin for the fastest
+# threshold of their size, where the level's settings ask for it and the
+# hold slack at FF stays over twice the ECO's hold margin. Hold repair
+# ahead of the ECO padded them for the flow's larger hold margin. The ECO's
+# own margin is small, because its new wires are extracted only once the
+# route is done.
+set eco_hold_margin 5
+if {[info exists eco_fast_hold_buffers] && $eco_fast_hold_buffers} {
+  set tried {}
+  set swapped 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $eco_repair_below] {
+    foreach pin [[$path_end path] pins] {
+      set inst [get_cells -quiet -of_objects $pin]
+      if {$inst eq "" || ![string match hold* [get_full_name $inst]] || [get_full_name $inst] in $tried} {
+        continue
+      }
+      lappend tried [get_full_name $inst]
+      set master [get_property $inst ref_name]
+      if {![regexp {^(BUF\w+)_ASAP7_75t_(R|L)$} $master -> size]} {
+        continue
+      }
+      set output [get_pins -of_objects $inst -filter "direction == output"]
+      replace_cell $inst ${size}_ASAP7_75t_SL
+      if {[get_property $output slack_min] < 2 * $eco_hold_margin} {
+        replace_cell $inst $master
+      } else {
+        incr swapped
+      }
+    }
+  }
+  puts "Swapped $swapped of [llength $tried] hold buffers on paths under $eco_repair_below ps for SLVT"
+  collect_slack hold_buffers
+}
+
 # Swap cells for others of the same footprint first, where the level's
 # settings ask for it: a faster threshold voltage keeps the cell's place and
 # wires.
-if {[info exists eco_footprint_round] && $eco_footprint_round && [worst_of -max] < 0} {
+if {[info exists eco_footprint_round] && $eco_footprint_round && [worst_of -max] < $eco_repair_below} {
   repair_timing -setup -match_cell_footprint -skip_buffering {*}$setup_options {*}$repair_options
   collect_slack footprint
 }
 
 # repair setup, at SS in both modes
-if {[worst_of -max] < 0} {
+if {[worst_of -max] < $eco_repair_below} {
   repair_timing -setup {*}$setup_options {*}$repair_options
 }
 
-# Repair hold, at FF in both modes. The ECO keeps a small margin because the
-# new wires are extracted only once the route is done.
-set eco_hold_margin 5
+# repair hold, at FF in both modes
 if {[worst_of -min] < 0} {
   repair_timing -hold -hold_margin $eco_hold_margin {*}$repair_options
 }
