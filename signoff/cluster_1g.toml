@@ -7,12 +7,12 @@ synth = "build/cluster/synth.v"
 def = "build/1g/cluster/final.def"
 gds = "build/1g/cluster/final.gds"
 
-# The B0 top is an ECO on the routed A0 top, with the B0 tile in the A0
-# tile's sites, so its own logic, ports and pins stay those of A0
+# The grade's top is laid out again from the top's netlist, so its scan
+# chains are stitched anew and only its ports, pins and outline stay B0's
 [frozen]
 start = "build/b0/cluster/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "logic"]
-reason = "the 1.0 GHz grade is a timing ECO on the routed B0 level, which changes cell sizes, thresholds and buffers only, so the function, ports, pins and outline stay those of B0"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade's top is laid out again from the B0 top's synthesized netlist with its west-port slices held beside their pins, and its scan chains are stitched again by placement, so the netlist differs from B0's in the order of the chains, which equivalence with the RTL covers; ports, pins, pin order and outline stay those of B0"
 
 # Targets of revision B0, which the grade keeps
 [[goal]]

@@ -25,14 +25,48 @@ CI_TARGETS += grade-constraints-check
 
 # Copy the layout scripts with the grade's settings behind each level's.
 $(G1_FLOW)/copied: FORCE
-	$(call stamped,$@,$(sort $(shell find flow -type f)) eco/1g/grade.cfg.tcl eco/1g/top_clock.tcl,rm -rf $(G1_FLOW) && cp -r flow $(G1_FLOW) && cp eco/1g/top_clock.tcl $(G1_FLOW)/ && for level in $(G1_LEVELS); do cat eco/1g/grade.cfg.tcl >> $(G1_FLOW)/$$level.cfg.tcl; done && touch $@,$(G1_ROOT)/flow.log,)
+	$(call stamped,$@,$(sort $(shell find flow -type f)) eco/1g/grade.cfg.tcl,rm -rf $(G1_FLOW) && cp -r flow $(G1_FLOW) && for level in $(G1_LEVELS); do cat eco/1g/grade.cfg.tcl >> $(G1_FLOW)/$$level.cfg.tcl; done && touch $@,$(G1_ROOT)/flow.log,)
 
 g1-flow: $(G1_FLOW)/copied
+
+# Layout of the grade's top
+# The top is laid out again from its synthesized netlist through the top's
+# flow at the grade's clock, with the west-port slices held in their
+# regions (grade.cfg.tcl, top_hooks/pdn.tcl), on the grade's partitions.
+# The flow's stages go to build/1g/top, and the timing ECO, the clock
+# balance and fill to build/1g/cluster, as at the partitions.
+G1_TOP := $(G1_ROOT)/top
+g1_top_setting = LEVEL=cluster BUILD_DIR=$(G1_TOP) PARTITION_DIRS="$(call g1_partition_dirs,cluster)" FLOW_HOOKS=eco/1g/top_hooks
+g1_top_inputs = $(call g1_common,cluster) $(call g1_views,cluster) $(wildcard eco/1g/top_hooks/*.tcl) $(G1_FLOW)/pins/cluster.pins constraints/cluster_1g.func.sdc
+
+# $(call g1_top_stage,STAGE,SCRIPT,INPUT)
+define g1_top_stage
+$(G1_TOP)/$(1).odb: $(G1_TOP)/$(3) FORCE
+	$$(call stamped,$$@,$$< $(G1_FLOW)/$(2).tcl $$(g1_top_inputs),$$(g1_top_setting) timeout $$(G1_TIMEOUT) $$(call pnr_with_threads,$$(G1_THREADS_cluster)) $(G1_FLOW)/$(2).tcl,$$(@D)/$(2).log,$$(PNR_VERSION))
+endef
+
+$(G1_TOP)/synth.v: build/cluster/synth.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(eval $(call g1_top_stage,floorplan,floorplan,synth.v))
+$(eval $(call g1_top_stage,scan_swap,scan_swap,floorplan.odb))
+$(eval $(call g1_top_stage,pdn,pdn,scan_swap.odb))
+$(eval $(call g1_top_stage,global_place,global_place,pdn.odb))
+$(eval $(call g1_top_stage,scan_stitch,scan_stitch,global_place.odb))
+$(eval $(call g1_top_stage,placed,detail_place,scan_stitch.odb))
+$(eval $(call g1_top_stage,cts,cts,placed.odb))
+$(eval $(call g1_top_stage,global_route,global_route,cts.odb))
+$(eval $(call g1_top_stage,routed,detail_route,global_route.odb))
+
+.PHONY: g1-top-flow
+g1-top-flow: g1-flow
+	@$(MAKE) --no-print-directory $(G1_TOP)/routed.odb
 
 # Bases of the ECO and the partitions' folders by level
 g1_base_pe_tile = $(B0_ROOT)/pe_tile/clock_eco.odb
 g1_base_reduction = build/reduction/routed.odb
-g1_base_cluster = $(B0_ROOT)/cluster/clock_eco.odb
+g1_base_cluster = $(G1_TOP)/routed.odb
 g1_partition_dirs = $(if $(filter cluster,$(1)),pe_tile $(G1_ROOT)/pe_tile reduction $(G1_ROOT)/reduction)
 g1_views = $(if $(filter cluster,$(1)),$(foreach block,pe_tile reduction,$(foreach file,$(block).lef $(block)_ss.lib $(block)_ff.lib,$(G1_ROOT)/$(block)/views/$(file))))
 g1_layouts = $(if $(filter cluster,$(1)),$(foreach block,pe_tile reduction,$(G1_ROOT)/$(block)/final.gds))
@@ -51,10 +85,12 @@ $(G1_ROOT)/%/routed.odb: FORCE
 	$(call stamped,$@,$(g1_base_$*) $(G1_FLOW)/routed_eco.tcl $(call g1_common,$*) $(call g1_views,$*) constraints/$*_1g.func.sdc constraints/$*_1g.shift.sdc,ECO_BASE=$(patsubst %/,%,$(dir $(g1_base_$*))) ECO_STAGE=$(basename $(notdir $(g1_base_$*))) $(call g1_command,$*,routed_eco),$(@D)/eco.log,$(PNR_VERSION))
 	@cat $(@D)/eco.rpt
 
-# Delay the top's output slice on the repaired top (top_clock.tcl).
+# Balance the top's clock against the grade's partitions.
+g1_partition_layouts = $(foreach block,pe_tile reduction,$(G1_ROOT)/$(block)/final.v $(G1_ROOT)/$(block)/final.spef)
+
 $(G1_ROOT)/cluster/clock_eco.odb: $(G1_ROOT)/cluster/routed.odb FORCE
-	$(call stamped,$@,$< $(G1_FLOW)/top_clock.tcl $(G1_FLOW)/clock_edits.tcl $(call g1_common,cluster) $(call g1_views,cluster),$(call g1_command,cluster,top_clock),$(@D)/top_clock.log,$(PNR_VERSION))
-	@grep -h "^top clock" $(@D)/top_clock.log
+	$(call stamped,$@,$< $(foreach script,clock_eco clock_edits clock_boundary boundary_paths,$(G1_FLOW)/$(script).tcl) $(call g1_common,cluster) $(call g1_views,cluster) $(g1_partition_layouts),TIMING_SESSION="$(call pnr_with_threads,4)" $(call g1_command,cluster,clock_eco),$(@D)/clock_eco.log,$(PNR_VERSION))
+	@grep -h "^clock balance" $(@D)/clock_eco.log
 
 # Fill, and extract the final level.
 g1_finish_input = $(G1_ROOT)/$(1)/$(if $(filter cluster,$(1)),clock_eco,routed).odb
@@ -80,10 +116,11 @@ $(G1_ROOT)/%/final.gds: $(G1_ROOT)/%/final.def FORCE
 $(G1_ROOT)/%/views/views.done: $(G1_ROOT)/%/final.odb FORCE
 	$(call stamped,$@,$< $(G1_FLOW)/views.tcl $(call g1_common,$*) $(call g1_views,$*),mkdir -p $(@D) && $(foreach corner,ss tt ff,CORNER=$(corner) $(call g1_command,$*,views,4) &&) touch $@,$(@D)/views.log,$(PNR_VERSION))
 
-# The bases: B0's tile and top and the shared reduction partition
+# The partitions' bases, B0's tile and the shared reduction partition, the
+# top's netlist, and the B0 top, whose pins the grade's top keeps
 g1-bases: b0-source b0-flow
 	@$(B0_MAKE) $(g1_base_pe_tile)
-	@$(MAKE) --no-print-directory $(g1_base_reduction)
+	@$(MAKE) --no-print-directory $(g1_base_reduction) build/cluster/synth.v
 	@$(MAKE) --no-print-directory b0-top
 
 # The grade's partitions, then its top on their views
@@ -92,6 +129,7 @@ g1-partition-%: g1-flow
 
 g1-route: g1-bases g1-flow
 	@$(MAKE) --no-print-directory -j 2 g1-partition-pe_tile g1-partition-reduction
+	@$(MAKE) --no-print-directory $(G1_TOP)/routed.odb
 	@$(MAKE) --no-print-directory $(G1_ROOT)/cluster/routed.rpt $(G1_ROOT)/cluster/final.gds
 
 # Designs and sign-off configurations of the grade, written from revision
@@ -143,7 +181,7 @@ G1_CHECK_DIR := build/checks-1g
 g1_check_settings = CHECK_DIR=$(G1_CHECK_DIR) FLAT_DIR=$(G1_CHECK_DIR)/flat \
   $(foreach level,pe_tile reduction cluster,CHECK_NETLIST_$(level)=build/signoff/$(level)_1g/layout/final.v \
     CHECK_SPEF_$(level)=build/signoff/$(level)_1g/parasitics/%CORNER%.spef) \
-  CHECK_CHAINS_pe_tile=$(B0_TILE)/scan_chains.txt \
+  CHECK_CHAINS_pe_tile=$(B0_TILE)/scan_chains.txt CHECK_CHAINS_cluster=$(G1_TOP)/scan_chains.txt \
   FOUR_STATE_DESIGN=$(B0_SOURCE)/design.json \
   FLAT_SDC_FUNC=constraints/cluster_1g.func.sdc FLAT_SDC_SHIFT=constraints/cluster_1g.shift.sdc
 

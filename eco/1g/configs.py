@@ -63,6 +63,11 @@ def budget_pairs(text):
 FROZEN_REASON = ("the 1.0 GHz grade is a timing ECO on the routed B0 level, which changes cell sizes, "
                  "thresholds and buffers only, so the function, ports, pins and outline stay those of B0")
 
+TOP_FROZEN_REASON = ("the grade's top is laid out again from the B0 top's synthesized netlist with its west-port "
+                     "slices held beside their pins, and its scan chains are stitched again by placement, so the "
+                     "netlist differs from B0's in the order of the chains, which equivalence with the RTL covers; "
+                     "ports, pins, pin order and outline stay those of B0")
+
 
 def tile_config():
     source = "signoff/pe_tile_b0.toml"
@@ -86,12 +91,12 @@ def tile_config():
     return replace_reason(text, source)
 
 
-def replace_reason(text, source):
+def replace_reason(text, source, reason=FROZEN_REASON):
     lines = text.splitlines()
     start = lines.index("[frozen]")
     for index in range(start, len(lines)):
         if lines[index].startswith("reason = "):
-            lines[index] = f'reason = "{FROZEN_REASON}"'
+            lines[index] = f'reason = "{reason}"'
             break
     else:
         raise SystemExit(f"{source}: no reason in [frozen]")
@@ -126,7 +131,12 @@ def cluster_config():
         ('design = "designs/cluster_b0.json"', 'design = "designs/cluster_1g.json"', 1),
         ('def = "build/b0/cluster/final.def"', 'def = "build/1g/cluster/final.def"', 1),
         ('gds = "build/b0/cluster/final.gds"', 'gds = "build/1g/cluster/final.gds"', 1),
-        ('start = "build/cluster/final.def"', 'start = "build/b0/cluster/final.def"', 1),
+        ("# The B0 top is an ECO on the routed A0 top, with the B0 tile in the A0\n"
+         "# tile's sites, so its own logic, ports and pins stay those of A0\n",
+         "# The grade's top is laid out again from the top's netlist, so its scan\n"
+         "# chains are stitched anew and only its ports, pins and outline stay B0's\n", 1),
+        ('start = "build/cluster/final.def"\nkeep = ["ports", "pins", "pin_order", "outline", "logic"]',
+         'start = "build/b0/cluster/final.def"\nkeep = ["ports", "pins", "pin_order", "outline"]', 1),
         ("# Targets of revision B0", "# Targets of revision B0, which the grade keeps", 1),
         ('"constraints/cluster.func.sdc"', '"constraints/cluster_1g.func.sdc"', 1),
         ('"constraints/cluster.shift.sdc"', '"constraints/cluster_1g.shift.sdc"', 1),
@@ -141,7 +151,7 @@ def cluster_config():
          'report = "build/signoff/reduction_1g/report.json"\n', 1),
         ('slow = "build/reduction/views/', 'slow = "build/1g/reduction/views/', 1),
     ])
-    return replace_reason(text, source)
+    return replace_reason(text, source, TOP_FROZEN_REASON)
 
 
 def outputs():

@@ -12,6 +12,16 @@ set eco_footprint_round 1
 # the sign-off's differ by several ps on these paths.
 set eco_setup_margin 10
 
+# The top, laid out again at the grade's clock, keeps 20 ps of setup on the
+# flow's timer, because sign-off and the flat timing of its port paths read
+# up to 5 ps below it.
+# Its input ports' hold buffers take a faster threshold where hold allows.
+if {$level eq "cluster"} {
+  set eco_setup_margin 20
+  set eco_repair_below 20
+  set eco_fast_hold_buffers 1
+}
+
 # The B0 tile's netlist holds the index adders, so its SRAM address paths
 # keep no reserve, as in revision B0.
 if {$level eq "pe_tile"} {
@@ -19,22 +29,14 @@ if {$level eq "pe_tile"} {
   set sram_path_repair_margin 0
 }
 
-# The reduction network's input slice stands halfway along the strip, so
-# the paths from the west pins reach its data registers with a few ps to
-# spare at 1.0 GHz, while its paths on to the reduction partition keep
-# over 140 ps. Its data registers are clocked one buffer later, on the
-# leaves that drive nothing else, which the cross-level skew and the port
-# skew allow.
+# Placement regions of the top: each west-port slice is held beside its own
+# pins in the west region, so that the pin side keeps the short paths that
+# the port budgets leave it and the band wires lie on the partition side.
+# Each entry gives the region's name, its box in um and the registers that
+# it holds. Their logic follows them by wire length.
 if {$level eq "cluster"} {
-  set eco_late_registers {BUFx2_ASAP7_75t_R {u_red_in_slice.main_q* u_red_in_slice.skid_q*}}
-}
-
-# The output slice stands halfway too. Its data registers take the ready
-# from the west pins and the data from the reduction partition with no ps
-# to spare by sign-off, while their own paths to the west pins keep over
-# 60 ps. Their leaves are delayed by one buffer as well, on the repaired
-# and routed top (top_clock.tcl), so that the repairs stand as they are.
-# The top then fills from that stage, as a top with its clock balance does.
-if {$level eq "cluster"} {
-  set late_leaves {BUFx2_ASAP7_75t_R {u_red_out_slice.main_q* u_red_out_slice.skid_q*}}
+  set place_regions {
+    dma_slices {0 8 10 48} {u_dma_engine.u_in_slice.* u_dma_engine.u_out_slice.*}
+    reduction_network_slices {0 54 8 80} {u_red_in_slice.* u_red_out_slice.* red_pending_q* red_passed_q*}
+  }
 }
