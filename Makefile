@@ -42,6 +42,9 @@ ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
 
+# Pictures of the tops' own cells by unit
+include flow/images.mk
+
 # The project's own checks
 include checks/checks.mk
 
@@ -65,6 +68,7 @@ help:
 	@echo "make handoff        GDS, netlist, LEF, Liberty, SPEF, SDC and pin order of both revisions"
 	@echo "make b0-test        the testbench on revision B0 (see eco/b0/README.rst)"
 	@echo "make b0-top         the B0 top, an ECO on the routed A0 top with the B0 tile's views"
+	@echo "make unit-images    pictures of both tops' own cells by unit"
 	@echo "make ci             what continuous integration runs"
 
 # Synthesis

@@ -253,3 +253,11 @@ $(G1_ROOT)/%/clock_tree_ff.txt: $(G1_ROOT)/%/final.odb FORCE
 .PHONY: g1-clock-trees
 g1-clock-trees: g1-flow
 	@$(MAKE) --no-print-directory $(foreach level,pe_tile reduction,$(foreach corner,ss ff,$(G1_ROOT)/$(level)/clock_tree_$(corner).txt))
+
+# Boundary register groups of the v1.0 B0 top, at its own clock and at the
+# grade's, and of the grade's top, on their sign-off runs
+.PHONY: g1-groups
+g1-groups:
+	bash eco/1g/west_groups.sh b0 build/b0/cluster/final.def constraints/cluster.func.sdc pe_tile_b0 reduction cluster_b0
+	bash eco/1g/west_groups.sh b0_at_1g build/b0/cluster/final.def constraints/cluster_1g.func.sdc pe_tile_b0 reduction cluster_b0
+	bash eco/1g/west_groups.sh grade build/1g/cluster/final.def constraints/cluster_1g.func.sdc pe_tile_1g reduction_1g cluster_1g

@@ -1,0 +1,35 @@
+# Unit pictures of the routed tops
+
+PYTHON_EXE ?= python3
+UNIT_IMAGE_WIDTH ?= 2400
+
+# Routed top and partition abstracts by revision
+unit_image_def_b0 = build/b0/cluster/final.def
+unit_image_blocks_b0 = build/b0/pe_tile/views/pe_tile.lef build/reduction/views/reduction.lef
+unit_image_title_b0 = cluster, revision B0, the top's own cells by unit
+unit_image_def_1g = build/1g/cluster/final.def
+unit_image_blocks_1g = build/1g/pe_tile/views/pe_tile.lef build/1g/reduction/views/reduction.lef
+unit_image_title_1g = cluster, 1.0 GHz grade, the top's own cells by unit
+
+# Cell and SRAM abstracts as flow/platform.tcl names them
+unit_image_platform_lefs = $(shell printf 'source flow/platform.tcl\nputs [concat $$tech_lef $$cell_lefs $$sram_lefs]\n' | FLOW_HOME=$(FLOW_HOME) tclsh)
+unit_image_inputs = $(unit_image_def_$(1)) $(unit_image_blocks_$(1)) $(unit_image_platform_lefs)
+
+.PHONY: unit-images
+.NOTINTERMEDIATE: build/images/cluster_%_units.png
+
+# The layouts are read as they stand and are never prerequisites, so that a
+# picture never starts a layout stage.
+build/images/cluster_%_units.png: flow/unit_image.py FORCE
+	@test -n "$(unit_image_platform_lefs)" || { echo "$@: flow/platform.tcl named no LEF under FLOW_HOME=$(FLOW_HOME)"; exit 1; }
+	@for file in $(call unit_image_inputs,$*); do \
+	  test -f $$file || { echo "$@: missing $$file"; exit 1; }; \
+	done
+	$(call stamped,$@,$(call unit_image_inputs,$*) flow/unit_image.py,$(PYTHON_EXE) flow/unit_image.py --def $(unit_image_def_$*) --lef $(unit_image_platform_lefs) $(unit_image_blocks_$*) --title "$(unit_image_title_$*)" --width $(UNIT_IMAGE_WIDTH) --image $@,build/images/cluster_$*_units.log,)
+	@sed -n '/^unit /,$$p' build/images/cluster_$*_units.log
+
+# Committed copies
+doc/images/cluster_%_units.png: build/images/cluster_%_units.png
+	cp $< $@
+
+unit-images: doc/images/cluster_b0_units.png doc/images/cluster_1g_units.png
