@@ -178,7 +178,7 @@ g1-release:
 
 # Own checks on the grade's signed-off netlists, with its constraints
 G1_CHECK_DIR := build/checks-1g
-g1_check_settings = CHECK_DIR=$(G1_CHECK_DIR) FLAT_DIR=$(G1_CHECK_DIR)/flat \
+g1_check_settings = CHECK_DIR=$(G1_CHECK_DIR) FLAT_DIR=$(G1_CHECK_DIR)/flat CHECK_STAGE=final \
   $(foreach level,pe_tile reduction cluster,CHECK_NETLIST_$(level)=build/signoff/$(level)_1g/layout/final.v \
     CHECK_SPEF_$(level)=build/signoff/$(level)_1g/parasitics/%CORNER%.spef) \
   CHECK_CHAINS_pe_tile=$(B0_TILE)/scan_chains.txt CHECK_CHAINS_cluster=$(G1_TOP)/scan_chains.txt \
