@@ -80,12 +80,121 @@ partitions are placed in R0. The row's y origin, 10.944 um, is a multiple of
 both the M4 pitch (0.048 um) and the M6 pitch (0.064 um), so every west and
 east pin of a partition lies on a track of the top.
 
-The west region holds the load and unload engine, the DMA and network slices,
-the ring's first node, the reset synchronizers and the west boundary link. The
-north band carries the partial sums, the broadcast and the north boundary
-registers. The south band carries the network link, the south boundary
-registers and tile 3's east link, which passes under the reduction partition
-to reach the east edge.
+The west region holds the load and unload engine, the DMA slices, the ring's
+first node, the reset synchronizers and the west boundary link, and in the
+grade's top also both reduction-network slices. The north band carries the
+partial sums, the broadcast and the north boundary registers. The south band
+carries the network link, the south boundary registers and tile 3's east
+link, which passes under the reduction partition to reach the east edge.
+
+West region
+-----------
+
+In releases 1.0 and 1.1 no region holds the top's slices, so the placer puts
+each group of boundary registers where its nets draw it. The DMA slices, the
+ring's first node, the reset synchronizers and the west link end up in the
+west region. Both reduction-network slices join the west pins to the
+reduction partition at the east end, and the placer put them halfway, in the
+channel between ``u_tile1`` and ``u_tile2`` and in the south band below it.
+The table gives the v1.0 B0 top as measured in run R14 (``make g1-groups``),
+with distances from each group's nearest pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Centroid x, y (um)
+     - Centroid to pins (um)
+     - Farthest register to pins (um)
+   * - DMA input slice
+     - 260
+     - 2.9, 27.4
+     - 3.0
+     - 7.4
+   * - DMA output slice
+     - 260
+     - 7.5, 37.9
+     - 7.4
+     - 25.6
+   * - Reduction-network input slice
+     - 72
+     - 267.1, 41.4
+     - 291.8
+     - 301.7
+   * - Reduction-network output slice
+     - 70
+     - 267.8, 13.1
+     - 311.6
+     - 319.8
+   * - West link
+     - 72
+     - 23.8, 9.6
+     - 23.7
+     - 66.0
+   * - Ring's first node
+     - 127
+     - 5.7, 73.9
+     - 7.3
+     - 34.4
+   * - Reset synchronizers
+     - 4
+     - 3.4, 57.9
+     - 11.7
+     - 20.1
+   * - East link
+     - 72
+     - 508.4, 32.7
+     - 53.5
+     - 94.4
+
+At 900 MHz both places close. At 1.0 GHz the pin side of a slice keeps only
+what the port budget leaves it (1000 - 550 - 30 ps at the network ports and
+1000 - 600 - 30 ps at the DMA ports, less the derate on the top's clock
+tree), while its partition side has the reduction partition's band budget
+for about 500 um of band wire. The grade's top (release 1.2) is therefore
+laid out with each west-port slice held in an inclusive placement region
+beside its own pins (``place_regions`` in ``eco/1g/grade.cfg.tcl``). Only
+the slices' registers join a region, and their logic follows them. Other
+cells may share a region, but the boxes are kept to what the slices need,
+because the load and unload engine fills the rest of the west region. Boxes
+of 18 by 40 um and 20 by 26 um pushed the engine into the bands over
+``u_tile0`` and deepened the top's clock tree by three stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x from
+     - x to
+     - y from
+     - y to
+     - Registers
+   * - ``dma_slices``
+     - 0
+     - 10
+     - 8
+     - 48
+     - ``u_dma_engine.u_in_slice``, ``u_dma_engine.u_out_slice`` (520)
+   * - ``reduction_network_slices``
+     - 0
+     - 8
+     - 54
+     - 80
+     - ``u_red_in_slice``, ``u_red_out_slice``, ``red_pending_q``,
+       ``red_passed_q`` (142)
+
+The DMA pins span y = 11 to 44 um and the reduction-network pins y = 57 to
+75.2 um. The west link, the ring's first node, the reset synchronizers and
+the east link are left free, because they already lie beside their pins or
+their partition. The pictures show the top's own cells by unit
+(``make unit-images``).
+
+.. image:: images/cluster_b0_units.png
+   :alt: v1.0 B0 top, its own cells by unit
+
+.. image:: images/cluster_1g_units.png
+   :alt: grade top of release 1.2, its own cells by unit
 
 Tile
 ----

@@ -9,13 +9,22 @@ shift at 100 MHz, the uncertainties, the corners, the cluster's port budgets
 (mesh links 400 ps, reduction network 550 ps, DMA streams 600 ps, ring 8 ns),
 the IR drop, the layers, the SLVT share and the cross-level skew.
 
-Each level of the grade is a timing ECO on its routed B0 level, not a new
-synthesis. The B0 layouts are signed off, their clock trees meet the
-partitions' insertion budgets, and the top's tree is balanced to them. A
-repair that only swaps threshold voltage, sizes cells or adds buffers on data
-paths keeps all of that, and the netlist stays the B0 netlist in function.
-The ECO changes no clock net, so each partition keeps its insertion budget
-and the top keeps the balance edits of B0.
+Each partition of the grade is a timing ECO on its routed B0 partition, not
+a new synthesis. The B0 partitions are signed off and their clock trees meet
+their insertion budgets. A repair that only swaps threshold voltage, sizes
+cells or adds buffers on data paths keeps all of that, and the netlist stays
+the B0 netlist in function. The ECO changes no clock net, so each partition
+keeps its insertion budget.
+
+The grade's top is laid out again (release 1.2). The B0 top's synthesized
+netlist goes through the top's own flow at the grade's clock, on the grade's
+partitions, with each west-port slice held in a placement region beside its
+pins (the floorplan's section "West region"). The timing ECO, the clock
+balance against the grade's partitions and fill follow, as for the B0 top.
+In release 1.1 the top too was an ECO on the routed B0 top, whose
+reduction-network slices stand halfway along the strip. Their port paths
+then closed only with useful skew on the slices and with 0.5 ps of setup
+margin, and two own checks failed (runs R12, R13, R14).
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +38,8 @@ and the top keeps the balance edits of B0.
      - ``build/reduction/routed.odb``, the routed reduction partition that
        both revisions share
    * - ``cluster``
-     - ``build/b0/cluster/clock_eco.odb``, the routed and balanced B0 top,
-       with the grade's partition views
+     - ``build/1g/top/routed.odb``, the top laid out again at 1.0 ns from
+       the B0 top's synthesized netlist, with the grade's partition views
 
 Files
 -----
@@ -45,8 +54,13 @@ Files
    * - ``grade.cfg.tcl``
      - the grade's layout settings, which make appends to every level's own
        in a copy of ``flow`` (``build/1g/flow``)
-   * - ``top_clock.tcl``
-     - the late clock of the top's output slice, on the repaired top
+   * - ``top_hooks/pdn.tcl``, ``top_hooks/global_place.tcl``
+     - the top's placement regions, and the synchronizer nets held through
+       global placement, run by the top's flow after its power grid and its
+       global placement
+   * - ``west_groups.tcl``, ``west_groups.sh``
+     - the top's boundary register groups: their places, distances from
+       their pins and the setup slack of each side
    * - ``configs.py``
      - writes ``designs/LEVEL_1g.json`` and ``signoff/LEVEL_1g.toml`` from
        B0's and the reduction partition's own files
@@ -68,8 +82,9 @@ generated files again, and CI fails if a committed copy is stale.
    * - Target
      - Result
    * - ``make g1-route``
-     - the B0 bases, then each level's ECO, fill, extraction, views and GDS in
-       ``build/1g/LEVEL``
+     - the B0 bases, then each partition's ECO, fill, extraction, views and
+       GDS in ``build/1g/LEVEL``, the top's flow in ``build/1g/top``, and the
+       top's ECO, clock balance, fill and GDS in ``build/1g/cluster``
    * - ``make g1-signoff``
      - ``g1-route``, the three whole sign-off runs (partitions first) and the
        own checks on the grade's netlists
@@ -87,6 +102,9 @@ generated files again, and CI fails if a committed copy is stale.
        runs
    * - ``make g1-early``
      - early sign-off of the grade's constraints on the synthesized netlists
+   * - ``make g1-groups``
+     - the boundary register groups of the v1.0 B0 top and of the grade's
+       top, from their sign-off runs, in ``build/1g/groups``
 
 ECO
 ---
@@ -104,16 +122,14 @@ or one of a pair of new inverters, and a resized cell must keep its
 function. Only the changed cells are legalized, the nets of changed cells
 are routed again, and the level's whole layout is checked for DRC.
 
-The top takes useful skew in two places, both on the reduction network's
-register slices, which stand halfway along the strip. At 1.0 GHz the paths
-from the west pins reach the slices' data registers with a few ps to
-spare, while the slices' other sides keep 40 ps or more. The ECO clocks the
-input slice's data registers one BUFx2 later, ahead of its repairs
-(``eco_late_registers`` in ``grade.cfg.tcl``). ``top_clock.tcl`` then does
-the same for the output slice on the repaired and routed top
-(``build/1g/cluster/clock_eco.odb``), so that the repairs stand as they
-are, and the top fills from that stage. Only leaves that drive nothing but
-those registers are delayed (run R12).
+At the top, where the flow's timer and sign-off read the port paths up to
+5 ps apart, the ECO keeps 20 ps of setup on the flow's timer
+(``eco_repair_below`` and ``eco_setup_margin``), and it first swaps the
+hold buffers on the paths under that margin for SLVT where hold at FF keeps
+twice the ECO's hold margin (``eco_fast_hold_buffers``). The flow's hold
+repair pads the DMA input paths for its own 20 ps margin, so they reach the
+ECO with 25 to 35 ps of hold slack at FF and lose setup to it. The top takes
+no useful skew.
 
 The report of each level is ``build/1g/LEVEL/eco.rpt``, with its slack
 before and after in every mode and corner and its cells by threshold
@@ -124,6 +140,9 @@ Sign-off
 
 ``signoff/pe_tile_1g.toml``, ``reduction_1g.toml`` and ``cluster_1g.toml``
 include the grade's locked limits, run exactly the B0 bench runs, and hold
-each level to its v1.0 B0 layout in a ``[frozen]`` table (logic, ports,
-pins, pin order and outline). The reduction partition is held to the base
-partition, which B0 uses.
+each level to its v1.0 B0 layout in a ``[frozen]`` table. The partitions
+keep logic, ports, pins, pin order and outline, and the reduction partition
+is held to the base partition, which B0 uses. The top keeps ports, pins,
+pin order and outline. Its scan chains are stitched again by placement, so
+its netlist differs from B0's in the order of the chains, and equivalence
+proves it against the RTL.
