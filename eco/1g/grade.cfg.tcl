@@ -22,6 +22,15 @@ if {$level eq "cluster"} {
   set eco_fast_hold_buffers 1
 }
 
+# The top's clock balance may also take a clock gate at SLVT. The north
+# link's receive gate to u_tile2 is already ICGx4 at SLVT, faster than any
+# gate of the base's sizes, and its leaves stayed 31 ps late, over the
+# cross-level skew's 30 ps.
+if {$level eq "cluster"} {
+  dict set balance_sizes ICG [concat [dict get $balance_sizes ICG] \
+    {ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}]
+}
+
 # The B0 tile's netlist holds the index adders, so its SRAM address paths
 # keep no reserve, as in revision B0.
 if {$level eq "pe_tile"} {
