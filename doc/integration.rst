@@ -142,10 +142,11 @@ copies), in which the resets and the crossings are bounded to 1,000 ps and
 the partitions' own budgets are derived for the shorter period (plan,
 "Port budgets").
 
-Every level of the grade is a timing ECO on the routed B0 level, which
-changes no clock net in either partition. The partitions therefore keep
-their insertion budgets, measured as above (``make g1-clock-trees``, run
-R13).
+Each partition of the grade is a timing ECO on the routed B0 partition,
+which changes no clock net. The partitions therefore keep their insertion
+budgets, measured as above (``make g1-clock-trees``, run R13). The grade's
+top is laid out again at 1.0 ns from the top's netlist (release 1.2, run
+R14), with its own tree balanced to the grade's partitions.
 
 .. list-table::
    :header-rows: 1
@@ -163,30 +164,27 @@ R13).
      - 198.7, 88.5
      - 181.9
 
-The top keeps B0's tree and balance edits. Its ECO clocks the data
-registers of the two reduction-network slices one buffer later (about
-20 ps at SS), so the cluster's insertion to its own registers spreads a
-little wider than B0's. Measured flat with sign-off's parasitics in run
-R13, the top's registers have a mean of 669 ps at SS (646 to 705) and
-321 ps at FF (308 to 344), and the partitions' registers 673 to 679 ps at
-SS and 325 to 335 ps at FF. For the chip's tree, take the cluster's ``clk``
-pin as a sink whose insertion is the top's mean, as for the 900 MHz
-cluster.
+The grade's top takes no useful skew. Its reduction-network and DMA slices
+stand beside the west pins, so the cluster's port registers for those
+streams are within 12 um of their pins. Measured flat with sign-off's
+parasitics (run R15), the top's registers have a mean insertion of 722 ps at
+SS (701 to 741) and 346 ps at FF (335 to 362), and the partitions'
+registers 715 to 737 ps at SS and 346 to 362 ps at FF. This is about 53 ps
+later at SS than the grade's top of 1.1. For the chip's tree, take the
+cluster's ``clk`` pin as a sink whose insertion is the top's mean.
 
 At 1.0 GHz on the CG workload at SS, a tile takes 29.9 mW, the reduction
-partition 1.18 mW and the cluster 124.9 mW, most of it in the SRAM views'
-own power, as at 900 MHz (run R13). The static IR drop stays under its
-shares: 0.80% in a tile, 0.24% in the reduction partition and 0.69% at the
-top. The threshold swaps of the ECO raise the SLVT share to 5.0% of a
-tile's cells, 5.1% of the reduction partition's and 3.7% of the top's,
+partition 1.18 mW and the cluster 124.8 mW, most of it in the SRAM views'
+own power, as at 900 MHz (run R15). The static IR drop stays under its
+shares: 0.80% in a tile, 0.24% in the reduction partition and 0.79% at the
+top. The threshold swaps of the ECOs raise the SLVT share to 5.0% of a
+tile's cells, 5.1% of the reduction partition's and 6.2% of the top's,
 against 35%.
 
-Two own checks of the grade remain open at the top (README, "Known
-weaknesses"): flat timing at SS misses by 5.9 ps on 22 of the top's port
-paths, and the band class of the cross-level skew reaches 35.6 ps at SS,
-from the reduction partition to the input slice, whose data registers are
-clocked later. Treat the grade's top as closed by the sign-off command
-only.
+Every own check of the grade passes at the top in release 1.2: flat timing
+at SS and FF in both modes (setup +11.6 ps, hold +9.0 ps), the cross-level
+skew in every class (largest 27.4 ps, link, at SS), scan shift through every
+chain and four-state reset. The grade's top of 1.1 failed the first two.
 
 Hand-off
 --------

@@ -325,3 +325,14 @@ fix. Timing is at SS (setup) and FF (hold) with the specification's derates.
      - 0
      - 0
      - 3,162.1
+   * - R14
+     - ``cluster_1g``
+     - the grade's top laid out again through the top's flow at 1.0 ns with
+       its west-port slices in placement regions, seven attempts; whole
+       sign-off of attempts 6 and 7
+     - +11.8 (flat check: +11.6)
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 3,240.8

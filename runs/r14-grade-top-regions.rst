@@ -148,11 +148,12 @@ balance against the partitions are then built for the new places.
        swapped), sign-off +13.3 ps setup and +9.0 ps hold, flat +11.5 ps.
 
 Every attempt kept the grade's partitions, DEF for DEF, those of 1.1.
+Attempt 7, on the clock balance, follows below.
 
 Boundary groups after
 ---------------------
 
-Attempt 6, timed as above:
+Attempt 7 (below), timed as above on its whole sign-off run:
 
 .. list-table::
    :header-rows: 1
@@ -164,7 +165,7 @@ Attempt 6, timed as above:
    * - DMA input slice
      - 4.6, 25.8
      - 4.6, 10.8
-     - +11.5 / +252.8
+     - +11.6 / +252.8
    * - DMA output slice
      - 5.8, 30.7
      - 5.8, 12.0
@@ -205,15 +206,14 @@ made them (46 leaves for the DMA input slice, 48 for the output slice, 9 and
 is taken anywhere. The balance stage gave each of the five partition clock pins an edit,
 delayed 8 leaves of the top's other boundary registers that were 21 to
 37 ps early against the partitions' registers they meet, and sized 8 late
-leaves behind clock gates.
+leaves behind clock gates, and in attempt 7 one clock gate as well.
 
 Own checks and cross-level skew
 -------------------------------
 
 On attempt 6, whole sign-off of ``cluster_1g`` gave SIGNOFF PASS (30
-checks, run with ``--record``, whose figures replace the grade top's rows of
-``runs/signoff.csv``), and ``make g1-checks`` ran every own check on the
-grade. Scan shift through every chain, four-state reset, flat timing in both
+checks, run with ``--record``), and ``make g1-checks`` ran every own check
+on the grade. Scan shift through every chain, four-state reset, flat timing in both
 modes and corners, the SLVT and the pin targets pass. Flat timing reads the
 whole cluster at +11.5 ps setup at SS (``dma_in_tvalid`` into
 ``u_dma_engine.u_in_slice.main_q[60]``) and +9.0 ps hold at FF.
@@ -245,8 +245,31 @@ top's flow:
   and the stage ended at -43.1 ps (link) and +33.2 ps (chain). Not kept.
 
 The four leaves had already been sized up by the stage, and the receive
-clock gate is ICGx4 at SLVT, faster than any of the stage's gate sizes. The
-change that would close the class is an earlier clock on the gate itself:
-the stage sizes a late leaf's parent only when the parent is a buffer, and
-here the parent of the gate, ``clkbuf_leaf_142_clk`` (BUFx8), would have to
-be sized as well. That edit of the balance stage was not made.
+clock gate was ICGx4 at SLVT, faster than any gate of the stage's sizes,
+which are RVT. A third attempt let the stage take SLVT gates at the top
+(``balance_sizes`` in ``eco/1g/grade.cfg.tcl``). It took ICGx8DC at SLVT for
+``u_link_n2.u_rx_gate``, which brought the four leaves 15 to 20 ps earlier.
+This attempt 7 is kept.
+
+.. code-block:: text
+
+   clock balance: clknet_leaf_1__05839_ late by 31.0 ps at SS, sized clkbuf_leaf_1__05839_ BUFx12f_ASAP7_75t_R, u_link_n2.u_rx_gate.u_icg ICGx8DC_ASAP7_75t_SL, 20.3 ps earlier
+   clock balance after: largest skew at SS by class: link -28.8 (u_tile3 to u_tile2), chain +26.8 (u_tile2 to u_tile3), band +23.8 (u_reduction to u_tile3), reset +24.0 (top to u_tile0)
+
+With sign-off's parasitics (``--only slack,electrical``, then
+``make g1-checks``), sign-off gives +11.8 ps setup and +9.0 ps hold, flat
+timing +11.6 ps and +9.0 ps, and every own check of the grade passes:
+
+.. code-block:: text
+
+   PASS clocks: func SS setup, link: largest clock skew -27.4 ps over 3688 register-to-register paths, limit 30 ps
+   PASS clocks: func SS setup, chain: largest clock skew 24.9 ps over 3294 register-to-register paths, limit 30 ps
+   PASS clocks: func SS setup, band: largest clock skew 23.4 ps over 1597 register-to-register paths, limit 30 ps
+   PASS clocks: func SS setup, reset: largest clock skew 20.9 ps over 9592 register-to-register paths, limit 30 ps
+   PASS clocks: func FF hold, link: largest clock skew -15.7 ps, chain 15.4 ps, band 21.9 ps, reset 15.8 ps (four lines)
+   Targets: PASS
+
+The setup margin by sign-off fell from +13.3 to +11.8 ps with the earlier
+receive clock, still over the 10 ps aimed at. The grade's top then had a
+whole sign-off run with ``--record`` again, whose figures are the grade
+top's rows of ``runs/signoff.csv``.

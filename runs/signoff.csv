@@ -18,7 +18,7 @@ cluster,wire_length_um,229318
 cluster_1g,bench_reduce_cycles,7
 cluster_1g,bench_step_cycles,14
 cluster_1g,bench_tile_issue_pct,86
-cluster_1g,cell_area_um2,3239.62
+cluster_1g,cell_area_um2,3240.75
 cluster_1g,core_area_um2,47939.4
 cluster_1g,die_area_um2,48546
 cluster_1g,excepted_endpoints,148
@@ -26,11 +26,11 @@ cluster_1g,exceptions,14
 cluster_1g,hold_slack_ns,0.008992
 cluster_1g,max_delays_ns,1
 cluster_1g,period_ns,1
-cluster_1g,power_mw,124.773
-cluster_1g,setup_slack_ns,0.013307
+cluster_1g,power_mw,124.778
+cluster_1g,setup_slack_ns,0.011785
 cluster_1g,synth_cells,11176
 cluster_1g,timed_endpoints,20428
-cluster_1g,wire_length_um,234657
+cluster_1g,wire_length_um,234666
 cluster_b0,bench_reduce_cycles,7
 cluster_b0,bench_step_cycles,14
 cluster_b0,bench_tile_issue_pct,86

@@ -54,10 +54,11 @@ Files
    * - ``grade.cfg.tcl``
      - the grade's layout settings, which make appends to every level's own
        in a copy of ``flow`` (``build/1g/flow``)
-   * - ``top_hooks/pdn.tcl``, ``top_hooks/global_place.tcl``
-     - the top's placement regions, and the synchronizer nets held through
-       global placement, run by the top's flow after its power grid and its
-       global placement
+   * - ``top_hooks/pdn.tcl``, ``top_hooks/global_place.tcl``,
+       ``top_hooks/detail_place.tcl``
+     - the top's placement regions, the synchronizer nets held through
+       global placement, and the scan enable's slew repair, run by the top's
+       flow after its power grid, global placement and detailed placement
    * - ``west_groups.tcl``, ``west_groups.sh``
      - the top's boundary register groups: their places, distances from
        their pins and the setup slack of each side
@@ -129,7 +130,12 @@ hold buffers on the paths under that margin for SLVT where hold at FF keeps
 twice the ECO's hold margin (``eco_fast_hold_buffers``). The flow's hold
 repair pads the DMA input paths for its own 20 ps margin, so they reach the
 ECO with 25 to 35 ps of hold slack at FF and lose setup to it. The top takes
-no useful skew.
+no useful skew. Its clock balance may also take SLVT clock gates, because
+the north link's receive gate to ``u_tile2`` was already SLVT and left its
+leaves 31 ps late, over the cross-level skew's 30 ps (run R14). After
+placement, the scan enable's nets are mended for slew with its case analysis
+lifted (``top_hooks/detail_place.tcl``), since sign-off limits their slew
+although the constraints hold them constant.
 
 The report of each level is ``build/1g/LEVEL/eco.rpt``, with its slack
 before and after in every mode and corner and its cells by threshold
