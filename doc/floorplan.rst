@@ -510,7 +510,9 @@ pair of levels that it joins: the top and a partition, or two partitions.
 * Hold is repaired where an edit broke it, and the edited nets are routed
   again incrementally.
 
-The B0 top runs the same stage against the B0 tiles. The resulting insertion
+The B0 top runs the same stage against the B0 tiles, and the grade's top
+against the grade's partitions, where the stage may also size a clock gate
+to SLVT (``eco/1g``). The resulting insertion
 delays are in the integration notes, section "Clocks and resets", and
 ``make clock-trees`` writes each partition's tree, stage by stage, with the
 insertion of its registers at SS and FF (``build/LEVEL/clock_tree_ss.txt``,

@@ -336,3 +336,32 @@ fix. Timing is at SS (setup) and FF (hold) with the specification's derates.
      - 0
      - 0
      - 3,240.8
+   * - R15
+     - ``pe_tile_1g``
+     - clean run of releases 1.2 and 1.0, whole and release sign-off
+     - +13.5
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 2,626.2
+   * - R15
+     - ``reduction_1g``
+     - clean run of releases 1.2 and 1.0, whole and release sign-off
+     - +8.0
+     - 0
+     - +15.6
+     - 0
+     - 0
+     - 1,339.4
+   * - R15
+     - ``cluster_1g``
+     - clean run of releases 1.2 and 1.0, whole and release sign-off; the
+       five 900 MHz levels and both grade partitions identical to their 1.1
+       rebuild and signed off again
+     - +11.8 (flat check: +11.6)
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 3,240.8

@@ -22,48 +22,50 @@ and the north and south bands.
 | Release | Content | Commit | Run | Configurations | Whole `signoff run` | `signoff run --release` |
 |---|---|---|---|---|---|---|
 | 1.0 | A0 and B0 at 900 MHz | `017cc48` | R11 | `pe_tile`, `reduction`, `cluster`, `pe_tile_b0`, `cluster_b0` | SIGNOFF PASS, each | SIGNOFF PASS, each |
-| 1.1 | B0 at 1.0 GHz (the grade), with 1.0 rebuilt | `8885704` | R13 | `pe_tile_1g`, `reduction_1g`, `cluster_1g`, and the five of 1.0 | SIGNOFF PASS, each of the eight | SIGNOFF PASS, each of the three grade configurations |
+| 1.1 | B0 at 1.0 GHz (the grade), each level a timing ECO on its B0 layout, with 1.0 rebuilt | `8885704` | R13 | `pe_tile_1g`, `reduction_1g`, `cluster_1g`, and the five of 1.0 | SIGNOFF PASS, each of the eight | SIGNOFF PASS, each of the three grade configurations |
+| 1.2 | the grade with its top laid out again, its west-port slices beside their pins, with 1.0 rebuilt | `ed14d68` | R15 | `pe_tile_1g`, `reduction_1g`, `cluster_1g`, and the five of 1.0 | SIGNOFF PASS, each of the eight | SIGNOFF PASS, each of the three grade configurations |
 
 A release is named by its commit. No tag stands in this repository for
-either release.
+any release.
 
-Release 1.1 adds the 1.0 GHz grade of revision B0: the same B0 RTL, run
-cycle for cycle as before, closed at a 1.000 ns core clock in the same
-outline, pins and pin order (`eco/1g/README.rst`). Revision A0 stays at
-900 MHz. In one clean run from a fresh clone of commit `8885704` (run R13),
-the three grade configurations and the five of release 1.0 each gave
-SIGNOFF PASS in that run itself. Every v1.0 layout came out identical, DEF
-for DEF, to R11's, so release 1.0 still rebuilds as released.
-Then `signoff run --release` on the three grade configurations gave SIGNOFF
-PASS for each, in the same checkout.
+Release 1.2 closes the grade's top at its cause. In 1.1 the top was a
+timing ECO on the routed B0 top, whose two reduction-network slices stand
+about 300 um from their west pins, halfway to the reduction partition. Its
+port paths then closed by 0.5 ps with useful skew on the slices, and the
+project's flat timing check and the band class of the cross-level skew
+failed. In 1.2 the top is laid out again from its synthesized netlist
+through the top's own flow at 1.0 ns, with each west-port slice held in a
+placement region beside its pins (`doc/floorplan.rst`, "West region"; run
+R14), and it takes no useful skew. The grade's partitions are those of 1.1,
+DEF for DEF.
 
-| Configuration | Whole `signoff run`, R13, commit `8885704` | `signoff run --release`, R13 | Open |
+In one clean run from a fresh clone of commit `ed14d68` with an empty
+build folder (run R15), the three grade configurations and the five of
+release 1.0 each gave SIGNOFF PASS in that run itself, and every own check
+of both 900 MHz revisions and of the grade passed. Every v1.0 layout and
+both grade partitions came out identical, DEF for DEF, to those rebuilt
+from release 1.1's scripts, so release 1.0 still rebuilds as released. Then
+`signoff run --release` on the three grade configurations gave SIGNOFF PASS
+for each, in the same checkout.
+
+| Configuration | Whole `signoff run`, R15, commit `ed14d68` | `signoff run --release`, R15 | Open |
 |---|---|---|---|
 | `pe_tile_1g` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 30 checks | none |
 | `reduction_1g` | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 29 checks | none |
-| `cluster_1g` | **SIGNOFF PASS**, 31 checks | **SIGNOFF PASS**, 31 checks | two own checks (below) |
-| `pe_tile` | **SIGNOFF PASS**, 29 checks | not run in R13 (R11: PASS) | none |
-| `reduction` | **SIGNOFF PASS**, 28 checks | not run in R13 (R11: PASS) | none |
-| `cluster` | **SIGNOFF PASS**, 30 checks | not run in R13 (R11: PASS) | none |
-| `pe_tile_b0` | **SIGNOFF PASS**, 30 checks | not run in R13 (R11: PASS) | none |
-| `cluster_b0` | **SIGNOFF PASS**, 31 checks | not run in R13 (R11: PASS) | none |
+| `cluster_1g` | **SIGNOFF PASS**, 31 checks | **SIGNOFF PASS**, 31 checks | none |
+| `pe_tile` | **SIGNOFF PASS**, 29 checks | not run in R15 (R11: PASS) | none |
+| `reduction` | **SIGNOFF PASS**, 28 checks | not run in R15 (R11: PASS) | none |
+| `cluster` | **SIGNOFF PASS**, 30 checks | not run in R15 (R11: PASS) | none |
+| `pe_tile_b0` | **SIGNOFF PASS**, 30 checks | not run in R15 (R11: PASS) | none |
+| `cluster_b0` | **SIGNOFF PASS**, 31 checks | not run in R15 (R11: PASS) | none |
 
-The project's own checks ran in the same run. On both 900 MHz revisions
-all pass, as in R11: scan shift through every chain of every level,
-four-state reset, flat timing at SS and FF in both modes, and the targets,
-the cross-level skew of 30 ps included (largest 24.5 ps on A0 and 20.9 ps
-on B0). On the grade, scan shift, four-state reset, flat hold at FF, both
-shift sessions and the SLVT and pin targets pass, and two items fail at the
-top: flat setup timing at SS misses by 5.9 ps on 22 of the top's port
-paths, which sign-off, timing the top with the partitions' views, passes
-by 0.5 ps; and the band class of the cross-level skew reaches 35.6 ps at
-SS, against 30 ps, because the useful skew on the reduction network's input
-slice was chosen without its paths from the reduction partition's ready.
-**The grade is therefore signed off by the sign-off command at every level,
-but its top is not closed by the project's own checks.** Both items stand
-in `signoff/pending` with the change that would close them (run R13).
-`make g1-handoff` writes the grade's hand-off, whose pin order table
-equals release 1.0's byte for byte.
+The own checks on the grade (R15): scan shift through every chain of every
+level, four-state reset, flat timing at SS and FF in both modes (the
+cluster's setup +11.6 ps and hold +9.0 ps), the cross-level skew in every
+class (largest 27.4 ps, link, at SS), the SLVT and the pin targets. On both
+900 MHz revisions all pass, as in R11. `make g1-handoff` writes the grade's
+hand-off, whose pin order table equals release 1.0's byte for byte.
+Nothing of the grade is open: `signoff/pending` is empty.
 
 B0's cross-level skew, open since R08, closed in two steps (R10). The B0
 tile's clock tree is built to A0's insertion (its own scripts in
@@ -130,53 +132,70 @@ points a tile) in 208 control words at 86.1%.
 
 ### 1.0 GHz grade
 
-The grade's figures are from commit `8885704` and run R13, beside the
-specification's. Each level is a timing ECO on its routed B0 level, not a
-new synthesis: the failing logic at 1.0 ns was RVT and LVT, so threshold
-swaps of the same footprint, which keep every place and wire and leave the
-clock trees alone, closed both partitions (run R12). The top takes one
-buffer of useful skew on each of its two reduction-network slices as well.
+The grade's figures are from commit `ed14d68` and run R15, beside the
+specification's. Each partition is a timing ECO on its routed B0 partition,
+not a new synthesis: the failing logic at 1.0 ns was RVT and LVT, so
+threshold swaps of the same footprint, which keep every place and wire and
+leave the clock trees alone, closed both partitions (run R12). The top is
+laid out again through the top's flow at 1.0 ns with its west-port slices
+in placement regions, then repaired with a 20 ps margin on the flow's
+timer, and balanced against the partitions (run R14). No useful skew is
+taken.
 
 | Target (specification) | Grade | Source |
 |---|---|---|
-| Core clock 1.0 GHz at SS, setup (B0 at 1.0 ns before the ECO) | WNS +13.5 ps tile (-74.5), +8.0 ps reduction (-91.6), +0.5 ps top (-87.7, flat); **the own flat check of the cluster: -5.9 ps** on 22 of the top's port paths | sign-off `slack`; R12 and R13 path classes; flat timing |
-| Hold at FF | +10.2 ps tile, +15.6 ps reduction, +7.9 ps top | sign-off `slack` |
+| Core clock 1.0 GHz at SS, setup (B0 at 1.0 ns before the ECO) | WNS +13.5 ps tile (-74.5), +8.0 ps reduction (-91.6), +11.8 ps top (-87.7, flat); own flat check of the cluster +11.6 ps | sign-off `slack`; R12 path classes; flat timing |
+| Hold at FF | +10.2 ps tile, +15.6 ps reduction, +9.0 ps top; flat +9.0 ps | sign-off `slack`, flat timing |
 | Shift mode at 100 MHz, ring at 50 MHz | met at every level | sign-off `slack` |
 | 85% issue, reduction 10 cycles, step size 20 cycles, 1-cycle neighbor transfer | 86%, 7, 14, 1 (B0's bench runs, unchanged RTL) | bench |
-| Cross-level skew at most 30 ps (own target) | **not met in one class**: at SS link -20.0, chain -14.9, band 35.6 (over 30), reset 20.8 ps; at FF -12.0, -16.5, 18.8, 18.4 ps | flat timing with sign-off's parasitics |
+| Cross-level skew at most 30 ps (own target) | met: at SS link -27.4, chain 24.9, band 23.4, reset 20.9 ps; at FF -15.7, 15.4, 21.9, 15.8 ps | flat timing with sign-off's parasitics |
 | Partition insertion held to its budget (own) | tile 223.7 / 105.9 ps at SS / FF (budget 223.7 / 105.8), reduction 198.7 / 88.5 (198.2 / 88.3) | `make g1-clock-trees` |
-| SLVT at most 35% of cells | 5.0% tile, 5.1% reduction, 3.7% top | routed reports |
-| Static IR drop (2% a partition, 1% the top) | 0.80% tile, 0.24% reduction, 0.69% top | sign-off `ir` |
-| Power on the CG workload at SS, 1.0 GHz | 29.9 mW a tile, 1.18 mW reduction, 124.9 mW cluster | sign-off `power` |
+| SLVT at most 35% of cells | 5.0% tile, 5.1% reduction, 6.2% top (5.3% of every copy) | own targets check |
+| Static IR drop (2% a partition, 1% the top) | 0.80% tile, 0.24% reduction, 0.79% top | sign-off `ir` |
+| Power on the CG workload at SS, 1.0 GHz | 29.9 mW a tile, 1.18 mW reduction, 124.8 mW cluster | sign-off `power` |
 | Utilization sized for B0: tile 55%, reduction 58% | floorplan check: B0's netlists, tile 53.0%, reduction 57.6%; routed fill: tile 61.5%, reduction 63.7% | floorplan check, routed reports |
-| Outline, pins and pin order | identical to v1.0 B0's at every level (sign-off `frozen`) | sign-off `frozen` |
+| Outline, pins and pin order | identical to v1.0 B0's at every level | sign-off `frozen`, `make g1-handoff` |
 | Port budgets | the cluster's as the specification's; the partitions' derived again for 1.0 ns (plan, "Port budgets") | constraints |
+
+The top's boundary groups, measured on the v1.0 B0 top and on the grade's
+top of 1.1 and 1.2 (`make g1-groups`, pin side / inner side setup slack at
+SS, flat):
+
+| Group | B0 at 1.0 GHz | 1.1 | 1.2 | Distance to pins, 1.1 / 1.2 (um) |
+|---|---|---|---|---|
+| DMA input slice | -85.4 / +187.8 | -3.8 / +197.1 | +11.6 / +252.8 | 3.0 / 4.6 |
+| DMA output slice | -87.7 / +140.8 | +2.2 / +154.6 | +14.7 / +193.2 | 7.4 / 5.8 |
+| Reduction-network input slice | -15.3 / +138.9 | -3.5 / +163.0 | +32.4 / +138.5 | 291.8 / 6.1 |
+| Reduction-network output slice | -77.4 / +235.1 | -5.9 / +261.1 | +38.3 / +139.0 | 311.6 / 4.4 |
+
+The layout picture of the grade's top shows its own cells by unit
+(`make unit-images`, layout of R15):
+
+![Grade top by unit](doc/images/cluster_1g_units.png)
 
 ## Known weaknesses
 
-- The grade's top meets setup at SS by 0.5 ps (sign-off), on the
-  reduction network's ready from the west pins into the output slice. Its
-  reduction-network slices stand halfway along the strip, and the flow's
-  timer and sign-off differ by up to 7 ps on these paths, so the ECO cannot
-  place them finer. The flow's own timer reads the grade's top at -11.9 ps,
-  because it counts the output slice's paths to the west pins against the
-  reference register's early clock, where sign-off's output check gives
-  42.5 ps. A second register slice on each reduction-network port beside
-  the west pins would give these paths most of a cycle, at one more cycle
-  of reduction latency; that is an RTL change, which the grade does not make.
-- Two own checks of the grade fail at the top (R13, `signoff/pending`):
-  flat setup timing at SS (-5.9 ps on 22 port paths, because the flat
-  session's mean clock arrival takes in the partitions' later registers)
-  and the band class of the cross-level skew at SS (35.6 ps, from the input
-  slice's useful skew, chosen without its paths from the reduction
-  partition's ready). A delay of about 10 ps on the input slice, later
-  clocks on the DMA input slice and on the remaining leaves of the output
-  slice, or the RTL slices above, would close them; none was tried.
-- The flat timing check labels its whole-design worst slack with the first
-  path of the first path group, which need not be the worst path (R13).
-  `eco/1g/path_classes.tcl` names the failing endpoints correctly.
-
-- The top's hold at FF is thin: +8.3 ps on both revisions (sign-off).
+- The grade top's worst class is the DMA input slice's pin side, +11.6 ps
+  by the flat check. The inputs' minimum delay of 0 ps needs hold buffers
+  at FF, which cost setup at SS, so the window of these paths is narrow.
+  The ECO swaps those hold buffers for SLVT where hold keeps 10 ps (275 of
+  285), and the rest stay.
+- The flow's timer reads the grade's top at +14.6 ps, sign-off at +11.8 ps
+  and the flat check at +11.6 ps, so the ECO's 20 ps margin is what holds
+  the 10 ps aimed at.
+- The grade top's tree is longer than 1.1's (its registers' mean insertion
+  722 ps at SS against 669 ps), so its port paths pay a little more derate.
+- The scan enable's nets are mended for slew only in the grade's top, with
+  the case analysis lifted (R14). The v1.0 tops pass sign-off's electrical
+  check without it.
+- The grade top's placement regions were sized by hand (R14). Larger boxes
+  pushed the load and unload engine into the bands and deepened the tree.
+- The balance stage sizes a late leaf's parent only when the parent is a
+  buffer, and takes SLVT clock gates only at the grade's top.
+- The routed ECO keeps its option of late clocks on named registers
+  (`eco_late_registers`), which no configuration uses since release 1.2.
+- The top's hold at FF is thin: +8.3 ps on both 900 MHz revisions and
+  +9.0 ps on the grade (sign-off).
 - The B0 tile's insertion at FF lies 3.4 ps (tree report) and 4.5 ps
   (sign-off) after A0's, within the 5 ps budget but close to it.
 - The balance stage and the B0 tile's trim time the layouts on the flow's
@@ -225,8 +244,10 @@ included. It takes about 20 minutes.
 | `make b0-place`, `b0-route`, `b0-views`, `b0-top` | the B0 tile from the A0 tile's database, its views, and the B0 top as an ECO on the routed A0 top |
 | `make b0-bench`, `b0-checks` | bench sign-off of the B0 tile, and the own checks on the B0 netlists |
 | `make checks` | scan shift, four-state reset, flat timing and targets checks on A0 |
-| `make g1-route`, `g1-signoff`, `g1-release` | the 1.0 GHz grade: the timing ECO of every level on its routed B0 level, its three whole sign-off runs with the own checks, and its release sign-off |
+| `make g1-route`, `g1-signoff`, `g1-release` | the 1.0 GHz grade: the timing ECO of each partition on its routed B0 partition, the top laid out again through its flow at 1.0 ns, its three whole sign-off runs with the own checks, and its release sign-off |
 | `make g1-handoff`, `g1-clock-trees`, `g1-classes-before`, `g1-classes-after` | the grade's hand-off in `build/handoff/1g`, its partitions' clock trees, and the path classes at 1.0 ns of B0 and of the grade |
+| `make g1-groups` | the top's boundary register groups of the v1.0 B0 top and of the grade's top: places, distances from their pins and the setup slack of each side, in `build/1g/groups` |
+| `make unit-images` | pictures of the v1.0 B0 top and of the grade's top with their own cells coloured by unit, in `doc/images` |
 | `make grade-constraints`, `grade-configs` | writes the grade's constraints, designs and sign-off configurations again from the base files |
 | `make test` | unit tests and the testbench |
 | `make cases` | writes every generated test case again from its generator |
@@ -254,5 +275,5 @@ OpenROAD with OpenSTA, Yosys, KLayout, ImageMagick for the pictures, Python
 | `doc/design_review.rst` | plan review: failing cases, fixes and covering runs |
 | `model/README.rst` | reference model, assembler and CG workload generator |
 | `eco/b0/README.rst` | revision B0: patches, tile start, top ECO and sign-off |
-| `eco/1g/README.rst` | the 1.0 GHz grade: timing ECO of every level, useful skew at the top, sign-off |
+| `eco/1g/README.rst` | the 1.0 GHz grade: timing ECO of the partitions, the top laid out again, sign-off |
 | `runs/README.rst` | table of synthesis and layout runs, with a record of each |
