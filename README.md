@@ -230,7 +230,7 @@ every level, the tile's layout flow through placement with its floorplan
 check, early sign-off of every level's constraints and of the grade's,
 a check that the grade's generated constraints, designs and configurations
 are current, and every own check on its bad input, the pin order's
-included. It took 11.5 minutes in R15 and 22 minutes in R13, on other machines.
+included. It took 11.5 minutes in R15 and 22 minutes in R13.
 
 | Target | Does |
 |---|---|
