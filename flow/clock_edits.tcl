@@ -167,38 +167,3 @@ proc standing_cells {} {
   }
   return $names
 }
-
-# Leaf clock nets whose loads are all registers that match the patterns
-proc group_leaves {patterns} {
-  set leaves {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver [driver_of $net]
-    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
-      continue
-    }
-    set loads 0
-    set matched 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      incr loads
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isSequential]} {
-        foreach pattern $patterns {
-          if {[string match $pattern [$inst getName]]} {
-            incr matched
-            break
-          }
-        }
-      }
-    }
-    if {$loads > 0 && $matched == $loads} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}

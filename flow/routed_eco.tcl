@@ -115,21 +115,6 @@ if {![info exists eco_repair_below]} {
 }
 global_route -start_incremental
 
-# Useful skew where the level's settings ask for it: each leaf clock net
-# whose loads are all registers of the named groups gets a buffer ahead of
-# its driver, which clocks those registers later. Only leaves that drive
-# nothing else are delayed, so that no other register moves.
-if {[info exists eco_late_registers]} {
-  source $flow_dir/clock_edits.tcl
-  set changed_nets {}
-  dict for {cell patterns} $eco_late_registers {
-    foreach net [group_leaves $patterns] {
-      puts "Delaying [$net getName] ([expr {[llength [$net getITerms]] - 1}] registers) with [delay_net $net $cell]"
-    }
-  }
-  collect_slack skew
-}
-
 # Mend slew, load and fanout one pin at a time. repair_design is left out
 # because it also buffers long nets and nets over the partitions that break
 # no limit (149 buffers and 30 ps of setup at SS for a single slew miss).

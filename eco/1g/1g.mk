@@ -32,12 +32,12 @@ g1-flow: $(G1_FLOW)/copied
 # Layout of the grade's top
 # The top is laid out again from its synthesized netlist through the top's
 # flow at the grade's clock, with the west-port slices held in their
-# regions (grade.cfg.tcl, top_hooks/pdn.tcl), on the grade's partitions.
+# regions (grade.cfg.tcl, slice_regions.tcl), on the grade's partitions.
 # The flow's stages go to build/1g/top, and the timing ECO, the clock
 # balance and fill to build/1g/cluster, as at the partitions.
 G1_TOP := $(G1_ROOT)/top
 g1_top_setting = LEVEL=cluster BUILD_DIR=$(G1_TOP) PARTITION_DIRS="$(call g1_partition_dirs,cluster)" FLOW_HOOKS=eco/1g/top_hooks
-g1_top_inputs = $(call g1_common,cluster) $(call g1_views,cluster) $(wildcard eco/1g/top_hooks/*.tcl) $(G1_FLOW)/pins/cluster.pins constraints/cluster_1g.func.sdc
+g1_top_inputs = $(call g1_common,cluster) $(call g1_views,cluster) $(wildcard eco/1g/top_hooks/*.tcl) eco/1g/slice_regions.tcl eco/1g/synchronizer_nets.tcl $(G1_FLOW)/pins/cluster.pins constraints/cluster_1g.func.sdc
 
 # $(call g1_top_stage,STAGE,SCRIPT,INPUT)
 define g1_top_stage

@@ -54,11 +54,15 @@ Files
    * - ``grade.cfg.tcl``
      - the grade's layout settings, which make appends to every level's own
        in a copy of ``flow`` (``build/1g/flow``)
+   * - ``slice_regions.tcl``
+     - the top's placement regions for the west-port slices
+   * - ``synchronizer_nets.tcl``
+     - the synchronizer nets held through global placement
    * - ``top_hooks/pdn.tcl``, ``top_hooks/global_place.tcl``,
        ``top_hooks/detail_place.tcl``
-     - the top's placement regions, the synchronizer nets held through
-       global placement, and the scan enable's slew repair, run by the top's
-       flow after its power grid, global placement and detailed placement
+     - the hooks that the top's flow runs after its power grid (the two
+       files above), global placement (the held nets freed) and detailed
+       placement (the scan enable's slew repair)
    * - ``west_groups.tcl``, ``west_groups.sh``
      - the top's boundary register groups: their places, distances from
        their pins and the setup slack of each side

@@ -1,55 +1,9 @@
-# Placement regions of the grade's top
+# After the power grid of the grade's top
 
-# Hold each group's registers inside its box. The regions are inclusive, so
-# other cells may share them, and the placer and legalizer keep the group
-# inside.
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
-foreach {name box patterns} $place_regions {
-  set region [odb::dbRegion_create $block $name]
-  lassign $box x0 y0 x1 y1
-  odb::dbBox_create $region [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] \
-    [expr {round($x1 * $units)}] [expr {round($y1 * $units)}]
-  set group [odb::dbGroup_create $region $name]
+set hook_dir [file dirname [file dirname [file normalize [info script]]]]
 
-  # add the matching registers
-  set count 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isSequential]} {
-      continue
-    }
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr count
-        break
-      }
-    }
-  }
-  if {$count == 0} {
-    error "region $name holds no register of $patterns"
-  }
-  puts "region $name: $count registers in $box um"
-}
+# hold the west-port slices in their regions
+source $hook_dir/slice_regions.tcl
 
-# Keep the nets between each synchronizer's stages as synthesis left them
-# during global placement. Timing-driven placement at the grade's clock
-# otherwise buffers them, and the scan stitch then finds no second stage
-# behind the first. The global placement hook frees them again.
-set held 0
-foreach inst [$block getInsts] {
-  if {![string match $sync_first_stage [$inst getName]]} {
-    continue
-  }
-  set net [[$inst findITerm QN] getNet]
-  foreach iterm [$net getITerms] {
-    set cell [$iterm getInst]
-    if {[$iterm isInputSignal] && ![[$cell getMaster] isSequential]} {
-      [[$cell findITerm Y] getNet] setDoNotTouch 1
-      incr held
-    }
-  }
-  $net setDoNotTouch 1
-  incr held
-}
-puts "held $held synchronizer nets"
+# keep the synchronizer nets through global placement
+source $hook_dir/synchronizer_nets.tcl
