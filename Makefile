@@ -54,6 +54,9 @@ include eco/b0/b0.mk
 # 1.0 GHz grade of revision B0
 include eco/1g/1g.mk
 
+# Release 1.3: revision B0 with its SRAMs clocked only when accessed
+include eco/lp/lp.mk
+
 .PHONY: help synth equiv test lock bench-signoff early ci signoff release cases
 
 help:

@@ -467,6 +467,147 @@ the loop counters and index registers along every path, from the zeros that
 ``START`` leaves, and takes each branch on the sign flag both ways. It rejects
 a program whose walk passes its limit of 2,000,000 steps.
 
+SRAM clock gates (release 1.3)
+------------------------------
+
+Release 1.3 is revision B0 at 900 MHz with each of the tile's six SRAMs
+clocked only in the cycles that access it. In B0 every macro sees every edge
+of ``clk`` whether its chip enable is asserted or not, and the macro's clock
+pin draws its power on each edge. The release has the same function, ports,
+outline, pins and pin order as B0 at every level, and only the tile changes.
+The tiles' ``ID`` register still reads ``0xB0``, because a program cannot
+tell the two apart. The release ships as a patch on B0's RTL beside A0 and
+B0, with its own sign-off configurations (``pe_tile_lp``, ``cluster_lp``)
+whose limits are B0's at 900 MHz with a power goal of 25.0 mW for the tile
+and 105.0 mW for the cluster. The 1.0 GHz grade stays a grade of B0 and
+takes no gates.
+
+Gates
+~~~~~
+
+Each SRAM wrapper holds a clock gate (the clock-gate wrapper, one integrated
+clock gate cell) between ``clk`` and the macro's clock pin. The gate's enable
+is the macro's chip enable of the same cycle, the signal that also drives the
+macro's ``ce`` pin. Its test enable is ``scan_en``, as on every clock gate of
+the design. In the cycles below, cycle t ends with the edge at which the
+macro performs the access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Gate enable (the chip enable) in cycle t
+     - Source
+   * - ``cmem0``, ``cmem1``
+     - running or a load write, and bit 8 of the cmem address is 0
+       (``cmem0``) or 1 (``cmem1``)
+     - the next PC, which the control word leaving cmem selects (branch
+       target, loop start or PC + 1), or flops while the instruction in D
+       holds or a load writes
+   * - ``omem0`` to ``omem3``
+     - the port names the bank (a W result write, a load write or an unload
+       read), or a source in D that has not been read names the bank
+     - the memory bit and bank bits 9:8 of each source field of the control
+       word, and flops for the port
+
+Running is set by ``START`` and cleared when ``HALT`` issues, so cmem is
+also clocked while a ``HALT`` waits in D. Only loads write cmem, and no port
+reads it. A macro is clocked at an edge only when its chip enable was
+asserted before that edge, which is exactly when B0 performs an access. In
+B0 an edge with the chip enable low does nothing to the array.
+
+Layout
+~~~~~~
+
+The release's tile is an ECO on the routed B0 tile after its clock trim, not
+a new placement. In B0 each macro has a leaf buffer of its own beside its
+clock pin, which drives that pin alone from a fourth-stage net of the tree.
+The gate takes the buffer's place, one stage below the same net and within
+2 um of the pin, and is sized so that the macro's clock arrives within 5 ps
+of B0's at SS and at FF. B0's arrivals at the macros' clock pins are 233 to
+249 ps at SS and 110 to 120 ps at FF. The registers keep B0's tree,
+placement and wires, so their insertion stays the tile's budget of 223.7 ps
+at SS and 105.8 ps at FF (integration notes, "Partition insertion budgets").
+Hold buffers that the gates need go only on paths that end at a macro pin
+or a gate and stay off the path from cmem read data to the SRAM address
+pins.
+
+Timing
+~~~~~~
+
+The gate closes at the rising edge of ``clk`` at its own clock pin, one gate
+delay (about 30 ps at SS) before the edge reaches the macro. The enable loses
+that delay against the chip enable at the macro, and the difference between
+the gate's enable setup and the macro's ``ce`` setup. The enables leave the
+index adder aside: the omem bank comes from the control word as it stands
+(see Revision B0), and the cmem half is one bit of the next PC. In B0 at SS
+and 1,111 ps, by sign-off, the chip enables meet the macros with at least
+125 ps of setup slack (cmem) and 189 ps (omem), and the tile's critical path,
+cmem read data through the index adder to the omem address pins, has 70 ps.
+Each gate's enable must meet setup at SS with at least the 20 ps margin that
+the tile's flow keeps, and the tile's worst setup slack at SS must stay within
+10 ps of B0's. A 5 ps move of the macros' clocks moves the cmem to omem path
+by up to 10 ps, which that bound covers.
+
+The gate's enable has its hold check at the gate's clock pin, which is
+earlier than the macro's, so it holds wherever the chip enable held at the
+macro. The macros' input hold checks lose at most the 5 ps by which their
+clocks may move. B0's smallest hold slack at a macro pin at FF is 17.9 ps
+(an ``omem0`` address pin), and the tile must keep at least 10 ps at FF.
+
+Read data between accesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without an edge, a macro's read data hold the word of its last access, or
+stay unknown in simulation until the first access after power-up. Every use
+of read data is qualified by the access that produced it. The operand store
+takes omem read data only in the cycle after the edge at which its bank
+served a source. The unload port takes the macro's output in the cycle after
+the edge of its read. The sequencer uses cmem read data only in D, from the
+half that was enabled for the fetch in the cycle before. B0's simulation
+model returns random data after an edge with the chip enable low, and the
+testbench passes on it, so a held word is one of the values that B0 was
+already shown to ignore. The four-state reset simulation on the release's
+netlist, with the macros' outputs unknown until their first access, shows
+that no control output is unknown after reset.
+
+Test and reset
+~~~~~~~~~~~~~~
+
+In ``shift`` the gates are open, so every macro is clocked at every shift
+edge as in B0. The macros are in no chain. In capture (``scan_en`` = 0) the
+gates follow the enables. The reset is synchronous, so an access that is
+asserted in the first cycle of a reset in mid-traffic still takes its edge,
+as in B0. From the second cycle of reset until the first access after it,
+no enable is asserted and the macros see no edge. Reset is not added to the
+enables, which would change B0's function and put the gates on the reset
+path.
+
+Power
+~~~~~
+
+At SS on the workload, B0's tile draws 27.9 mW, of which 14.5 mW is the six
+macros' clock pins (1.345 pJ on each edge, from the SRAMs' only view, which
+is typical) and 8.8 mW is the figure that the sign-off configuration adds to
+the views for each macro (2.0 mW for each 256x64 and 1.2 mW for each 256x32
+macro, the specification's SRAM power for the IR analysis). No change of the
+design moves that figure. With the workload's access rates (``cmem0`` 24.6%,
+``cmem1`` 35.6% and each omem bank 42 to 45% of the cycles), a macro clocked
+only when accessed would save 9.0 mW, for a tile of 18.9 mW. B0's cluster
+draws 116.2 mW, of which the top's own cells take 3.7 mW and the reduction
+partition 1.2 mW, so four tiles at the 25.0 mW goal leave the cluster at
+104.9 mW, within its goal of 105.0 mW. These figures rest on the SRAMs'
+abstract views and are estimates.
+
+Verification
+~~~~~~~~~~~~
+
+The release's RTL and netlists run the locked testbench with B0's figures,
+and the release's netlist is proven equal to its own RTL. A check of the
+project's own counts, in every testbench run, each macro's clock pulses
+against its accesses, and fails a pulse without an access or an access
+without a pulse.
+
 Reduction partition
 -------------------
 
