@@ -27,7 +27,7 @@ expect_failure() {
 
 # scan shift: a broken chain and a chain listed one flop too long
 echo "== scan shift on $cases/scan_shift_reject"
-python3 checks/scan_shift.py --level scan_reject --netlist $cases/scan_shift_reject/broken_chain.v \
+python3 checks/scan_shift.py --level scan_reject --macros 0 --netlist $cases/scan_shift_reject/broken_chain.v \
   --chains $cases/scan_shift_reject/scan_chains.txt:1 --models "$CHECK_DIR/models/cells.v" \
   --work "$work/scan_shift" > "$work/scan_shift.log" 2>&1
 expect_failure "scan shift" $? "$work/scan_shift.log" \

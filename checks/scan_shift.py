@@ -8,6 +8,7 @@ import subprocess
 import sys
 
 CORE_CHAINS = 8
+LEVEL_MACROS = {"pe_tile": 6, "reduction": 0, "cluster": 24}
 
 
 def fail(message):
@@ -32,6 +33,46 @@ def chain_lengths(path):
     return lengths
 
 
+# Check that every SRAM macro took one rising clock edge for each shift cycle.
+def macro_clock_faults(level, output, expected_macros):
+    faults = []
+    cycles = None
+    edges = {}
+    cycle_pattern = re.compile(r"^SHIFT CYCLES (\d+)$")
+    macro_pattern = re.compile(r"^MACRO CLOCK (\S+)\.u_scan_clock_count (\d+)$")
+    for line in output.splitlines():
+        if line.startswith("SHIFT CYCLES"):
+            match = cycle_pattern.match(line)
+            if not match or cycles is not None:
+                faults.append(f"unreadable shift cycle line '{line}'")
+                continue
+            cycles = int(match.group(1))
+        elif line.startswith("MACRO CLOCK"):
+            match = macro_pattern.match(line)
+            if not match or match.group(1) in edges:
+                faults.append(f"unreadable macro clock line '{line}'")
+                continue
+            edges[match.group(1)] = int(match.group(2))
+    if cycles is None:
+        return faults + ["the testbench gave no shift cycle count"]
+
+    # summary, then each fault
+    counts = sorted(set(edges.values()))
+    if len(counts) == 1:
+        spread = f", {counts[0]} rising edges each"
+    elif counts:
+        spread = f", {counts[0]} to {counts[-1]} rising edges"
+    else:
+        spread = ""
+    print(f"Macro clocks of {level}: {len(edges)} SRAM macros seen{spread} in {cycles} shift cycles")
+    if len(edges) != expected_macros:
+        faults.append(f"{len(edges)} SRAM macros reported in {level}, expected {expected_macros}")
+    for macro, count in sorted(edges.items()):
+        if count != cycles:
+            faults.append(f"{macro}: {count} rising clock edges in {cycles} shift cycles")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
@@ -40,7 +81,13 @@ def main():
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", default="4")
+    parser.add_argument("--macros", type=int, help="SRAM macros of a level not in the table")
     arguments = parser.parse_args()
+
+    # SRAM macros expected at this level
+    expected_macros = arguments.macros if arguments.macros is not None else LEVEL_MACROS.get(arguments.level)
+    if expected_macros is None:
+        fail(f"no SRAM macro count for level {arguments.level}")
 
     # add up the chain through every copy of every level
     total = {str(chain): 0 for chain in range(CORE_CHAINS)}
@@ -66,7 +113,8 @@ def main():
         "--x-initial", "unique", "--x-assign", "unique",
         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT",
         "--Mdir", str(work / "obj"), "-o", "scan_shift",
-        str(tool_dir / "scan_shift_tb.sv"), str(tool_dir / "models" / "clock_gate_cells.v"),
+        str(tool_dir / "scan_shift_tb.sv"), str(tool_dir / "scan_macro_clocks.sv"),
+        str(tool_dir / "models" / "clock_gate_cells.v"),
         *arguments.models, *arguments.netlist,
     ]
     print(f"Building the {arguments.level} scan testbench, log in {work}/build.log")
@@ -87,11 +135,18 @@ def main():
     (work / "run.log").write_text(run.stdout + run.stderr)
     verdict = [line for line in run.stdout.splitlines() if line.startswith("SCAN SHIFT")]
     passed = [line for line in run.stdout.splitlines() if line.startswith("PASS ")]
-    if run.returncode != 0 or verdict != ["SCAN SHIFT PASS"] or len(passed) != CORE_CHAINS + 1:
+    chains_pass = run.returncode == 0 and verdict == ["SCAN SHIFT PASS"] and len(passed) == CORE_CHAINS + 1
+
+    # judge the macro clocks
+    faults = macro_clock_faults(arguments.level, run.stdout, expected_macros)
+    for fault in faults:
+        print(f"FAIL {fault}")
+    if not chains_pass or faults:
         print(run.stderr[-2000:], end="")
         print(f"Scan shift of {arguments.level}: FAIL")
         sys.exit(1)
-    print(f"Scan shift of {arguments.level}: all {CORE_CHAINS + 1} chains pass")
+    clocked = f"{expected_macros} SRAM macros clocked in every shift cycle" if expected_macros else "no SRAM macros"
+    print(f"Scan shift of {arguments.level}: all {CORE_CHAINS + 1} chains pass, {clocked}")
 
 
 if __name__ == "__main__":

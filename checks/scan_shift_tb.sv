@@ -38,6 +38,7 @@ module scan_shift_tb;
   bit sent [CHAINS][MAX_CYCLES];
   bit seen [CHAINS][MAX_CYCLES];
   int cycles;
+  int shift_cycles = 0;
   int failures = 0;
   logic [31:0] lfsr = 32'hACE1_2468;
 
@@ -111,10 +112,12 @@ module scan_shift_tb;
       #5;
       clk = 1'b0;
       ring_clk = 1'b0;
+      shift_cycles++;
       if (cycle % 500 == 0) begin
         $display("shifted %0d of %0d cycles", cycle, cycles);
       end
     end
+    $display("SHIFT CYCLES %0d", shift_cycles);
 
     // Judge each chain: the pattern must leave after exactly its length,
     // inverted when the length is odd, because every scan flop gives QN.

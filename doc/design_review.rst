@@ -8,6 +8,8 @@ that covers it. Runs are named as in the testbench (``+test=NAME``). A cover
 marked "layout" is a report of the layout flow, not a simulation. Items B1 to
 B5 come from the same kind of reading of the specification's B0 section, with
 only the requirements and the specification, before the B0 RTL was final.
+Items L1 to L11 come from such a reading of the section on the SRAM clock
+gates of release 1.3, before its layout was signed off.
 
 .. list-table::
    :header-rows: 1
@@ -201,3 +203,95 @@ only the requirements and the specification, before the B0 RTL was final.
      - Rule 4 covers on B0 only what B0 leaves reserved. The loader reads the
        tile's revision from its ``ID`` register.
      - ``b0_loops`` (revision read from every tile)
+   * - L1
+     - The enable slacks were given without a period, and release 1.3, being
+       B0, might be taken to carry the 1.0 GHz grade, where the cmem enable
+       would miss by 16 ps.
+     - serious
+     - Every slack is stated at 1,111 ps. The release is at 900 MHz only and
+       the grade stays a grade of B0 without gates.
+     - ``pe_tile_lp`` sign-off (slack at 1,111 ps)
+   * - L2
+     - The enable was said to lose only the gate delay, leaving out the
+       gate's enable setup against the macro's ``ce`` setup and the 5 ps by
+       which the macros' clocks may move, which also moves the cmem to omem
+       path by up to 10 ps.
+     - minor
+     - Each gate's enable must keep 20 ps at SS on the flow's timer, and the
+       tile's worst setup slack must stay within 10 ps of B0's.
+     - layout: the tile gate stage's report (enable slack of each gate),
+       ``pe_tile_lp`` sign-off (setup)
+   * - L3
+     - "No enable during reset" is false for a reset in mid-traffic: the
+       reset is synchronous, so a W write or a fetch in its first cycle is
+       still enabled.
+     - minor
+     - The macros take the edge of an access in the first cycle of reset, as
+       in B0, and none after it until the next access. Reset is not added to
+       the enables.
+     - ``reset_core`` under the macro clock check (pulses equal accesses
+       through every reset)
+   * - L4
+     - A new synthesis and tree would balance the gate's clock pin and clock
+       the macro one gate delay later, so "within 5 ps of B0" and "the
+       registers keep B0's tree" had no basis, and the budget was undefined.
+     - minor
+     - The tile is an ECO on the routed B0 tile: each gate takes the place of
+       the macro's own leaf buffer beside its pin. B0's arrivals and the
+       tile's insertion budget are stated.
+     - layout: the tile gate stage's report (each macro's clock against
+       B0's at SS and FF), ``make lp-clock-trees``
+   * - L5
+     - With no edge after reset, a macro's read data stay unknown in
+       four-state simulation, which B0's random model never produced, and
+       only the qualifying logic keeps them off the control outputs.
+     - minor
+     - Every use of read data is qualified by the access that produced it,
+       and the four-state reset simulation runs on the release's netlist.
+     - four-state reset check on the release's netlists (``make lp-checks``)
+   * - L6
+     - "Two cycles after the read" for the unload port can be read as
+       sampling the macro one cycle too late on back-to-back beats of one
+       bank.
+     - minor
+     - The unload port takes the macro's output in the cycle after the edge
+       of its read. No port reads cmem.
+     - ``dma`` (every unloaded word compared)
+   * - L7
+     - "Running" was undefined, and a ``HALT`` waiting in D behind a divide
+       keeps cmem enabled although fetching has stopped.
+     - minor
+     - Running is set by ``START`` and cleared when ``HALT`` issues, so cmem
+       is clocked while a ``HALT`` waits, as B0 accesses it.
+     - macro clock check on every run (pulses equal accesses)
+   * - L8
+     - The saving rounded the access rates, the 1.345 pJ comes from a
+       typical-only view, and the added 8.8 mW was not defined, so it could
+       count a macro twice.
+     - minor
+     - Rates from the testbench, the view named as typical-only, and the
+       8.8 mW stated as the figure that the sign-off configuration adds to
+       the views, which no design change moves.
+     - run R16 (power split of the B0 tile)
+   * - L9
+     - Four tiles at the 25.0 mW goal leave 5.0 mW for the top and the
+       reduction partition, a figure the section did not give.
+     - minor
+     - B0's cluster (116.2 mW), its top (3.7 mW) and reduction partition
+       (1.2 mW) are stated, which gives 104.9 mW at the tile's goal.
+     - ``cluster_lp`` sign-off (power)
+   * - L10
+     - How the release is shown equal in function to B0, and whether it
+       replaces B0, was not stated.
+     - minor
+     - The section names the testbench on the release's RTL and netlists,
+       its own equivalence, the macro clock check, and the release's own
+       configurations beside A0 and B0.
+     - ``pe_tile_lp`` and ``cluster_lp`` sign-off (bench, gatesim, equiv)
+   * - L11
+     - A macro clock up to 5 ps later costs up to 5 ps of input hold at the
+       macros, which "keeps B0's margins" did not bound.
+     - minor
+     - The loss is bounded by 5 ps against B0's smallest macro hold slack of
+       17.9 ps at FF, and the tile keeps 10 ps.
+     - ``pe_tile_lp`` sign-off (hold at FF)

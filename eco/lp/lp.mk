@@ -176,7 +176,32 @@ lp-checks: lp-source
 	  --pins $(LP_TILE)/final.def build/reduction/final.def $(LP_TOP)/final.def \
 	  --clock-reports $(LP_CHECK_DIR)/flat/func_SS.clock $(LP_CHECK_DIR)/flat/func_FF.clock || status=1; \
 	$(MAKE) --no-print-directory lp-clock-check || status=1; \
+	$(MAKE) --no-print-directory lp-scan-reject || status=1; \
 	exit $$status
+
+# The scan check on a copy of the release's signed-off tile with one SRAM
+# gate's test enable tied low, where that macro alone must fail
+LP_SCAN_REJECT := build/checks-lp/scan_reject
+lp_scan_reject_netlist = build/signoff/pe_tile_lp/layout/final.v
+
+.PHONY: lp-scan-reject
+lp-scan-reject:
+	@$(MAKE) --no-print-directory CHECK_DIR=build/checks-lp build/checks-lp/models/cells.v
+	@rm -rf $(LP_SCAN_REJECT) && mkdir -p $(LP_SCAN_REJECT)
+	python3 tests/cases/scan_shift_macro_reject/gate_without_test_enable.py --gate u_omem2.u_gate.u_icg \
+	  $(lp_scan_reject_netlist) $(LP_SCAN_REJECT)/pe_tile.v
+	@echo "Running the scan check on the copy, log in $(LP_SCAN_REJECT)/check.log"
+	@if python3 checks/scan_shift.py --level pe_tile --netlist $(LP_SCAN_REJECT)/pe_tile.v \
+	    --chains $(B0_TILE)/scan_chains.txt:1 --models build/checks-lp/models/cells.v tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv \
+	    --work $(LP_SCAN_REJECT) > $(LP_SCAN_REJECT)/check.log 2>&1; then \
+	  echo "FAIL the scan check passed a gate without its test enable"; exit 1; \
+	fi
+	@grep -q "^SCAN SHIFT PASS" $(LP_SCAN_REJECT)/check.log || { echo "FAIL the chains did not pass on the copy"; tail -n 20 $(LP_SCAN_REJECT)/check.log; exit 1; }
+	@grep -E "^FAIL scan_shift_tb.dut.u_omem2.u_macro: [0-9]+ rising clock edges in [0-9]+ shift cycles" $(LP_SCAN_REJECT)/check.log \
+	  || { echo "FAIL the check did not name the macro behind the gate"; tail -n 20 $(LP_SCAN_REJECT)/check.log; exit 1; }
+	@! grep -E "^FAIL .*u_(cmem[01]|omem[013])\.u_macro" $(LP_SCAN_REJECT)/check.log \
+	  || { echo "FAIL the check faulted a macro whose gate is intact"; exit 1; }
+	@echo "PASS the scan check failed on the gate without its test enable as it must"
 
 # The release's tile clock tree, against the partition's insertion budget
 .PHONY: lp-clock-trees
