@@ -47,6 +47,22 @@ cluster_b0,setup_slack_ns,0.030529
 cluster_b0,synth_cells,11176
 cluster_b0,timed_endpoints,20428
 cluster_b0,wire_length_um,229463
+cluster_lp,bench_reduce_cycles,7
+cluster_lp,bench_step_cycles,14
+cluster_lp,bench_tile_issue_pct,86
+cluster_lp,cell_area_um2,3153.26
+cluster_lp,core_area_um2,47939.4
+cluster_lp,die_area_um2,48546
+cluster_lp,excepted_endpoints,148
+cluster_lp,exceptions,14
+cluster_lp,hold_slack_ns,0.008274
+cluster_lp,max_delays_ns,1.111
+cluster_lp,period_ns,1.111
+cluster_lp,power_mw,77.5533
+cluster_lp,setup_slack_ns,0.029639
+cluster_lp,synth_cells,11176
+cluster_lp,timed_endpoints,20428
+cluster_lp,wire_length_um,229335
 pe_tile,bench_reduce_cycles,7
 pe_tile,bench_step_cycles,14
 pe_tile,bench_tile_issue_pct,86
@@ -95,6 +111,22 @@ pe_tile_b0,setup_slack_ns,0.051215
 pe_tile_b0,synth_cells,13737
 pe_tile_b0,timed_endpoints,13946
 pe_tile_b0,wire_length_um,143030
+pe_tile_lp,bench_reduce_cycles,7
+pe_tile_lp,bench_step_cycles,14
+pe_tile_lp,bench_tile_issue_pct,86
+pe_tile_lp,cell_area_um2,2653.25
+pe_tile_lp,core_area_um2,7175.63
+pe_tile_lp,die_area_um2,7175.63
+pe_tile_lp,excepted_endpoints,920
+pe_tile_lp,exceptions,10
+pe_tile_lp,hold_slack_ns,0.0144
+pe_tile_lp,max_delays_ns,1.111
+pe_tile_lp,period_ns,1.111
+pe_tile_lp,power_mw,18.4672
+pe_tile_lp,setup_slack_ns,0.036356
+pe_tile_lp,synth_cells,13799
+pe_tile_lp,timed_endpoints,13958
+pe_tile_lp,wire_length_um,143830
 reduction,bench_reduce_cycles,7
 reduction,bench_step_cycles,14
 reduction,bench_tile_issue_pct,86

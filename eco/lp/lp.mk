@@ -129,7 +129,8 @@ CI_TARGETS += lp-bench lp-equiv lp-early
 
 # Whole sign-off of the release's two levels and the own checks on them.
 # The tile runs first, because the top's check of its levels reads its
-# report. The reduction partition is B0's, signed off as reduction.
+# report. The reduction partition is B0's, and the top's check reads its run
+# of make signoff.
 LP_CONFIGS := pe_tile_lp cluster_lp
 signoff-run-cluster_lp: signoff-run-pe_tile_lp
 signoff-release-cluster_lp: signoff-release-pe_tile_lp
@@ -138,6 +139,8 @@ signoff-release-cluster_lp: signoff-release-pe_tile_lp
 lp-layouts: lp-top
 
 lp-signoff:
+	@test -f build/signoff/reduction/report.json \
+	  || { echo "no sign-off run of the reduction partition: run make signoff first, whose run the top's levels check reads"; exit 1; }
 	@status=0; \
 	$(MAKE) --no-print-directory lp-layouts || status=1; \
 	rm -f $(foreach config,$(LP_CONFIGS),build/signoff/$(config).status); \
