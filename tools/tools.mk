@@ -6,6 +6,7 @@ SYNTH ?= gatesyn
 PNR ?= laypnr -threads $(THREADS) -no_splash -exit
 pnr_with_threads = laypnr -threads $(1) -no_splash -exit
 SIM ?= poppy sim
+VERILATE ?= poppy verilate
 EQUIV ?= THREADS=$(THREADS) bash tools/equiv.sh
 
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -n 1)
