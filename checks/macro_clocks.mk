@@ -1,7 +1,7 @@
 # SRAM macro clock check of release 1.3
 
 MACRO_CLOCKS_JOBS ?= 4
-MACRO_CLOCKS = python3 checks/macro_clocks.py --jobs $(MACRO_CLOCKS_JOBS)
+MACRO_CLOCKS = python3 checks/macro_clocks.py --jobs $(MACRO_CLOCKS_JOBS) --simulator "$(VERILATE)"
 CLOCK_CHECK_DIR = $(LP_ROOT)/clock_check
 CLOCK_REJECT_DIR = $(LP_ROOT)/clock_reject
 CLOCK_B0_DIR = $(LP_ROOT)/clock_b0

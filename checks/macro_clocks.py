@@ -4,6 +4,7 @@
 import argparse
 import pathlib
 import re
+import shlex
 import subprocess
 import sys
 import time
@@ -97,6 +98,7 @@ def main():
     parser.add_argument("--count-only", action="store_true",
                         help="sources without SRAM clock gates: count accesses and cycles, check no rule")
     parser.add_argument("--jobs", default="4")
+    parser.add_argument("--simulator", required=True, help="command that builds a Verilator-style binary")
     arguments = parser.parse_args()
 
     source = pathlib.Path(arguments.source).resolve()
@@ -113,7 +115,7 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     (work / "logs").mkdir(exist_ok=True)
     build = [
-        "verilator", "--binary", "--timing", "-O2", "-CFLAGS", "-O2", "-j", arguments.jobs,
+        *shlex.split(arguments.simulator), "--binary", "--timing", "-O2", "-CFLAGS", "-O2", "-j", arguments.jobs,
         "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "cluster_tb", "-Itb",
         "-Mdir", str(work / "obj"), "-o", "cluster_tb",
         *bench_files(source), *[str(name) for name in monitor],
