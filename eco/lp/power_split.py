@@ -348,6 +348,45 @@ def heading(text, mark):
 
 # Tile
 
+UNITS = [
+    ("u_cmem", "control store SRAMs, gates and added figure"),
+    ("u_omem", "operand bank SRAMs, gates and added figure"),
+    ("u_fp_unit", "multiply-add (u_fp_unit)"),
+    ("u_sequencer", "sequencer (u_sequencer)"),
+    ("u_issue", "issue and holds (u_issue)"),
+    ("u_operands", "operand store (u_operands)"),
+    ("u_writeback", "writeback and partial sums (u_writeback)"),
+    ("g_link", "neighbor link FIFOs and credits (g_link)"),
+    ("u_bcast", "broadcast FIFO and credit (u_bcast)"),
+    ("u_load", "load node (u_load)"),
+    ("u_unload", "unload node (u_unload)"),
+    ("u_ring_node", "ring node (u_ring_node)"),
+    ("u_counters", "performance counters (u_counters)"),
+    ("clkbuf", "clock tree buffers"),
+]
+
+
+def unit_rows(rows, added):
+    sums = Counter()
+    cells = Counter()
+    for name, cell, internal, switching, leakage, total in rows:
+        if FILL_TAP.match(cell) or TIE.match(cell):
+            continue
+        label = "logic and buffers without a unit name"
+        for prefix, unit in UNITS:
+            if name.startswith(prefix):
+                label = unit
+                break
+        sums[label] += total
+        cells[label] += 1
+        if cell in added:
+            sums[label] += added[cell] * 1e-3
+    order = [unit for _, unit in UNITS] + ["logic and buffers without a unit name"]
+    result = [[label, cells[label], milliwatts(sums[label])] for label in order if cells[label]]
+    result.append(["tile", sum(cells.values()), milliwatts(sum(sums.values()))])
+    return result
+
+
 def tile_split(run, limits, output):
     power_mw = run.figure("power_mw")
     macro_mw = run.figure("macro_power_mw")
@@ -366,8 +405,14 @@ def tile_split(run, limits, output):
     energy = {cell: macro_energy(PLATFORM_LIB / f"{cell}.lib") for cell in added}
     run.read.extend(str(PLATFORM_LIB / f"{cell}.lib") for cell in added)
 
+    # Core clock edges, against which a gated macro clock is read
+    if "clk" not in activity:
+        fail(f"{run.name}: activity.tcl has no clk port")
+    core_rate = activity["clk"][0]
+
     macro_rows = []
     sums = Counter()
+    gated_macros = 0
     for name, cell, internal, switching, leakage, total in sorted(macros):
         clock_key = f"{name}.clk"
         enable_key = f"{name}.ce_in"
@@ -378,18 +423,25 @@ def tile_split(run, limits, output):
         if clock_w > internal:
             fail(f"{name}: clock pin {clock_w:.6f} W exceeds the internal power {internal:.6f} W")
         duty = activity[enable_key][1]
+        clocked = activity[clock_key][0] / core_rate
         extra_w = added[cell] * 1e-3
-        gated_w = clock_w * duty
+
+        # A macro clocked in fewer cycles than the core is already gated.
+        if clocked > 0.995:
+            gated_w = clock_w * duty
+        else:
+            gated_w = clock_w
+            gated_macros += 1
         whole_w = total + extra_w
         accessed_w = whole_w - clock_w + gated_w
         macro_rows.append([name, cell, milliwatts(clock_w), milliwatts(internal - clock_w), milliwatts(switching),
                            milliwatts(leakage), milliwatts(total), milliwatts(extra_w), milliwatts(whole_w),
-                           f"{duty:.3f}", milliwatts(gated_w), milliwatts(accessed_w)])
+                           f"{clocked:.3f}", f"{duty:.3f}", milliwatts(gated_w), milliwatts(accessed_w)])
         sums.update(clock=clock_w, other=internal - clock_w, switching=switching, leakage=leakage, row=total,
                     extra=extra_w, whole=whole_w, gated=gated_w, accessed=accessed_w)
     macro_rows.append(["total", "", milliwatts(sums["clock"]), milliwatts(sums["other"]), milliwatts(sums["switching"]),
                        milliwatts(sums["leakage"]), milliwatts(sums["row"]), milliwatts(sums["extra"]),
-                       milliwatts(sums["whole"]), "", milliwatts(sums["gated"]), milliwatts(sums["accessed"])])
+                       milliwatts(sums["whole"]), "", "", milliwatts(sums["gated"]), milliwatts(sums["accessed"])])
     if abs((sums["row"] + sums["extra"]) * 1e3 - macro_mw) > TOLERANCE_MW:
         fail(f"{run.name}: macro rows {sums['row'] * 1e3:.3f} mW and added {sums['extra'] * 1e3:.3f} mW "
              f"do not give macro_power_mw {macro_mw:.3f}")
@@ -427,21 +479,30 @@ def tile_split(run, limits, output):
     # Ideal power with access-clocked macros
     saved_w = sums["clock"] - sums["gated"]
     ideal_rows = [["power_mw of the run", f"{power_mw:.3f}"],
-                  ["macro clock pins, every cycle", milliwatts(sums["clock"])],
+                  ["macro clock pins in the run", milliwatts(sums["clock"])],
                   ["macro clock pins, accessed cycles only", milliwatts(sums["gated"])],
                   ["saving", milliwatts(saved_w)],
                   ["ideal power", f"{power_mw - saved_w * 1e3:.3f}"]]
 
+    if gated_macros == 0:
+        gated_text = "Every macro is clocked in every cycle."
+    elif gated_macros == len(macros):
+        gated_text = "Every macro's clock is gated, so the run's clock pin power is already the accessed-only one."
+    else:
+        gated_text = f"{gated_macros} of {len(macros)} macros have a gated clock."
     output.append(heading(f"Tile macros ({run.name})", "-"))
     output.append(
-        f"Every macro is clocked in every cycle. The clock pin column is the clk energy per edge of the macro's "
+        f"{gated_text} The clock pin column is the clk energy per edge of the macro's "
         f"Liberty view ({', '.join(f'{cell} {energy[cell][0] * 1e12:.3f} pJ' for cell in sorted(energy))}) "
         f"times the clk transitions per second in activity.tcl. Other pins is the rest of the row's internal "
         f"power. The ce_in duty is the fraction of time that ce_in is high in the workload, and is taken as the "
-        f"access rate. The accessed-only columns scale the clock pin part by that duty and keep everything else. "
+        f"access rate. The clocked share is the macro's clk edges over the core clock's. The accessed-only "
+        f"columns scale the clock pin part of a macro clocked in every cycle by that duty, keep that of a gated "
+        f"macro, and keep everything else. "
         "Powers are in mW.")
     output.append(table(["macro", "cell", "clock pin", "other pins", "switching", "leakage", "row total",
-                         "added", "total", "ce_in duty", "clock pin, accessed only", "total, accessed only"],
+                         "added", "total", "clocked share", "ce_in duty", "clock pin, accessed only",
+                         "total, accessed only"],
                         macro_rows))
     output.append(
         f"The instance rows hold {sums['row'] * 1e3:.3f} mW for the six macros. The configuration's figure "
@@ -464,6 +525,15 @@ def tile_split(run, limits, output):
         f"The classes sum to {sum_mw:.3f} mW against power_mw {power_mw:.3f} mW, a difference of "
         f"{difference:+.4f} mW. The clock walk ends at: {roots}. Of the {len(netlist.clock_cells)} clock tree "
         f"cells, {named} carry the clock tree synthesis prefix clkbuf or the clock gate name u_icg.")
+
+    output.append(heading(f"Tile power by unit ({run.name})", "-"))
+    output.append(
+        "Each cell is charged to the unit of the first part of its instance name, and each SRAM to its "
+        "wrapper with its clock gate and the configuration's figure. Registers and clock gates keep their "
+        "unit's name, but synthesis names most logic cells without one, and the repair and port buffers "
+        "(hold, rebuffer, input, output) carry none, so those share one row, as the tree's buffers (clkbuf) "
+        "share another. Powers are in mW.")
+    output.append(table(["unit", "cells", "power"], unit_rows(rows, added)))
 
     output.append(heading(f"Tile ideal power ({run.name})", "-"))
     output.append(
