@@ -171,8 +171,8 @@ def outputs():
     return files
 
 
-def main():
-    parser = argparse.ArgumentParser(description="write the 1.0 GHz grade's designs and sign-off configurations")
+def write_or_check(outputs, description):
+    parser = argparse.ArgumentParser(description=description)
     parser.add_argument("--check", action="store_true", help="compare with the committed files and write nothing")
     args = parser.parse_args()
     stale = 0
@@ -189,4 +189,4 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    write_or_check(outputs, "write the 1.0 GHz grade's designs and sign-off configurations")

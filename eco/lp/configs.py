@@ -1,10 +1,8 @@
 #!/usr/bin/env python3
 # Release 1.3 configurations
 
-import argparse
 import importlib.util
 import pathlib
-import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 
@@ -84,22 +82,5 @@ def outputs():
     return files
 
 
-def main():
-    parser = argparse.ArgumentParser(description="write release 1.3's designs and sign-off configurations")
-    parser.add_argument("--check", action="store_true", help="compare with the committed files and write nothing")
-    args = parser.parse_args()
-    stale = 0
-    for name, text in outputs().items():
-        path = ROOT / name
-        if args.check:
-            same = path.exists() and path.read_text() == text
-            print(f"{'up to date' if same else 'STALE'}: {name}")
-            stale += 0 if same else 1
-        else:
-            path.write_text(text)
-            print(f"wrote {name}")
-    sys.exit(1 if stale else 0)
-
-
 if __name__ == "__main__":
-    main()
+    grade.write_or_check(outputs, "write release 1.3's designs and sign-off configurations")
