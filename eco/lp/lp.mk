@@ -136,7 +136,10 @@ signoff-run-cluster_lp: signoff-run-pe_tile_lp
 signoff-release-cluster_lp: signoff-release-pe_tile_lp
 
 .PHONY: lp-signoff lp-release lp-checks lp-handoff lp-layouts
+# The tile's sign-off reads its synthesized netlist, which the gate ECO on
+# B0's routed tile does not need, so the layouts bring it up to date too.
 lp-layouts: lp-top
+	@$(MAKE) --no-print-directory lp-equiv
 
 lp-signoff:
 	@test -f build/signoff/reduction/report.json \
