@@ -126,8 +126,16 @@ limit of 3% a rail is shared as 2% inside each partition and 1% at the top,
 and the chip's own drop comes on top of it. Measured on the CG workload at SS
 in the whole sign-off runs of the derived outline, the top drops 0.63% with
 every partition's power drawn through it, a tile 0.75% and the reduction
-partition 0.21% when fed only at the M7 crossings. A tile takes about
-27.6 mW, most of it in its six SRAMs.
+partition 0.21% when fed only at the M7 crossings.
+
+On the CG workload at SS (run R15), a B0 tile takes 27.9 mW. Of that,
+8.8 mW is the figure that the sign-off configuration adds for the six SRAMs
+(2.0 mW for each 256x64 and 1.2 mW for each 256x32 macro, the
+specification's SRAM power), 14.5 mW is the SRAM views' clock pins, which
+charge every edge of ``clk``, 1.3 mW is the rest of the views' own power
+(mostly leakage and read data), and 3.5 mW is the tile's cells: 1.4 mW in
+the registers, 1.0 mW in the clock tree and 1.1 mW in the logic. The SRAM
+views are abstract and typical-only, so these figures are estimates.
 
 1.0 GHz grade
 -------------
@@ -186,6 +194,57 @@ at SS and FF in both modes (setup +11.6 ps, hold +9.0 ps), the cross-level
 skew in every class (largest 27.4 ps, link, at SS), scan shift through every
 chain and four-state reset. The grade's top of 1.1 failed the first two.
 
+Release 1.3
+-----------
+
+Release 1.3 is revision B0 with each SRAM clocked only in the cycles that
+access it (plan, "SRAM clock gates (release 1.3)"). It is placed, pinned,
+abutted and timed exactly as B0 at 900 MHz, with B0's constraints, and its
+pin order equals B0's. What changes for you is the tile's power and the
+timing views of the tile and top.
+
+Each SRAM's clock gate stands in place of the macro's own leaf buffer in
+B0's tile tree, so the tile's registers keep their insertion. Measured as
+above (``make lp-clock-trees``), the release tile's registers take 224.3 ps
+at SS (216.2 to 235.8) and 106.0 ps at FF (101.0 to 111.3), within 0.6 ps
+of the budget, and sign-off reads 207.0 and 115.5 ps. Its macros' clocks
+stay within 5 ps of B0's (241.0 ps at SS and 113.5 ps at FF on average).
+Each gate's enable is the macro's chip enable of the same cycle and closes
+one gate delay before the macro's edge. On the flow's timer at SS the
+enables keep 37.0 ps (``cmem0``, whose enable comes from the next PC) to
+127.8 ps of setup slack, and the tile's worst path by sign-off is still
+B0's, inside the multiply-add (+36.4 ps against +36.5 ps). The top
+starts from B0's routed top and is balanced again to the release's tiles
+with the same kind of edits as B0's, so its registers' insertion is B0's
+within 0.2 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, SS unless named)
+     - B0 (run R15)
+     - Release 1.3 (run R17)
+   * - Tile power on the workload
+     - 27.9 mW
+     - 18.5 mW
+   * - Tile setup, hold at FF
+     - +36.5 ps, +10.2 ps
+     - +36.4 ps, +14.4 ps
+   * - Tile IR drop
+     - 0.74%
+     - 0.47%
+   * - Cluster power on the workload
+     - 116.2 mW
+     - 78.6 mW
+   * - Top setup, hold at FF
+     - +28.8 ps, +8.3 ps
+     - +29.6 ps, +8.3 ps
+
+A gated macro's read data hold the word of its last access, and the tile
+reads them only in the cycle after an access, so nothing at the cluster's
+ports differs from B0 in any cycle. In ``shift`` every gate is open and
+every macro is clocked at every shift edge, as in B0.
+
 Hand-off
 --------
 
@@ -195,8 +254,9 @@ layout, netlist, views and constraints. You write them with
 up to date, the B0 top included, and then copies them into
 ``build/handoff/a0`` and ``build/handoff/b0``, one folder a level.
 ``make g1-handoff`` adds the 1.0 GHz grade in ``build/handoff/1g``, with
-the grade's constraints, and fails unless its pin order table equals the
-base revision's byte for byte. Each level's folder holds these files.
+the grade's constraints, and ``make lp-handoff`` adds release 1.3 in
+``build/handoff/lp``. Each fails unless its pin order table equals the base
+revision's byte for byte. Each level's folder holds these files.
 
 .. list-table::
    :header-rows: 1
@@ -244,6 +304,15 @@ written with the partitions' views of its own revision.
    * - ``b0/cluster``
      - ``build/b0/cluster``
      - B0 tile, A0 reduction partition
+   * - ``lp/pe_tile``
+     - ``build/lp/pe_tile``
+     -
+   * - ``lp/reduction``
+     - a copy of ``b0/reduction``, with a ``README`` that says so
+     -
+   * - ``lp/cluster``
+     - ``build/lp/cluster``
+     - release 1.3 tile, A0 reduction partition
 
 Between the revisions only the tile's netlist, GDS and timing views change.
 The outline, pins and pin order of every level are identical. The B0 top is

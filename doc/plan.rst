@@ -542,8 +542,9 @@ the gate's enable setup and the macro's ``ce`` setup. The enables leave the
 index adder aside: the omem bank comes from the control word as it stands
 (see Revision B0), and the cmem half is one bit of the next PC. In B0 at SS
 and 1,111 ps, by sign-off, the chip enables meet the macros with at least
-125 ps of setup slack (cmem) and 189 ps (omem), and the tile's critical path,
-cmem read data through the index adder to the omem address pins, has 70 ps.
+125 ps of setup slack (cmem) and 189 ps (omem). The macro-to-macro path,
+cmem read data through the index adder to the omem address pins, has 70 ps,
+and the tile's worst path, inside the multiply-add, 36.5 ps.
 Each gate's enable must meet setup at SS with at least the 20 ps margin that
 the tile's flow keeps, and the tile's worst setup slack at SS must stay within
 10 ps of B0's. A 5 ps move of the macros' clocks moves the cmem to omem path

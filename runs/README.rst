@@ -365,3 +365,45 @@ fix. Timing is at SS (setup) and FF (hold) with the specification's derates.
      - 0
      - 0
      - 3,240.8
+   * - R16
+     - ``pe_tile_lp``
+     - release 1.3: B0's power split, then the SRAM clock gates as an ECO on
+       the routed B0 tile, whole sign-off (SIGNOFF PASS, 18.5 mW)
+     - +36.4
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 2,653.3
+   * - R16
+     - ``cluster_lp``
+     - release 1.3's top from B0's routed top, whole sign-off (failed
+       ``levels`` alone, with no reduction run in the build); a first start
+       from B0's balanced top stopped in the clock balance
+     - +29.6
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 3,153.3
+   * - R17
+     - ``pe_tile_lp``
+     - clean run of releases 1.3, 1.2 and 1.0, whole and release sign-off;
+       a first attempt failed for want of the tile's synthesized netlist
+     - +36.4
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 2,653.3
+   * - R17
+     - ``cluster_lp``
+     - clean run of releases 1.3, 1.2 and 1.0, whole and release sign-off;
+       every layout of 1.0 and 1.2 identical to R15's, and the eight
+       configurations of 1.2 signed off again
+     - +29.6 (flat check: +19.4)
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 3,153.3

@@ -2,7 +2,8 @@
 
 Lepe-PEA is a four-tile FP32 solver cluster for a physics-simulation
 accelerator, built in ASAP7 for a 900 MHz core clock, and its final revision
-also in a 1.0 GHz grade. Each PE tile runs its own
+also in a 1.0 GHz grade and, as release 1.3, with its SRAMs clocked only in
+the cycles that access them. Each PE tile runs its own
 program from a 512-word control store and issues one fused multiply-add per
 cycle on 1,024 operands in four single-port banks. The tiles exchange words
 over credit-based neighbor links, a reduction partition sums their
@@ -24,9 +25,21 @@ and the north and south bands.
 | 1.0 | A0 and B0 at 900 MHz | `017cc48` | R11 | `pe_tile`, `reduction`, `cluster`, `pe_tile_b0`, `cluster_b0` | SIGNOFF PASS, each | SIGNOFF PASS, each |
 | 1.1 | B0 at 1.0 GHz (the grade), each level a timing ECO on its B0 layout, with 1.0 rebuilt | `8885704` | R13 | `pe_tile_1g`, `reduction_1g`, `cluster_1g`, and the five of 1.0 | SIGNOFF PASS, each of the eight | SIGNOFF PASS, each of the three grade configurations |
 | 1.2 | the grade with its top laid out again, its west-port slices beside their pins, with 1.0 rebuilt | `ed14d68` | R15 | `pe_tile_1g`, `reduction_1g`, `cluster_1g`, and the five of 1.0 | SIGNOFF PASS, each of the eight | SIGNOFF PASS, each of the three grade configurations |
+| 1.3 | B0 at 900 MHz with each SRAM clocked only when accessed, with 1.0 and 1.2 rebuilt | `7cbc0ad` | R17 | `pe_tile_lp`, `cluster_lp`, and the eight of 1.2 | SIGNOFF PASS, each of the ten | SIGNOFF PASS, each of the two release 1.3 configurations |
 
 A release is named by its commit. No tag stands in this repository for
 any release.
+
+Release 1.3 recovers power on revision B0. In B0 every SRAM takes every
+edge of the core clock, and its view charges each edge, so the six SRAMs'
+clock pins drew 14.5 mW of the tile's 27.9 mW on the workload. In 1.3 each
+SRAM wrapper holds a clock gate on the macro's own chip enable, with
+`scan_en` as its test enable (the plan's section "SRAM clock gates (release
+1.3)", `eco/lp/README.rst`). The tile is an ECO on the routed B0 tile, each
+gate in place of its macro's leaf buffer, so the registers keep B0's tree.
+The tile draws 18.5 mW and the cluster 78.6 mW, against goals of 25.0 and
+105.0 mW, with B0's function, outline, pins, pin order and timing (runs R16,
+R17).
 
 Release 1.2 closes the grade's top at its cause. In 1.1 the top was a
 timing ECO on the routed B0 top, whose two reduction-network slices stand
@@ -39,31 +52,42 @@ placement region beside its pins (`doc/floorplan.rst`, "West region"; run
 R14), and it takes no useful skew. The grade's partitions are those of 1.1,
 DEF for DEF.
 
-In one clean run from a fresh clone of commit `ed14d68` with an empty
-build folder (run R15), the three grade configurations and the five of
-release 1.0 each gave SIGNOFF PASS in that run itself, and every own check
-of both 900 MHz revisions and of the grade passed. Every v1.0 layout and
-both grade partitions came out identical, DEF for DEF, to those rebuilt
-from release 1.1's scripts, so release 1.0 still rebuilds as released. Then
-`signoff run --release` on the three grade configurations gave SIGNOFF PASS
-for each, in the same checkout.
+In one clean run from a fresh clone of commit `7cbc0ad` with an empty
+build folder (run R17), release 1.3's two configurations, the three of the
+grade and the five of release 1.0 each gave SIGNOFF PASS in that run
+itself, and every own check of every revision passed. Every layout of
+releases 1.0 and 1.2 came out identical, DEF for DEF, to R15's, so both
+still rebuild as released. Then `signoff run --release` on `pe_tile_lp` and
+`cluster_lp` gave SIGNOFF PASS for each, in the same checkout. A first
+attempt at `bdb5351` failed `pe_tile_lp` alone, because no target of a clean
+run synthesized the release's tile (R17).
 
-| Configuration | Whole `signoff run`, R15, commit `ed14d68` | `signoff run --release`, R15 | Open |
+| Configuration | Whole `signoff run`, R17, commit `7cbc0ad` | `signoff run --release` | Open |
 |---|---|---|---|
-| `pe_tile_1g` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 30 checks | none |
-| `reduction_1g` | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 29 checks | none |
-| `cluster_1g` | **SIGNOFF PASS**, 31 checks | **SIGNOFF PASS**, 31 checks | none |
-| `pe_tile` | **SIGNOFF PASS**, 29 checks | not run in R15 (R11: PASS) | none |
-| `reduction` | **SIGNOFF PASS**, 28 checks | not run in R15 (R11: PASS) | none |
-| `cluster` | **SIGNOFF PASS**, 30 checks | not run in R15 (R11: PASS) | none |
-| `pe_tile_b0` | **SIGNOFF PASS**, 30 checks | not run in R15 (R11: PASS) | none |
-| `cluster_b0` | **SIGNOFF PASS**, 31 checks | not run in R15 (R11: PASS) | none |
+| `pe_tile_lp` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, R17, 30 checks | none |
+| `cluster_lp` | **SIGNOFF PASS**, 31 checks | **SIGNOFF PASS**, R17, 31 checks | none |
+| `pe_tile_1g` | **SIGNOFF PASS**, 30 checks | R15: PASS | none |
+| `reduction_1g` | **SIGNOFF PASS**, 29 checks | R15: PASS | none |
+| `cluster_1g` | **SIGNOFF PASS**, 31 checks | R15: PASS | none |
+| `pe_tile` | **SIGNOFF PASS**, 29 checks | R11: PASS | none |
+| `reduction` | **SIGNOFF PASS**, 28 checks | R11: PASS | none |
+| `cluster` | **SIGNOFF PASS**, 30 checks | R11: PASS | none |
+| `pe_tile_b0` | **SIGNOFF PASS**, 30 checks | R11: PASS | none |
+| `cluster_b0` | **SIGNOFF PASS**, 31 checks | R11: PASS | none |
 
-The own checks on the grade (R15): scan shift through every chain of every
-level, four-state reset, flat timing at SS and FF in both modes (the
-cluster's setup +11.6 ps and hold +9.0 ps), the cross-level skew in every
-class (largest 27.4 ps, link, at SS), the SLVT and the pin targets. On both
-900 MHz revisions all pass, as in R11. `make g1-handoff` writes the grade's
+Release 1.3's own checks (R17, `make lp-checks`) all pass: scan shift
+through every chain with every SRAM clocked in every shift cycle, four-state
+reset, flat timing at SS and FF in both modes (the cluster's setup +19.4 ps,
+hold +8.3 ps), the cross-level skew in every class (largest 28.4 ps, reset,
+at SS), the SLVT and pin targets, the macro clock check on all twelve
+testbench runs, and the scan check's reject case. `make lp-handoff` writes
+its hand-off, whose pin order table equals release 1.0's byte for byte.
+
+The own checks on the grade pass in R17 as in R15: scan shift through
+every chain of every level, four-state reset, flat timing at SS and FF in
+both modes (the cluster's setup +11.6 ps and hold +9.0 ps), the cross-level
+skew in every class (largest 27.4 ps, link, at SS), the SLVT and the pin
+targets. On both 900 MHz revisions all pass, as in R11. `make g1-handoff` writes the grade's
 hand-off, whose pin order table equals release 1.0's byte for byte.
 Nothing of the grade is open: `signoff/pending` is empty.
 
@@ -113,12 +137,33 @@ tile core of 7,014 um2, 103.14 um wide at the same 68.04 um height (1,910
 sites against the outline's 1,953), 2.32 um narrower. The outline stays as
 it is, since both revisions share it, and nothing is padded to fill it.
 
-A tile's 27.6 mW splits into 24.4 mW in the six SRAMs, 0.82 mW in the clock
-tree, 1.36 mW in the registers and 1.02 mW in the logic, with 0.87 mW of
-leakage within these. The SRAM figure is the fakeram views' own power at the
-workload, an estimate from abstract, typical-only models, and it lies far
-above the 8.8 mW (2 x 2.0 + 4 x 1.2 mW) that the specification gives the
-SRAMs and that the IR drop analysis takes.
+A B0 tile's 27.9 mW on the workload (run R15, split in run R16) holds
+24.4 mW for the six SRAMs, in three parts. 8.8 mW (2 x 2.0 + 4 x 1.2 mW) is
+the specification's SRAM power, which the sign-off configuration adds to
+each macro and which no change of the design moves. 14.5 mW is the SRAM
+views' clock pins, 1.345 pJ on each edge of `clk` whether the macro is
+accessed or not, and 1.1 mW is the views' leakage and read data. The
+tile's cells draw 3.5 mW: 1.4 mW in the registers, 1.0 mW in the clock tree
+and 1.1 mW in the logic. The SRAM views are abstract and typical-only, so
+the SRAM figures are estimates. Release 1.3 cuts the clock pins' part to
+what the accesses need.
+
+| Tile unit, mW (sign-off `power`, workload at SS) | B0, R15 | Release 1.3, R17 |
+|---|---|---|
+| Control store SRAMs (`cmem0`, `cmem1`) with the added 4.0 mW | 9.18 | 5.72 |
+| Operand bank SRAMs (`omem0` to `omem3`) with the added 4.8 mW | 15.22 | 9.56 |
+| Multiply-add (`u_fp_unit`), registers and named cells | 0.63 | 0.63 |
+| Writeback and partial sums (`u_writeback`) | 0.18 | 0.17 |
+| Ring node (`u_ring_node`) | 0.13 | 0.13 |
+| Neighbor link FIFOs and credits | 0.12 | 0.12 |
+| Performance counters, sequencer, issue, load, unload, operand store, broadcast FIFO | 0.43 | 0.42 |
+| Clock tree buffers | 0.93 | 0.86 |
+| Logic and buffers without a unit name (synthesis and repair names) | 1.06 | 0.88 |
+| Tile | 27.87 | 18.47 |
+
+The table comes from `eco/lp/power_split.py` on the two sign-off runs.
+Registers and clock gates keep their unit's name, but most logic cells do
+not, so the logic shares one row.
 
 A0 reaches 85% issue only on two-row strips of 48 to 50 points a tile: the
 generator estimates 85.1% for a 96 x 2 grid and 86.9% for 100 x 2, and the
@@ -173,6 +218,26 @@ The layout picture of the grade's top shows its own cells by unit
 
 ![Grade top by unit](doc/images/cluster_1g_units.png)
 
+### Release 1.3
+
+Release 1.3's figures are from commit `7cbc0ad` and run R17, beside B0's
+from R15.
+
+| Target (specification) | B0 | Release 1.3 | Source |
+|---|---|---|---|
+| Power on the CG workload at SS (goals 25.0 mW tile, 105.0 mW cluster) | 27.9 mW tile, 116.2 mW cluster | 18.5 mW tile (18.9 mW if each SRAM were clocked only on access), 78.6 mW cluster | sign-off `power` |
+| Core clock 900 MHz at SS, setup | +36.5 ps tile, +28.8 ps top | +36.4 ps tile, +29.6 ps top | sign-off `slack` |
+| Hold at FF | +10.2 ps tile, +8.3 ps top | +14.4 ps tile, +8.3 ps top | sign-off `slack` |
+| Tile insertion held to its budget (own; 223.7 / 105.8 ps at SS / FF) | 223.7 / 105.8 ps | 224.3 / 106.0 ps | `make lp-clock-trees` |
+| SRAM clocks against B0's (plan: within 5 ps) | | at most 5.0 ps from B0's at SS (`omem1`, earlier) and 2.7 ps at FF, on the flow's timer | tile gate stage |
+| Each SRAM clocked only on access (own) | | pulses equal accesses for all 24 macros in all 12 testbench runs | `make lp-clock-check` |
+| Cross-level skew at most 30 ps (own target), link / chain / band / reset | SS -19.9 / -14.9 / 16.5 / 20.9; FF -12.0 / -16.5 / 18.9 / 18.5 ps | SS 24.4 / -14.3 / 15.4 / 28.4; FF -12.0 / -16.6 / 18.4 / 18.5 ps | flat timing with sign-off's parasitics |
+| 85% issue, reduction 10 cycles, step size 20 cycles, 1-cycle neighbor transfer | 86.1% (`b0_cg`), 7, 14, 1 | the same, on RTL and netlists | bench, sign-off `bench`, `gatesim` |
+| Static IR drop (2% a partition, 1% the top) | 0.74% tile, 0.64% top | 0.47% tile, 0.48% top | sign-off `ir` |
+| SLVT at most 35% of cells | 4.2% tile, 3.3% top | 4.1% tile, 3.3% top | own targets check |
+| Mutants 85% (all) and 70% (control) | 4 of 30 survive at the tile, 2 of 30 at the top | the same counts | sign-off `mutants` |
+| Outline, pins and pin order | | identical to B0's at every level | sign-off `frozen`, `make lp-handoff` |
+
 ## Known weaknesses
 
 - The grade top's worst class is the DMA input slice's pin side, +11.6 ps
@@ -192,8 +257,6 @@ The layout picture of the grade's top shows its own cells by unit
   pushed the load and unload engine into the bands and deepened the tree.
 - The balance stage sizes a late leaf's parent only when the parent is a
   buffer, and takes SLVT clock gates only at the grade's top.
-- The routed ECO keeps its option of late clocks on named registers
-  (`eco_late_registers`), which no configuration uses since release 1.2.
 - The top's hold at FF is thin: +8.3 ps on both 900 MHz revisions and
   +9.0 ps on the grade (sign-off).
 - The B0 tile's insertion at FF lies 3.4 ps (tree report) and 4.5 ps
@@ -204,7 +267,24 @@ The layout picture of the grade's top shows its own cells by unit
   (R10), and the stage's skew figures differ from the flat timing check's
   on sign-off's parasitics by up to 3.8 ps (R10, R11). The stage takes a
   skipped stage at the stage's own delay instead of trying it on the timer.
-- The tile's power is mostly the fakeram SRAM views' own estimate (above).
+- The tile's power is mostly SRAM power: the specification's fixed 8.8 mW
+  and the views' estimate (above). Release 1.3 leaves 1.4 mW in registers,
+  0.9 mW in the clock tree and 0.9 mW in logic. Two further savings were
+  weighed and not taken (run R16): holding the SRAMs' address and write data
+  between accesses (under 0.1 mW) and gating the multiply-add's registers
+  while the tile is halted (about 0.25 mW, for a new placement and tree).
+- Release 1.3's clock gate on `cmem0` has the least setup slack of the six
+  gates' enables, 37.0 ps on the flow's timer, since its enable comes from
+  the next PC.
+- The macro clock check's rule for `scan_en` high is not exercised by the
+  testbench, whose runs never raise it. The scan shift check covers it on
+  the netlists: every SRAM macro takes an edge in every shift cycle.
+- The top's clock balance cannot run twice on one database: its trial
+  buffer ahead of a partition's clock pin takes the name of a buffer that
+  an earlier balance left there (run R16). Release 1.3's top therefore
+  starts from B0's routed top before its balance.
+- Release 1.3's reset-class skew at SS is 28.4 ps, 1.6 ps within the 30 ps
+  target, against 20.9 ps on B0.
 - A0 reaches 85% issue only on two-row strips (above).
 - B0's same-word rule compares fields and selects, so two sources that
   meet only through index registers take two accesses (a cycle).
@@ -230,7 +310,12 @@ every level, the tile's layout flow through placement with its floorplan
 check, early sign-off of every level's constraints and of the grade's,
 a check that the grade's generated constraints, designs and configurations
 are current, and every own check on its bad input, the pin order's
-included. It took 11.5 minutes in R15 and 22 minutes in R13.
+included. For release 1.3 it adds the bench sign-off, synthesis,
+equivalence and early sign-off of its tile, early sign-off of its top, the
+macro clock check with its reject case, and a check that its designs and
+configurations are current. It took 12.1 minutes in a fresh clone of `bdb5351`
+with an empty HOME (the first attempt of R17), 11.5 minutes in R15 and
+22 minutes in R13.
 
 | Target | Does |
 |---|---|
@@ -249,6 +334,11 @@ included. It took 11.5 minutes in R15 and 22 minutes in R13.
 | `make g1-groups` | the top's boundary register groups of the v1.0 B0 top and of the grade's top: places, distances from their pins and the setup slack of each side, in `build/1g/groups` |
 | `make unit-images` | pictures of the v1.0 B0 top and of the grade's top with their own cells coloured by unit, in `doc/images` |
 | `make grade-constraints`, `grade-configs` | writes the grade's constraints, designs and sign-off configurations again from the base files |
+| `make lp-test`, `lp-synth`, `lp-equiv` | release 1.3's testbench, tile netlist and equivalence from the patch in `eco/lp` |
+| `make lp-route`, `lp-views`, `lp-top` | release 1.3's tile, its SRAM clock gates an ECO on the routed B0 tile, its views, and its top from B0's routed top |
+| `make lp-signoff`, `lp-release`, `lp-checks` | after `make signoff`, release 1.3's two whole sign-off runs with its own checks, and its release sign-off |
+| `make lp-clock-check`, `lp-clock-reject`, `lp-clock-b0` | the macro clock check on release 1.3, its reject case, and B0's access counts |
+| `make lp-handoff`, `lp-clock-trees`, `lp-configs` | release 1.3's hand-off in `build/handoff/lp`, its tile's clock tree, and its designs and configurations written again from B0's |
 | `make test` | unit tests and the testbench |
 | `make cases` | writes every generated test case again from its generator |
 
