@@ -313,8 +313,8 @@ are current, and every own check on its bad input, the pin order's
 included. For release 1.3 it adds the bench sign-off, synthesis,
 equivalence and early sign-off of its tile, early sign-off of its top, the
 macro clock check with its reject case, and a check that its designs and
-configurations are current. It took 12.1 minutes in a fresh clone of `bdb5351`
-with an empty HOME (the first attempt of R17), 11.5 minutes in R15 and
+configurations are current. It took 12.5 minutes in a fresh clone of `f683a76`
+with an empty HOME (R17's commit and its records), 11.5 minutes in R15 and
 22 minutes in R13.
 
 | Target | Does |
