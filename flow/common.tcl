@@ -77,10 +77,13 @@ proc driver_of {net} {
 
 # Settings that the database does not keep.
 proc session_settings {} {
-  global constraints rc_script dont_use_cells
+  global constraints rc_script dont_use_cells dont_use_exceptions
   read_sdc $constraints
   source $rc_script
   set_dont_use $dont_use_cells
+  if {[info exists dont_use_exceptions]} {
+    unset_dont_use $dont_use_exceptions
+  }
 }
 
 proc routing_layers {} {

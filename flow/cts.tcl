@@ -135,21 +135,24 @@ limit_sram_paths
 repair_timing -setup
 detailed_placement
 
-# Repair hold at the fast corner. The nets from the control store's read
-# data to the SRAM addresses are held, so that hold delay lands on the
-# flop-driven inputs ahead of the last select.
-estimate_parasitics -placement
-set held_nets {}
-if {[llength $sram_paths] > 0} {
-  set held_nets [sram_path_nets]
-  hold_nets $held_nets 1
-  puts "Held [llength $held_nets] nets on the SRAM address paths for hold repair"
+# Repair hold at the fast corner, unless the level leaves hold to the
+# routed stages. The nets from the control store's read data to the SRAM
+# addresses are held, so that hold delay lands on the flop-driven inputs
+# ahead of the last select.
+if {![info exists cts_hold_repair] || $cts_hold_repair} {
+  estimate_parasitics -placement
+  set held_nets {}
+  if {[llength $sram_paths] > 0} {
+    set held_nets [sram_path_nets]
+    hold_nets $held_nets 1
+    puts "Held [llength $held_nets] nets on the SRAM address paths for hold repair"
+  }
+  repair_timing -hold -hold_margin $hold_margin
+  if {[llength $held_nets] > 0} {
+    hold_nets $held_nets 0
+  }
+  detailed_placement
 }
-repair_timing -hold -hold_margin $hold_margin
-if {[llength $held_nets] > 0} {
-  hold_nets $held_nets 0
-}
-detailed_placement
 check_placement
 
 # supplies of the new cells

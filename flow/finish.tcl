@@ -2,8 +2,13 @@
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 # A level with clock edits on the routed database (the top's balance, or
-# revision B0's tile trim) finishes from their stage.
-load_stage [expr {[info exists balance_clock] || [info exists clock_trim_rounds] ? "clock_eco" : "routed"}]
+# revision B0's tile trim) finishes from their stage, unless the make names
+# another.
+if {[info exists ::env(FINISH_STAGE)]} {
+  load_stage $::env(FINISH_STAGE)
+} else {
+  load_stage [expr {[info exists balance_clock] || [info exists clock_trim_rounds] ? "clock_eco" : "routed"}]
+}
 
 # Fill every gap in the rows; the taps stay where the floorplan put them.
 filler_placement $fill_cells

@@ -20,14 +20,16 @@ puts [format "global route: setup WNS at SS %.1f ps, hold WNS at FF %.1f ps befo
 global_route -start_incremental
 limit_sram_paths
 repair_timing -setup
-set held_nets {}
-if {[llength $sram_paths] > 0} {
-  set held_nets [sram_path_nets]
-  hold_nets $held_nets 1
-}
-repair_timing -hold -hold_margin $hold_margin
-if {[llength $held_nets] > 0} {
-  hold_nets $held_nets 0
+if {![info exists grt_hold_repair] || $grt_hold_repair} {
+  set held_nets {}
+  if {[llength $sram_paths] > 0} {
+    set held_nets [sram_path_nets]
+    hold_nets $held_nets 1
+  }
+  repair_timing -hold -hold_margin $hold_margin
+  if {[llength $held_nets] > 0} {
+    hold_nets $held_nets 0
+  }
 }
 detailed_placement
 global_route -end_incremental -guide_file $build_dir/route.guide -congestion_report_file $build_dir/congestion.rpt

@@ -10,6 +10,12 @@ unit_image_title_b0 = cluster, revision B0, the top's own cells by unit
 unit_image_def_1g = build/1g/cluster/final.def
 unit_image_blocks_1g = build/1g/pe_tile/views/pe_tile.lef build/1g/reduction/views/reduction.lef
 unit_image_title_1g = cluster, 1.0 GHz grade, the top's own cells by unit
+unit_image_def_lp = build/lp/cluster/final.def
+unit_image_blocks_lp = build/lp/pe_tile/views/pe_tile.lef build/reduction/views/reduction.lef
+unit_image_title_lp = cluster, release 1.3, the top's own cells by unit
+unit_image_def_lp2 = build/lp2/cluster/final.def
+unit_image_blocks_lp2 = build/lp/pe_tile/views/pe_tile.lef build/reduction/views/reduction.lef
+unit_image_title_lp2 = cluster, release 1.4, the top's own cells by unit
 
 # Cell and SRAM abstracts as flow/platform.tcl names them
 unit_image_platform_lefs = $(shell printf 'source flow/platform.tcl\nputs [concat $$tech_lef $$cell_lefs $$sram_lefs]\n' | FLOW_HOME=$(FLOW_HOME) tclsh)
@@ -32,4 +38,5 @@ build/images/cluster_%_units.png: flow/unit_image.py FORCE
 doc/images/cluster_%_units.png: build/images/cluster_%_units.png
 	cp $< $@
 
-unit-images: doc/images/cluster_b0_units.png doc/images/cluster_1g_units.png
+unit-images: doc/images/cluster_b0_units.png doc/images/cluster_1g_units.png doc/images/cluster_lp_units.png \
+  doc/images/cluster_lp2_units.png

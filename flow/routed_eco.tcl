@@ -50,6 +50,9 @@ set scene_names {ss "func SS" ff "func FF" shift_ss "shift SS" shift_ff "shift F
 
 source $rc_script
 set_dont_use $dont_use_cells
+if {[info exists dont_use_exceptions]} {
+  unset_dont_use $dont_use_exceptions
+}
 routing_layers
 
 # Extract the level's wires and time every scene on them.
@@ -174,8 +177,10 @@ foreach name [limit_violators] {
 # hold slack at FF stays over twice the ECO's hold margin. Hold repair
 # ahead of the ECO padded them for the flow's larger hold margin. The ECO's
 # own margin is small, because its new wires are extracted only once the
-# route is done.
-set eco_hold_margin 5
+# route is done, unless the level's settings name another.
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin 5
+}
 if {[info exists eco_fast_hold_buffers] && $eco_fast_hold_buffers} {
   set tried {}
   set swapped 0
@@ -217,8 +222,12 @@ if {[worst_of -max] < $eco_repair_below} {
   repair_timing -setup {*}$setup_options {*}$repair_options
 }
 
-# repair hold, at FF in both modes
-if {[worst_of -min] < 0} {
+# Repair hold, at FF in both modes, where some path misses or where the
+# level's settings ask for the repair below a slack of their own.
+if {![info exists eco_hold_repair_below]} {
+  set eco_hold_repair_below 0
+}
+if {[worst_of -min] < $eco_hold_repair_below} {
   repair_timing -hold -hold_margin $eco_hold_margin {*}$repair_options
 }
 
@@ -227,7 +236,9 @@ if {[worst_of -min] < 0} {
 # its function, which the kit's names give ahead of the drive strength.
 proc cell_function {master} {
   regsub {x[0-9p].*$} $master {} function
-  # The kit's clock inverters are inverters of another layout.
+  # The kit's clock inverters are inverters of another layout, and its
+  # delay cells are buffers of another delay.
+  regsub {^HB[0-9]+$} $function BUF function
   return [string map {CKINVDC INV} $function]
 }
 set changed {}

@@ -12,6 +12,7 @@ B0_TOP_REDUCTION ?= build/reduction
 B0_TOP_DIR ?= $(B0_ROOT)/cluster
 B0_TOP_THREADS ?= 8
 B0_TOP_TIMEOUT ?= 3600
+B0_TOP_FLOW ?= flow
 
 b0_top_views = $(foreach file,pe_tile.lef pe_tile_ss.lib pe_tile_ff.lib,$(B0_TOP_TILE)/views/$(file)) \
   $(foreach file,reduction.lef reduction_ss.lib reduction_ff.lib,$(B0_TOP_REDUCTION)/views/$(file))
@@ -19,8 +20,8 @@ b0_top_layouts = $(foreach dir,$(B0_TOP_TILE) $(B0_TOP_REDUCTION),$(dir)/final.v
 b0_top_gds = $(B0_TOP_TILE)/final.gds $(B0_TOP_REDUCTION)/final.gds
 b0_top_setting = LEVEL=cluster BUILD_DIR=$(B0_TOP_DIR) PARTITION_DIRS="pe_tile $(B0_TOP_TILE) reduction $(B0_TOP_REDUCTION)"
 b0_top_command = $(b0_top_setting) timeout $(B0_TOP_TIMEOUT) $(call pnr_with_threads,$(B0_TOP_THREADS))
-b0_top_common = flow/common.tcl flow/platform.tcl flow/cluster.cfg.tcl
-b0_top_inputs = $(B0_TOP_BASE)/$(B0_TOP_STAGE).odb $(b0_top_views) flow/routed_eco.tcl $(b0_top_common) \
+b0_top_common = $(B0_TOP_FLOW)/common.tcl $(B0_TOP_FLOW)/platform.tcl $(B0_TOP_FLOW)/cluster.cfg.tcl
+b0_top_inputs = $(B0_TOP_BASE)/$(B0_TOP_STAGE).odb $(b0_top_views) $(B0_TOP_FLOW)/routed_eco.tcl $(b0_top_common) \
   constraints/cluster.func.sdc constraints/cluster.shift.sdc
 
 .PHONY: b0-top b0-top-inputs b0-top-eco
@@ -30,20 +31,23 @@ b0_top_inputs = $(B0_TOP_BASE)/$(B0_TOP_STAGE).odb $(b0_top_views) flow/routed_e
 # layouts are no prerequisites here, so that the ECO alone never starts the
 # partitions' stages; b0-top-inputs brings them up to date first.
 $(B0_TOP_DIR)/routed.odb: FORCE
-	$(call stamped,$@,$(b0_top_inputs),$(b0_top_setting) ECO_BASE=$(B0_TOP_BASE) ECO_STAGE=$(B0_TOP_STAGE) timeout $(B0_TOP_TIMEOUT) $(call pnr_with_threads,$(B0_TOP_THREADS)) flow/routed_eco.tcl,$(@D)/eco.log,$(PNR_VERSION))
+	$(call stamped,$@,$(b0_top_inputs),$(b0_top_setting) ECO_BASE=$(B0_TOP_BASE) ECO_STAGE=$(B0_TOP_STAGE) timeout $(B0_TOP_TIMEOUT) $(call pnr_with_threads,$(B0_TOP_THREADS)) $(B0_TOP_FLOW)/routed_eco.tcl,$(@D)/eco.log,$(PNR_VERSION))
 	@cat $(@D)/eco.rpt
 
 # Balance the top's clock against the B0 tiles' own registers.
 $(B0_TOP_DIR)/clock_eco.odb: $(B0_TOP_DIR)/routed.odb FORCE
-	$(call stamped,$@,$< flow/clock_eco.tcl flow/clock_edits.tcl flow/clock_boundary.tcl flow/boundary_paths.tcl $(b0_top_common) $(b0_top_views) $(b0_top_layouts),TIMING_SESSION="$(call pnr_with_threads,4)" $(b0_top_command) flow/clock_eco.tcl,$(@D)/clock_eco.log,$(PNR_VERSION))
+	$(call stamped,$@,$< $(B0_TOP_FLOW)/clock_eco.tcl $(B0_TOP_FLOW)/clock_edits.tcl $(B0_TOP_FLOW)/clock_boundary.tcl $(B0_TOP_FLOW)/boundary_paths.tcl $(b0_top_common) $(b0_top_views) $(b0_top_layouts),TIMING_SESSION="$(call pnr_with_threads,4)" $(b0_top_command) $(B0_TOP_FLOW)/clock_eco.tcl,$(@D)/clock_eco.log,$(PNR_VERSION))
 	@grep -h "^clock balance" $(@D)/clock_eco.log
 
-# Fill, and extract the final top.
-$(B0_TOP_DIR)/final.odb: $(B0_TOP_DIR)/clock_eco.odb FORCE
-	$(call stamped,$@,$< flow/finish.tcl $(b0_top_common),$(b0_top_command) flow/finish.tcl,$(@D)/finish.log,$(PNR_VERSION))
+# Fill, and extract the final top. A top whose base was balanced already
+# finishes from the ECO.
+B0_TOP_BALANCE ?= 1
+b0_top_finish_stage = $(if $(filter 1,$(B0_TOP_BALANCE)),clock_eco,routed)
+$(B0_TOP_DIR)/final.odb: $(B0_TOP_DIR)/$(b0_top_finish_stage).odb FORCE
+	$(call stamped,$@,$< $(B0_TOP_FLOW)/finish.tcl $(b0_top_common),$(if $(filter 1,$(B0_TOP_BALANCE)),,FINISH_STAGE=routed )$(b0_top_command) $(B0_TOP_FLOW)/finish.tcl,$(@D)/finish.log,$(PNR_VERSION))
 
 $(B0_TOP_DIR)/routed.rpt: $(B0_TOP_DIR)/final.odb FORCE
-	$(call stamped,$@,$< flow/report_routed.tcl $(b0_top_common) $(b0_top_views),$(b0_top_command) flow/report_routed.tcl,$(@D)/report_routed.log,$(PNR_VERSION))
+	$(call stamped,$@,$< $(B0_TOP_FLOW)/report_routed.tcl $(b0_top_common) $(b0_top_views),$(b0_top_command) $(B0_TOP_FLOW)/report_routed.tcl,$(@D)/report_routed.log,$(PNR_VERSION))
 	@cat $@
 
 $(B0_TOP_DIR)/final.def: $(B0_TOP_DIR)/final.odb
