@@ -57,6 +57,9 @@ include eco/1g/1g.mk
 # Release 1.3: revision B0 with its SRAMs clocked only when accessed
 include eco/lp/lp.mk
 
+# Release 1.4
+include eco/lp2/lp2.mk
+
 .PHONY: help synth equiv test lock bench-signoff early ci signoff release cases
 
 help:
