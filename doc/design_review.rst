@@ -9,7 +9,9 @@ marked "layout" is a report of the layout flow, not a simulation. Items B1 to
 B5 come from the same kind of reading of the specification's B0 section, with
 only the requirements and the specification, before the B0 RTL was final.
 Items L1 to L11 come from such a reading of the section on the SRAM clock
-gates of release 1.3, before its layout was signed off.
+gates of release 1.3, before its layout was signed off, and items T1 to T11
+from a reading of the section on release 1.4's top layout, before its
+sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -295,3 +297,84 @@ gates of release 1.3, before its layout was signed off.
      - The loss is bounded by 5 ps against B0's smallest macro hold slack of
        17.9 ps at FF, and the tile keeps 10 ps.
      - ``pe_tile_lp`` sign-off (hold at FF)
+   * - T1
+     - The top's netlist was called unchanged, though layout adds hold and
+       clock cells and restitches the chains, and the port budgets were not
+       tied to a clock, though the 1.0 GHz grade has its own.
+     - minor
+     - The section names the synthesized netlist and the 900 MHz budgets.
+     - ``cluster_lp2`` sign-off (rtl, frozen)
+   * - T2
+     - The 8 ps repair target was said to give 10 ps at sign-off, which a
+       1.2 ps offset measured on another layout does not support.
+     - serious
+     - The section gives the offset measured on both tops (1.2 ps under
+       sign-off on release 1.3's, 0.1 ps over on this one) and expects 8 to
+       10 ps.
+     - ``cluster_lp2`` sign-off (hold at FF)
+   * - T3
+     - The repair targets named FF alone, with no word on SS, the shift mode
+       or the setup slack that delay cells take.
+     - serious
+     - The routed repair times ``func`` and ``shift`` at SS and FF and keeps
+       every path's setup slack.
+     - ``cluster_lp2`` sign-off (slack, every mode and corner), own flat
+       timing check
+   * - T4
+     - Release 1.3's 22,547 own cells seemed to break the ceiling of 20,000.
+     - serious
+     - The ceilings are stated as counts of the synthesized netlists (11,176
+       for the top), which the size check counts, and the layout counts are
+       named as such.
+     - ``cluster_lp2`` sign-off (size)
+   * - T5
+     - The power and area goals were not derived, and it was not said
+       whether the sign-off enforces them or only aims at them.
+     - serious
+     - The two goals are the locked limits of ``cluster_lp2``, stated beside
+       release 1.3's figures, and the aims are stated as the project's own.
+     - ``cluster_lp2`` sign-off (goals)
+   * - T6
+     - An LVT tree feeding RVT partition trees scales differently between
+       SS and FF, and no arrival at the partitions' pins was given.
+     - serious
+     - The clock balance stage ties each partition to the top's registers at
+       SS and at FF, and the cross-level skew limit of 30 ps holds in every
+       class at both corners. The arrivals are in the integration notes.
+     - own cross-level skew check, R19
+   * - T7
+     - The tree is still the tool's build with another cell list, where the
+       requirements ask for a clock structure designed from the data flow.
+     - serious
+     - Not fixed. The balance stage and the scan order are the project's
+       own, and the trunk for the strip is named as not done and listed as a
+       weakness.
+     - none
+   * - T8
+     - It was not said how A0, B0, the grade and release 1.3 rebuild
+       unchanged when the top's flow changes.
+     - serious
+     - The release's settings go into a copy of the scripts that only its
+       top reads, and every new setting defaults to the old behavior.
+     - R19 (every released layout identical, DEF for DEF)
+   * - T9
+     - The chains' heads and clocks were unclear, and the ring chain might
+       have been taken to hop between clock domains.
+     - minor
+     - A table gives each chain's clock, head and output, and no register
+       moves between chains.
+     - own scan shift check
+   * - T10
+     - The leaf order left its corner, mode and derate, the bands and the
+       synchronizer pairs undefined.
+     - minor
+     - The order is the leaves' mean early arrival at FF with the
+       constraints' derates, bands are four rows, and a synchronizer pair
+       moves as one.
+     - own scan shift check, ``cluster_lp2`` sign-off (crossings)
+   * - T11
+     - Terms: "no credit for the shared clock path", "tree stage", "the
+       kit's delay cells".
+     - minor
+     - CRPR, clock tree synthesis and the library's RVT delay cells.
+     - none

@@ -518,6 +518,13 @@ delays are in the integration notes, section "Clocks and resets", and
 insertion of its registers at SS and FF (``build/LEVEL/clock_tree_ss.txt``,
 ``clock_tree_ff.txt``; ``make b0-clock-trees`` adds the B0 tile's).
 
+Release 1.4's top (``eco/lp2``) builds the same kind of tree from LVT
+buffers, which clocks its registers earlier than RVT cells in the same
+places, and the clock balance stage runs on it as above against release
+1.3's tiles. Its hold is repaired on global routes below -20 ps and on the
+routed top to 8 ps, not on the tree's estimates (specification, "Top layout
+(release 1.4)").
+
 The B0 tile builds its tree to A0's insertion (``eco/b0``). Its netlist led
 the tree builder's default clusters to eight or nine registers a leaf and
 to a sixth stage, with the root 30 um from the pin, which clocked its
@@ -544,6 +551,13 @@ no chain ends on a first stage and the first stage feeds nothing but its own
 second stage. At the top, the top's own flops close each chain behind the
 reduction partition, whose ``scan_out[i]`` and ``scan_ring_out`` head them.
 ``build/LEVEL/scan_chains.txt`` lists each chain in shift order.
+
+Release 1.4's top stitches its chains again once the tree is built
+(``eco/lp2/scan_order.tcl``). Each chain keeps its registers, head and
+output buffer, and its registers are taken leaf by leaf, from the leaf with
+the latest clock to the earliest, in bands across each leaf. A hop then
+shares its leaf, or goes from a later clock to an earlier one. The script
+writes the new order to ``scan_chains.txt`` in place of the first.
 
 Placement targets
 -----------------

@@ -57,7 +57,8 @@ accepted depth comes nearest to the planned 110,000 cells. The estimates in the
 table above are corrected to the synthesized sizes. The planned sizes assumed
 far more logic than the function needs, and no level is padded to reach them.
 The locked cell limits (40,000 a partition, 20,000 for the top's own cells)
-are ceilings and are met.
+are ceilings on the synthesized netlists, which the sign-off's size check
+counts, and are met. Layout adds repair, hold and clock tree cells on top.
 
 Number format
 -------------
@@ -608,6 +609,149 @@ and the release's netlist is proven equal to its own RTL. A check of the
 project's own counts, in every testbench run, each macro's clock pulses
 against its accesses, and fails a pulse without an access or an access
 without a pulse.
+
+
+Top layout (release 1.4)
+------------------------
+
+Release 1.4 is release 1.3's cluster with the top laid out again. The tiles
+are release 1.3's and the reduction partition is A0's, each as released. The
+top's RTL, its synthesized netlist, outline, pins, pin order and 900 MHz port
+budgets are those of revision B0 and release 1.3. Only the top's own cells
+and wires change, with its own scan chains, whose registers may be stitched
+in another order. The release has its own sign-off configuration
+(``cluster_lp2``). Its locked limits are release 1.3's, with two goals that
+the sign-off enforces: at most 78.3 mW for the cluster on the workload at SS
+(release 1.3: 78.58 mW) and at most 3,000 um2 of the top's own cell area
+(release 1.3: 3,153 um2). The earlier releases keep their own flows. Every
+setting of this release is appended to a copy of the layout scripts that
+only ``cluster_lp2``'s top reads, so A0, B0, the grade and release 1.3
+rebuild unchanged.
+
+Hold buffers and their causes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's top holds 5,999 hold buffers among its 22,547 cells after
+layout (11,176 in its synthesized netlist). Each hold buffer was traced to
+the worst hold path through it (run R18). Three causes account for nearly
+all of them:
+
+* Port inputs (3,292 buffers, 0.83 mW). An input's minimum budget of 0 counts
+  from a reference register at the mean clock arrival. Clock reconvergence
+  pessimism removal (CRPR) does not apply between the reference register and
+  the capturing register, so the 5% derate falls on the whole insertion delay
+  of both, 34.5 ps at FF on the median path. On the median path the
+  capturing register is also clocked 19 ps after the reference. The cost
+  grows with the insertion delay.
+* Scan stitches (2,301 buffers). The chains are stitched by location before
+  clock tree synthesis, so a hop from QN to SI often joins registers behind
+  two clock gates whose branches part near the root.
+* Estimates. Hold was repaired right after clock tree synthesis on placement
+  estimates with a 20 ps margin. After routing and the clock balance stage,
+  388 buffers on paths from the partitions to the top were no longer needed,
+  and the buffered port paths met hold at FF by 67 ps on the median path and
+  22 ps on the worst.
+
+Changes
+~~~~~~~
+
+Each change below removes one of those causes. The constraints are unchanged.
+No minimum delay, uncertainty or derate is eased, and no path is excepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cause it removes
+   * - No hold repair right after clock tree synthesis. On global routes, hold
+       is repaired only where it misses by more than 20 ps, up to -20 ps. On
+       the routed top, after extraction, every path is repaired to 8 ps of hold
+       slack, in ``func`` and ``shift`` at SS and FF, and the repair keeps
+       every path's setup slack.
+     - Buffers for misses that routing does not confirm. On release 1.3's top
+       the flow's routed timer read hold at FF 1.2 ps under sign-off, and on
+       this release's top 0.1 ps over it, so the 8 ps repair target gives
+       about 8 to 10 ps at sign-off.
+   * - After clock tree synthesis, each chain is stitched again over its own
+       registers, leaf by leaf, from the latest leaf to the earliest.
+     - Hops between registers on different branches. Most hops then share
+       their leaf, and a hop between leaves never goes from an earlier clock
+       to a later one.
+   * - The top's trees of ``clk`` and ``ring_clk`` are built from LVT buffers.
+     - Part of the insertion delay, and with it part of the derate that every
+       port input carries.
+   * - The standard-cell library's RVT delay cells (``HB1xp67`` to
+       ``HB4xp67``) may serve as hold buffers.
+     - Hold delay bought one ``BUFx2`` at a time, about 11 ps at FF each.
+
+The leaves are ordered by the mean early arrival at FF of their registers'
+clock pins, with the constraints' derates, on the estimates after clock tree
+synthesis. Within a leaf the registers run in bands of four rows (1.08 um),
+west to east and east to west in turn. A synchronizer's first stage stays
+just ahead of its second stage and is ordered with it, so no chain ends on
+a first stage. Restitching never moves a register between chains. The
+top's chains are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Head
+     - Output
+   * - 0 to 7
+     - ``clk``
+     - the reduction partition's ``scan_out[i]``
+     - ``scan_out[i]``
+   * - ring
+     - ``ring_clk``
+     - the reduction partition's ``scan_ring_out``
+     - ``scan_ring_out``
+
+Each chain's registers and their count, and the partitions' chains, are
+unchanged. The shift order of every chain is listed for the scan check as
+before.
+
+The top's tree is built by the tool from the west clock port over the top's
+registers, its clock gates and the partitions' clock pins, as in every
+earlier top. The partitions' own trees stay RVT. The clock balance stage then
+ties each partition's clock pin to the top's registers that it meets at SS
+and FF, so a difference in how LVT and RVT cells scale between the corners is
+taken up there. The cross-level skew limit of 30 ps (the skew S of the port
+budgets) holds in every class at SS and FF.
+
+Aims
+~~~~
+
+The aims below are the project's, set from the trace. Only the two goals
+above are enforced by the sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Aim for 1.4
+   * - Hold buffers in the top, delay cells included
+     - 5,999
+     - 2,000 at most
+   * - The top's own cells after layout
+     - 22,547
+     - under 17,000
+   * - Mean insertion of the top's registers at SS
+     - 628 ps
+     - under 500 ps
+   * - Setup at SS, sign-off
+     - +29.6 ps
+     - +28 ps or more
+   * - Hold at FF, sign-off
+     - +8.3 ps
+     - +10 ps or more
+
+A tree designed for the strip (a trunk from the west port along the north
+band, with a tap for each partition's clock pin and a delayed branch for
+each region of the top's registers) would cut the insertion further than
+LVT cells do. It is not part of this release.
 
 Reduction partition
 -------------------
