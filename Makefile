@@ -129,12 +129,15 @@ bench-signoff:
 SIGNOFF_JOBS ?= 8
 SIGNOFF_JOBS_reduction ?= 4
 SIGNOFF_PARALLEL ?= 2
+# A clean run of a release may add --release and --record, so that its
+# whole runs apply the release bars and renew runs/signoff.csv.
+SIGNOFF_RUN_FLAGS ?=
 SIGNOFF_CONFIGS := pe_tile reduction cluster pe_tile_b0 cluster_b0
 
 signoff-run-%:
 	@mkdir -p build/signoff
 	@echo "== sign-off of $*, log in build/signoff/$*.log"
-	@$(SIGNOFF) run signoff/$*.toml -j $(or $(SIGNOFF_JOBS_$*),$(SIGNOFF_JOBS)) --out build/signoff/$* > build/signoff/$*.log 2>&1; \
+	@$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_RUN_FLAGS) -j $(or $(SIGNOFF_JOBS_$*),$(SIGNOFF_JOBS)) --out build/signoff/$* > build/signoff/$*.log 2>&1; \
 	  echo $$? > build/signoff/$*.status; tail -n 1 build/signoff/$*.log
 
 signoff-run-cluster: signoff-run-pe_tile signoff-run-reduction

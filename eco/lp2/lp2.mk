@@ -86,7 +86,7 @@ lp2-signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory lp2-layouts || status=1; \
 	rm -f build/signoff/cluster_lp2.status; \
-	$(SIGNOFF) run signoff/cluster_lp2.toml -j $(SIGNOFF_JOBS) --out build/signoff/cluster_lp2 > build/signoff/cluster_lp2.log 2>&1; \
+	$(SIGNOFF) run signoff/cluster_lp2.toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/cluster_lp2 > build/signoff/cluster_lp2.log 2>&1; \
 	echo $$? > build/signoff/cluster_lp2.status; tail -n 1 build/signoff/cluster_lp2.log; \
 	test "$$(cat build/signoff/cluster_lp2.status)" = 0 || { echo "sign-off of cluster_lp2 did not pass"; status=1; }; \
 	$(MAKE) --no-print-directory lp2-checks || status=1; \
