@@ -129,8 +129,8 @@ bench-signoff:
 SIGNOFF_JOBS ?= 8
 SIGNOFF_JOBS_reduction ?= 4
 SIGNOFF_PARALLEL ?= 2
-# A clean run of a release may add --release and --record, so that its
-# whole runs apply the release bars and renew runs/signoff.csv.
+# A clean run of a release may add --record, so that its whole runs renew
+# runs/signoff.csv. A release run can't record.
 SIGNOFF_RUN_FLAGS ?=
 SIGNOFF_CONFIGS := pe_tile reduction cluster pe_tile_b0 cluster_b0
 

@@ -103,3 +103,37 @@ check-rejects: $(CHECK_DIR)/models/cells.v build/pe_tile/placed.def build/pe_til
 
 # CI shows every own check failing on its bad input
 CI_TARGETS += check-rejects
+
+# Better tests and proofs for the mutants that survive the bench. The test
+# runs on a patched copy of the testbench, since the signed-off one is
+# locked, and each mutant must pass the locked bench and fail the copy.
+.PHONY: mutant-tests mutant-tests-reject mutant-proofs
+mutant-tests:
+	bash checks/mutant_tests.sh
+
+# A mutant that changes only a comment must stop the check.
+mutant-tests-reject:
+	@if MUTANT_TEST_CASES=tests/cases/mutant_tests_reject MUTANT_TEST_DIR=build/mutant_tests_reject \
+	    bash checks/mutant_tests.sh > build/mutant_tests_reject.log 2>&1; then \
+	  echo "FAIL the check passed a mutant that the test cannot catch"; exit 1; \
+	fi
+	@grep -q "^FAIL comment_only_with_test" build/mutant_tests_reject.log \
+	  || { echo "FAIL the check ended without judging the comment-only mutant"; tail -n 20 build/mutant_tests_reject.log; exit 1; }
+	@echo "PASS the check refused the mutant that the test cannot catch"
+
+# Proofs of the mutants that no test at the ports can tell from the design,
+# each with the units that read the mutated one, and a case that must fail
+MUTANT_PROOFS := tile_psum_data tile_link_w_data tile_unload_halted_reset
+mutant-proofs:
+	@mkdir -p build/mutant_proofs
+	@status=0; \
+	for name in $(MUTANT_PROOFS); do \
+	  THREADS=$(CHECK_THREADS) bash tools/mutant_proof.sh $$name > build/mutant_proofs/$$name.log 2>&1 || status=1; \
+	  tail -n 1 build/mutant_proofs/$$name.log; \
+	done; \
+	if THREADS=$(CHECK_THREADS) bash tools/mutant_proof.sh tile_link_w_data_reject > build/mutant_proofs/reject.log 2>&1; then \
+	  echo "FAIL the proof passed the write-back without its boundary register"; status=1; \
+	else \
+	  echo "PASS the proof refused the write-back without its boundary register"; \
+	fi; \
+	exit $$status
