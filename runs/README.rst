@@ -407,3 +407,25 @@ fix. Timing is at SS (setup) and FF (hold) with the specification's derates.
      - 0
      - 0
      - 3,153.3
+   * - R18
+     - ``cluster_lp2``
+     - release 1.3's hold buffers traced by class; sixteen attempts at
+       release 1.4's top, judged after routing; the kept top with 1,938 hold
+       buffers against 5,999
+     - +38.0
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 2,774.2
+   * - R19
+     - ``cluster_lp2``
+     - clean run of releases 1.4, 1.3, 1.2 and 1.0; every layout of 1.0, 1.2
+       and 1.3 identical to R17's and 1.4's to R18's; the eleven whole runs
+       recorded, and 1.4's release run
+     - +38.0
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 2,774.2

@@ -2,19 +2,19 @@ name,figure,value
 cluster,bench_reduce_cycles,7
 cluster,bench_step_cycles,14
 cluster,bench_tile_issue_pct,86
-cluster,cell_area_um2,3152.71
+cluster,cell_area_um2,3153.13
 cluster,core_area_um2,47939.4
 cluster,die_area_um2,48546
 cluster,excepted_endpoints,148
 cluster,exceptions,14
-cluster,hold_slack_ns,0.016409
+cluster,hold_slack_ns,0.008274
 cluster,max_delays_ns,1.111
 cluster,period_ns,1.111
-cluster,power_mw,115.137
-cluster,setup_slack_ns,0.029963
+cluster,power_mw,115.141
+cluster,setup_slack_ns,0.028727
 cluster,synth_cells,11176
 cluster,timed_endpoints,20428
-cluster,wire_length_um,229318
+cluster,wire_length_um,229333
 cluster_1g,bench_reduce_cycles,7
 cluster_1g,bench_step_cycles,14
 cluster_1g,bench_tile_issue_pct,86
@@ -34,19 +34,19 @@ cluster_1g,wire_length_um,234666
 cluster_b0,bench_reduce_cycles,7
 cluster_b0,bench_step_cycles,14
 cluster_b0,bench_tile_issue_pct,86
-cluster_b0,cell_area_um2,3160.65
+cluster_b0,cell_area_um2,3154.56
 cluster_b0,core_area_um2,47939.4
 cluster_b0,die_area_um2,48546
 cluster_b0,excepted_endpoints,148
 cluster_b0,exceptions,14
-cluster_b0,hold_slack_ns,0.002774
+cluster_b0,hold_slack_ns,0.008274
 cluster_b0,max_delays_ns,1.111
 cluster_b0,period_ns,1.111
-cluster_b0,power_mw,115.978
-cluster_b0,setup_slack_ns,0.030529
+cluster_b0,power_mw,116.205
+cluster_b0,setup_slack_ns,0.028788
 cluster_b0,synth_cells,11176
 cluster_b0,timed_endpoints,20428
-cluster_b0,wire_length_um,229463
+cluster_b0,wire_length_um,229365
 cluster_lp,bench_reduce_cycles,7
 cluster_lp,bench_step_cycles,14
 cluster_lp,bench_tile_issue_pct,86
@@ -58,11 +58,27 @@ cluster_lp,exceptions,14
 cluster_lp,hold_slack_ns,0.008274
 cluster_lp,max_delays_ns,1.111
 cluster_lp,period_ns,1.111
-cluster_lp,power_mw,77.5533
+cluster_lp,power_mw,78.5844
 cluster_lp,setup_slack_ns,0.029639
 cluster_lp,synth_cells,11176
 cluster_lp,timed_endpoints,20428
 cluster_lp,wire_length_um,229335
+cluster_lp2,bench_reduce_cycles,7
+cluster_lp2,bench_step_cycles,14
+cluster_lp2,bench_tile_issue_pct,86
+cluster_lp2,cell_area_um2,2774.24
+cluster_lp2,core_area_um2,47939.4
+cluster_lp2,die_area_um2,48546
+cluster_lp2,excepted_endpoints,148
+cluster_lp2,exceptions,14
+cluster_lp2,hold_slack_ns,0.010669
+cluster_lp2,max_delays_ns,1.111
+cluster_lp2,period_ns,1.111
+cluster_lp2,power_mw,77.799
+cluster_lp2,setup_slack_ns,0.037966
+cluster_lp2,synth_cells,11176
+cluster_lp2,timed_endpoints,20428
+cluster_lp2,wire_length_um,242327
 pe_tile,bench_reduce_cycles,7
 pe_tile,bench_step_cycles,14
 pe_tile,bench_tile_issue_pct,86
@@ -98,19 +114,19 @@ pe_tile_1g,wire_length_um,143101
 pe_tile_b0,bench_reduce_cycles,7
 pe_tile_b0,bench_step_cycles,14
 pe_tile_b0,bench_tile_issue_pct,86
-pe_tile_b0,cell_area_um2,2606.12
+pe_tile_b0,cell_area_um2,2626.12
 pe_tile_b0,core_area_um2,7175.63
 pe_tile_b0,die_area_um2,7175.63
 pe_tile_b0,excepted_endpoints,920
 pe_tile_b0,exceptions,10
-pe_tile_b0,hold_slack_ns,0.015722
+pe_tile_b0,hold_slack_ns,0.010203
 pe_tile_b0,max_delays_ns,1.111
 pe_tile_b0,period_ns,1.111
-pe_tile_b0,power_mw,27.8144
-pe_tile_b0,setup_slack_ns,0.051215
+pe_tile_b0,power_mw,27.8722
+pe_tile_b0,setup_slack_ns,0.036487
 pe_tile_b0,synth_cells,13737
 pe_tile_b0,timed_endpoints,13946
-pe_tile_b0,wire_length_um,143030
+pe_tile_b0,wire_length_um,143040
 pe_tile_lp,bench_reduce_cycles,7
 pe_tile_lp,bench_step_cycles,14
 pe_tile_lp,bench_tile_issue_pct,86

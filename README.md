@@ -3,7 +3,8 @@
 Lepe-PEA is a four-tile FP32 solver cluster for a physics-simulation
 accelerator, built in ASAP7 for a 900 MHz core clock, and its final revision
 also in a 1.0 GHz grade and, as release 1.3, with its SRAMs clocked only in
-the cycles that access them. Each PE tile runs its own
+the cycles that access them, and as release 1.4 with that release's top laid
+out again. Each PE tile runs its own
 program from a 512-word control store and issues one fused multiply-add per
 cycle on 1,024 operands in four single-port banks. The tiles exchange words
 over credit-based neighbor links, a reduction partition sums their
@@ -26,9 +27,24 @@ and the north and south bands.
 | 1.1 | B0 at 1.0 GHz (the grade), each level a timing ECO on its B0 layout, with 1.0 rebuilt | `8885704` | R13 | `pe_tile_1g`, `reduction_1g`, `cluster_1g`, and the five of 1.0 | SIGNOFF PASS, each of the eight | SIGNOFF PASS, each of the three grade configurations |
 | 1.2 | the grade with its top laid out again, its west-port slices beside their pins, with 1.0 rebuilt | `ed14d68` | R15 | `pe_tile_1g`, `reduction_1g`, `cluster_1g`, and the five of 1.0 | SIGNOFF PASS, each of the eight | SIGNOFF PASS, each of the three grade configurations |
 | 1.3 | B0 at 900 MHz with each SRAM clocked only when accessed, with 1.0 and 1.2 rebuilt | `7cbc0ad` | R17 | `pe_tile_lp`, `cluster_lp`, and the eight of 1.2 | SIGNOFF PASS, each of the ten | SIGNOFF PASS, each of the two release 1.3 configurations |
+| 1.4 | release 1.3 with its top laid out again, its hold buffers and clock insertion cut at their cause, with 1.0, 1.2 and 1.3 rebuilt | `37ef390` | R19 | `cluster_lp2`, and the ten of 1.3 | SIGNOFF PASS, each of the eleven | SIGNOFF PASS, `cluster_lp2` |
 
 A release is named by its commit. No tag stands in this repository for
 any release.
+
+Release 1.4 lays release 1.3's top out again, with the same tiles,
+reduction partition, outline, pins, pin order, port budgets and top RTL
+(the plan's section "Top layout (release 1.4)", `eco/lp2/README.rst`). Every
+hold buffer of release 1.3's top was traced to its path first (run R18):
+3,292 of the 5,999 sat on port inputs, whose clock paths carry the whole
+5% derate without CRPR credit, 2,301 on scan stitches made before the
+clock tree, and the repair had been sized on placement estimates. The new
+top restitches its chains by clock leaf after the tree, builds its tree
+from LVT cells and repairs hold only on the routed top, after the clock
+balance, with the library's delay cells. It holds 1,938 hold buffers and
+18,198 own cells (5,999 and 22,547 in 1.3), 2,774 um2 of cells against the
+goal of 3,000, and the cluster draws 77.8 mW against the goal of 78.3 mW,
+with setup +38.0 ps and hold +10.7 ps at the top (runs R18, R19).
 
 Release 1.3 recovers power on revision B0. In B0 every SRAM takes every
 edge of the core clock, and its view charges each edge, so the six SRAMs'
@@ -52,30 +68,42 @@ placement region beside its pins (`doc/floorplan.rst`, "West region"; run
 R14), and it takes no useful skew. The grade's partitions are those of 1.1,
 DEF for DEF.
 
-In one clean run from a fresh clone of commit `7cbc0ad` with an empty
-build folder (run R17), release 1.3's two configurations, the three of the
-grade and the five of release 1.0 each gave SIGNOFF PASS in that run
-itself, and every own check of every revision passed. Every layout of
-releases 1.0 and 1.2 came out identical, DEF for DEF, to R15's, so both
-still rebuild as released. Then `signoff run --release` on `pe_tile_lp` and
-`cluster_lp` gave SIGNOFF PASS for each, in the same checkout. A first
-attempt at `bdb5351` failed `pe_tile_lp` alone, because no target of a clean
-run synthesized the release's tile (R17).
+In one clean run from a fresh clone of commit `37ef390` with an empty
+build folder (run R19), release 1.4's configuration, the two of release
+1.3, the three of the grade and the five of release 1.0 each gave SIGNOFF
+PASS in that run itself, and every own check of every revision passed.
+Every layout of releases 1.0, 1.2 and 1.3 came out identical, DEF for DEF,
+to R17's, and release 1.4's top to R18's. Each whole run recorded its
+figures, so every row of `runs/signoff.csv` is its released layout's from
+R19. Then `signoff run --release` on `cluster_lp2` gave SIGNOFF PASS in the
+same checkout, against those rows. A first attempt gave the whole runs
+`--release` with `--record`, which the sign-off command refuses (R19).
 
-| Configuration | Whole `signoff run`, R17, commit `7cbc0ad` | `signoff run --release` | Open |
+| Configuration | Whole `signoff run`, R19, commit `37ef390` | `signoff run --release` | Open |
 |---|---|---|---|
-| `pe_tile_lp` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, R17, 30 checks | none |
-| `cluster_lp` | **SIGNOFF PASS**, 31 checks | **SIGNOFF PASS**, R17, 31 checks | none |
-| `pe_tile_1g` | **SIGNOFF PASS**, 30 checks | R15: PASS | none |
-| `reduction_1g` | **SIGNOFF PASS**, 29 checks | R15: PASS | none |
-| `cluster_1g` | **SIGNOFF PASS**, 31 checks | R15: PASS | none |
-| `pe_tile` | **SIGNOFF PASS**, 29 checks | R11: PASS | none |
-| `reduction` | **SIGNOFF PASS**, 28 checks | R11: PASS | none |
-| `cluster` | **SIGNOFF PASS**, 30 checks | R11: PASS | none |
-| `pe_tile_b0` | **SIGNOFF PASS**, 30 checks | R11: PASS | none |
-| `cluster_b0` | **SIGNOFF PASS**, 31 checks | R11: PASS | none |
+| `cluster_lp2` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, R19, 31 checks | none |
+| `pe_tile_lp` | **SIGNOFF PASS**, 29 checks | R17: PASS | none |
+| `cluster_lp` | **SIGNOFF PASS**, 30 checks | R17: PASS | none |
+| `pe_tile_1g` | **SIGNOFF PASS**, 29 checks | R15: PASS | none |
+| `reduction_1g` | **SIGNOFF PASS**, 28 checks | R15: PASS | none |
+| `cluster_1g` | **SIGNOFF PASS**, 30 checks | R15: PASS | none |
+| `pe_tile` | **SIGNOFF PASS**, 28 checks | R11: PASS | none |
+| `reduction` | **SIGNOFF PASS**, 27 checks | R11: PASS | none |
+| `cluster` | **SIGNOFF PASS**, 29 checks | R11: PASS | none |
+| `pe_tile_b0` | **SIGNOFF PASS**, 29 checks | R11: PASS | none |
+| `cluster_b0` | **SIGNOFF PASS**, 30 checks | R11: PASS | none |
 
-Release 1.3's own checks (R17, `make lp-checks`) all pass: scan shift
+A whole run that records has no `record` check, so each passed one check
+fewer than in R17. Release 1.4's own checks (R19, `make lp2-checks`) all
+pass: scan shift through every chain with every SRAM clocked in every shift
+cycle, four-state reset, flat timing at SS and FF in both modes (the
+cluster's setup +19.4 ps, hold +10.7 ps), the cross-level skew in every
+class (largest -22.2 ps, link, at FF), the SLVT and pin targets and the
+macro clock check. `make lp2-handoff` writes its hand-off, whose pin order
+table equals release 1.0's byte for byte. `make mutant-tests` and
+`make mutant-proofs` pass (below, "Known weaknesses").
+
+Release 1.3's own checks (R17 and R19, `make lp-checks`) all pass: scan shift
 through every chain with every SRAM clocked in every shift cycle, four-state
 reset, flat timing at SS and FF in both modes (the cluster's setup +19.4 ps,
 hold +8.3 ps), the cross-level skew in every class (largest 28.4 ps, reset,
@@ -83,7 +111,7 @@ at SS), the SLVT and pin targets, the macro clock check on all twelve
 testbench runs, and the scan check's reject case. `make lp-handoff` writes
 its hand-off, whose pin order table equals release 1.0's byte for byte.
 
-The own checks on the grade pass in R17 as in R15: scan shift through
+The own checks on the grade pass in R19 as in R15 and R17: scan shift through
 every chain of every level, four-state reset, flat timing at SS and FF in
 both modes (the cluster's setup +11.6 ps and hold +9.0 ps), the cross-level
 skew in every class (largest 27.4 ps, link, at SS), the SLVT and the pin
@@ -238,6 +266,47 @@ from R15.
 | Mutants 85% (all) and 70% (control) | 4 of 30 survive at the tile, 2 of 30 at the top | the same counts | sign-off `mutants` |
 | Outline, pins and pin order | | identical to B0's at every level | sign-off `frozen`, `make lp-handoff` |
 
+### Release 1.4
+
+Release 1.4's figures are from commit `37ef390` and run R19, beside
+release 1.3's from R17. The hold trace (`make trace-top`) gives the
+insertion and the hold buffers by class.
+
+| Target | Release 1.3 | Release 1.4 | Source |
+|---|---|---|---|
+| Power on the CG workload at SS (goal 78.3 mW, locked) | 78.6 mW | 77.8 mW | sign-off `power` |
+| The top's own cell area (goal 3,000 um2, locked) | 3,153 um2 | 2,774 um2 | sign-off `placement` |
+| Core clock 900 MHz at SS, the top's setup (aim +28 ps) | +29.6 ps | +38.0 ps | sign-off `slack` |
+| Hold at FF, the top (aim +10 ps) | +8.3 ps | +10.7 ps | sign-off `slack` |
+| Hold buffers in the top (aim 2,000 at most) | 5,999 | 1,938 | hold trace |
+| The top's own cells (aim under 17,000) | 22,547 | 18,198, not met | hold trace |
+| Mean insertion of the top's registers at SS, FF (aim under 500 ps at SS) | 628, 330 ps | 522, 310 ps, not met | hold trace |
+| Cross-level skew at most 30 ps, link / chain / band / reset | SS 24.4 / -14.3 / 15.4 / 28.4; FF -12.0 / -16.6 / 18.4 / 18.5 ps | SS -21.9 / 19.1 / 20.5 / 19.3; FF -22.2 / 19.7 / 18.4 / -15.6 ps | flat timing with sign-off's parasitics |
+| SLVT at most 35% of cells, the top | 3.3% | 1.7% | own targets check |
+| Outline, pins and pin order | | identical to release 1.3's | sign-off `frozen`, `make lp2-handoff` |
+
+| The top's own cells by class (sign-off `power`, mW) | 1.3 cells | 1.3 mW | 1.4 cells | 1.4 mW |
+|---|---|---|---|---|
+| Hold buffers | 5,999 | 0.838 | 1,938 | 0.160 |
+| Repeaters (port nets, between partitions, partition to top, scan enable, reset, among top cells) | 3,417 | 0.327 | 3,243 | 0.327 |
+| Port buffers | 1,093 | 0.251 | 1,093 | 0.153 |
+| Clock tree buffers and clock gates | 812 | 1.126 | 698 | 1.108 |
+| Registers | 3,902 | 0.998 | 3,902 | 1.002 |
+| Logic and tie cells | 7,324 | 0.143 | 7,324 | 0.150 |
+| Own cells | 22,547 | 3.68 | 18,198 | 2.90 |
+
+The insertion aim is missed because the tree is still the tool's build over
+the strip, 15 to 16 cells deep at the top's registers; LVT cells took
+about 100 ps off it at SS, and a trunk designed for the strip was not
+built. The cell aim is missed by the hold target: repairing to 8 ps on the
+flow's timer, so that sign-off reads 10 ps or more, takes 1,262 hold
+buffers over the balance stage's own repair to 0 ps (16,936 cells).
+
+The layout picture of release 1.4's top shows its own cells by unit
+(`make unit-images`, layout of R19):
+
+![Release 1.4 top by unit](doc/images/cluster_lp2_units.png)
+
 ## Known weaknesses
 
 - The grade top's worst class is the DMA input slice's pin side, +11.6 ps
@@ -258,7 +327,19 @@ from R15.
 - The balance stage sizes a late leaf's parent only when the parent is a
   buffer, and takes SLVT clock gates only at the grade's top.
 - The top's hold at FF is thin: +8.3 ps on both 900 MHz revisions and
-  +9.0 ps on the grade (sign-off).
+  release 1.3, and +9.0 ps on the grade (sign-off). Release 1.4's top keeps
+  +10.7 ps.
+- Release 1.4's port inputs still carry 1,320 of its 1,938 hold buffers,
+  because their clock paths take the whole derate without CRPR credit on an
+  insertion of about 310 ps at FF. Its top's registers are clocked at a mean
+  of 522 ps at SS, over the 500 ps aimed at, and its top holds 18,198 own
+  cells, over the 17,000 aimed at. A trunk designed for the strip, with a
+  tap for each partition and a delayed branch for each region, is the
+  change that would cut both; it was not built.
+- In release 1.4's top, 115 of the 288 hold buffers on partition-to-top
+  paths and 125 of the 175 on port outputs are no longer needed at the
+  flow's 20 ps margin once routing is done (hold trace); the routed repair
+  adds but never removes.
 - The B0 tile's insertion at FF lies 3.4 ps (tree report) and 4.5 ps
   (sign-off) after A0's, within the 5 ps budget but close to it.
 - The balance stage and the B0 tile's trim time the layouts on the flow's
@@ -282,7 +363,8 @@ from R15.
 - The top's clock balance cannot run twice on one database: its trial
   buffer ahead of a partition's clock pin takes the name of a buffer that
   an earlier balance left there (run R16). Release 1.3's top therefore
-  starts from B0's routed top before its balance.
+  starts from B0's routed top before its balance, and release 1.4's top
+  runs it once, before its routed hold repair.
 - Release 1.3's reset-class skew at SS is 28.4 ps, 1.6 ps within the 30 ps
   target, against 20.9 ps on B0.
 - A0 reaches 85% issue only on two-row strips (above).
@@ -292,7 +374,20 @@ from R15.
   the program.
 - Mutants that the bench does not catch remain within the bars: 4 of 30 at
   the tile (1 of 20 control), 3 of 30 at the reduction partition (5 of 20
-  control), 2 of 30 at the top; each run lists its survivors.
+  control), 2 of 30 at the top; each run lists its survivors. Of the 15
+  distinct survivors, three (reduction 12 and 95, top 16) are caught by a
+  better test, a ring reset inside a core reset with commands written in
+  it, and three (tile 4, 15 and 92) are proved equal to the design with the
+  units that read them (`make mutant-tests`, `make mutant-proofs`, R19).
+  The better test runs on a patched copy of the testbench, because the
+  testbench is locked and the sign-off command refuses any open row for the
+  lock, so the sign-off's own mutants check still counts those three as
+  survivors. The proofs of reduction 24, 100 and 108 and top 0 ended
+  without an answer, and tile 11 and the snapshot mutants (tile 27, 29 on
+  B0, and reduction 19, 105, 107) have neither a test nor a proof: the
+  snapshot handshake's copies come out as fresh or fresher, which the
+  interface specification allows, and tile 11's entry is never read while
+  it is written as long as the sender keeps to its credits.
 - The tile's IR feed points leave out the M7 VSS strap that straddles each
   tile's west edge by 0.192 um (13 more via stacks a tile), so the tile's
   IR figure is slightly pessimistic.
@@ -313,7 +408,9 @@ are current, and every own check on its bad input, the pin order's
 included. For release 1.3 it adds the bench sign-off, synthesis,
 equivalence and early sign-off of its tile, early sign-off of its top, the
 macro clock check with its reject case, and a check that its designs and
-configurations are current. It took 12.5 minutes in a fresh clone of `f683a76`
+configurations are current. For release 1.4 it adds early sign-off of its
+top and a check that its configuration is current. It took 13.3 minutes in
+a fresh clone of `37ef390` with an empty HOME (R19's commit), 12.5 minutes in a fresh clone of `f683a76`
 with an empty HOME (R17's commit and its records), 11.5 minutes in R15 and
 22 minutes in R13.
 
@@ -339,6 +436,10 @@ with an empty HOME (R17's commit and its records), 11.5 minutes in R15 and
 | `make lp-signoff`, `lp-release`, `lp-checks` | after `make signoff`, release 1.3's two whole sign-off runs with its own checks, and its release sign-off |
 | `make lp-clock-check`, `lp-clock-reject`, `lp-clock-b0` | the macro clock check on release 1.3, its reject case, and B0's access counts |
 | `make lp-handoff`, `lp-clock-trees`, `lp-configs` | release 1.3's hand-off in `build/handoff/lp`, its tile's clock tree, and its designs and configurations written again from B0's |
+| `make lp2-route`, `lp2-top`, `lp2-layouts` | release 1.4's top: the flow from the shared top netlist with release 1.3's partitions to its clock balance, then the routed hold repair, fill, extraction and stream |
+| `make lp2-signoff`, `lp2-release`, `lp2-checks`, `lp2-handoff` | after `make signoff` and `make lp-signoff`, release 1.4's whole sign-off run with its own checks, its release sign-off, and its hand-off in `build/handoff/lp2` |
+| `make trace-top` | every hold buffer of a routed top traced to its path by class, with the tree's depth and insertion (release 1.3's by default; `eco/lp2/README.rst` for release 1.4's) |
+| `make mutant-tests`, `mutant-tests-reject`, `mutant-proofs` | the better test for three surviving mutants on a patched copy of the testbench, its reject case, and the proofs of three more |
 | `make test` | unit tests and the testbench |
 | `make cases` | writes every generated test case again from its generator |
 
@@ -366,4 +467,5 @@ OpenROAD with OpenSTA, Yosys, KLayout, ImageMagick for the pictures, Python
 | `model/README.rst` | reference model, assembler and CG workload generator |
 | `eco/b0/README.rst` | revision B0: patches, tile start, top ECO and sign-off |
 | `eco/1g/README.rst` | the 1.0 GHz grade: timing ECO of the partitions, the top laid out again, sign-off |
+| `eco/lp/README.rst`, `eco/lp2/README.rst` | releases 1.3 and 1.4: the SRAM clock gates, and the low-power top laid out again |
 | `runs/README.rst` | table of synthesis and layout runs, with a record of each |
