@@ -60,6 +60,12 @@ include eco/lp/lp.mk
 # Release 1.4
 include eco/lp2/lp2.mk
 
+# Release 1.5: spare cells in every level
+include eco/sp/sp.mk
+
+# Release 1.6: revision B1 of the reduction partition
+include eco/b1/b1.mk
+
 .PHONY: help synth equiv test lock bench-signoff early ci signoff release cases
 
 help:

@@ -33,6 +33,24 @@ def chain_lengths(path):
     return lengths
 
 
+# Count the flip-flops of one netlist, apart from the spares named by prefix.
+FLOP = re.compile(r"^\s*((?:SDF|DFF)\w*_ASAP7_75t_\w+)\s+(\S+)\s*\(")
+
+
+def flop_counts(path, spare_prefix):
+    flops = 0
+    spares = 0
+    for line in pathlib.Path(path).read_text().splitlines():
+        match = FLOP.match(line)
+        if match:
+            name = match.group(2).lstrip("\\")
+            if spare_prefix and name.startswith(spare_prefix):
+                spares += 1
+            else:
+                flops += 1
+    return flops, spares
+
+
 # Check that every SRAM macro took one rising clock edge for each shift cycle.
 def macro_clock_faults(level, output, expected_macros):
     faults = []
@@ -82,6 +100,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", default="4")
     parser.add_argument("--macros", type=int, help="SRAM macros of a level not in the table")
+    parser.add_argument("--spare-prefix", default="", help="instance prefix of spare flip-flops, which no chain holds")
     arguments = parser.parse_args()
 
     # SRAM macros expected at this level
@@ -102,6 +121,16 @@ def main():
     for name in arguments.netlist + arguments.models:
         if not pathlib.Path(name).is_file():
             fail(f"missing input {name}")
+
+    # Every flip-flop of each netlist must be in its chains, spares aside.
+    if len(arguments.netlist) != len(arguments.chains):
+        fail(f"{len(arguments.netlist)} netlists for {len(arguments.chains)} chain lists")
+    for netlist, entry in zip(arguments.netlist, arguments.chains):
+        chained = sum(chain_lengths(entry.rpartition(":")[0]).values())
+        flops, spares = flop_counts(netlist, arguments.spare_prefix)
+        print(f"Flip-flops of {netlist}: {flops} in chains of {chained}, {spares} spares")
+        if flops != chained:
+            fail(f"{netlist} holds {flops} flip-flops besides spares and its chains {chained}")
 
     # build the testbench
     work = pathlib.Path(arguments.work)

@@ -311,7 +311,7 @@ passed on unchanged.
      - R
      - 
      - bits 7:0 node kind (1 top, 2 tile, 3 reduction), bits 15:8 revision
-       (0xA0, and 0xB0 in the tiles of revision B0)
+       (table below)
    * - 0x01
      - ``STATUS``
      - R
@@ -335,6 +335,26 @@ passed on unchanged.
 
 Reads of an address that a node lacks return zero, and writes to it are
 ignored.
+
+.. list-table:: ``ID`` by revision
+   :header-rows: 1
+
+   * - Revision
+     - Top
+     - Tile
+     - Reduction partition
+   * - A0
+     - 0x0000A001
+     - 0x0000A002
+     - 0x0000A003
+   * - B0, and releases 1.1 to 1.5
+     - 0x0000A001
+     - 0x0000B002
+     - 0x0000A003
+   * - B1 (release 1.6)
+     - 0x0000A001
+     - 0x0000B002
+     - 0x0000A103
 
 A write to ``COMMAND`` flips a toggle that crosses to the core through a
 synchronizer, and the core acts once on each change. The core returns the last

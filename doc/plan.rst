@@ -753,6 +753,153 @@ band, with a tap for each partition's clock pin and a delayed branch for
 each region of the top's registers) would cut the insertion further than
 LVT cells do. It is not part of this release.
 
+Spare cells (release 1.5)
+-------------------------
+
+Release 1.5 is release 1.4's cluster with spare cells in every level, so that
+a late functional change can be made in metal alone. Each level is its
+released routed database before fill: release 1.3's tile (``pe_tile_sp``),
+the reduction partition (``reduction_sp``) and release 1.4's top
+(``cluster_sp``). The spares are placed into free sites of the routed level,
+and only their tie nets are routed. No released cell moves, so every clock
+tree, scan chain and wire of 1.3 and 1.4 stays as released, and the timing,
+skew, power and IR figures stay theirs except for the spares' own leakage.
+A level's spares could go in after global placement instead, but the clock
+tree and the hold repair would then be rebuilt, and 1.4's top figures would
+have to be reached again.
+
+Each cluster holds one fixed mix of 17 cells, small drive and RVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx1``
+     - 2
+     - an inverted signal, the select's complement of a 2:1 select
+   * - ``BUFx2``
+     - 1
+     - a copy of a net to a far load, or a delay on a short path
+   * - ``NAND2xp5``, ``NOR2xp33``
+     - 2 each
+     - a gating term or a qualified enable
+   * - ``AOI21xp5``, ``OAI21xp5``
+     - 1 each
+     - a condition added to an existing term, the most common small fix
+   * - ``AOI22xp5``, ``OAI22xp5``
+     - 1 each
+     - two terms joined, or a select with inverted output
+   * - ``XOR2xp5``, ``XNOR2xp5``
+     - 1 each
+     - an inverted condition under control, a parity or compare bit
+   * - ``AO22x1``
+     - 1
+     - a 2:1 select with an ``INVx1`` on the select (the library has no
+       multiplexer cell)
+   * - ``SDFHx1``
+     - 1
+     - a register, the design's own flip-flop. A reset is made in its D
+       logic with a spare ``NOR2`` or ``AOI21``, as the design's own
+       synchronous resets are
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the cluster's own ties. Every input of the cluster is tied low, and
+       the high tie is a spare constant
+
+The clusters lie on a regular grid over each level's standard-cell area.
+A grid point on an SRAM moves sideways into the nearest gap between SRAMs.
+The top's grid skips the row of partitions with its channels, so it covers
+the west region, the north and south bands and the east margin. One more
+cluster sits at the centroid of each unit where late changes are likeliest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid pitch x, y (um)
+     - Units with a cluster of their own
+     - Clusters
+     - Spare cells
+   * - ``pe_tile_sp``
+     - 21.1, 17.1
+     - sequencer, operand store (the operand address path)
+     - 22
+     - 374
+   * - ``reduction_sp``
+     - 15.66, 13.7
+     - divider (inside the control)
+     - 11
+     - 187
+   * - ``cluster_sp``
+     - 60.0, 45.0
+     - load and unload engine, west link
+     - 24
+     - 408
+
+The pitches keep every cell within about 30 um of a cluster. In the top,
+the channels between partitions hold no spares, so the repeaters and hold
+buffers in them lie up to 42 um from one.
+
+Every spare has its inputs tied, its output unconnected and dont_touch set,
+and its placement is fixed, so no later stage moves or resizes it. The spare
+flip-flops stay outside the scan chains, and their clock pins are tied low
+rather than hung on a leaf of the tree: they cost no clock power and no skew,
+and a change that uses one connects its clock to the nearest leaf. Every
+spare's instance name begins with ``spare_``, by which the scan shift check
+tells them from a flip-flop left out of a chain.
+
+Revision B1 (release 1.6)
+-------------------------
+
+Revision B1 changes the reduction partition's step-size divide, as a change
+in metal alone on release 1.5's reduction partition (``reduction_b1``). A
+divisor that reads as zero (a zero or a subnormal, of either sign) gives
++0.0 for every dividend that is not a NaN, and a NaN dividend still gives
+``0x7FC00000``. Other operands keep the rule of the reduction divide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dividend
+     - Divisor
+     - A0, B0
+     - B1
+   * - NaN
+     - zero or subnormal
+     - NaN
+     - NaN
+   * - zero or subnormal
+     - zero or subnormal
+     - NaN
+     - +0
+   * - infinity
+     - zero or subnormal
+     - infinity, sign of A xor B
+     - +0
+   * - normal
+     - zero or subnormal
+     - infinity, sign of A xor B
+     - +0
+
+Once a CG solve has converged exactly, r.r and p.Ap are both zero. Under A0's
+rule the step size is then a NaN, which the tiles carry into x on every
+further iteration. Under B1's rule the step size is zero, so a solver that
+runs a fixed count of iterations past convergence keeps its answer.
+
+The ring's ``ID`` register of the reduction partition reads revision ``0xA1``
+on B1. The tiles keep ``0xB0`` and the top ``0xA0``. Nothing else changes:
+ports, pins, port timing, the reduction's latency (at most 10 cycles) and the
+step size's (at most 20), and the tile's multiply-add unit and divide.
+
+B1's RTL is the release 1.3 copy of the sources with a patch of the
+reduction's divider, its package and its ring node. Its layout is release
+1.5's routed reduction partition with the new logic on spare cells, and no
+cell is added, removed, moved or resized. Release 1.6's top (``cluster_b1``)
+is release 1.5's top unchanged, with release 1.5's tiles and B1's reduction
+partition.
+
 Reduction partition
 -------------------
 

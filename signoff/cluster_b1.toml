@@ -1,0 +1,120 @@
+# Written by eco/sp/configs.py from signoff/cluster_lp2.toml: edit that file and run make sp-configs
+include = "signoff/cluster_lp2.limits.toml"
+design = "designs/cluster_b1.json"
+
+[files]
+synth = "build/cluster/synth.v"
+def = "build/b1/cluster/final.def"
+gds = "build/b1/cluster/final.gds"
+
+# Release 1.6 keeps release 1.5's top as it stands
+[frozen]
+start = "build/sp/cluster/final.def"
+keep = ["netlist", "base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "release 1.6's top is release 1.5's top unchanged, with revision B1 of the reduction partition in the same site with the same abstract, so its netlist, cells, places, fill, ports, pins, pin order and outline stay those of release 1.5"
+
+# Targets of revision B0, which the releases keep
+[[goal]]
+figure = "die_area_um2"
+max = 48547
+
+[[goal]]
+figure = "bench_tile_issue_pct"
+min = 85.0
+
+[[goal]]
+figure = "bench_max_reduce_cycles"
+max = 10
+
+[[goal]]
+figure = "bench_max_step_cycles"
+max = 20
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/cluster.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cluster.shift.sdc"]
+
+# Hardened partitions: release 1.5's tile and revision B1's reduction partition
+[[macro]]
+name = "pe_tile"
+lef = "build/sp/pe_tile/views/pe_tile.lef"
+gds = "build/sp/pe_tile/final.gds"
+lib = { slow = "build/sp/pe_tile/views/pe_tile_ss.lib", typical = "build/sp/pe_tile/views/pe_tile_tt.lib", fast = "build/sp/pe_tile/views/pe_tile_ff.lib" }
+report = "build/signoff/pe_tile_sp/report.json"
+
+[[macro]]
+name = "reduction"
+lef = "build/b1/reduction/views/reduction.lef"
+gds = "build/b1/reduction/final.gds"
+lib = { slow = "build/b1/reduction/views/reduction_ss.lib", typical = "build/b1/reduction/views/reduction_tt.lib", fast = "build/b1/reduction/views/reduction_ff.lib" }
+report = "build/signoff/reduction_b1/report.json"
+
+# SRAMs inside the tiles
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/b1/src/tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["build/b1/src/tb/models/fakeram7_256x32.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
+stage = "layout"
+reason = "the layout flow swaps the flops for scan flops and stitches the chains, whose RTL outputs are tied low"
+
+# Port budgets beside the locked ones
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["scan_ring_*"]
+modes = ["func"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized once by a two-stage synchronizer of its own clock"
+
+# Ring and core crossings of the top's ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ring_resetting_q*", "u_ring_node.snapshot_ack_q*"]
+reason = "ring reset flag and snapshot acknowledge, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.snapshot_request_q*"]
+gated_by = ["u_ring_node.u_ring_reset_sync.stage2_q*"]
+reason = "snapshot request, whose synchronizer the synchronized ring reset flag clears"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.snapshot_hold_q*"]
+reason = "snapshot words held while the acknowledge crosses"
+
+# Coverage
+[[coverage.exclude]]
+module = "load_node"
+text = ["(command_q == CMD_LOAD_OMEM) || (command_q == CMD_UNLOAD_OMEM)"]
+reason = "The engine sends data beats into the load wave only behind a LOAD_CMEM, LOAD_OMEM or UNLOAD_OMEM header, so a named data beat never meets another command."
