@@ -66,6 +66,12 @@ gates=""
 if [ "$(awk '$1 == "gates" { print $2 }' "$case_dir/case.txt")" = enables ]; then
   gates="clock_gates: as_enables"
 fi
+# Hold scan_en low where the top has it
+constants=""
+module_line=$(grep -m 1 "^module $top(" "$work/in/design.v" || true)
+if grep -qw scan_en <<< "$module_line"; then
+  constants="constants: {scan_en: 0}"
+fi
 rule=""
 resets="rst_n: 0"
 if [ "${#clocks[@]}" -gt 1 ]; then
@@ -87,22 +93,32 @@ coarse_cells: true
 clock: [${clock_list%, }]
 $rule
 $gates
-constants: {scan_en: 0}
+$constants
 budget_wall_s: ${PROOF_SECONDS:-900}
 threads: ${THREADS:-4}
 report_json: 'report.json'
 log_file: 'proof.log'
 EOF
 
-# Prove
+# Prove, with a hard stop a minute after the proof's own budget
 cd "$work"
-if eqcheck --config job.yaml > run.log 2>&1; then
+echo "mutant proof $name: proving, budget ${PROOF_SECONDS:-900} s, ${THREADS:-4} threads"
+start=$SECONDS
+status=0
+timeout $(( ${PROOF_SECONDS:-900} + 60 )) eqcheck --config job.yaml > run.log 2>&1 || status=$?
+elapsed=$(( SECONDS - start ))
+if [ "$status" -eq 0 ]; then
   cd - > /dev/null
   echo "$name" > "$out/proof.pass"
-  echo "mutant proof $name: EQUIVALENT"
-else
-  status=$?
-  tail -n 5 run.log
-  echo "mutant proof $name: FAILED with exit $status (0 is the only pass)"
-  exit 1
+  echo "mutant proof $name: EQUIVALENT after $elapsed s"
+  exit 0
 fi
+case $status in
+  1) verdict="NOT EQUIVALENT" ;;
+  2) verdict="UNDECIDED (no answer)" ;;
+  124) verdict="STOPPED at the time limit" ;;
+  *) verdict="NOT RUN (exit $status)" ;;
+esac
+tail -n 5 run.log
+echo "mutant proof $name: FAILED, $verdict after $elapsed s (0 is the only pass)"
+exit 1
