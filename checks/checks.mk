@@ -60,7 +60,8 @@ check-scan: $(foreach level,$(CHECK_LEVELS),check-scan-$(level))
 
 check-scan-%: $(CHECK_DIR)/models/cells.v $$(call hierarchy_netlists,$$*) FORCE
 	python3 checks/scan_shift.py --level $* --netlist $(call hierarchy_netlists,$*) \
-	  --chains $(call scan_chain_files,$*) --models $(SCAN_MODELS) --work $(CHECK_DIR)/$*/scan_shift --jobs $(CHECK_THREADS)
+	  --chains $(call scan_chain_files,$*) --models $(SCAN_MODELS) --work $(CHECK_DIR)/$*/scan_shift --jobs $(CHECK_THREADS) \
+	  $(if $(SCAN_SPARE_PREFIX),--spare-prefix $(SCAN_SPARE_PREFIX))
 
 # Four-state simulation of the cluster's RTL from reset
 FOUR_STATE_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv checks/models/clock_gate_cells.v
@@ -104,26 +105,27 @@ check-rejects: $(CHECK_DIR)/models/cells.v build/pe_tile/placed.def build/pe_til
 # CI shows every own check failing on its bad input
 CI_TARGETS += check-rejects
 
-# Better tests and proofs for the mutants that survive the bench. The test
-# runs on a patched copy of the testbench, since the signed-off one is
-# locked, and each mutant must pass the locked bench and fail the copy.
+# Mutants that once survived the bench must now fail it while the design
+# passes, and proofs for the mutants that no test can catch.
 .PHONY: mutant-tests mutant-tests-reject mutant-proofs
 mutant-tests:
 	bash checks/mutant_tests.sh
 
-# A mutant that changes only a comment must stop the check.
+# A mutant that changes only a comment passes the bench, so it must stop the check.
 mutant-tests-reject:
+	@mkdir -p build
 	@if MUTANT_TEST_CASES=tests/cases/mutant_tests_reject MUTANT_TEST_DIR=build/mutant_tests_reject \
 	    bash checks/mutant_tests.sh > build/mutant_tests_reject.log 2>&1; then \
-	  echo "FAIL the check passed a mutant that the test cannot catch"; exit 1; \
+	  echo "FAIL the check passed a mutant that the bench cannot catch"; exit 1; \
 	fi
-	@grep -q "^FAIL comment_only_with_test" build/mutant_tests_reject.log \
+	@grep -q "^FAIL comment_only: the bench's result is pass, not fail" build/mutant_tests_reject.log \
 	  || { echo "FAIL the check ended without judging the comment-only mutant"; tail -n 20 build/mutant_tests_reject.log; exit 1; }
-	@echo "PASS the check refused the mutant that the test cannot catch"
+	@echo "PASS the check refused the mutant that the bench cannot catch"
 
 # Proofs of the mutants that no test at the ports can tell from the design,
-# each with the units that read the mutated one, and a case that must fail
-MUTANT_PROOFS := tile_psum_data tile_link_w_data tile_unload_halted_reset
+# each with the units that read the mutated one. A case that must fail
+# passes only where the proof found a difference, not on an undecided run.
+MUTANT_PROOFS := tile_psum_data tile_link_w_data tile_unload_halted_reset reduction_tag_every_cycle_control
 mutant-proofs:
 	@mkdir -p build/mutant_proofs
 	@status=0; \
@@ -131,9 +133,16 @@ mutant-proofs:
 	  THREADS=$(CHECK_THREADS) bash tools/mutant_proof.sh $$name > build/mutant_proofs/$$name.log 2>&1 || status=1; \
 	  tail -n 1 build/mutant_proofs/$$name.log; \
 	done; \
-	if THREADS=$(CHECK_THREADS) bash tools/mutant_proof.sh tile_link_w_data_reject > build/mutant_proofs/reject.log 2>&1; then \
-	  echo "FAIL the proof passed the write-back without its boundary register"; status=1; \
-	else \
+	THREADS=$(CHECK_THREADS) bash tools/mutant_proof.sh tile_link_w_data_reject > build/mutant_proofs/reject.log 2>&1; \
+	if grep -q "FAILED, NOT EQUIVALENT" build/mutant_proofs/reject.log; then \
 	  echo "PASS the proof refused the write-back without its boundary register"; \
+	else \
+	  echo "FAIL the proof found no difference in the write-back without its boundary register"; status=1; \
+	fi; \
+	THREADS=$(CHECK_THREADS) bash tools/mutant_proof.sh reduction_tag_every_cycle_reject > build/mutant_proofs/reject_tag.log 2>&1; \
+	if grep -q "FAILED, NOT EQUIVALENT" build/mutant_proofs/reject_tag.log; then \
+	  echo "PASS the proof refused the tag register behind a slice that takes a second sum"; \
+	else \
+	  echo "FAIL the proof found no difference in the tag register behind a slice that takes a second sum"; status=1; \
 	fi; \
 	exit $$status

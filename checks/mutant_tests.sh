@@ -1,41 +1,33 @@
 #!/usr/bin/env bash
-# Better tests for surviving mutants
+# Mutants that the testbench must catch
 set -u
 cd "$(dirname "$0")/.."
 
-# The test stands in a patch on a copy of the testbench, because the
-# signed-off testbench is locked. Each mutant must pass the locked bench's
-# run and fail the same run with the test added, and the design must pass
-# both.
+# Each mutant once survived the bench, which now has a test for it. The
+# design must pass the whole bench, and each mutant must fail it.
 cases=${MUTANT_TEST_CASES:-tests/cases/mutant_tests}
 work=${MUTANT_TEST_DIR:-build/mutant_tests}
-run="+test=reset_ring +seed=1"
 rm -rf "$work"
 mkdir -p "$work"
 
-# Copy the sources, with or without the test and a mutant.
+# Copy the sources, with a mutant applied if one is named.
 make_copy() {
-  local copy=$1 with_test=$2 mutant=$3
+  local copy=$1 mutant=$2
   mkdir -p "$copy/tests"
   cp -r rtl tb "$copy/"
   cp -r tests/cases "$copy/tests/"
-  echo "$run" > "$copy/tb/runs.txt"
-  if [ "$with_test" = 1 ] && ! patch -p1 -s -d "$copy" < "$cases/ring_reset_in_core_reset.patch"; then
-    echo "FAIL the test's patch does not apply to tb/"
-    return 1
-  fi
   if [ -n "$mutant" ] && ! patch -p1 -s -d "$copy" < "$cases/$mutant.patch"; then
     echo "FAIL mutant $mutant does not apply to rtl/"
     return 1
   fi
 }
 
-# Run the one bench run of a copy, and give its result as pass or fail.
+# Run the bench on a copy, and give its result as pass, fail or error.
 bench_result() {
   local copy=$1
   if BENCH_BUILD="$(realpath "$copy")/bench" bash "$copy/tb/run_bench.sh" > "$copy/bench.log" 2>&1; then
     echo pass
-  elif grep -q "^bench: test=reset_ring,seed=1 *FAIL" "$copy/bench.log" && ! grep -q "build failed" "$copy/bench.log"; then
+  elif grep -q "^[0-9]* passed, [1-9][0-9]* failed" "$copy/bench.log" && ! grep -q "build failed" "$copy/bench.log"; then
     echo fail
   else
     echo error
@@ -44,27 +36,32 @@ bench_result() {
 
 status=0
 check() {
-  local name=$1 mutant=$2 with_test=$3 want=$4
+  local name=$1 mutant=$2 want=$3
   local copy=$work/$name
-  make_copy "$copy" "$with_test" "$mutant" || { status=1; return; }
+  echo "mutant tests: $name, building and running the bench"
+  make_copy "$copy" "$mutant" || { status=1; return; }
   local got
   got=$(bench_result "$copy")
   if [ "$got" = "$want" ]; then
-    echo "PASS $name: the run's result is $got, as it must be"
+    echo "PASS $name: the bench's result is $got, as it must be"
   else
-    echo "FAIL $name: the run's result is $got, not $want (log in $copy/bench.log)"
+    echo "FAIL $name: the bench's result is $got, not $want (log in $copy/bench.log)"
     status=1
   fi
+  grep -E "^bench: .* FAIL" "$copy/bench.log" | sed 's/^/    /'
 }
 
-echo "mutant tests: $run, in $work"
-check design_locked_bench "" 0 pass
-check design_with_test "" 1 pass
-for file in "$cases"/*.patch; do
-  mutant=$(basename "$file" .patch)
-  [ "$mutant" = ring_reset_in_core_reset ] && continue
-  check "${mutant}_locked_bench" "$mutant" 0 pass
-  check "${mutant}_with_test" "$mutant" 1 fail
+mutants=("$cases"/*.patch)
+if [ ! -e "${mutants[0]}" ]; then
+  echo "FAIL no mutant in $cases"
+  echo "MUTANT TESTS FAIL"
+  exit 1
+fi
+
+echo "mutant tests: ${#mutants[@]} mutants from $cases, in $work"
+check design "" pass
+for file in "${mutants[@]}"; do
+  check "$(basename "$file" .patch)" "$(basename "$file" .patch)" fail
 done
 
 if [ "$status" = 0 ]; then

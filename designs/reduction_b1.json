@@ -41,49 +41,31 @@
   "bench": {
     "top": "cluster_tb",
     "files": [
-      "build/b1/src/rtl/boundary_link.sv",
-      "build/b1/src/rtl/cluster.sv",
-      "build/b1/src/rtl/dma_engine.sv",
-      "build/b1/src/rtl/fp_recip_seed.sv",
-      "build/b1/src/rtl/fp_unit.sv",
-      "build/b1/src/rtl/link_credit.sv",
-      "build/b1/src/rtl/load_node.sv",
-      "build/b1/src/rtl/operand_store.sv",
-      "build/b1/src/rtl/pe_tile.sv",
-      "build/b1/src/rtl/perf_counters.sv",
-      "build/b1/src/rtl/receive_fifo.sv",
-      "build/b1/src/rtl/reset_pipeline.sv",
-      "build/b1/src/rtl/skid_slice.sv",
-      "build/b1/src/rtl/sram_256x32.sv",
-      "build/b1/src/rtl/sram_256x64.sv",
-      "build/b1/src/rtl/tile_issue.sv",
-      "build/b1/src/rtl/tile_sequencer.sv",
-      "build/b1/src/rtl/tile_writeback.sv",
-      "build/b1/src/rtl/unload_fifo.sv",
-      "build/b1/src/rtl/unload_node.sv",
       "build/b1/src/tb/cluster_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/b1/src/tb"
     ],
-    "instance": "dut.u_reduction",
     "plusargs": [
       "+test=workload",
-      "+test=dma +seed=1",
+      "+test=dma +seed=1 +seeds=2",
       "+test=fpvec",
-      "+test=links +seed=1",
+      "+test=links +seed=1 +seeds=2",
       "+test=reduction +seed=1",
+      "+test=step_divide +seed=1",
+      "+test=cg_converged +seed=1",
       "+test=ring +seed=1",
       "+test=hazards",
       "+test=reset_core +seed=1",
       "+test=reset_ring +seed=1",
-      "+test=dma +seed=2",
-      "+test=links +seed=2",
-      "+test=cg_stress +seed=3"
+      "+test=cg_stress +seed=3",
+      "+test=b0_loops +seed=1 +seeds=2",
+      "+test=b0_cg"
     ],
     "data": [
       "build/b1/src/tests/cases"
-    ]
+    ],
+    "instance": "dut.u_reduction"
   },
   "spec": "doc/plan.rst",
   "model": "model/cluster.py",

@@ -41,13 +41,22 @@ def edge_name(index, link):
     return link if link in ("w", "e") else "%s%d" % (link, index)
 
 
-def node_id(hop, revision="A0"):
-    """The ring's ID register of the node at hop. B0 changes only the tiles, so only they read 0xB0."""
+# The reduction partition's own revisions, which set its divide rule and ID
+REDUCTION_REVISIONS = ("A0", "B1")
+REDUCTION_REVISION_IDS = {"A0": 0xA0, "B1": 0xA1}
+
+
+def node_id(hop, revision="A0", reduction_revision="A0"):
+    """The ring's ID register of the node at hop.
+
+    B0 changes only the tiles, so only they read 0xB0, and B1 only the
+    reduction partition, which then reads 0xA1.
+    """
     if hop == 0:
         return (asm.REVISION_IDS["A0"] << 8) | asm.PKG["NODE_TOP"]
     if hop <= NUM_TILES:
         return (asm.REVISION_IDS[revision] << 8) | asm.PKG["NODE_TILE"]
-    return (asm.REVISION_IDS["A0"] << 8) | asm.PKG["NODE_REDUCTION"]
+    return (REDUCTION_REVISION_IDS[reduction_revision] << 8) | asm.PKG["NODE_REDUCTION"]
 
 
 class Tile:
@@ -92,10 +101,13 @@ class Cluster:
     """Four tiles, their links, the reduction partition and a one-cluster network."""
 
     def __init__(self, programs, images, depth=asm.LINK_FIFO_DEPTH, edge_inputs=None, record_trace=False,
-                 revision="A0"):
+                 revision="A0", reduction_revision="A0", network=None):
         if revision not in asm.REVISIONS:
             raise ValueError("unknown revision %r" % revision)
+        if reduction_revision not in REDUCTION_REVISIONS:
+            raise ValueError("unknown reduction revision %r" % reduction_revision)
         self.revision = revision
+        self.divide_rule = reduction_revision
         self.depth = depth
         self.tiles = [Tile(index, programs[index], images[index], depth) for index in range(NUM_TILES)]
         self.psum = [deque() for _ in range(NUM_TILES)]
@@ -104,6 +116,12 @@ class Cluster:
         self.bcast = []
         self.pending_bcast = deque()
         self.returned = deque()
+
+        # A network given as words ((tag << 32) | value) returns them in order
+        # in place of the cluster's own sums.
+        self.network = network
+        if network is not None:
+            self.returned.extend((word >> 32, word & 0xFFFFFFFF) for word in network)
         self.edge_out = {}
         self.edge_in = {}
         self.record_trace = record_trace
@@ -150,7 +168,8 @@ class Cluster:
             total = fp32.add(fp32.add(values[0], values[1]), fp32.add(values[2], values[3]))
             tag = partials[0] >> 32
             self.net.append((tag << 32) | total)
-            self.returned.append((tag, total))
+            if self.network is None:
+                self.returned.append((tag, total))
             moved = True
         while not self.pending_bcast and self.returned:
             tag, value = self.returned.popleft()
@@ -160,10 +179,10 @@ class Cluster:
                 self.numerator = value
                 self.pending_bcast.append(value)
             elif tag == TAG_ALPHA:
-                self.pending_bcast.append(fp32.divide(self.numerator, value))
+                self.pending_bcast.append(fp32.divide(self.numerator, value, self.divide_rule))
             else:
                 self.pending_bcast.append(value)
-                self.pending_bcast.append(fp32.divide(value, self.numerator))
+                self.pending_bcast.append(fp32.divide(value, self.numerator, self.divide_rule))
                 self.numerator = value
             moved = True
         while self.pending_bcast and all(len(tile.bcast) < BCAST_FIFO_DEPTH for tile in self.tiles):
@@ -407,6 +426,8 @@ def main(argv=None):
     parser.add_argument("--depth", type=int, default=asm.LINK_FIFO_DEPTH, help="link FIFO depth")
     parser.add_argument("--revision", choices=asm.REVISIONS, default="A0",
                         help="stepping to assemble for and run (default A0)")
+    parser.add_argument("--reduction-revision", choices=REDUCTION_REVISIONS, default="A0",
+                        help="the reduction partition's revision, which sets its divide rule (default A0)")
     args = parser.parse_args(argv)
 
     try:
@@ -421,7 +442,8 @@ def main(argv=None):
         return 1
 
     print("running %s" % args.folder)
-    model = Cluster(programs, images, args.depth, edge_inputs, revision=args.revision)
+    model = Cluster(programs, images, args.depth, edge_inputs, revision=args.revision,
+                    reduction_revision=args.reduction_revision)
     try:
         model.run()
     except Deadlock as error:

@@ -196,8 +196,20 @@ def tile_divide(a, b):
     return round_rational(sign, mq, 1, eq + exponent)
 
 
-def divide(a, b):
-    """Correctly rounded divide of the reduction partition."""
+# Step-size divide rules of the reduction partition by revision
+DIVIDE_RULES = ("A0", "B1")
+
+
+def divide(a, b, rule="A0"):
+    """Correctly rounded divide of the reduction partition.
+
+    Under rule B1 a divisor that reads as zero gives +0 for every numerator
+    but a NaN.
+    """
+    if rule not in DIVIDE_RULES:
+        raise ValueError("unknown divide rule %r" % rule)
+    if rule == "B1" and is_zero(b) and not is_nan(a):
+        return POS_ZERO
     special = divide_special(a, b)
     if special is not None:
         return special

@@ -66,8 +66,10 @@
     return (tile + case_rotation) % TILES;
   endfunction
 
-  task automatic load_tile_files(string folder, bit with_expect);
+  task automatic load_tile_files(string folder, bit with_expect, string results = "");
     int count;
+    if (results == "")
+      results = folder;
     for (int tile = 0; tile < tile_count; tile++) begin
       read_words($sformatf("%s/tile%0d.cmem.hex", folder, case_tile(tile)), CMEM_WORDS, count);
       for (int k = 0; k < CMEM_WORDS; k++)
@@ -76,35 +78,52 @@
       for (int k = 0; k < OMEM_WORDS; k++)
         omem_image[tile][k] = file_words[k][31:0];
       if (with_expect) begin
-        read_words($sformatf("%s/tile%0d.expect.hex", folder, case_tile(tile)), OMEM_WORDS, count);
+        read_words($sformatf("%s/tile%0d.expect.hex", results, case_tile(tile)), OMEM_WORDS, count);
         for (int k = 0; k < OMEM_WORDS; k++)
           expect_image[tile][k] = file_words[k][31:0];
-        read_words($sformatf("%s/tile%0d.mask.hex", folder, case_tile(tile)), OMEM_WORDS, count);
+        read_words($sformatf("%s/tile%0d.mask.hex", results, case_tile(tile)), OMEM_WORDS, count);
         for (int k = 0; k < OMEM_WORDS; k++)
           mask_image[tile][k] = file_words[k][0];
       end
     end
   endtask
 
+  // Divide rule of the reduction partition that the bench expects
+  //
+  // A case whose results follow the rule keeps the results under the B1
+  // rule in its b1 folder, beside the inputs that both rules share.
+  localparam bit B1_DIVIDE_RULE = 1'b0;
+
+  function automatic string rule_results(string folder);
+    return B1_DIVIDE_RULE ? {folder, "/b1"} : folder;
+  endfunction
+
   // Read a folder written by the case generators, with its counts in case.hex
-  task automatic load_case(string folder);
+  //
+  // The expected results come from the results folder if one is given.
+  task automatic load_case(string folder, string results = "");
     int count;
     string other;
-    if ($value$plusargs("case=%s", other))
+    if ($value$plusargs("case=%s", other)) begin
       folder = other;
-    set_stage($sformatf("reading %s", folder));
-    read_words({folder, "/case.hex"}, -1, count);
+      results = "";
+    end
+    if (results == "")
+      results = folder;
+    set_stage(results == folder ? $sformatf("reading %s", folder)
+                                : $sformatf("reading %s with the results in %s", folder, results));
+    read_words({results, "/case.hex"}, -1, count);
     if (count < INFO_EXTRA)
-      fail($sformatf("%s/case.hex holds %0d entries, expected at least %0d", folder, count, INFO_EXTRA));
+      fail($sformatf("%s/case.hex holds %0d entries, expected at least %0d", results, count, INFO_EXTRA));
     for (int k = 0; k < 64; k++)
       case_info[k] = k < count ? longint'(file_words[k][63:0]) : 0;
-    load_tile_files(folder, 1'b1);
+    load_tile_files(folder, 1'b1, results);
 
-    read_words({folder, "/net.hex"}, int'(case_info[INFO_NET]), count);
+    read_words({results, "/net.hex"}, int'(case_info[INFO_NET]), count);
     net_expect.delete();
     for (int k = 0; k < count; k++)
       net_expect.push_back(file_words[k][33:0]);
-    read_words({folder, "/bcast.hex"}, int'(case_info[INFO_BCAST]), count);
+    read_words({results, "/bcast.hex"}, int'(case_info[INFO_BCAST]), count);
     bcast_expect.delete();
     for (int k = 0; k < count; k++)
       bcast_expect.push_back(file_words[k][31:0]);
@@ -120,7 +139,7 @@
         edge_in_count[link] = count < LINK_RECORD ? count : LINK_RECORD;
       end
       if (case_info[INFO_EDGE_OUT + link] > 0) begin
-        read_words($sformatf("%s/edge_out_%s.hex", folder, link_name[link]),
+        read_words($sformatf("%s/edge_out_%s.hex", results, link_name[link]),
                    int'(case_info[INFO_EDGE_OUT + link]), count);
         for (int k = 0; k < count && k < LINK_RECORD; k++)
           edge_out_expect[link][k] = file_words[k][33:0];

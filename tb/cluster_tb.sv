@@ -250,7 +250,7 @@ module cluster_tb;
     $display("bench: run %s, seed %0d, LINK_FIFO_DEPTH %0d, clk half period %0.4f ns",
              test_name, seed, DEPTH, clk_half_ns);
     if (!(test_name inside {"workload", "cg_stress", "dma", "fpvec", "hazards", "links", "reduction", "ring",
-                            "reset_core", "reset_ring"})) begin
+                            "reset_core", "reset_ring", "step_divide", "cg_converged"})) begin
       fail($sformatf("unknown run %s", test_name));
       finish_bench();
     end
@@ -310,6 +310,22 @@ module cluster_tb;
     wait (bench_ready);
     if (test_name == "reduction") begin
       run_reduction();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "step_divide") begin
+      run_step_divide();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "cg_converged") begin
+      run_cg_converged();
       finish_bench();
     end
   end

@@ -405,4 +405,57 @@
     ring_wait_idle(HOP_TILE0 + 2, 8);
     wait_ring_cycles(SNAPSHOT_WAIT);
     ring_expect(HOP_TILE0 + 2, REG_SNAPSHOT1, 32'h0, "tile 2 counter after a command following the ring reset");
+
+    run_ring_reset_in_core_reset();
+  endtask
+
+  // Ring reset inside a core reset
+  //
+  // The ring reset ends while the core is still in reset, and every node then
+  // takes a COMMAND write. Each write must stay busy until the core reset
+  // ends and be taken once after it, so the reduction's clear must not come
+  // again after a later returned N.
+  localparam logic [31:0] KEPT_NUMERATOR = 32'h4049_0FDB;
+
+  task automatic run_ring_reset_in_core_reset();
+    int accepted;
+
+    set_stage("ring reset inside a core reset");
+    core_reset_assert();
+    wait_cycles(20);
+    ring_reset_assert();
+    wait_ring_cycles(10);
+    ring_reset_release();
+    while (!ring_settled)
+      @(posedge ring_clk);
+    wait_ring_cycles(2);
+
+    // write every COMMAND while the core is still in reset
+    set_stage("commands written in the core reset after the ring reset");
+    for (int hop = HOP_TILE0; hop <= HOP_REDUCTION; hop++)
+      ring_write(hop, REG_COMMAND, 32'h1);
+    for (int hop = HOP_TILE0; hop <= HOP_REDUCTION; hop++)
+      ring_expect(hop, REG_STATUS, 32'h1, "STATUS of a command written in the core reset after a ring reset");
+    if (!core_in_reset)
+      fail("the core left its reset before the commands were checked");
+
+    // release the core and let every node take its command
+    core_reset_release();
+    while (!core_settled)
+      @(posedge clk);
+    for (int hop = HOP_TILE0; hop <= HOP_REDUCTION; hop++) begin
+      ring_wait_idle(hop, 8);
+      ring_expect(hop, REG_COMMAND, 32'h1, "COMMAND written in the core reset after a ring reset");
+    end
+
+    // keep N after the clear and check that no second clear follows
+    set_stage("numerator kept after the command was taken");
+    accepted = net_return_accept_edge.size();
+    net_return(TAG_KEEP, KEPT_NUMERATOR, 1);
+    while (net_return_accept_edge.size() == accepted)
+      @(posedge clk);
+    for (int k = 0; k < 3; k++) begin
+      wait_ring_cycles(SNAPSHOT_WAIT);
+      ring_expect(HOP_REDUCTION, REG_SNAPSHOT1, KEPT_NUMERATOR, "numerator after the clear was taken");
+    end
   endtask

@@ -102,7 +102,7 @@
     logic [31:0] numerator;
 
     bench_begin(20000);
-    load_case("tests/cases/reduction");
+    load_case("tests/cases/reduction", rule_results("tests/cases/reduction"));
     read_words("tests/cases/reduction/rounds.hex", -1, count);
     for (int k = 0; k < count; k++) begin
       tags.push_back(int'(file_words[k][3:0]));
@@ -262,4 +262,86 @@
       fail($sformatf("reduction latency %0d cycles exceeds 10", reduce_most));
     if (step_most > 20)
       fail($sformatf("step size latency %0d cycles exceeds 20", step_most));
+  endtask
+
+  // Step-size divides by returned sums that read as zero
+  //
+  // The network returns the case's words in place of the cluster's sums,
+  // each tag 1 word setting N for the tag 2 and tag 3 divides behind it.
+  // Every tile stores each broadcast word through a multiply-add with a
+  // negated zero addend, which keeps the sign of a zero but reads a
+  // subnormal as a zero and any NaN as 0x7FC00000.
+  task automatic run_step_divide();
+    int count;
+    longint taken;
+    logic [33:0] returns [$];
+
+    bench_begin(30000);
+    load_case("tests/cases/step_divide", rule_results("tests/cases/step_divide"));
+    read_words("tests/cases/step_divide/returns.hex", int'(case_info[INFO_EXTRA]), count);
+    for (int k = 0; k < count; k++)
+      returns.push_back(file_words[k][33:0]);
+    if (count == 0)
+      fail("tests/cases/step_divide/returns.hex is empty");
+
+    // the reduction node's ID, which revision B1 changes
+    set_stage("ID of the reduction node");
+    ring_expect(HOP_REDUCTION, REG_ID, 32'(case_info[INFO_EXTRA + 1]), "reduction ID");
+
+    // return the words at random gaps while the tiles store the broadcasts
+    load_and_start(4'hF);
+    set_stage($sformatf("%0d returned sums", count));
+    taken = net_returned_count;
+    foreach (returns[k]) begin
+      net_return(returns[k][33:32], returns[k][31:0], 1);
+      while (net_returned_count <= taken + k)
+        @(posedge clk);
+      wait_cycles(random_range(0, 3));
+    end
+    dma_wait(4'hF, 20000);
+    if (net_returned_count != taken + count)
+      fail($sformatf("%0d of %0d returned sums were taken", net_returned_count - taken, count));
+    check_net_sums("step_divide");
+
+    set_stage("unloading the stored step sizes");
+    dma_unload_check(4'hF, 0, OMEM_WORDS, "step_divide omem");
+    wait_ring_cycles(SNAPSHOT_WAIT);
+    ring_expect(HOP_REDUCTION, REG_SNAPSHOT1, 32'(case_info[INFO_NUMERATOR]), "final numerator");
+    check_counters("step_divide");
+  endtask
+
+  // CG past an exact convergence
+  //
+  // Both step sizes are 0/0 once r and p are zero. Under the B1 rule they
+  // are +0, so x keeps the solution and no NaN may show anywhere.
+  function automatic bit is_nan(logic [31:0] word);
+    return word[30:23] == 8'hFF && word[22:0] != 23'h0;
+  endfunction
+
+  task automatic run_cg_converged();
+    int nans;
+
+    bench_begin(30000);
+    load_case("tests/cases/cg_converged", rule_results("tests/cases/cg_converged"));
+    net_auto_return = 1'b1;
+    load_and_start(4'hF);
+
+    set_stage("running CG past its convergence");
+    dma_wait(4'hF, 20000);
+    check_net_sums("cg_converged");
+    dma_unload_check(4'hF, 0, OMEM_WORDS, "cg_converged omem");
+    wait_ring_cycles(SNAPSHOT_WAIT);
+    ring_expect(HOP_REDUCTION, REG_SNAPSHOT1, 32'(case_info[INFO_NUMERATOR]), "final numerator");
+    check_counters("cg_converged");
+
+    // count NaN words in the sums and the unloaded omem
+    nans = 0;
+    foreach (net_sums[k])
+      nans += is_nan(net_sums[k][31:0]);
+    foreach (collected[k])
+      for (int tile = 0; tile < tile_count; tile++)
+        nans += is_nan(collected[k][32 * tile +: 32]);
+    note($sformatf("%0d NaN words in the sums and omem", nans));
+    if (B1_DIVIDE_RULE && nans != 0)
+      fail($sformatf("%0d NaN words in the sums and omem under the B1 divide rule", nans));
   endtask

@@ -1,6 +1,6 @@
 diff -ruN a/tb/cluster_tb.sv b/tb/cluster_tb.sv
---- a/tb/cluster_tb.sv	2026-12-21 17:08:26.661413100 +0000
-+++ b/tb/cluster_tb.sv	2026-12-21 17:08:40.384754302 +0000
+--- a/tb/cluster_tb.sv	2026-12-23 06:36:01.167122397 +0000
++++ b/tb/cluster_tb.sv	2026-12-23 06:36:01.170722618 +0000
 @@ -232,25 +232,62 @@
    `include "run_core.svh"
    `include "run_traffic.svh"
@@ -63,8 +63,8 @@ diff -ruN a/tb/cluster_tb.sv b/tb/cluster_tb.sv
      $display("bench: run %s, seed %0d, LINK_FIFO_DEPTH %0d, clk half period %0.4f ns",
               test_name, seed, DEPTH, clk_half_ns);
      if (!(test_name inside {"workload", "cg_stress", "dma", "fpvec", "hazards", "links", "reduction", "ring",
--                            "reset_core", "reset_ring"})) begin
-+                            "reset_core", "reset_ring", "b0_loops", "b0_cg"})) begin
+-                            "reset_core", "reset_ring", "step_divide", "cg_converged"})) begin
++                            "reset_core", "reset_ring", "step_divide", "cg_converged", "b0_loops", "b0_cg"})) begin
        fail($sformatf("unknown run %s", test_name));
        finish_bench();
      end
@@ -86,7 +86,7 @@ diff -ruN a/tb/cluster_tb.sv b/tb/cluster_tb.sv
        finish_bench();
      end
    end
-@@ -337,6 +378,24 @@
+@@ -353,6 +394,24 @@
        finish_bench();
      end
    end
@@ -112,8 +112,8 @@ diff -ruN a/tb/cluster_tb.sv b/tb/cluster_tb.sv
    task automatic finish_bench();
      repeat (4) @(posedge clk);
 diff -ruN a/tb/run_core.svh b/tb/run_core.svh
---- a/tb/run_core.svh	2026-12-21 17:08:26.661698066 +0000
-+++ b/tb/run_core.svh	2026-12-21 17:08:40.385114437 +0000
+--- a/tb/run_core.svh	2026-12-23 06:36:01.167418092 +0000
++++ b/tb/run_core.svh	2026-12-23 06:36:01.170761200 +0000
 @@ -2,7 +2,7 @@
  
    // Reset both domains and wait until every port is out of reset
@@ -142,7 +142,7 @@ diff -ruN a/tb/run_core.svh b/tb/run_core.svh
        dma_in_gap_percent = 30;
 diff -ruN a/tb/run_loops.svh b/tb/run_loops.svh
 --- a/tb/run_loops.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/run_loops.svh	2026-12-21 17:08:26.673800734 +0000
++++ b/tb/run_loops.svh	2026-12-23 06:36:01.170603254 +0000
 @@ -0,0 +1,65 @@
 +// Revision B0 loop run
 +
@@ -210,8 +210,8 @@ diff -ruN a/tb/run_loops.svh b/tb/run_loops.svh
 +    end
 +  endtask
 diff -ruN a/tb/run_resets.svh b/tb/run_resets.svh
---- a/tb/run_resets.svh	2026-12-21 17:08:26.661762339 +0000
-+++ b/tb/run_resets.svh	2026-12-21 17:08:26.674104965 +0000
+--- a/tb/run_resets.svh	2026-12-23 06:36:01.167512980 +0000
++++ b/tb/run_resets.svh	2026-12-23 06:36:01.170802809 +0000
 @@ -2,10 +2,17 @@
  
    localparam logic [31:0] TILE_HALTED_AT_ZERO = 32'h0000_0001;
@@ -234,9 +234,9 @@ diff -ruN a/tb/run_resets.svh b/tb/run_resets.svh
  
    // Configuration ring
 diff -ruN a/tb/runs.txt b/tb/runs.txt
---- a/tb/runs.txt	2026-12-21 17:08:26.661865120 +0000
-+++ b/tb/runs.txt	2026-12-21 17:08:40.386088313 +0000
-@@ -1,12 +1,12 @@
+--- a/tb/runs.txt	2026-12-23 06:36:01.167471502 +0000
++++ b/tb/runs.txt	2026-12-23 06:36:01.170634653 +0000
+@@ -1,7 +1,7 @@
  +test=workload
 -+test=dma +seed=1
 ++test=dma +seed=1 +seeds=2
@@ -244,7 +244,9 @@ diff -ruN a/tb/runs.txt b/tb/runs.txt
 -+test=links +seed=1
 ++test=links +seed=1 +seeds=2
  +test=reduction +seed=1
- +test=ring +seed=1
+ +test=step_divide +seed=1
+ +test=cg_converged +seed=1
+@@ -9,6 +9,6 @@
  +test=hazards
  +test=reset_core +seed=1
  +test=reset_ring +seed=1

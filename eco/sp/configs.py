@@ -98,7 +98,16 @@ def cluster_config(revision):
 
 def b1_design(name):
     # Revision B1's RTL and bench are release 1.3's copy with B1's patches.
+    # The reduction partition's bench is release 1.3's, with every other
+    # module of the cluster around the partition.
     design = json.loads((ROOT / name).read_text())
+    if design["top"] == "reduction":
+        cluster = json.loads((ROOT / "designs/cluster_lp.json").read_text())
+        bench = json.loads(json.dumps(cluster["bench"]))
+        bench["files"] = [file for file in bench["files"] if file.rpartition("/")[2] not in
+                          {name.rpartition("/")[2] for name in design["files"]}]
+        bench["instance"] = design["bench"]["instance"]
+        design["bench"] = bench
     text = json.dumps(design, indent=2)
     text = text.replace('"build/lp/src/', f'"{B1_SOURCE}/').replace('"rtl/', f'"{B1_SOURCE}/rtl/')
     text = text.replace('"tb/', f'"{B1_SOURCE}/tb/').replace('"tests/', f'"{B1_SOURCE}/tests/')

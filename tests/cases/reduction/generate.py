@@ -147,6 +147,17 @@ def main():
     info += [model.numerator]
     cluster.write_lines(os.path.join(HERE, "case.hex"), HEADER, ["%x" % value for value in info])
 
+    # results under the B1 divide rule, from the same inputs
+    results = os.path.join(HERE, "b1")
+    os.makedirs(results, exist_ok=True)
+    header = [HEADER[0].replace("the cluster model", "the cluster model (B1 divide rule)")]
+    model_b1 = cluster.Cluster(programs, images, edge_inputs=edge_inputs, reduction_revision="B1")
+    model_b1.run()
+    cluster.write_case(results, model_b1, programs, images, header, mask_mode="all", write_inputs=False)
+    cluster.write_counts(results, model_b1, edge_inputs, header)
+    changed = sum(1 for a0, b1 in zip(model.bcast, model_b1.bcast) if a0 != b1)
+    print("reduction: %d broadcast words differ under the B1 divide rule" % changed)
+
     # a round's tag, words out on n and timed broadcast words, for the testbench's pacing
     entries = [tag | len([line for line in forwards(tag, kind) if line.startswith("fma")]) << 4
                | timed(tag, kind) << 8 for tag, kind in ROUNDS]

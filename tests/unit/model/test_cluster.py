@@ -169,6 +169,21 @@ report("SETX is a no-operation and the select is ignored", model.tiles[0].omem[0
 print("ring ID")
 report("A0 IDs", [cluster.node_id(hop) for hop in range(6)] == [0xA001, 0xA002, 0xA002, 0xA002, 0xA002, 0xA003])
 report("B0 IDs, tiles only", [cluster.node_id(hop, "B0") for hop in range(6)] == [0xA001] + [0xB002] * 4 + [0xA003])
+report("B1 IDs, reduction 0xA1", [cluster.node_id(hop, "B0", "B1") for hop in range(6)]
+       == [0xA001] + [0xB002] * 4 + [0xA103])
+
+# Return chosen words in place of the sums, under each divide rule
+print("returned words and divide rules")
+program = "    nop.pop\n" * 5 + "    halt\n"
+network = [(1 << 32) | fp32.POS_ZERO, (2 << 32) | fp32.NEG_ZERO, (1 << 32) | 0x00000001, (3 << 32) | bits(-2.0)]
+programs = [asm.assemble(program, "tile%d" % index) for index in range(4)]
+images = [[0] * asm.OMEM_WORDS for _ in range(4)]
+for revision, want in (("A0", [0, fp32.QNAN, 0x00000001, bits(-2.0), fp32.NEG_INF]),
+                       ("B1", [0, 0, 0x00000001, bits(-2.0), 0])):
+    model = cluster.Cluster(programs, images, network=network, reduction_revision=revision)
+    model.run()
+    report("%s rule broadcasts" % revision, model.bcast == want, ["%08x" % word for word in model.bcast])
+    report("%s rule keeps N of tag 3" % revision, model.numerator == bits(-2.0))
 
 print("%d passed, %d failed" % (passed, failed))
 sys.exit(1 if failed else 0)

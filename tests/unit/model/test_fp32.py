@@ -126,6 +126,20 @@ for name, divider in (("tile", fp32.tile_divide), ("reduction", fp32.divide)):
     check(name + " min normal", divider(bits(2.0 ** -125), TWO), MIN_NORMAL)
     check(name + " max / 1", divider(MAX, fp32.ONE), MAX)
 
+# Run the B1 rule of the reduction divide, which differs only for divisors that read as zero
+print("reduction divide, B1 rule")
+for divisor in (fp32.POS_ZERO, fp32.NEG_ZERO, SUBNORMAL, NEG_SUBNORMAL):
+    for numerator in (fp32.POS_ZERO, fp32.NEG_ZERO, fp32.ONE, bits(-3.0), SUBNORMAL, fp32.NEG_INF):
+        check("B1 %08x/%08x" % (numerator, divisor), fp32.divide(numerator, divisor, "B1"), fp32.POS_ZERO)
+    check("B1 nan/%08x" % divisor, fp32.divide(0xFF800001, divisor, "B1"), fp32.QNAN)
+check("B1 1/nan", fp32.divide(fp32.ONE, 0x7F800001, "B1"), fp32.QNAN)
+check("B1 inf/inf", fp32.divide(fp32.POS_INF, fp32.NEG_INF, "B1"), fp32.QNAN)
+check("B1 -inf/2", fp32.divide(fp32.NEG_INF, TWO, "B1"), fp32.NEG_INF)
+check("B1 2/-inf", fp32.divide(TWO, fp32.NEG_INF, "B1"), fp32.NEG_ZERO)
+check("B1 -0/2", fp32.divide(fp32.NEG_ZERO, TWO, "B1"), fp32.NEG_ZERO)
+check("B1 1/3", fp32.divide(fp32.ONE, THREE, "B1"), bits(1.0 / 3.0))
+check("A0 0/0 by default", fp32.divide(fp32.POS_ZERO, fp32.POS_ZERO), fp32.QNAN)
+
 # Check the seed table
 print("seed table")
 check("seed 0", fp32.SEED_TABLE[0], bits(255 / 256))
