@@ -16,6 +16,9 @@ unit_image_title_lp = cluster, release 1.3, the top's own cells by unit
 unit_image_def_lp2 = build/lp2/cluster/final.def
 unit_image_blocks_lp2 = build/lp/pe_tile/views/pe_tile.lef build/reduction/views/reduction.lef
 unit_image_title_lp2 = cluster, release 1.4, the top's own cells by unit
+unit_image_def_sp = build/sp/cluster/final.def
+unit_image_blocks_sp = build/sp/pe_tile/views/pe_tile.lef build/sp/reduction/views/reduction.lef
+unit_image_title_sp = cluster, releases 1.5 and 1.6, the top's own cells by unit with the spares
 
 # Cell and SRAM abstracts as flow/platform.tcl names them
 unit_image_platform_lefs = $(shell printf 'source flow/platform.tcl\nputs [concat $$tech_lef $$cell_lefs $$sram_lefs]\n' | FLOW_HOME=$(FLOW_HOME) tclsh)
@@ -39,4 +42,4 @@ doc/images/cluster_%_units.png: build/images/cluster_%_units.png
 	cp $< $@
 
 unit-images: doc/images/cluster_b0_units.png doc/images/cluster_1g_units.png doc/images/cluster_lp_units.png \
-  doc/images/cluster_lp2_units.png
+  doc/images/cluster_lp2_units.png doc/images/cluster_sp_units.png

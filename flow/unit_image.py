@@ -28,6 +28,7 @@ UNITS = [
      ["u_core_reset_sync.*", "u_ring_reset_sync.*", "u_top_reset.*", "u_top_ring_reset.*",
       "u_reduction_reset.*", "u_reduction_ring_reset.*", "g_tile_reset*"]),
     ("clock", "clock tree", "#f0c000", ["clkbuf_*"]),
+    ("spare", "spare cells", "#ff00ff", ["spare_*"]),
 ]
 OTHER = ("other", "other cells (repair, port, tie)", "#b4b4b4")
 

@@ -186,3 +186,12 @@ sp-handoff: handoff
 	cmp $(HANDOFF_DIR)/sp/pin_order.tsv $(HANDOFF_DIR)/a0/pin_order.tsv
 	@rm -f $(HANDOFF_DIR)/sp/base_pin_order.tsv
 	@echo "The release's pin order equals the base revision's: $(HANDOFF_DIR)/sp/pin_order.tsv"
+
+# The tile's clock tree at SS and FF, against the partition's insertion budget
+$(foreach corner,ss ff,$(SP_TILE)/clock_tree_$(corner).txt): $(SP_TILE)/clock_tree_%.txt: $(SP_TILE)/final.odb FORCE
+	$(call stamped,$@,$< $(call sp_common,pe_tile) $(call sp_flow,pe_tile)/clock_tree_report.tcl,CORNER=$* TREE_REPORT=$@ $(call sp_command,pe_tile,clock_tree_report),$(@D)/clock_tree_$*.log,$(PNR_VERSION))
+	@grep -h "^insertion" $@
+
+.PHONY: sp-clock-trees
+sp-clock-trees:
+	@$(MAKE) --no-print-directory $(SP_TILE)/clock_tree_ss.txt $(SP_TILE)/clock_tree_ff.txt
