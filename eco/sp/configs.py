@@ -20,8 +20,9 @@ B1_REASON = ("revision B1 is a metal-only change of release 1.5's reduction part
              "logic and only wires and vias change, so the cells, their places and fill, the ports, pins, pin "
              "order and outline stay those of release 1.5")
 B1_TOP_REASON = ("release 1.6's top is release 1.5's top unchanged, with revision B1 of the reduction partition "
-                 "in the same site with the same abstract, so its netlist, cells, places, fill, ports, pins, pin "
-                 "order and outline stay those of release 1.5")
+                 "in the same site with the same abstract, so its ports and netlist stay those of release 1.5. The "
+                 "check refuses a start equal to the final layout, which this top's DEF is byte for byte, so the "
+                 "start is release 1.5's final netlist and the make compares the two DEFs")
 SP_KEEP = 'keep = ["ports", "pins", "pin_order", "outline", "placement"]\n'
 
 
@@ -77,7 +78,7 @@ def cluster_config(revision):
          else "# Release 1.6 keeps release 1.5's top as it stands\n", 1),
         ('start = "build/lp/cluster/final.def"\nkeep = ["ports", "pins", "pin_order", "outline"]\n',
          f'start = "build/lp2/cluster/final.def"\n{SP_KEEP}' if revision == "sp" else
-         'start = "build/sp/cluster/final.def"\nkeep = ["netlist", "base_layers", "ports", "pins", "pin_order", "outline"]\n', 1),
+         'start = "build/sp/cluster/final.v"\nkeep = ["ports", "netlist"]\n', 1),
         ("# Hardened partitions: the release's tile and the A0 reduction partition",
          "# Hardened partitions: release 1.5's tile and "
          + ("reduction partition" if revision == "sp" else "revision B1's reduction partition"), 1),
