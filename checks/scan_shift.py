@@ -33,21 +33,22 @@ def chain_lengths(path):
     return lengths
 
 
-# Count the flip-flops of one netlist, apart from the spares named by prefix.
-FLOP = re.compile(r"^\s*((?:SDF|DFF)\w*_ASAP7_75t_\w+)\s+(\S+)\s*\(")
+# Count the flip-flops of one netlist, apart from unused spares: a flip-flop
+# named by the spares' prefix whose output drives nothing. A spare that a
+# change has taken into use counts as a register, so it must be in a chain.
+FLOP = re.compile(r"^\s*((?:SDF|DFF)\w*_ASAP7_75t_\w+)\s+(\S+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
+OUTPUT = re.compile(r"\.QN?\s*\(\s*([^)\s]+)\s*\)")
 
 
 def flop_counts(path, spare_prefix):
     flops = 0
     spares = 0
-    for line in pathlib.Path(path).read_text().splitlines():
-        match = FLOP.match(line)
-        if match:
-            name = match.group(2).lstrip("\\")
-            if spare_prefix and name.startswith(spare_prefix):
-                spares += 1
-            else:
-                flops += 1
+    for match in FLOP.finditer(pathlib.Path(path).read_text()):
+        name = match.group(2).lstrip("\\")
+        if spare_prefix and name.startswith(spare_prefix) and not OUTPUT.search(match.group(3)):
+            spares += 1
+        else:
+            flops += 1
     return flops, spares
 
 
@@ -100,7 +101,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", default="4")
     parser.add_argument("--macros", type=int, help="SRAM macros of a level not in the table")
-    parser.add_argument("--spare-prefix", default="", help="instance prefix of spare flip-flops, which no chain holds")
+    parser.add_argument("--spare-prefix", default="", help="instance prefix of spare flip-flops, which no chain holds while unused")
     arguments = parser.parse_args()
 
     # SRAM macros expected at this level

@@ -41,6 +41,26 @@
   "bench": {
     "top": "cluster_tb",
     "files": [
+      "build/b1/src/rtl/boundary_link.sv",
+      "build/b1/src/rtl/cluster.sv",
+      "build/b1/src/rtl/dma_engine.sv",
+      "build/b1/src/rtl/fp_recip_seed.sv",
+      "build/b1/src/rtl/fp_unit.sv",
+      "build/b1/src/rtl/link_credit.sv",
+      "build/b1/src/rtl/load_node.sv",
+      "build/b1/src/rtl/operand_store.sv",
+      "build/b1/src/rtl/pe_tile.sv",
+      "build/b1/src/rtl/perf_counters.sv",
+      "build/b1/src/rtl/receive_fifo.sv",
+      "build/b1/src/rtl/reset_pipeline.sv",
+      "build/b1/src/rtl/skid_slice.sv",
+      "build/b1/src/rtl/sram_256x32.sv",
+      "build/b1/src/rtl/sram_256x64.sv",
+      "build/b1/src/rtl/tile_issue.sv",
+      "build/b1/src/rtl/tile_sequencer.sv",
+      "build/b1/src/rtl/tile_writeback.sv",
+      "build/b1/src/rtl/unload_fifo.sv",
+      "build/b1/src/rtl/unload_node.sv",
       "build/b1/src/tb/cluster_tb.sv"
     ],
     "inc": [
@@ -52,8 +72,7 @@
       "+test=fpvec",
       "+test=links +seed=1 +seeds=2",
       "+test=reduction +seed=1",
-      "+test=step_divide +seed=1",
-      "+test=cg_converged +seed=1",
+      "+test=step_sizes +seed=1",
       "+test=ring +seed=1",
       "+test=hazards",
       "+test=reset_core +seed=1",

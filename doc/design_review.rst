@@ -11,7 +11,8 @@ only the requirements and the specification, before the B0 RTL was final.
 Items L1 to L11 come from such a reading of the section on the SRAM clock
 gates of release 1.3, before its layout was signed off, and items T1 to T11
 from a reading of the section on release 1.4's top layout, before its
-sign-off.
+sign-off. Items S6 to S17 and D1 to D7 come from such a reading of the
+sections on release 1.5's spare cells and revision B1, before their sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -378,3 +379,225 @@ sign-off.
      - minor
      - CRPR, clock tree synthesis and the library's RVT delay cells.
      - none
+   * - S6
+     - The section gave each level's clusters and spare cells but no rule for
+       their number, so a check could not tell whether 22 clusters in the
+       tile are enough. The requirement is about 2% of each level's routed
+       cells.
+     - minor
+     - The section now states the 2% rule with the counts of the spare
+       report: 374 of 18,320 cells in the tile (2.04%), 187 of 9,263 in the
+       reduction partition (2.02%) and 408 of 18,198 in the top (2.24%,
+       where the reach sets the pitch).
+     - layout (spare report of each level)
+   * - S7
+     - The reach of about 30 um was stated, not derived. In the top a grid
+       cell of 60 x 45 um has a half diagonal of 37.5 um, so the pitch alone
+       does not give 30 um, and it holds only because each band is about
+       11 um high. The pitch also read as exact, while the script divides
+       each region into equal cells no larger than it.
+     - minor
+     - The section now gives the grid rule and the reach of each level:
+       13.5 um in the tile, 10.4 um in the reduction partition and 30.5 um
+       in the top's bands, against 13.4, 10.2 and 30.4 um measured.
+     - layout (spare report, farthest cell)
+   * - S8
+     - The spare report measures each cell's distance to a cluster's point,
+       but legalization moved spares up to 12.24 um from their point in the
+       tile, 7.72 um in the reduction partition and 5.61 um in the top. In
+       the tile, clusters 0 and 1 were split across ``omem0`` (x 4.37 to
+       16.69 um). The reach to a placed spare can therefore exceed the
+       reported one, in the top by up to about 6 um.
+     - minor
+     - Open. The spare script must measure the reach to the placed spares
+       and keep each cluster's run on one side of an SRAM.
+     - open
+   * - S9
+     - A late change at the top's links near the channels cannot be served
+       within 30 um. The section said that only repeaters and hold buffers
+       lie in the channels. The channel between ``u_tile1`` and ``u_tile2``
+       holds all 70 cells of ``u_red_in_slice`` and 55 of the 70 of
+       ``u_red_out_slice``, and the one between ``u_tile3`` and
+       ``u_reduction`` holds 39 of the 74 cells of ``u_link_e``. They lie up
+       to 39.5 um and 42.0 um from a cluster.
+     - moderate
+     - The section now says what these channels hold and why a channel's
+       middle is at least 39.5 um from any band cluster. A cluster in each
+       band at the mouths of these two channels would bring their cells to
+       about 35 um, the least that empty channels allow. That change to the
+       spare script is open.
+     - layout (spare report: farthest cell 42.1 um, 30.4 um outside the
+       channels)
+   * - S10
+     - The requirement names the top's links among the places where late
+       changes are likeliest, but only the west link has a cluster of its
+       own. The eight north and south boundary links (74 cells each, in the
+       bands) lie on the sparsest grid of the design, their farthest cells
+       29.7 to 30.0 um from a cluster.
+     - minor
+     - Open. A group cluster for each boundary link in the spare settings,
+       whose centroids lie in the bands.
+     - open
+   * - S11
+     - A change that uses a spare flip-flop leaves a functional register
+       outside every chain, which breaks full scan, and the scan shift check
+       would pass it. The check exempts every flip-flop whose name begins
+       with ``spare_``, and a used spare keeps its name, as B1's spares do
+       (``spare_06_aoi21xp5_0`` and others).
+     - moderate
+     - The section now requires such a change to connect SE to the scan
+       enable and splice the register into the nearest chain of its clock,
+       and says that the check exempts only a spare flip-flop whose QN
+       drives nothing. The change to the scan shift check is open.
+     - open (the check's reject case covers a renamed spare only)
+   * - S12
+     - The tied-low clock pin of the spare flip-flops was given with its
+       benefit only. Its cost was not stated: a change that uses one needs a
+       clock wire from a leaf, which loads that leaf's buffer and moves the
+       clock of every register on it.
+     - minor
+     - The section now states that cost and that the timing of every
+       register on the leaf must be checked again.
+     - open (no change has used a spare flip-flop)
+   * - S13
+     - A late change that needs a reset flop was said to take a spare NOR2
+       or AOI21. ``SDFHx1`` has a QN output only and the reset is active
+       low, so for a register that resets to 0 a NOR2 would need both its
+       inputs inverted. Worked through, one cluster builds either kind: a
+       NAND2 (or an AOI21 with B low) for reset to 0, and a NOR2 with an
+       INVx1 on the reset for reset to 1. The design's registers are all
+       ``SDFH`` scan flip-flops with their resets in D logic, so one type
+       serves registers with and without reset.
+     - minor
+     - The section now states the QN-only output and the gate for each reset
+       value.
+     - open
+   * - S14
+     - The section said that a point on an SRAM moves into the nearest gap
+       between SRAMs. In the tile, 6 of the 20 grid points end in the three
+       SRAM pin channels, which the floorplan keeps under soft blockages for
+       the SRAM inputs' hold buffers and the channel wires, and 4 in the rows
+       beside the SRAM row. The script also drops a point with no free edge
+       within half a pitch, which the section did not say.
+     - minor
+     - The section now says where these points land, that they take only
+       free sites, and when a point is dropped (none is on these levels).
+     - layout (spare list, and 0 router markers and 0 DRC markers in the
+       tile's spare report)
+   * - S15
+     - B1, the first late change, took 15 spares from five clusters of the
+       reduction partition, among them 4 of its 11 ``AOI21xp5`` and 3 of its
+       11 ``AO22x1``, and the divider's own cluster gave only 4 of the 13
+       cells for the divider. None of the four clusters that gave an AOI21
+       has one left, though the mix table calls it the most common small
+       fix.
+     - minor
+     - Open. The mix in the spare settings needs more AOI21 cells, or the
+       divider a second cluster.
+     - open (the ECO plan's count of spares used)
+   * - S16
+     - The requirement names the reduction partition's control and its
+       divider. The section gave the divider a cluster of its own and the
+       rest of the control none, without a reason.
+     - minor
+     - The section now gives the reason: every cell of the partition lies
+       within 10.4 um of a grid cluster.
+     - layout (reduction partition's spare report, 10.2 um)
+   * - S17
+     - The section said that every wire of 1.3 and 1.4 stays as released
+       and that the timing figures stay theirs. Compared DEF for DEF with
+       the released levels, routing the tie nets rerouted 11 nets of the
+       reduction partition and 23 each of the tile and the top, beside the
+       new pins. No clock net changed.
+     - minor
+     - The section now says so, and that each spared level is signed off
+       again rather than taking the released figures.
+     - ``pe_tile_sp``, ``reduction_sp`` and ``cluster_sp`` sign-off (slack,
+       electrical)
+   * - D1
+     - Each row of the B1 table, with both signs, through the patched
+       divider. A divisor exponent field of 0 clears ``special_inf`` and
+       sets ``special_zero``, and only a NaN operand sets ``special_nan``.
+       So +0/+0, -0/-0, a subnormal over -0, an infinity over a subnormal
+       and a normal over +0 all give 0x00000000, and a NaN over a zero
+       gives 0x7FC00000. A zero over a NaN divisor still gives 0x7FC00000,
+       and infinity over infinity, a finite value over an infinity and every
+       normal divisor keep A0's results.
+     - none
+     - None. The table matches the patch.
+     - ``step_divide`` (ten dividends over six zero-class divisors on tags 2
+       and 3, and six other divisors on tag 2, against the model under both
+       rules)
+   * - D2
+     - Can a +0 of B1 leave as -0 on any path? The sign register takes the
+       sign of A xor B and not ``b_zero`` in the load cycle of the class
+       flags, the result multiplexer takes the zero branch ahead of the
+       range rule, and the control passes the quotient unchanged to the
+       broadcast register. No path gives -0 for a divisor that reads as
+       zero. A zero from the range rule, or from a zero over a normal
+       divisor, keeps the sign of A xor B as before.
+     - none
+     - None.
+     - ``step_divide`` (each tile stores every broadcast word with a -0
+       addend, which keeps the sign of a zero)
+   * - D3
+     - The section spoke of the step-size divide only, but the same divider
+       forms beta = v / N for tag 3, with N as the divisor. In CG the
+       iteration that converges gives beta = 0 / r.r = +0 on both revisions
+       and sets N to zero. The next alpha and the next beta are then 0/0,
+       which A0 broadcasts as 0x7FC00000. N is also zero after reset and
+       after reduction command 1, so a tag 3 before any tag 1 divides by
+       zero.
+     - minor
+     - The section now says that the rule holds for both divides, names the
+       states in which N is zero, and gives both step sizes past an exact
+       convergence as +0.
+     - ``cg_converged`` (no NaN in the sums and omem under the B1 rule, nine
+       NaN broadcast words under A0's), ``step_divide`` (tag 3 over each
+       zero-class N)
+   * - D4
+     - With r.r not zero and p.Ap reading as zero (a breakdown, or p.Ap
+       flushed by the range rule), A0 broadcast an infinity, which showed in
+       x. B1 broadcasts +0, the iteration leaves x and r unchanged, and
+       nothing in the results shows it.
+     - minor
+     - The section now notes that B1 no longer signals a breakdown and that
+       software tells a stalled solve from a converged one by r.r.
+     - ``step_divide`` (normal and infinite dividends over zero-class
+       divisors)
+   * - D5
+     - Does the ID change need more than the package constant? The ring
+       node's ``REVISION`` parameter defaults to the package's ``REVISION``
+       (0xA0), so ``REDUCTION_REVISION`` alone changes nothing, and the patch
+       also passes it at the reduction partition's ring node instance. In
+       the layout bit 8 of the ring node's read data changes, which is logic
+       of the ring clock domain, and B1 spends an ``INVx1`` and an
+       ``OAI21xp5`` on it. The section said only that the patch touched the
+       ring node, whose source is unchanged. The interface's table gives
+       0x0000A103 for the reduction partition on B1 and keeps 0x0000A001
+       and 0x0000B002, as the node's {16'h0, REVISION, KIND} gives.
+     - minor
+     - The section now names the instance parameter and says that the
+       change reaches the ring clock domain. The interface's ``ID`` table
+       stands as it is.
+     - ``step_divide`` (the reduction node's ID read over the ring), layout
+       (B1's ECO report, ``u_ring_node.read_data_q[8]``)
+   * - D6
+     - Does B1 change the step size's latency? The class flags are loaded in
+       the divider's load cycle, and its count runs all eleven cycles for
+       every class, so a +0 leaves at the same edge as any quotient. The
+       step size stays at 16 cycles planned against the limit of 20.
+     - none
+     - None.
+     - ``reduction`` on B1 (``step_cycles`` 14 and ``reduce_cycles`` 7, with
+       zero divisors among its rounds)
+   * - D7
+     - The section said that no cell is removed but not what becomes of the
+       logic that B1 replaces. In B1's netlist the old drivers of the D
+       inputs of the divider's ``nan``, ``zero`` and ``sign`` registers
+       drive nothing, while their inputs stay connected, so they still
+       switch.
+     - minor
+     - The section now states that these gates stay in place with unloaded
+       outputs, because removing them would change the base layers.
+     - ``reduction_b1`` sign-off (equiv, frozen base layers)

@@ -761,12 +761,14 @@ a late functional change can be made in metal alone. Each level is its
 released routed database before fill: release 1.3's tile (``pe_tile_sp``),
 the reduction partition (``reduction_sp``) and release 1.4's top
 (``cluster_sp``). The spares are placed into free sites of the routed level,
-and only their tie nets are routed. No released cell moves, so every clock
-tree, scan chain and wire of 1.3 and 1.4 stays as released, and the timing,
-skew, power and IR figures stay theirs except for the spares' own leakage.
-A level's spares could go in after global placement instead, but the clock
-tree and the hold repair would then be rebuilt, and 1.4's top figures would
-have to be reached again.
+and only their tie nets are routed. No released cell moves, and every clock
+net, scan chain and cell connection of 1.3 and 1.4 stays as released. The
+router does detour a few signal wires beside the new tie pins (11 nets in
+the reduction partition and 23 each in the tile and the top, none of them a
+clock net), so each spared level is signed off again rather than taking the
+released figures. A level's spares could go in after global placement
+instead, but the clock tree and the hold repair would then be rebuilt, and
+1.4's top figures would have to be reached again.
 
 Each cluster holds one fixed mix of 17 cells, small drive and RVT.
 
@@ -800,19 +802,31 @@ Each cluster holds one fixed mix of 17 cells, small drive and RVT.
        multiplexer cell)
    * - ``SDFHx1``
      - 1
-     - a register, the design's own flip-flop. A reset is made in its D
-       logic with a spare ``NOR2`` or ``AOI21``, as the design's own
-       synchronous resets are
+     - a register, the design's own flip-flop (output QN only), with or
+       without a reset made in its D logic as the design's own synchronous
+       resets are
    * - ``TIELOx1``, ``TIEHIx1``
      - 1 each
      - the cluster's own ties. Every input of the cluster is tied low, and
        the high tie is a spare constant
 
 The clusters lie on a regular grid over each level's standard-cell area.
-A grid point on an SRAM moves sideways into the nearest gap between SRAMs.
-The top's grid skips the row of partitions with its channels, so it covers
-the west region, the north and south bands and the east margin. One more
-cluster sits at the centroid of each unit where late changes are likeliest.
+Each region is divided into equal grid cells no larger than the pitch in the
+table below, and a cluster is placed at the center of each. The top's grid
+skips the row of partitions with its channels, so its regions are the west
+region, the north and south bands and the east margin. A grid point on an
+SRAM moves sideways to the nearest SRAM edge that is free within half a
+pitch, and is dropped if there is none (no point is dropped on these
+levels). In the tile, six of the 20 points lie in the three SRAM pin
+channels (four of them moved there), next to the SRAM pins, and four in the
+rows west and east of the SRAM row. They take only free sites there. One
+more cluster sits at the centroid of each unit where late changes are
+likeliest.
+
+The spares come to about 2% of each level's routed standard cells, taps
+and spares not counted: 374 of 18,320 in the tile, 187 of 9,263 in the
+reduction partition and 408 of 18,198 in the top. The top has two clusters
+more than 2% asks, because its pitch is set by the reach below.
 
 .. list-table::
    :header-rows: 1
@@ -838,17 +852,47 @@ cluster sits at the centroid of each unit where late changes are likeliest.
      - 24
      - 408
 
-The pitches keep every cell within about 30 um of a cluster. In the top,
-the channels between partitions hold no spares, so the repeaters and hold
-buffers in them lie up to 42 um from one.
+A cell lies at most half a grid cell's diagonal from a grid point: 13.5 um
+in the tile (5 by 4 cells of 21.09 x 17.01 um), 10.4 um in the reduction
+partition (2 by 5 cells of 15.66 x 13.61 um) and 30.5 um in the top, whose
+bands are each one row of nine cells of 59.97 x 10.9 um. The spare report
+measures 13.4, 10.2 and 30.4 um from the farthest cell to a cluster's point.
+The reduction partition's control has no cluster of its own beyond the
+divider's, because every cell of the partition is within 10.4 um of a grid
+cluster.
+
+In the top, the channels between partitions hold no spares. A channel is
+68.04 um long, so its middle lies at least 39.5 um from any cluster in a
+band. The channel between ``u_tile1`` and ``u_tile2`` holds the
+reduction-network slices (all of ``u_red_in_slice`` and most of
+``u_red_out_slice``), and the one between ``u_tile3`` and ``u_reduction``
+holds about half of the east link (``u_link_e``). The channels' cells lie
+up to 42.1 um from a cluster (the network slices' up to 39.5 um and the
+east link's up to 42.0 um), and every cell outside them is within 30.4 um.
 
 Every spare has its inputs tied, its output unconnected and dont_touch set,
 and its placement is fixed, so no later stage moves or resizes it. The spare
 flip-flops stay outside the scan chains, and their clock pins are tied low
-rather than hung on a leaf of the tree: they cost no clock power and no skew,
-and a change that uses one connects its clock to the nearest leaf. Every
-spare's instance name begins with ``spare_``, by which the scan shift check
-tells them from a flip-flop left out of a chain.
+rather than hung on a leaf of the tree, so an unused spare costs no clock
+power and adds no load or skew to the tree. The cost falls on the change
+that uses one. It routes a clock wire from the nearest leaf of the
+register's clock domain, which adds one load to that leaf's buffer, so the
+timing of every register on the leaf must be checked again. To keep full
+scan, the change also connects SE to the level's scan enable and splices the
+register into the nearest chain of its clock (SI from the preceding
+register's QN, QN to the next register's SI), and the chain's shift order is
+listed again for the scan check.
+
+Because ``SDFHx1`` has only a QN output, its D input is built inverted. A
+register that resets to 0 takes D from a ``NAND2`` of the data and the
+active-low reset, or from an ``AOI21`` with its B input low. A register that
+resets to 1 takes D from a ``NOR2`` of the data and the inverted reset,
+which costs an ``INVx1`` where no inverted reset is at hand.
+
+Every spare's instance name begins with ``spare_``, and a spare keeps its
+name when a change uses it. The scan shift check exempts only a spare
+flip-flop whose QN drives nothing, so a used one that was left out of a
+chain fails.
 
 Revision B1 (release 1.6)
 -------------------------
@@ -883,22 +927,43 @@ divisor that reads as zero (a zero or a subnormal, of either sign) gives
      - infinity, sign of A xor B
      - +0
 
-Once a CG solve has converged exactly, r.r and p.Ap are both zero. Under A0's
-rule the step size is then a NaN, which the tiles carry into x on every
-further iteration. Under B1's rule the step size is zero, so a solver that
-runs a fixed count of iterations past convergence keeps its answer.
+The rule holds for both divides of the tag table, alpha = N / v (tag 2) and
+beta = v / N (tag 3), whose divisor is N. N is zero after reset, after
+reduction command 1 and after a tag 3 that returned a zero r.r, so a tag 3
+in any of these states broadcasts v and then +0 on B1 (an infinity, or a NaN
+for a zero v, on A0).
+
+Once a CG solve has converged exactly, r.r and p.Ap are both zero, and so
+is N. Under A0's rule alpha and beta are then 0/0, a NaN, which the tiles
+carry into x and p on every further iteration. Under B1's rule both are +0,
+so a solver that runs a fixed count of iterations past convergence keeps its
+answer.
+
+Note that B1 no longer signals a breakdown. If p.Ap reads as zero while r.r
+does not, alpha is +0 where A0 gave an infinity, and that iteration leaves x
+and r unchanged with no NaN or infinity to show it. Software that must tell
+a converged solve from a stalled one tests r.r.
 
 The ring's ``ID`` register of the reduction partition reads revision ``0xA1``
 on B1. The tiles keep ``0xB0`` and the top ``0xA0``. Nothing else changes:
 ports, pins, port timing, the reduction's latency (at most 10 cycles) and the
 step size's (at most 20), and the tile's multiply-add unit and divide.
 
-B1's RTL is the release 1.3 copy of the sources with a patch of the
-reduction's divider, its package and its ring node. Its layout is release
-1.5's routed reduction partition with the new logic on spare cells, and no
-cell is added, removed, moved or resized. Release 1.6's top (``cluster_b1``)
-is release 1.5's top unchanged, with release 1.5's tiles and B1's reduction
-partition.
+B1's RTL is the release 1.3 copy of the sources with a patch of the divider
+(``fp_divider``), the package (``lepe_pkg``, which gains
+``REDUCTION_REVISION``) and the reduction partition's instance of its ring
+node. The instance must pass ``REDUCTION_REVISION`` as the ring node's
+``REVISION``, whose default is the package's ``REVISION`` (0xA0), because
+the new constant alone changes nothing. In the layout the ID is logic of the
+ring clock domain (bit 8 of the ring node's read data), so the change
+reaches both clock domains of the partition.
+
+B1's layout is release 1.5's routed reduction partition with the new logic
+on spare cells, and no cell is added, removed, moved or resized. The gates
+whose outputs B1 no longer reads stay in place with their outputs unloaded,
+because removing them would change the base layers. Release 1.6's top
+(``cluster_b1``) is release 1.5's top unchanged, with release 1.5's tiles and
+B1's reduction partition.
 
 Reduction partition
 -------------------

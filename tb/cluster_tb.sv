@@ -236,6 +236,25 @@ module cluster_tb;
   // Run selection
   bit bench_ready = 1'b0;
 
+  // Drop what the last run left in the port models' records
+  function automatic void clear_records();
+    net_sums.delete();
+    net_sum_valid_edge.delete();
+    net_returns.delete();
+    net_return_due.delete();
+    net_return_accept_edge.delete();
+    net_sum_count = 0;
+    net_returned_count = 0;
+    for (int k = 0; k < LINKS; k++) begin
+      link_send_head[k] = 0;
+      link_send_tail[k] = 0;
+      link_got_count[k] = 0;
+      link_pop_head[k] = 0;
+      link_pop_tail[k] = 0;
+      link_peak_outstanding[k] = 0;
+    end
+  endfunction
+
   initial begin
     int seed;
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -250,7 +269,7 @@ module cluster_tb;
     $display("bench: run %s, seed %0d, LINK_FIFO_DEPTH %0d, clk half period %0.4f ns",
              test_name, seed, DEPTH, clk_half_ns);
     if (!(test_name inside {"workload", "cg_stress", "dma", "fpvec", "hazards", "links", "reduction", "ring",
-                            "reset_core", "reset_ring", "step_divide", "cg_converged"})) begin
+                            "reset_core", "reset_ring", "step_divide", "cg_converged", "step_sizes"})) begin
       fail($sformatf("unknown run %s", test_name));
       finish_bench();
     end
@@ -325,6 +344,17 @@ module cluster_tb;
   initial begin
     wait (bench_ready);
     if (test_name == "cg_converged") begin
+      run_cg_converged();
+      finish_bench();
+    end
+  end
+
+  // Both step-size runs in one run of the bench list, each from a reset
+  initial begin
+    wait (bench_ready);
+    if (test_name == "step_sizes") begin
+      run_step_divide();
+      clear_records();
       run_cg_converged();
       finish_bench();
     end

@@ -1,7 +1,7 @@
 diff -ruN a/tb/cluster_tb.sv b/tb/cluster_tb.sv
---- a/tb/cluster_tb.sv	2026-12-23 06:36:01.167122397 +0000
-+++ b/tb/cluster_tb.sv	2026-12-23 06:36:01.170722618 +0000
-@@ -232,25 +232,62 @@
+--- a/tb/cluster_tb.sv
++++ b/tb/cluster_tb.sv
+@@ -232,11 +232,30 @@
    `include "run_core.svh"
    `include "run_traffic.svh"
    `include "run_resets.svh"
@@ -27,25 +27,14 @@ diff -ruN a/tb/cluster_tb.sv b/tb/cluster_tb.sv
 +    clear_records();
 +    return 1'b1;
 +  endfunction
-+
+ 
+-  // Drop what the last run left in the port models' records
 +  // Drop what the last seed left in the port models' records
-+  function automatic void clear_records();
-+    net_sums.delete();
-+    net_sum_valid_edge.delete();
-+    net_returns.delete();
-+    net_return_due.delete();
-+    net_return_accept_edge.delete();
-+    net_sum_count = 0;
-+    net_returned_count = 0;
-+    for (int k = 0; k < LINKS; k++) begin
-+      link_send_head[k] = 0;
-+      link_send_tail[k] = 0;
-+      link_got_count[k] = 0;
-+      link_pop_head[k] = 0;
-+      link_pop_tail[k] = 0;
-+      link_peak_outstanding[k] = 0;
-+    end
-+  endfunction
+   function automatic void clear_records();
+     net_sums.delete();
+     net_sum_valid_edge.delete();
+@@ -256,20 +275,19 @@
+   endfunction
  
    initial begin
 -    int seed;
@@ -63,12 +52,12 @@ diff -ruN a/tb/cluster_tb.sv b/tb/cluster_tb.sv
      $display("bench: run %s, seed %0d, LINK_FIFO_DEPTH %0d, clk half period %0.4f ns",
               test_name, seed, DEPTH, clk_half_ns);
      if (!(test_name inside {"workload", "cg_stress", "dma", "fpvec", "hazards", "links", "reduction", "ring",
--                            "reset_core", "reset_ring", "step_divide", "cg_converged"})) begin
-+                            "reset_core", "reset_ring", "step_divide", "cg_converged", "b0_loops", "b0_cg"})) begin
+-                            "reset_core", "reset_ring", "step_divide", "cg_converged", "step_sizes"})) begin
++                            "reset_core", "reset_ring", "step_divide", "cg_converged", "step_sizes", "b0_loops", "b0_cg"})) begin
        fail($sformatf("unknown run %s", test_name));
        finish_bench();
      end
-@@ -278,6 +315,8 @@
+@@ -297,6 +315,8 @@
      wait (bench_ready);
      if (test_name == "dma") begin
        run_dma();
@@ -77,7 +66,7 @@ diff -ruN a/tb/cluster_tb.sv b/tb/cluster_tb.sv
        finish_bench();
      end
    end
-@@ -302,6 +341,8 @@
+@@ -321,6 +341,8 @@
      wait (bench_ready);
      if (test_name == "links") begin
        run_links();
@@ -86,7 +75,7 @@ diff -ruN a/tb/cluster_tb.sv b/tb/cluster_tb.sv
        finish_bench();
      end
    end
-@@ -353,6 +394,24 @@
+@@ -383,6 +405,24 @@
        finish_bench();
      end
    end
@@ -112,8 +101,8 @@ diff -ruN a/tb/cluster_tb.sv b/tb/cluster_tb.sv
    task automatic finish_bench();
      repeat (4) @(posedge clk);
 diff -ruN a/tb/run_core.svh b/tb/run_core.svh
---- a/tb/run_core.svh	2026-12-23 06:36:01.167418092 +0000
-+++ b/tb/run_core.svh	2026-12-23 06:36:01.170761200 +0000
+--- a/tb/run_core.svh
++++ b/tb/run_core.svh
 @@ -2,7 +2,7 @@
  
    // Reset both domains and wait until every port is out of reset
@@ -142,7 +131,7 @@ diff -ruN a/tb/run_core.svh b/tb/run_core.svh
        dma_in_gap_percent = 30;
 diff -ruN a/tb/run_loops.svh b/tb/run_loops.svh
 --- a/tb/run_loops.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/run_loops.svh	2026-12-23 06:36:01.170603254 +0000
++++ b/tb/run_loops.svh
 @@ -0,0 +1,65 @@
 +// Revision B0 loop run
 +
@@ -210,8 +199,8 @@ diff -ruN a/tb/run_loops.svh b/tb/run_loops.svh
 +    end
 +  endtask
 diff -ruN a/tb/run_resets.svh b/tb/run_resets.svh
---- a/tb/run_resets.svh	2026-12-23 06:36:01.167512980 +0000
-+++ b/tb/run_resets.svh	2026-12-23 06:36:01.170802809 +0000
+--- a/tb/run_resets.svh
++++ b/tb/run_resets.svh
 @@ -2,10 +2,17 @@
  
    localparam logic [31:0] TILE_HALTED_AT_ZERO = 32'h0000_0001;
@@ -234,9 +223,9 @@ diff -ruN a/tb/run_resets.svh b/tb/run_resets.svh
  
    // Configuration ring
 diff -ruN a/tb/runs.txt b/tb/runs.txt
---- a/tb/runs.txt	2026-12-23 06:36:01.167471502 +0000
-+++ b/tb/runs.txt	2026-12-23 06:36:01.170634653 +0000
-@@ -1,7 +1,7 @@
+--- a/tb/runs.txt
++++ b/tb/runs.txt
+@@ -1,13 +1,13 @@
  +test=workload
 -+test=dma +seed=1
 ++test=dma +seed=1 +seeds=2
@@ -244,9 +233,8 @@ diff -ruN a/tb/runs.txt b/tb/runs.txt
 -+test=links +seed=1
 ++test=links +seed=1 +seeds=2
  +test=reduction +seed=1
- +test=step_divide +seed=1
- +test=cg_converged +seed=1
-@@ -9,6 +9,6 @@
+ +test=step_sizes +seed=1
+ +test=ring +seed=1
  +test=hazards
  +test=reset_core +seed=1
  +test=reset_ring +seed=1

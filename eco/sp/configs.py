@@ -104,9 +104,10 @@ def b1_design(name):
     design = json.loads((ROOT / name).read_text())
     if design["top"] == "reduction":
         cluster = json.loads((ROOT / "designs/cluster_lp.json").read_text())
+        own = {name.rpartition("/")[2] for name in design["files"]}
         bench = json.loads(json.dumps(cluster["bench"]))
-        bench["files"] = [file for file in bench["files"] if file.rpartition("/")[2] not in
-                          {name.rpartition("/")[2] for name in design["files"]}]
+        bench["files"] = [name for name in cluster["files"] if name.rpartition("/")[2] not in own]
+        bench["files"] += cluster["bench"]["files"]
         bench["instance"] = design["bench"]["instance"]
         design["bench"] = bench
     text = json.dumps(design, indent=2)

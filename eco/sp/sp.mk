@@ -152,22 +152,25 @@ sp-checks: lp-source
 	$(MAKE) --no-print-directory sp-scan-reject || status=1; \
 	exit $$status
 
-# The scan check on a copy of the release's reduction partition with one
-# spare flip-flop renamed out of the spares' prefix, which it must refuse
+# The scan check on copies of the release's reduction partition with one
+# spare flip-flop renamed out of the spares' prefix, and with one given a
+# load as a change would, each of which it must refuse
 SP_SCAN_REJECT := $(SP_CHECK_DIR)/scan_reject
 sp-scan-reject:
 	@$(MAKE) --no-print-directory CHECK_DIR=$(SP_CHECK_DIR) $(SP_CHECK_DIR)/models/cells.v
 	@rm -rf $(SP_SCAN_REJECT) && mkdir -p $(SP_SCAN_REJECT)
-	python3 tests/cases/scan_shift_spare_reject/rename_spare.py build/signoff/reduction_sp/layout/final.v $(SP_SCAN_REJECT)/reduction.v
-	@echo "Running the scan check on the copy, log in $(SP_SCAN_REJECT)/check.log"
-	@if python3 checks/scan_shift.py --level reduction --netlist $(SP_SCAN_REJECT)/reduction.v \
-	    --chains build/reduction/scan_chains.txt:1 --models $(SP_CHECK_DIR)/models/cells.v tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv \
-	    --work $(SP_SCAN_REJECT) --spare-prefix spare_ > $(SP_SCAN_REJECT)/check.log 2>&1; then \
-	  echo "FAIL the scan check passed a flip-flop outside the chains"; exit 1; \
-	fi
-	@grep -E "^FAIL .* holds [0-9]+ flip-flops besides spares and its chains" $(SP_SCAN_REJECT)/check.log \
-	  || { echo "FAIL the check did not name the flip-flop count"; tail -n 20 $(SP_SCAN_REJECT)/check.log; exit 1; }
-	@echo "PASS the scan check refused a flip-flop outside the chains and the spares as it must"
+	@for mode in rename use; do \
+	  python3 tests/cases/scan_shift_spare_reject/rename_spare.py $$mode build/signoff/reduction_sp/layout/final.v $(SP_SCAN_REJECT)/$$mode.v || exit 1; \
+	  echo "Running the scan check on the $$mode copy, log in $(SP_SCAN_REJECT)/$$mode.log"; \
+	  if python3 checks/scan_shift.py --level reduction --netlist $(SP_SCAN_REJECT)/$$mode.v \
+	      --chains build/reduction/scan_chains.txt:1 --models $(SP_CHECK_DIR)/models/cells.v tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv \
+	      --work $(SP_SCAN_REJECT)/$$mode --spare-prefix spare_ > $(SP_SCAN_REJECT)/$$mode.log 2>&1; then \
+	    echo "FAIL the scan check passed a flip-flop outside the chains ($$mode)"; exit 1; \
+	  fi; \
+	  grep -E "^FAIL .* holds [0-9]+ flip-flops besides spares and its chains" $(SP_SCAN_REJECT)/$$mode.log \
+	    || { echo "FAIL the check did not name the flip-flop count ($$mode)"; tail -n 20 $(SP_SCAN_REJECT)/$$mode.log; exit 1; }; \
+	done
+	@echo "PASS the scan check refused a flip-flop outside the chains and the unused spares as it must"
 
 # Hand-off of the release: every level's GDS, netlist, abstract, timing
 # views, parasitics and spare list, and the pin order, which must equal the

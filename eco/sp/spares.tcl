@@ -263,9 +263,23 @@ foreach spare $spares {
 }
 close $list_file
 
+# Each cluster's centre is the mean of its placed cells.
+set sums {}
+foreach spare $spares {
+  lassign $spare inst x y cluster origin
+  set box [$inst getBBox]
+  dict lappend sums $cluster [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
 set centres {}
-foreach point $points {
-  lappend centres [lrange $point 0 1]
+dict for {cluster places} $sums {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach place $places {
+    set sum_x [expr {$sum_x + [lindex $place 0]}]
+    set sum_y [expr {$sum_y + [lindex $place 1]}]
+  }
+  lappend centres [list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]]
 }
 set reach 0.0
 set farthest ""
