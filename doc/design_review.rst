@@ -409,9 +409,11 @@ sections on release 1.5's spare cells and revision B1, before their sign-off.
        16.69 um). The reach to a placed spare can therefore exceed the
        reported one, in the top by up to about 6 um.
      - minor
-     - Open. The spare script must measure the reach to the placed spares
-       and keep each cluster's run on one side of an SRAM.
-     - open
+     - The spare report now measures the reach to the centre of each
+       cluster's placed cells: 14.9 um in the tile, 11.5 um in the
+       reduction partition and 30.4 um in the top outside the channels.
+       Keeping each cluster's run on one side of an SRAM is open.
+     - layout (spare report, farthest cell)
    * - S9
      - A late change at the top's links near the channels cannot be served
        within 30 um. The section said that only repeaters and hold buffers
@@ -426,7 +428,7 @@ sections on release 1.5's spare cells and revision B1, before their sign-off.
        band at the mouths of these two channels would bring their cells to
        about 35 um, the least that empty channels allow. That change to the
        spare script is open.
-     - layout (spare report: farthest cell 42.1 um, 30.4 um outside the
+     - layout (spare report: farthest cell 42.8 um, 30.4 um outside the
        channels)
    * - S10
      - The requirement names the top's links among the places where late

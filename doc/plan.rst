@@ -856,7 +856,9 @@ A cell lies at most half a grid cell's diagonal from a grid point: 13.5 um
 in the tile (5 by 4 cells of 21.09 x 17.01 um), 10.4 um in the reduction
 partition (2 by 5 cells of 15.66 x 13.61 um) and 30.5 um in the top, whose
 bands are each one row of nine cells of 59.97 x 10.9 um. The spare report
-measures 13.4, 10.2 and 30.4 um from the farthest cell to a cluster's point.
+measures 14.9, 11.5 and 30.4 um from the farthest cell to the centre of a
+cluster's placed cells, since legalization moves a cluster's cells up to
+12.2 um from its point.
 The reduction partition's control has no cluster of its own beyond the
 divider's, because every cell of the partition is within 10.4 um of a grid
 cluster.
@@ -867,8 +869,8 @@ band. The channel between ``u_tile1`` and ``u_tile2`` holds the
 reduction-network slices (all of ``u_red_in_slice`` and most of
 ``u_red_out_slice``), and the one between ``u_tile3`` and ``u_reduction``
 holds about half of the east link (``u_link_e``). The channels' cells lie
-up to 42.1 um from a cluster (the network slices' up to 39.5 um and the
-east link's up to 42.0 um), and every cell outside them is within 30.4 um.
+up to 42.8 um from a cluster, and every cell outside them is within
+30.4 um.
 
 Every spare has its inputs tied, its output unconnected and dont_touch set,
 and its placement is fixed, so no later stage moves or resizes it. The spare
