@@ -185,8 +185,14 @@ b1-checks: b1-source
 	  --slvt pe_tile=build/signoff/pe_tile_sp/layout/final.v:4 reduction=build/signoff/reduction_b1/layout/final.v:1 cluster=build/signoff/cluster_b1/layout/final.v:1 \
 	  --pins $(SP_TILE)/final.def $(B1_REDUCTION)/final.def $(B1_TOP)/final.def \
 	  --clock-reports $(B1_CHECK_DIR)/flat/func_SS.clock $(B1_CHECK_DIR)/flat/func_FF.clock || status=1; \
+	$(MAKE) --no-print-directory b1-clock-check || status=1; \
 	$(MAKE) --no-print-directory b1-plan-reject || status=1; \
 	exit $$status
+
+# Every SRAM macro of revision B1 clocked only in the cycles that access it
+.PHONY: b1-clock-check
+b1-clock-check: b1-source
+	$(MACRO_CLOCKS) --source $(B1_SOURCE) --work $(B1_ROOT)/clock_check
 
 # The ECO engine on release 1.5's spare list cut down to the cells that the
 # case keeps (inverters, buffers and ties), which it must refuse

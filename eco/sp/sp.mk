@@ -149,6 +149,7 @@ sp-checks: lp-source
 	  --slvt pe_tile=build/signoff/pe_tile_sp/layout/final.v:4 reduction=build/signoff/reduction_sp/layout/final.v:1 cluster=build/signoff/cluster_sp/layout/final.v:1 \
 	  --pins $(SP_TILE)/final.def $(SP_REDUCTION)/final.def $(SP_TOP)/final.def \
 	  --clock-reports $(SP_CHECK_DIR)/flat/func_SS.clock $(SP_CHECK_DIR)/flat/func_FF.clock || status=1; \
+	$(MAKE) --no-print-directory lp-clock-check || status=1; \
 	$(MAKE) --no-print-directory sp-scan-reject || status=1; \
 	exit $$status
 
