@@ -72,7 +72,6 @@
       "+test=fpvec",
       "+test=links +seed=1",
       "+test=reduction +seed=1",
-      "+test=step_sizes +seed=1",
       "+test=ring +seed=1",
       "+test=hazards",
       "+test=reset_core +seed=1",

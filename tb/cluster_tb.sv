@@ -269,7 +269,7 @@ module cluster_tb;
     $display("bench: run %s, seed %0d, LINK_FIFO_DEPTH %0d, clk half period %0.4f ns",
              test_name, seed, DEPTH, clk_half_ns);
     if (!(test_name inside {"workload", "cg_stress", "dma", "fpvec", "hazards", "links", "reduction", "ring",
-                            "reset_core", "reset_ring", "step_divide", "cg_converged", "step_sizes"})) begin
+                            "reset_core", "reset_ring", "step_divide", "cg_converged"})) begin
       fail($sformatf("unknown run %s", test_name));
       finish_bench();
     end
@@ -328,7 +328,14 @@ module cluster_tb;
   initial begin
     wait (bench_ready);
     if (test_name == "reduction") begin
+      // The step-size cases follow in the same run, each from a reset,
+      // because the sign-off takes at most twelve runs of the bench list.
       run_reduction();
+      clear_records();
+      net_auto_return = 1'b0;
+      run_step_divide();
+      clear_records();
+      run_cg_converged();
       finish_bench();
     end
   end
@@ -344,17 +351,6 @@ module cluster_tb;
   initial begin
     wait (bench_ready);
     if (test_name == "cg_converged") begin
-      run_cg_converged();
-      finish_bench();
-    end
-  end
-
-  // Both step-size runs in one run of the bench list, each from a reset
-  initial begin
-    wait (bench_ready);
-    if (test_name == "step_sizes") begin
-      run_step_divide();
-      clear_records();
       run_cg_converged();
       finish_bench();
     end

@@ -52,8 +52,8 @@ diff -ruN a/tb/cluster_tb.sv b/tb/cluster_tb.sv
      $display("bench: run %s, seed %0d, LINK_FIFO_DEPTH %0d, clk half period %0.4f ns",
               test_name, seed, DEPTH, clk_half_ns);
      if (!(test_name inside {"workload", "cg_stress", "dma", "fpvec", "hazards", "links", "reduction", "ring",
--                            "reset_core", "reset_ring", "step_divide", "cg_converged", "step_sizes"})) begin
-+                            "reset_core", "reset_ring", "step_divide", "cg_converged", "step_sizes", "b0_loops", "b0_cg"})) begin
+-                            "reset_core", "reset_ring", "step_divide", "cg_converged"})) begin
++                            "reset_core", "reset_ring", "step_divide", "cg_converged", "b0_loops", "b0_cg"})) begin
        fail($sformatf("unknown run %s", test_name));
        finish_bench();
      end
@@ -75,7 +75,7 @@ diff -ruN a/tb/cluster_tb.sv b/tb/cluster_tb.sv
        finish_bench();
      end
    end
-@@ -383,6 +405,24 @@
+@@ -379,6 +401,24 @@
        finish_bench();
      end
    end
@@ -225,7 +225,7 @@ diff -ruN a/tb/run_resets.svh b/tb/run_resets.svh
 diff -ruN a/tb/runs.txt b/tb/runs.txt
 --- a/tb/runs.txt
 +++ b/tb/runs.txt
-@@ -1,13 +1,13 @@
+@@ -1,12 +1,12 @@
  +test=workload
 -+test=dma +seed=1
 ++test=dma +seed=1 +seeds=2
@@ -233,7 +233,6 @@ diff -ruN a/tb/runs.txt b/tb/runs.txt
 -+test=links +seed=1
 ++test=links +seed=1 +seeds=2
  +test=reduction +seed=1
- +test=step_sizes +seed=1
  +test=ring +seed=1
  +test=hazards
  +test=reset_core +seed=1
