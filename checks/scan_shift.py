@@ -124,14 +124,16 @@ def main():
             fail(f"missing input {name}")
 
     # Every flip-flop of each netlist must be in its chains, spares aside.
+    # A miss is judged with the shift's result, so that both are seen.
     if len(arguments.netlist) != len(arguments.chains):
         fail(f"{len(arguments.netlist)} netlists for {len(arguments.chains)} chain lists")
+    count_faults = []
     for netlist, entry in zip(arguments.netlist, arguments.chains):
         chained = sum(chain_lengths(entry.rpartition(":")[0]).values())
         flops, spares = flop_counts(netlist, arguments.spare_prefix)
         print(f"Flip-flops of {netlist}: {flops} in chains of {chained}, {spares} spares")
         if flops != chained:
-            fail(f"{netlist} holds {flops} flip-flops besides spares and its chains {chained}")
+            count_faults.append(f"{netlist} holds {flops} flip-flops besides spares and its chains {chained}")
 
     # build the testbench
     work = pathlib.Path(arguments.work)
@@ -168,7 +170,7 @@ def main():
     chains_pass = run.returncode == 0 and verdict == ["SCAN SHIFT PASS"] and len(passed) == CORE_CHAINS + 1
 
     # judge the macro clocks
-    faults = macro_clock_faults(arguments.level, run.stdout, expected_macros)
+    faults = count_faults + macro_clock_faults(arguments.level, run.stdout, expected_macros)
     for fault in faults:
         print(f"FAIL {fault}")
     if not chains_pass or faults:
