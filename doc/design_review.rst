@@ -450,8 +450,10 @@ sections on release 1.5's spare cells and revision B1, before their sign-off.
      - The section now requires such a change to connect SE to the scan
        enable and splice the register into the nearest chain of its clock,
        and says that the check exempts only a spare flip-flop whose QN
-       drives nothing. The change to the scan shift check is open.
-     - open (the check's reject case covers a renamed spare only)
+       drives nothing. The scan shift check now counts a spare flip-flop
+       with a load on its output as a register, which its chains must hold.
+     - ``make sp-scan-reject``: a renamed spare and a spare with a load on
+       its output each fail
    * - S12
      - The tied-low clock pin of the spare flip-flops was given with its
        benefit only. Its cost was not stated: a change that uses one needs a

@@ -45,7 +45,11 @@ The ECO is a script, in four steps.
 The sign-off's equivalence check proves the result equal to B1's
 synthesized netlist, its RTL check compares it with B1's RTL, and the
 ``[frozen]`` table of ``reduction_b1`` holds the base layers, ports, pins,
-pin order and outline to release 1.5's final DEF.
+pin order and outline to release 1.5's final DEF. The top
+(``build/b1/cluster``) is a copy of release 1.5's final top, which the make
+compares with it byte for byte, streamed with B1's partition. Because the
+sign-off refuses a frozen start equal to the final layout, ``cluster_b1``
+keeps its ports and netlist against release 1.5's final netlist.
 
 .. list-table::
    :header-rows: 1
