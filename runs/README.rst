@@ -429,3 +429,25 @@ fix. Timing is at SS (setup) and FF (hold) with the specification's derates.
      - 0
      - 0
      - 2,774.2
+   * - R20
+     - ``reduction_b1``
+     - spare clusters in every released level (374, 187 and 408 cells), and
+       revision B1 on 15 spares of the reduction partition in metal alone,
+       with its ECO record
+     - +19.4
+     - 0
+     - +15.6
+     - 0
+     - 0
+     - 1,352.7
+   * - R21
+     - ``cluster_b1``
+     - clean run of releases 1.6, 1.5, 1.4, 1.3, 1.2 and 1.0; the sixteen
+       whole runs recorded, every earlier row unchanged, and the five new
+       configurations' release runs
+     - +38.0
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 2,811.7

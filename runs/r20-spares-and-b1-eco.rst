@@ -5,7 +5,7 @@ The run built release 1.5's three levels from the released routed
 databases of R19's commit (``make sp-layouts``), then revision B1's
 synthesis, ECO plan, routed ECO and record (``make b1-layouts b1-record``),
 and signed the new configurations off check by check while the testbench
-took B1's cases. The layouts below came out identical in the clean run R21.
+took B1's cases. The layouts below came out identical, DEF for DEF, in the clean run R21.
 
 Spares
 ------

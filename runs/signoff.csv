@@ -47,6 +47,22 @@ cluster_b0,setup_slack_ns,0.028788
 cluster_b0,synth_cells,11176
 cluster_b0,timed_endpoints,20428
 cluster_b0,wire_length_um,229365
+cluster_b1,bench_reduce_cycles,7
+cluster_b1,bench_step_cycles,14
+cluster_b1,bench_tile_issue_pct,86
+cluster_b1,cell_area_um2,2811.68
+cluster_b1,core_area_um2,47939.4
+cluster_b1,die_area_um2,48546
+cluster_b1,excepted_endpoints,148
+cluster_b1,exceptions,14
+cluster_b1,hold_slack_ns,0.010669
+cluster_b1,max_delays_ns,1.111
+cluster_b1,period_ns,1.111
+cluster_b1,power_mw,77.802
+cluster_b1,setup_slack_ns,0.037965
+cluster_b1,synth_cells,11176
+cluster_b1,timed_endpoints,20428
+cluster_b1,wire_length_um,242489
 cluster_lp,bench_reduce_cycles,7
 cluster_lp,bench_step_cycles,14
 cluster_lp,bench_tile_issue_pct,86
@@ -79,6 +95,22 @@ cluster_lp2,setup_slack_ns,0.037966
 cluster_lp2,synth_cells,11176
 cluster_lp2,timed_endpoints,20428
 cluster_lp2,wire_length_um,242327
+cluster_sp,bench_reduce_cycles,7
+cluster_sp,bench_step_cycles,14
+cluster_sp,bench_tile_issue_pct,86
+cluster_sp,cell_area_um2,2811.68
+cluster_sp,core_area_um2,47939.4
+cluster_sp,die_area_um2,48546
+cluster_sp,excepted_endpoints,148
+cluster_sp,exceptions,14
+cluster_sp,hold_slack_ns,0.010669
+cluster_sp,max_delays_ns,1.111
+cluster_sp,period_ns,1.111
+cluster_sp,power_mw,77.8019
+cluster_sp,setup_slack_ns,0.037965
+cluster_sp,synth_cells,11176
+cluster_sp,timed_endpoints,20428
+cluster_sp,wire_length_um,242489
 pe_tile,bench_reduce_cycles,7
 pe_tile,bench_step_cycles,14
 pe_tile,bench_tile_issue_pct,86
@@ -143,6 +175,22 @@ pe_tile_lp,setup_slack_ns,0.036356
 pe_tile_lp,synth_cells,13799
 pe_tile_lp,timed_endpoints,13958
 pe_tile_lp,wire_length_um,143830
+pe_tile_sp,bench_reduce_cycles,7
+pe_tile_sp,bench_step_cycles,14
+pe_tile_sp,bench_tile_issue_pct,86
+pe_tile_sp,cell_area_um2,2687.58
+pe_tile_sp,core_area_um2,7175.63
+pe_tile_sp,die_area_um2,7175.63
+pe_tile_sp,excepted_endpoints,920
+pe_tile_sp,exceptions,10
+pe_tile_sp,hold_slack_ns,0.014399
+pe_tile_sp,max_delays_ns,1.111
+pe_tile_sp,period_ns,1.111
+pe_tile_sp,power_mw,18.4677
+pe_tile_sp,setup_slack_ns,0.036344
+pe_tile_sp,synth_cells,13799
+pe_tile_sp,timed_endpoints,13958
+pe_tile_sp,wire_length_um,144131
 reduction,bench_reduce_cycles,7
 reduction,bench_step_cycles,14
 reduction,bench_tile_issue_pct,86
@@ -175,3 +223,35 @@ reduction_1g,setup_slack_ns,0.007995
 reduction_1g,synth_cells,7876
 reduction_1g,timed_endpoints,6594
 reduction_1g,wire_length_um,33936.9
+reduction_b1,bench_reduce_cycles,7
+reduction_b1,bench_step_cycles,14
+reduction_b1,bench_tile_issue_pct,86
+reduction_b1,cell_area_um2,1352.7
+reduction_b1,core_area_um2,2131.01
+reduction_b1,die_area_um2,2131.01
+reduction_b1,excepted_endpoints,404
+reduction_b1,exceptions,10
+reduction_b1,hold_slack_ns,0.015636
+reduction_b1,max_delays_ns,1.111
+reduction_b1,period_ns,1.111
+reduction_b1,power_mw,1.03145
+reduction_b1,setup_slack_ns,0.019406
+reduction_b1,synth_cells,7844
+reduction_b1,timed_endpoints,6594
+reduction_b1,wire_length_um,34257.4
+reduction_sp,bench_reduce_cycles,7
+reduction_sp,bench_step_cycles,14
+reduction_sp,bench_tile_issue_pct,86
+reduction_sp,cell_area_um2,1352.7
+reduction_sp,core_area_um2,2131.01
+reduction_sp,die_area_um2,2131.01
+reduction_sp,excepted_endpoints,404
+reduction_sp,exceptions,10
+reduction_sp,hold_slack_ns,0.015639
+reduction_sp,max_delays_ns,1.111
+reduction_sp,period_ns,1.111
+reduction_sp,power_mw,1.0313
+reduction_sp,setup_slack_ns,0.019407
+reduction_sp,synth_cells,7876
+reduction_sp,timed_endpoints,6594
+reduction_sp,wire_length_um,33971

@@ -3,8 +3,10 @@
 Lepe-PEA is a four-tile FP32 solver cluster for a physics-simulation
 accelerator, built in ASAP7 for a 900 MHz core clock, and its final revision
 also in a 1.0 GHz grade and, as release 1.3, with its SRAMs clocked only in
-the cycles that access them, and as release 1.4 with that release's top laid
-out again. Each PE tile runs its own
+the cycles that access them, as release 1.4 with that release's top laid
+out again, as release 1.5 with spare cells in every level, and as release
+1.6, revision B1 of the reduction partition made on those spares in metal
+alone. Each PE tile runs its own
 program from a 512-word control store and issues one fused multiply-add per
 cycle on 1,024 operands in four single-port banks. The tiles exchange words
 over credit-based neighbor links, a reduction partition sums their
@@ -28,9 +30,26 @@ and the north and south bands.
 | 1.2 | the grade with its top laid out again, its west-port slices beside their pins, with 1.0 rebuilt | `ed14d68` | R15 | `pe_tile_1g`, `reduction_1g`, `cluster_1g`, and the five of 1.0 | SIGNOFF PASS, each of the eight | SIGNOFF PASS, each of the three grade configurations |
 | 1.3 | B0 at 900 MHz with each SRAM clocked only when accessed, with 1.0 and 1.2 rebuilt | `7cbc0ad` | R17 | `pe_tile_lp`, `cluster_lp`, and the eight of 1.2 | SIGNOFF PASS, each of the ten | SIGNOFF PASS, each of the two release 1.3 configurations |
 | 1.4 | release 1.3 with its top laid out again, its hold buffers and clock insertion cut at their cause, with 1.0, 1.2 and 1.3 rebuilt | `37ef390` | R19 | `cluster_lp2`, and the ten of 1.3 | SIGNOFF PASS, each of the eleven | SIGNOFF PASS, `cluster_lp2` |
+| 1.5 | release 1.4 with spare cells in every level, with 1.0 to 1.4 rebuilt | `e77c9eb` | R21 | `pe_tile_sp`, `reduction_sp`, `cluster_sp` | SIGNOFF PASS, each of the sixteen | SIGNOFF PASS, each of the three |
+| 1.6 | revision B1 of the reduction partition, a metal-only change on release 1.5 | `e77c9eb` | R21 | `reduction_b1`, `cluster_b1` | SIGNOFF PASS, each of the sixteen | SIGNOFF PASS, each of the two |
 
 A release is named by its commit. No tag stands in this repository for
 any release.
+
+Releases 1.5 and 1.6 prepare the cluster for a late change in metal alone
+and make one. Release 1.5 places clusters of 17 spare cells, one fixed mix
+of small RVT gates, a 2:1 select, a flip-flop and two ties, on a grid over
+each routed level of release 1.4 with every released cell locked: 374 in
+the tile, 187 in the reduction partition and 408 in the top, about 2% of
+each level's cells (the plan's section "Spare cells (release 1.5)",
+`eco/sp/README.rst`). Release 1.6 is revision B1, in which a divisor that
+reads as zero gives +0 for every dividend but a NaN, so that a CG solve run
+past an exact convergence keeps its answer, and the reduction partition's
+`ID` reads `0xA1` (the plan's section "Revision B1 (release 1.6)"). B1 is
+made on release 1.5's routed reduction partition by a script that finds
+the changed logic by simulation, reuses the routed netlist's nets and maps
+the rest onto 15 spares, with no cell added, moved or resized
+(`eco/b1/README.rst`, run R20). Its top is release 1.5's, DEF for DEF.
 
 Release 1.4 lays release 1.3's top out again, with the same tiles,
 reduction partition, outline, pins, pin order, port budgets and top RTL
@@ -68,20 +87,25 @@ placement region beside its pins (`doc/floorplan.rst`, "West region"; run
 R14), and it takes no useful skew. The grade's partitions are those of 1.1,
 DEF for DEF.
 
-In one clean run from a fresh clone of commit `37ef390` with an empty
-build folder (run R19), release 1.4's configuration, the two of release
-1.3, the three of the grade and the five of release 1.0 each gave SIGNOFF
-PASS in that run itself, and every own check of every revision passed.
-Every layout of releases 1.0, 1.2 and 1.3 came out identical, DEF for DEF,
-to R17's, and release 1.4's top to R18's. Each whole run recorded its
-figures, so every row of `runs/signoff.csv` is its released layout's from
-R19. Then `signoff run --release` on `cluster_lp2` gave SIGNOFF PASS in the
-same checkout, against those rows. A first attempt gave the whole runs
-`--release` with `--record`, which the sign-off command refuses (R19).
+In one clean run from a fresh clone of commit `e77c9eb` with an empty
+build folder (run R21), the five configurations of releases 1.5 and 1.6,
+release 1.4's, the two of release 1.3, the three of the grade and the five
+of release 1.0 each gave SIGNOFF PASS in that run itself, and every own
+check of every revision passed. Every earlier layout came out with the
+figures of R19 (each one's row of `runs/signoff.csv` unchanged), and release 1.4's top identical to R18's,
+DEF for DEF. Each whole run recorded its figures, so every row of
+`runs/signoff.csv` is its layout's from R21. Then `signoff run --release`
+on the five new configurations gave SIGNOFF PASS in the same checkout,
+against those rows.
 
-| Configuration | Whole `signoff run`, R19, commit `37ef390` | `signoff run --release` | Open |
+| Configuration | Whole `signoff run`, R21, commit `e77c9eb` | `signoff run --release` | Open |
 |---|---|---|---|
-| `cluster_lp2` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, R19, 31 checks | none |
+| `cluster_sp` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, R21, 31 checks | none |
+| `cluster_b1` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, R21, 31 checks | none |
+| `pe_tile_sp` | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, R21, 30 checks | none |
+| `reduction_sp` | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, R21, 29 checks | none |
+| `reduction_b1` | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, R21, 29 checks | none |
+| `cluster_lp2` | **SIGNOFF PASS**, 30 checks | R19: PASS | none |
 | `pe_tile_lp` | **SIGNOFF PASS**, 29 checks | R17: PASS | none |
 | `cluster_lp` | **SIGNOFF PASS**, 30 checks | R17: PASS | none |
 | `pe_tile_1g` | **SIGNOFF PASS**, 29 checks | R15: PASS | none |
@@ -94,7 +118,18 @@ same checkout, against those rows. A first attempt gave the whole runs
 | `cluster_b0` | **SIGNOFF PASS**, 30 checks | R11: PASS | none |
 
 A whole run that records has no `record` check, so each passed one check
-fewer than in R17. Release 1.4's own checks (R19, `make lp2-checks`) all
+fewer than its release run. The own checks of releases 1.5 and 1.6 (R21,
+`make sp-checks`, `make b1-checks`) all pass: scan shift through every chain
+with every flip-flop of each netlist counted against its chains and the
+unused spares, four-state reset, flat timing at SS and FF in both modes (the
+cluster's setup +19.4 ps, hold +10.7 ps), the cross-level skew in every
+class, the SLVT and pin targets, the macro clock check on release 1.3's and
+on B1's sources, the scan check's two spare reject cases and the ECO
+engine's reject case. `make b1-handoff` writes both hand-offs, each with a
+pin order table equal to release 1.0's byte for byte. `make mutant-tests`,
+`mutant-tests-reject` and `mutant-proofs` pass (R21).
+
+Release 1.4's own checks (R19, `make lp2-checks`) all
 pass: scan shift through every chain with every SRAM clocked in every shift
 cycle, four-state reset, flat timing at SS and FF in both modes (the
 cluster's setup +19.4 ps, hold +10.7 ps), the cross-level skew in every
@@ -307,6 +342,128 @@ The layout picture of release 1.4's top shows its own cells by unit
 
 ![Release 1.4 top by unit](doc/images/cluster_lp2_units.png)
 
+### Releases 1.5 and 1.6
+
+Release 1.5 puts clusters of spare cells into every level of release 1.4's
+cluster, and release 1.6 is revision B1, a change of the reduction
+partition's step-size divide made in metal alone on those spares (the
+plan's sections "Spare cells (release 1.5)" and "Revision B1 (release
+1.6)", `eco/sp/README.rst`, `eco/b1/README.rst`). Their figures are from
+commit `e77c9eb` and run R21, beside release 1.4's from R19.
+
+| Level | Clusters | Spare cells | Share of the level's cells | Area (um2) | Power on the workload at SS | Farthest cell from a cluster |
+|---|---|---|---|---|---|---|
+| `pe_tile_sp` | 22 | 374 | 2.04% of 18,320 | 34.32 | 0.27 uW | 14.9 um |
+| `reduction_sp` | 11 | 187 | 2.02% of 9,263 | 17.16 | 0.14 uW | 11.5 um |
+| `cluster_sp` | 24 | 408 | 2.24% of 18,198 | 37.44 | 0.30 uW | 30.4 um, 42.8 um in the channels |
+
+Every cluster holds the same 17 cells: two `INVx1`, a `BUFx2`, two
+`NAND2xp5`, two `NOR2xp33`, one each of `AOI21xp5`, `OAI21xp5`,
+`AOI22xp5`, `OAI22xp5`, `XOR2xp5`, `XNOR2xp5` and `AO22x1` (a 2:1 select
+with an `INVx1`), an `SDFHx1`, and a `TIELOx1` and `TIEHIx1` of its own,
+all RVT.
+
+The spares went into the routed levels rather than after global placement,
+so that every clock tree, scan chain and hold repair of releases 1.3 and
+1.4 stays. The router drew 45, 21 and 46 released nets again beside
+the new tie pins (sign-off `frozen`, `nets_rerouted`), and no released cell
+moved. The spare flip-flops' clocks are tied low, so they add no load to the
+tree and no clock power: the tile's clock power stays 0.930 mW and its
+insertion 224.3 / 106.0 ps at SS / FF (`make sp-clock-trees`), as release
+1.3's.
+
+| Target | Release 1.4, R19 | Release 1.5, R21 | Release 1.6, R21 | Source |
+|---|---|---|---|---|
+| Power on the CG workload at SS (goal 78.3 mW, locked) | 77.80 mW | 77.80 mW | 77.80 mW | sign-off `power` |
+| The top's own cell area (goal 3,000 um2, locked) | 2,774.2 um2 | 2,811.7 um2 | 2,811.7 um2 | sign-off `placement` |
+| The top's own cells | 18,198 | 18,606 (408 spares) | 18,606 | sign-off `placement` |
+| The top's setup at SS (at least +28 ps) | +38.0 ps | +38.0 ps | +38.0 ps | sign-off `slack` |
+| The top's hold at FF (at least +10 ps) | +10.7 ps | +10.7 ps | +10.7 ps | sign-off `slack` |
+| Tile setup at SS, hold at FF | +36.4, +14.4 ps | +36.3, +14.4 ps | +36.3, +14.4 ps | sign-off `slack` |
+| Reduction partition setup at SS, hold at FF | +19.4, +15.6 ps | +19.4, +15.6 ps | +19.4, +15.6 ps | sign-off `slack` |
+| Mean clock arrival of the top's registers at SS | 528.9 ps | 528.9 ps | 528.9 ps | sign-off `clocks` |
+| Tile insertion at SS / FF (release 1.3's budget) | 224.3 / 106.0 ps | 224.3 / 106.0 ps | 224.3 / 106.0 ps | tree report |
+| Cross-level skew at most 30 ps, link / chain / band / reset | SS -21.9 / 19.1 / 20.5 / 19.3; FF -22.2 / 19.7 / 18.4 / -15.6 ps | the same | SS band 20.4, the rest the same | flat timing with sign-off's parasitics |
+| Flat timing of the cluster, setup SS / hold FF | +19.4 / +10.7 ps | +19.4 / +10.7 ps | +19.4 / +10.7 ps | own flat check |
+| Static IR drop (2% a partition, 1% the top) | 0.47% tile, 0.48% top | 0.47% tile, 0.21% reduction, 0.48% top | the same | sign-off `ir` |
+| SLVT at most 35% of cells | 4.1% tile, 1.7% top | 4.0% tile, 2.0% reduction, 1.6% top | the same | own targets check |
+| Outline, pins and pin order | identical to release 1.0's | identical | identical | sign-off `frozen`, `make sp-handoff`, `make b1-handoff` |
+
+Revision B1 took 15 of the reduction partition's 187 spares: four
+`INVx1`, four `AOI21xp5`, three `AO22x1`, two `NOR2xp33`, one `NAND2xp5`
+and one `OAI21xp5`, in five clusters near the divider and the ring node.
+The engine found five register inputs that differ (the divider's `inf`,
+`nan`, `sign` and `zero` and bit 8 of the ring node's read data) and
+reused 18 nets of the routed netlist. 42 nets changed, on M1 to M6 and
+VIA12 to VIA56: the plan's 36, the five tie nets that lost spare inputs,
+and one neighbour that the router drew again. Every moved input keeps its
+setup and gains hold slack in both modes at SS and FF. The sign-off proves
+B1's netlist equal to B1's synthesized netlist (`equiv`) and to B1's RTL
+(`rtl`), and holds its base layers, ports, pins, pin order and outline to
+release 1.5's (`frozen`). Run R20 gives the record.
+
+| Divide and `ID` cases (bench `reduction` run, `step_divide` and `cg_converged` cases) | A0, B0, releases 1.3 to 1.5 | B1 |
+|---|---|---|
+| 180 divides: ten dividends (zero, normal, subnormal, infinity and NaN, of both signs) against six divisors that read as zero (two zeros and four subnormals), and for alpha six ordinary divisors too | A0's rule, pass | B1's rule, pass |
+| CG on a diagonal system with entries 1 and 4, converged after two iterations, run three more | alpha and beta NaN, x NaN, as A0's rule gives, pass | alpha and beta +0, x kept, no NaN in any sum or bank, pass |
+| Reduction partition's `ID` | `0x0000A003`, pass | `0x0000A103`, pass |
+| B1's expectations on release 1.3's RTL, and A0's on B1's | three runs fail (`reduction`, `ring`, `b0_loops`), as they must | the same three runs fail, as they must |
+
+| Mutants caught (sign-off `mutants`, all / control) | R21 |
+|---|---|
+| `pe_tile`, `pe_tile_b0`, `pe_tile_1g`, `pe_tile_lp`, `pe_tile_sp` | 86.7% / 95.0% |
+| `reduction`, `reduction_1g`, `reduction_sp` (R19: 90.0% / 75.0%) | 93.3% / 80.0% |
+| `reduction_b1` | 93.3% / 85.0% |
+| every top (R19: 93.3% / 100%) | 96.7% / 100% |
+
+The bench now runs a ring reset inside a core reset with commands written
+in it, so the sign-off's own mutants check catches reduction mutants 12 and
+95 and top mutant 16. Reduction mutant 24 is proved equal to the design on
+a narrower wrapper (`make mutant-proofs`).
+
+The picture shows release 1.5's top with its own cells by unit and the
+spares in magenta (`make unit-images`, layout of R21, the same top as
+release 1.6's):
+
+![Release 1.5 top by unit](doc/images/cluster_sp_units.png)
+
+## Making a later change in metal alone
+
+Release 1.5's levels hold spare cells for a late functional change that
+keeps every base layer (the plan's section "Spare cells (release 1.5)").
+Revision B1 was made this way, and a later change follows the same steps
+(`eco/b1/README.rst`):
+
+1. Write the change as a patch of the sources in a folder of `eco/`, and
+   make its bench cases expect the new behaviour there too, with the old
+   expectations kept for the revisions that do not take the change.
+2. Synthesize the changed level with its own settings, in a folder of its
+   own (`make b1-synth` shows how).
+3. Run the ECO engine (`eco/b1/patch_plan.py`) on the released level's final
+   netlist, DEF and spare list (`build/sp/LEVEL/spares.tsv`) and the new
+   netlist. It lists the register inputs, clock gate enables and outputs
+   whose function changed, reuses every net whose function the released
+   netlist already has, maps the rest onto the nearest free spares, and
+   refuses to write a plan that fails its own random check. It refuses a
+   register that exists only in the new netlist, a change in clock gating
+   alone, and a spare list without the cell types that the change needs.
+4. Apply the plan on the released final database with `eco/b1/eco.tcl`. It
+   connects the spares, moves the register inputs, stops if any cell was
+   added, removed, moved, resized or turned, routes the touched nets, and
+   times each moved input before and after. Fill stays.
+5. Give the new level a configuration whose `[frozen]` table keeps
+   `base_layers`, ports, pins, pin order and outline against the released
+   final DEF, with the new synthesized netlist as `files.synth`, so that
+   the sign-off's `equiv` and `rtl` checks prove the result equal to the
+   new netlist and the new RTL.
+6. Write the record (`eco/b1/record.py`), which lists the spares used, the
+   nets and layers changed and the spares left, and take the level through
+   its whole sign-off, the own checks and the hand-off.
+
+A change that needs a register must clock a spare `SDFHx1` from the nearest
+leaf of its domain and splice it into a scan chain. The engine does not do
+that yet, and the scan shift check then fails until the chain list holds it.
+
 ## Known weaknesses
 
 - The grade top's worst class is the DMA input slice's pin side, +11.6 ps
@@ -372,22 +529,49 @@ The layout picture of release 1.4's top shows its own cells by unit
   meet only through index registers take two accesses (a cycle).
 - The assembler's B0 rule-1 walk stops at 2,000,000 steps and then rejects
   the program.
-- Mutants that the bench does not catch remain within the bars: 4 of 30 at
-  the tile (1 of 20 control), 3 of 30 at the reduction partition (5 of 20
-  control), 2 of 30 at the top; each run lists its survivors. Of the 15
-  distinct survivors, three (reduction 12 and 95, top 16) are caught by a
-  better test, a ring reset inside a core reset with commands written in
-  it, and three (tile 4, 15 and 92) are proved equal to the design with the
-  units that read them (`make mutant-tests`, `make mutant-proofs`, R19).
-  The better test runs on a patched copy of the testbench, because the
-  testbench is locked and the sign-off command refuses any open row for the
-  lock, so the sign-off's own mutants check still counts those three as
-  survivors. The proofs of reduction 24, 100 and 108 and top 0 ended
-  without an answer, and tile 11 and the snapshot mutants (tile 27, 29 on
-  B0, and reduction 19, 105, 107) have neither a test nor a proof: the
-  snapshot handshake's copies come out as fresh or fresher, which the
-  interface specification allows, and tile 11's entry is never read while
-  it is written as long as the sender keeps to its credits.
+- Mutants that the bench does not catch remain within the bars (table
+  above); each run lists its survivors. The bench's ring reset inside a
+  core reset now catches reduction 12 and 95 and top 16 in the sign-off's
+  own check. Tile 4, 15 and 92 and reduction 24 are proved equal to the
+  design with the units that read them (`make mutant-proofs`). The proofs
+  of reduction 100 and 108 and top 0 stay undecided (exit 2), which is no
+  pass: for 100 and 108 the entry FIFO alone is proved, and the lemma that
+  the sum tree reads only popped entries is not. Tile 11 and the snapshot
+  mutants (tile 27, 29 on B0, and reduction 19, 105, 107) have neither a
+  test nor a proof: the snapshot handshake's copies come out as fresh or
+  fresher, which the interface specification allows, and tile 11's entry
+  is never read while it is written as long as the sender keeps to its
+  credits. The equivalence tool offers no bounded proof, so no mutant is
+  proved for a bounded depth.
+- B1's ECO held every wire but one: the router drew one neighbouring net
+  (`_00452_`, on M2 and M3) again beside a new connection, with its pins
+  unchanged. Inserting the spares detoured 45, 21 and 46 released
+  nets in the tile, the reduction partition and the top. The sign-off of
+  each level times the new wires.
+- The ECO engine matches nets and checks its plan by random simulation
+  (16,384 vectors to match, 65,536 to confirm, 262,144 for its own check),
+  which is no proof. The sign-off's `equiv` and `rtl` checks are the proof.
+  The engine's vectors are shaped for FP32 words, its choice between
+  rebuilding and correcting a register's input is made for each register
+  alone, and it takes the nearest spare by distance, not by timing. It
+  refuses a change that adds a register or changes clock gating alone.
+- The top's channels take no spares, so the repeaters, the reduction
+  network slices and half of the east link that stand in them lie up to
+  42.8 um from a cluster, over the 30 um that holds elsewhere. The eight
+  north and south links have no cluster of their own (design review S10).
+- A spare flip-flop's clock is tied low. A change that uses one must route
+  its clock from a leaf, splice it into a scan chain and list the chain
+  again, by hand today; the scan shift check then refuses it until it is
+  in a chain.
+- `cluster_b1`'s sign-off keeps only ports and netlist against release
+  1.5's top, because the sign-off refuses a frozen start equal to the final
+  layout, which this top's DEF is. The make compares the two DEFs byte for
+  byte instead.
+- The tiles read a broadcast word only through their multiply-add, so a
+  NaN other than `0x7FC00000` or a subnormal's magnitude from the divider
+  would not be seen at the ports. The sign of a zero is seen.
+- B1 no longer signals a breakdown: a zero p.Ap with a nonzero r.r gives
+  alpha = +0 (the plan's section "Revision B1 (release 1.6)").
 - The tile's IR feed points leave out the M7 VSS strap that straddles each
   tile's west edge by 0.192 um (13 more via stacks a tile), so the tile's
   IR figure is slightly pessimistic.
@@ -409,7 +593,11 @@ included. For release 1.3 it adds the bench sign-off, synthesis,
 equivalence and early sign-off of its tile, early sign-off of its top, the
 macro clock check with its reject case, and a check that its designs and
 configurations are current. For release 1.4 it adds early sign-off of its
-top and a check that its configuration is current. It took 13.3 minutes in
+top and a check that its configuration is current. For releases 1.5 and
+1.6 it adds the bench sign-off, synthesis, equivalence and early sign-off
+of B1's reduction partition and a check that the five configurations are
+current. It took 18.5 minutes in a fresh clone of `0cad1ab` with an empty HOME,
+while R21 ran beside it, 13.3 minutes in
 a fresh clone of `37ef390` with an empty HOME (R19's commit), 12.5 minutes in a fresh clone of `f683a76`
 with an empty HOME (R17's commit and its records), 11.5 minutes in R15 and
 22 minutes in R13.
@@ -439,7 +627,11 @@ with an empty HOME (R17's commit and its records), 11.5 minutes in R15 and
 | `make lp2-route`, `lp2-top`, `lp2-layouts` | release 1.4's top: the flow from the shared top netlist with release 1.3's partitions to its clock balance, then the routed hold repair, fill, extraction and stream |
 | `make lp2-signoff`, `lp2-release`, `lp2-checks`, `lp2-handoff` | after `make signoff` and `make lp-signoff`, release 1.4's whole sign-off run with its own checks, its release sign-off, and its hand-off in `build/handoff/lp2` |
 | `make trace-top` | every hold buffer of a routed top traced to its path by class, with the tree's depth and insertion (release 1.3's by default; `eco/lp2/README.rst` for release 1.4's) |
-| `make mutant-tests`, `mutant-tests-reject`, `mutant-proofs` | the better test for three surviving mutants on a patched copy of the testbench, its reject case, and the proofs of three more |
+| `make mutant-tests`, `mutant-tests-reject`, `mutant-proofs` | each of three former survivors failing the bench as it stands while the design passes, its reject case, and the proofs of four more with their reject cases |
+| `make sp-layouts`, `sp-signoff`, `sp-release`, `sp-checks`, `sp-handoff` | release 1.5: the spares in each released level, its three whole sign-off runs with the own checks, its release sign-off, and its hand-off with the spare lists in `build/handoff/sp` |
+| `make sp-clock-trees`, `sp-configs` | the spared tile's clock tree at SS and FF, and the five configurations of 1.5 and 1.6 written again from the released ones |
+| `make b1-test`, `b1-synth`, `b1-equiv`, `b1-bench` | revision B1's testbench, synthesized reduction partition, its equivalence and its bench sign-off, from the patches in `eco/b1` |
+| `make b1-layouts`, `b1-record`, `b1-signoff`, `b1-release`, `b1-checks`, `b1-handoff` | release 1.6: the ECO plan and the metal-only ECO on release 1.5's partition, the ECO record, its two whole sign-off runs with the own checks, its release sign-off, and its hand-off with the record in `build/handoff/b1` |
 | `make test` | unit tests and the testbench |
 | `make cases` | writes every generated test case again from its generator |
 
@@ -468,4 +660,5 @@ OpenROAD with OpenSTA, Yosys, KLayout, ImageMagick for the pictures, Python
 | `eco/b0/README.rst` | revision B0: patches, tile start, top ECO and sign-off |
 | `eco/1g/README.rst` | the 1.0 GHz grade: timing ECO of the partitions, the top laid out again, sign-off |
 | `eco/lp/README.rst`, `eco/lp2/README.rst` | releases 1.3 and 1.4: the SRAM clock gates, and the low-power top laid out again |
+| `eco/sp/README.rst`, `eco/b1/README.rst` | releases 1.5 and 1.6: the spare cells, and revision B1 made on them in metal alone |
 | `runs/README.rst` | table of synthesis and layout runs, with a record of each |
