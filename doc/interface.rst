@@ -254,7 +254,8 @@ be zero.
        ``dma_out`` with the halted tiles in bits 3:0, the rest zero, and
        ``tlast``.
 
-A packet with another command is taken up to its ``tlast`` and ignored. Beats
+Addresses wrap, from omem word 1,023 to 0 and from control word 511 to 0. A
+packet with another command is taken up to its ``tlast`` and ignored. Beats
 after a header-only command's header, up to ``tlast``, are taken and ignored.
 The engine works on one packet at a time, in order, and holds every command
 until every tile that it names is halted, so loads, unloads and starts never
@@ -269,7 +270,8 @@ A sum leaves on ``red_out`` as {tag, value}, in the order of the partials. The
 network returns the global sum on ``red_in`` with the same tag, and the
 partition acts on it as the specification's tag table says. Returned sums are
 taken one at a time, and ``red_in_ready`` stays low while an action (its
-divide and broadcasts) is in progress.
+divide and broadcasts) is in progress. The network may hold ``red_out_ready``
+low while its returns wait (plan, "Credit loops and program rules").
 
 Configuration ring
 ------------------
@@ -321,12 +323,14 @@ passed on unchanged.
      - ``COMMAND``
      - R/W
      - 0
-     - bits 3:0 command code, passed to the core (tile and reduction only)
+     - bits 3:0 command code, passed to the core (tile and reduction only;
+       elsewhere reads 0 and ignores writes)
    * - 0x03
      - ``CONTROL``
      - R/W
      - 1
-     - bit 0 performance counters enabled (tile only)
+     - bit 0 performance counters enabled (tile only; elsewhere reads 0 and
+       ignores writes)
    * - 0x04 to 0x07
      - ``SNAPSHOT0`` to ``SNAPSHOT3``
      - R
@@ -364,8 +368,8 @@ ignored. Tile command 1 clears the performance counters, and reduction command
 1 clears the numerator N. Other codes do nothing.
 
 The snapshot registers hold copies of core values, refreshed by a request and
-acknowledge handshake about every ten ring cycles. A read returns a copy that
-is at most that old.
+acknowledge handshake about every ten ring cycles. A read returns a copy made
+at most 12 ring cycles before the frame's first byte reaches the node.
 
 .. list-table::
    :header-rows: 1
@@ -378,15 +382,17 @@ is at most that old.
    * - tile
      - bit 0 halted, bit 1 sign flag, bits 24:16 PC
      - issued multiply-add operations
-     - active cycles (start to halt)
-     - cycles with D held
+     - cycles in which the tile is not halted (from ``START`` until it
+       reports halted)
+     - cycles in which D holds an instruction
    * - reduction
      - bit 0 an action in progress
      - numerator N
      -
      -
    * - top
-     - bits 3:0 halted tiles, bit 4 engine busy, bits 11:8 current command
+     - bits 3:0 halted tiles, bit 4 engine busy, bits 11:8 the command of
+       the packet in progress, 0 between packets
      -
      -
      -
@@ -411,7 +417,8 @@ always a header.
 
 A ring reset (``ring_rst_n``) alone returns the ring registers to their reset
 values, clears the snapshot copies and drops ring frames in flight. The core
-is not disturbed, and no command is repeated or taken.
+is not disturbed. A command written before the reset reaches the ring
+registers acts once, and the reset repeats or makes none.
 
 While its logic is in reset no port accepts a transfer: ``dma_in_tready`` and
 ``red_in_ready`` are 0, no credit is returned, and the ring ignores
@@ -432,7 +439,7 @@ Meeting requests
      - Outcome
    * - Two sources of one instruction in one bank
      - One extra D cycle for each extra word. Same word twice is one access.
-   * - A source bank and a W write in one cycle
+   * - A bank that a source has still to read, and a W write, in one cycle
      - D holds for that cycle, and W writes.
    * - Several sources naming one link FIFO
      - Each pops one word, in the order A, B, C, all at issue.

@@ -157,9 +157,9 @@ PE tile
    * - Unit
      - Function
    * - Sequencer
-     - 9-bit PC over 512 control words in ``cmem0`` (words 0 to 255) and
-       ``cmem1`` (words 256 to 511), both 256x64. Branch on the sign flag,
-       jump, halt.
+     - 9-bit PC, which wraps from 511 to 0, over 512 control words in
+       ``cmem0`` (words 0 to 255) and ``cmem1`` (words 256 to 511), both
+       256x64. Branch on the sign flag, jump, halt.
    * - Operand store
      - Four 256x32 single-port banks ``omem0`` to ``omem3``, 1,024 FP32 words.
        A 10-bit operand address is {bank[1:0], offset[7:0]}.
@@ -322,12 +322,12 @@ data to its address pins. D holds while:
 * a named link FIFO holds fewer words than the instruction takes from it;
 * the broadcast FIFO is empty and a source reads it or the pop flag is set;
 * a link or partial-sum destination has no credit;
-* a source bank is written by W in this cycle;
+* a bank that a source has still to read is written by W in this cycle;
 * the instruction still has an operand word to read: two sources that name
   different words of one bank take one extra cycle for each extra access,
   sources being read in the order A, B, C, one word per bank per cycle (two
   sources naming the same word take one access);
-* it is a branch and an ``FMAS`` is in R to W;
+* it is a ``BRN`` or ``BRP`` and an ``FMAS`` is in R to W;
 * a divide runs: a ``DIV`` issued in cycle t holds every later instruction
   until cycle t+26.
 
@@ -366,7 +366,12 @@ A program must follow these rules, which the assembler checks:
    An instruction that names a FIFO more often can never issue.
 3. A tile never has more unread words on a link than ``LINK_FIFO_DEPTH``
    unless the receiver reads them without waiting on the sender. Two tiles
-   exchanging halos therefore cannot stall each other.
+   exchanging halos therefore cannot stall each other. Likewise a tile has at
+   most four broadcast words due when it sends a partial sum, counting the new
+   sum's words and those of its earlier sums that it has not popped (two for a
+   tag 3 sum, one for the others), unless the network takes every sum without
+   waiting for its returns to be taken. Every action then finds room in the
+   broadcast FIFOs. The assembler does not check the bound on broadcast words.
 4. The reserved bits are zero and reserved codes are unused.
 5. Bank conflicts are legal. They cost cycles, and the scheduler avoids them.
 
