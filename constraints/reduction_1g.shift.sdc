@@ -13,11 +13,6 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
-# Mode
-# Hold scan_en high, because every chain shifts in this mode and the clock
-# gates pass the clock through their test enable.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -39,6 +34,15 @@ set_output_delay {*}$core_edge -min 0 $band_outputs
 set_input_delay {*}$core_edge -max 6000 [get_ports rst_n]
 set_input_delay {*}$core_edge -min 0 [get_ports rst_n]
 
+# Scan enable
+# scan_en switches the chains between shift and capture. It has the shift
+# budget of every port against each clock that it reaches: clk at the core
+# registers and clock gates, ring_clk at the ring registers.
+set_input_delay {*}$core_edge -max 6000 [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+set_input_delay {*}$ring_edge -max 6000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_edge -min 0 -add_delay [get_ports scan_en]
+
 # Configuration ring, its reset and its scan chain
 set ring_inputs [get_ports {ring_in_* ring_rst_n scan_ring_in}]
 set ring_outputs [get_ports {ring_out_* scan_ring_out}]
@@ -55,3 +59,11 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# scan_en reaches registers of both clocks, which are asynchronous in this
+# mode too, so each of its two budgets meets the other clock's registers as a
+# crossing. Its setup paths to the registers of both clocks therefore keep a
+# bound of one shift period from the edge that each budget counts from, clock
+# latency aside. Hold is checked against each clock as at any port.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk]

@@ -1101,9 +1101,11 @@ Uncertainty is 30 ps for setup and 10 ps for hold in both modes. Timing is
 signed off at SS (0.63 V, 100 C) with maximum RC, and at FF with minimum RC
 for hold, with 5% OCV and 10% on the SRAMs, whose only view is typical.
 
-The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and each
-clock shifts its own chains at 100 MHz from its own port. Capture uses the
-``func`` constraints. Clock gates take ``scan_en`` as their test enable.
+The modes are ``func`` and ``shift``. In ``shift`` each clock shifts its own
+chains at 100 MHz from its own port while ``scan_en`` is 1, and ``scan_en`` is
+timed to every scan flop and clock gate, so that it can switch between shift
+and capture. Capture uses the ``func`` constraints, with ``scan_en`` held at 0.
+Clock gates take ``scan_en`` as their test enable.
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
 asynchronous at the cluster's pins and are synchronized once, at the top. The
@@ -1196,7 +1198,10 @@ cycle and the band with 3,750 ps to spare. At the cluster's pins they keep the
 
 In shift mode every port of every level has 6,000 ps each way against its own
 clock. O + I = 12,000 ps covers the 9,970 ps of the shift cycle, the band and
-the skew with 1,750 ps to spare.
+the skew with 1,750 ps to spare. ``scan_en`` reaches registers of both clocks
+and has the input budget against each, at the registers that the clock
+drives. Counted from the other clock it is a crossing, bounded to one shift
+period.
 
 Two rules follow from the budgets. A path from an input port straight to an
 output port of a partition gets T - U - I - O. That is negative for every pair
