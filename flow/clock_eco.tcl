@@ -3,6 +3,7 @@
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 source $flow_dir/clock_edits.tcl
 load_stage routed
+add_shift_mode
 set block [ord::get_db_block]
 
 # Extract the top, write its netlist and parasitics, and time it flat with

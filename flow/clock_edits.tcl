@@ -151,10 +151,17 @@ proc route_edits {standing} {
   set changed_nets {}
 }
 
-# Repair the hold misses that the edits made, then legalize and route them.
+# Repair the hold misses that the edits made, in every mode that the session
+# times, then legalize and route them.
 proc repair_and_route {standing} {
   estimate_parasitics -placement
-  if {[worst_slack -min -corner ff] < 0} {
+  set worst [worst_slack -min -corner ff]
+  if {[info exists ::shift_scenes]} {
+    foreach scene $::shift_scenes {
+      set worst [expr {min($worst, [worst_slack -min -scene $scene])}]
+    }
+  }
+  if {$worst < 0} {
     repair_timing -hold -hold_margin 0
   }
   route_edits $standing

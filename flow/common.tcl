@@ -86,6 +86,30 @@ proc session_settings {} {
   }
 }
 
+# Time scan shift beside the functional mode, for the repairs of the stages
+# that call this right after loading. The functional constraints hold
+# scan_en at 0, and the shift constraints time it to every scan flop and
+# clock gate, so hold repair then sees its paths too. The functional mode is
+# read again by name, with the same constraints, since naming a mode drops
+# what was read without one.
+proc add_shift_mode {} {
+  global constraints sram_libs partitions
+  read_sdc -mode func $constraints
+  set_propagated_clock [all_clocks]
+  read_sdc -mode shift [string map {.func.sdc .shift.sdc} $constraints]
+  foreach corner {ss ff} {
+    set libs [concat [corner_libs [string toupper $corner]] $sram_libs]
+    foreach block $partitions {
+      lappend libs [partition_dir $block]/views/${block}_$corner.lib
+    }
+    define_scene shift_$corner -mode shift -liberty $libs
+  }
+  set_mode shift
+  set_propagated_clock [all_clocks]
+  set_mode func
+  set ::shift_scenes {shift_ss shift_ff}
+}
+
 proc routing_layers {} {
   global top_layer
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer

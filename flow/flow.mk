@@ -59,7 +59,7 @@ $(FLOW_ROOT)/%/cts.odb: $(FLOW_ROOT)/%/placed.odb FORCE
 	$(call stamped,$@,$< flow/cts.tcl $(call flow_common,$*),$(call stage_command,$*,cts),$(@D)/cts.log,$(PNR_VERSION))
 
 $(FLOW_ROOT)/%/global_route.odb: $(FLOW_ROOT)/%/cts.odb FORCE
-	$(call stamped,$@,$< flow/global_route.tcl $(call flow_common,$*),$(call stage_command,$*,global_route),$(@D)/global_route.log,$(PNR_VERSION))
+	$(call stamped,$@,$< flow/global_route.tcl constraints/$*.shift.sdc $(call flow_common,$*),$(call stage_command,$*,global_route),$(@D)/global_route.log,$(PNR_VERSION))
 
 $(FLOW_ROOT)/%/routed.odb: $(FLOW_ROOT)/%/global_route.odb FORCE
 	$(call stamped,$@,$< flow/detail_route.tcl $(call flow_common,$*),$(call stage_command,$*,detail_route),$(@D)/detail_route.log,$(PNR_VERSION))
@@ -72,7 +72,7 @@ finish_input = $(FLOW_ROOT)/$(1)/$(if $(filter $(BALANCED_LEVELS),$(1)),clock_ec
 partition_layouts = $(foreach block,$(PARTITIONS),build/$(block)/final.v build/$(block)/final.spef)
 
 $(FLOW_ROOT)/%/clock_eco.odb: $(FLOW_ROOT)/%/routed.odb $$(call partition_layouts) FORCE
-	$(call stamped,$@,$< flow/clock_eco.tcl flow/clock_edits.tcl flow/clock_boundary.tcl flow/boundary_paths.tcl $(call flow_common,$*) $(call partition_views,$*) $(partition_layouts),TIMING_SESSION="$(call pnr_with_threads,4)" $(call stage_command,$*,clock_eco),$(@D)/clock_eco.log,$(PNR_VERSION))
+	$(call stamped,$@,$< flow/clock_eco.tcl flow/clock_edits.tcl flow/clock_boundary.tcl flow/boundary_paths.tcl constraints/$*.shift.sdc $(call flow_common,$*) $(call partition_views,$*) $(partition_layouts),TIMING_SESSION="$(call pnr_with_threads,4)" $(call stage_command,$*,clock_eco),$(@D)/clock_eco.log,$(PNR_VERSION))
 	@grep -h "^clock balance" $(@D)/clock_eco.log
 
 $(FLOW_ROOT)/%/final.odb: $$(call finish_input,$$*) FORCE

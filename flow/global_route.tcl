@@ -2,6 +2,12 @@
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 load_stage cts
+# Scan shift joins the repairs here unless the level's settings leave it to a
+# later stage that times both modes.
+set grt_shift_mode [expr {![info exists grt_shift_hold_repair] || $grt_shift_hold_repair}]
+if {$grt_shift_mode} {
+  add_shift_mode
+}
 
 # route on gcells; an overflow stops the flow here
 set_global_routing_layer_adjustment M2-$top_layer $route_layer_adjustment
@@ -44,6 +50,10 @@ set wns [worst_slack -max -corner ss]
 set hold_wns [worst_slack -min -corner ff]
 puts [format "global route: setup WNS at SS %.1f ps, TNS %.1f ps, hold WNS at FF %.1f ps" \
   $wns [total_negative_slack -max -corner ss] $hold_wns]
+if {$grt_shift_mode} {
+  puts [format "global route: scan shift hold WNS at SS %.1f ps, at FF %.1f ps" \
+    [worst_slack -min -scene shift_ss] [worst_slack -min -scene shift_ff]]
+}
 if {[llength $sram_paths] > 0} {
   lassign [sram_path_pins] through to
   set paths [find_timing_paths -through $through -to $to -path_delay max -corner ss]

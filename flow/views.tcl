@@ -23,11 +23,14 @@ foreach block $partitions {
 read_db $build_dir/final.odb
 
 # Leave out the driving cells, which name the slow library and would be
-# built into the view's input arcs.
+# built into the view's input arcs, and the case analysis on scan_en, so that
+# the view has setup and hold arcs from scan_en for the top and the chip to
+# time it in shift mode.
 set sdc_text [read [open $constraints]]
 set view_sdc [open $views_dir/$level.views.sdc w]
 foreach line [split $sdc_text "\n"] {
-  if {![string match "set_driving_cell*" [string trim $line]]} {
+  set line_text [string trim $line]
+  if {![string match "set_driving_cell*" $line_text] && $line_text ne {set_case_analysis 0 [get_ports scan_en]}} {
     puts $view_sdc $line
   }
 }

@@ -37,7 +37,7 @@ g1-flow: $(G1_FLOW)/copied
 # balance and fill to build/1g/cluster, as at the partitions.
 G1_TOP := $(G1_ROOT)/top
 g1_top_setting = LEVEL=cluster BUILD_DIR=$(G1_TOP) PARTITION_DIRS="$(call g1_partition_dirs,cluster)" FLOW_HOOKS=eco/1g/top_hooks
-g1_top_inputs = $(call g1_common,cluster) $(call g1_views,cluster) $(wildcard eco/1g/top_hooks/*.tcl) eco/1g/slice_regions.tcl eco/1g/synchronizer_nets.tcl $(G1_FLOW)/pins/cluster.pins constraints/cluster_1g.func.sdc
+g1_top_inputs = $(call g1_common,cluster) $(call g1_views,cluster) $(wildcard eco/1g/top_hooks/*.tcl) eco/1g/slice_regions.tcl eco/1g/synchronizer_nets.tcl $(G1_FLOW)/pins/cluster.pins constraints/cluster_1g.func.sdc constraints/cluster_1g.shift.sdc
 
 # $(call g1_top_stage,STAGE,SCRIPT,INPUT)
 define g1_top_stage
@@ -89,7 +89,7 @@ $(G1_ROOT)/%/routed.odb: FORCE
 g1_partition_layouts = $(foreach block,pe_tile reduction,$(G1_ROOT)/$(block)/final.v $(G1_ROOT)/$(block)/final.spef)
 
 $(G1_ROOT)/cluster/clock_eco.odb: $(G1_ROOT)/cluster/routed.odb FORCE
-	$(call stamped,$@,$< $(foreach script,clock_eco clock_edits clock_boundary boundary_paths,$(G1_FLOW)/$(script).tcl) $(call g1_common,cluster) $(call g1_views,cluster) $(g1_partition_layouts),TIMING_SESSION="$(call pnr_with_threads,4)" $(call g1_command,cluster,clock_eco),$(@D)/clock_eco.log,$(PNR_VERSION))
+	$(call stamped,$@,$< $(foreach script,clock_eco clock_edits clock_boundary boundary_paths,$(G1_FLOW)/$(script).tcl) $(call g1_common,cluster) $(call g1_views,cluster) $(g1_partition_layouts) constraints/cluster_1g.shift.sdc,TIMING_SESSION="$(call pnr_with_threads,4)" $(call g1_command,cluster,clock_eco),$(@D)/clock_eco.log,$(PNR_VERSION))
 	@grep -h "^clock balance" $(@D)/clock_eco.log
 
 # Fill, and extract the final level.

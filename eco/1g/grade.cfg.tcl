@@ -22,6 +22,13 @@ if {$level eq "cluster"} {
   set eco_fast_hold_buffers 1
 }
 
+# The top's hold in scan shift, from scan_en to its flops, is left to the
+# timing ECO on the routed top, which repairs both modes. At global route
+# its repair took 2,712 hold buffers that cost 40 ps of setup at 1.0 ns.
+if {$level eq "cluster"} {
+  set grt_shift_hold_repair 0
+}
+
 # The top's clock balance may also take a clock gate at SLVT. The north
 # link's receive gate to u_tile2 is already ICGx4 at SLVT, faster than any
 # gate of the base's sizes, and its leaves stayed 31 ps late, over the
