@@ -32,10 +32,10 @@ endif
 check_chains = $(or $(CHECK_CHAINS_$(1)),build/$(1)/scan_chains.txt)
 hierarchy_netlists = $(call check_netlist,$(1)) $(if $(filter cluster,$(1)),$(call check_netlist,pe_tile) $(call check_netlist,reduction))
 
-.PHONY: checks check-scan check-four-state check-flat-timing check-targets check-rejects flat-sessions
+.PHONY: checks check-scan check-four-state check-flat-timing check-scan-enable-reject check-targets check-rejects flat-sessions
 .NOTINTERMEDIATE: $(CHECK_DIR)/%/placed.v $(CHECK_DIR)/%/placed.spef
 
-checks: check-scan check-four-state check-flat-timing check-targets
+checks: check-scan check-four-state check-flat-timing check-scan-enable-reject check-targets
 
 # Netlist and estimated parasitics of a placed level
 # The DEF is named by its absolute path, which no rule of the flow matches,
@@ -88,6 +88,25 @@ flat-sessions: $(flat_inputs)
 
 check-flat-timing: flat-sessions
 	@test "$$(cat $(FLAT_DIR)/summary.status)" = 0
+
+# The flat check's scan enable section on shift constraints that hold scan_en
+# at 1 instead of timing it, as they did before, must fail for want of a
+# timed endpoint. The bad constraints are written from the real ones.
+SCAN_ENABLE_REJECT := $(CHECK_DIR)/scan_enable_reject
+check-scan-enable-reject: $(flat_inputs)
+	@mkdir -p $(SCAN_ENABLE_REJECT)
+	@sed -e '/\[get_ports scan_en\]/d' -e '/\[get_nets scan_en\]/d' $(FLAT_SDC_SHIFT) > $(SCAN_ENABLE_REJECT)/held.shift.sdc
+	@echo 'set_case_analysis 1 [get_ports scan_en]' >> $(SCAN_ENABLE_REJECT)/held.shift.sdc
+	@if FLAT_TOP=cluster FLAT_MODE=shift FLAT_CORNER=SS FLAT_SDC=$(SCAN_ENABLE_REJECT)/held.shift.sdc \
+	    FLAT_NETLISTS="$(call hierarchy_netlists,cluster)" FLAT_SPEFS="$(subst %CORNER%,SS,$(flat_spefs))" \
+	    FLAT_PARASITICS="$(FLAT_PARASITICS)" FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_SKEW_LIMIT=$(SKEW_LIMIT_PS) \
+	    FLAT_REPORT=$(SCAN_ENABLE_REJECT)/shift_SS.rpt FLAT_CLOCK_REPORT=$(SCAN_ENABLE_REJECT)/shift_SS.clock \
+	    timeout 1800 sta -threads 2 -no_init -exit checks/flat_timing.tcl > $(SCAN_ENABLE_REJECT)/shift_SS.log 2>&1; then \
+	  echo "FAIL the flat check passed shift constraints that hold scan_en at 1"; exit 1; \
+	fi
+	@grep -q "^FAIL shift SS setup, scan_en: no timed endpoint$$" $(SCAN_ENABLE_REJECT)/shift_SS.rpt \
+	  || { echo "FAIL the flat check ended without judging scan_en, see $(SCAN_ENABLE_REJECT)/shift_SS.log"; exit 1; }
+	@echo "PASS the flat check found no timed endpoint from scan_en on shift constraints that hold it at 1"
 
 # Targets that the sign-off command does not measure. Utilization comes from
 # the floorplan check, which this one runs first. Cross-level skew is held to

@@ -145,6 +145,81 @@ proc crossing {path_end} {
 set worst_path [expr {$worst_end eq "" ? "no path" : [crossing $worst_end]}]
 result [expr {$worst >= 0}] "$label, whole design: worst slack [ps $worst] ps ($worst_path), total negative [ps $total] ps"
 
+# Scan enable: in shift mode scan_en is timed like every other port, to the
+# scan flops and clock gates of every level. Each level's endpoints are
+# listed with their worst slack and with the delay from that level's own
+# scan_en pin, the longest at SS and the shortest at FF.
+if {$mode eq "shift"} {
+  set scan_ends [find_timing_paths -from [get_ports scan_en] -path_delay $path_delay \
+    -group_path_count 10000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  if {[llength $scan_ends] == 0} {
+    result 0 "$label, scan_en: no timed endpoint"
+  } else {
+    set levels [dict create]
+    foreach path_end $scan_ends {
+      set end_name [get_full_name [$path_end pin]]
+      set owner [lindex [split $end_name /] 0]
+      if {$owner ni $partitions} {
+        set owner top
+      }
+      # A partition's delay counts from the first cell input inside it, since
+      # a timing path has no point on a hierarchical pin.
+      set points [get_property $path_end points]
+      set from_arrival ""
+      foreach point $points {
+        set point_name [get_full_name [get_property $point pin]]
+        if {$owner eq "top" || [string match "$owner/*" $point_name]} {
+          set from_arrival [get_property $point arrival]
+          break
+        }
+      }
+      if {$from_arrival eq ""} {
+        result 0 "$label, scan_en: the path to $end_name has no point in $owner"
+        continue
+      }
+      set delay [expr {[get_property [lindex $points end] arrival] - $from_arrival}]
+      set whole [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+      set slack [expr {[$path_end slack] * 1e12}]
+      if {![dict exists $levels $owner]} {
+        dict set levels $owner [list 0 $slack "" $delay "" $whole ""]
+      }
+      lassign [dict get $levels $owner] count worst_slack worst_end far_delay far_end whole_delay whole_end
+      # An endpoint that both clocks' budgets reach counts once.
+      if {![info exists seen($end_name)]} {
+        set seen($end_name) 1
+        incr count
+      }
+      if {$slack <= $worst_slack} {
+        set worst_slack $slack
+        set worst_end $end_name
+      }
+      # SS gives the longest delays, FF the shortest.
+      set longer [expr {$check eq "setup"}]
+      if {$far_end eq "" || ($longer ? $delay > $far_delay : $delay < $far_delay)} {
+        set far_delay $delay
+        set far_end $end_name
+      }
+      if {$whole_end eq "" || ($longer ? $whole > $whole_delay : $whole < $whole_delay)} {
+        set whole_delay $whole
+        set whole_end $end_name
+      }
+      dict set levels $owner [list $count $worst_slack $worst_end $far_delay $far_end $whole_delay $whole_end]
+    }
+    set which [expr {$check eq "setup" ? "longest" : "shortest"}]
+    note "$label, scan_en: the delay of a partition counts from the first cell input inside it"
+    dict for {owner entry} $levels {
+      lassign $entry count worst_slack worst_end far_delay far_end whole_delay whole_end
+      result [expr {$worst_slack >= 0}] [format "%s, scan_en to %s: %d endpoints, worst slack %.1f ps (%s), %s delay from its scan_en %.1f ps (%s), from the cluster's pin %.1f ps" \
+        $label $owner $count $worst_slack $worst_end $which $far_delay $far_end $whole_delay]
+    }
+    foreach owner [concat top $partitions] {
+      if {![dict exists $levels $owner]} {
+        result 0 "$label, scan_en: no timed endpoint in $owner"
+      }
+    }
+  }
+}
+
 # Sort the partition ports into the classes of boundary path.
 lassign [sort_ports $boundary [dict keys $class_ports]] class_pins unsorted
 result [expr {[llength $unsorted] == 0}] "$label: [expr {[llength $unsorted] == 0 ? "every partition port is in a class" : "ports in no class: [lrange $unsorted 0 4]"}]"
