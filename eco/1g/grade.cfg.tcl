@@ -29,6 +29,15 @@ if {$level eq "cluster"} {
   set grt_shift_hold_repair 0
 }
 
+# Since the partitions took their scan_en hold buffers, the top routes
+# globally about 35 ps short at 1.0 ns, where it was 1.4 ps over. Detailed
+# routing and the timing ECO on the routed top recovered that in a trial of
+# run R22 (-25.8 ps after routing, +2.7 ps after the ECO), so the top goes on
+# to detailed routing from up to 45 ps short.
+if {$level eq "cluster"} {
+  set route_setup_floor -45
+}
+
 # The top's clock balance may also take a clock gate at SLVT. The north
 # link's receive gate to u_tile2 is already ICGx4 at SLVT, faster than any
 # gate of the base's sizes, and its leaves stayed 31 ps late, over the
