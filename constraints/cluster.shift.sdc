@@ -63,8 +63,8 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # scan_en reaches registers of both clocks, which are asynchronous in this
 # mode too, so each of its two budgets meets the other clock's registers as a
-# crossing. Its setup paths to the registers of both clocks therefore keep a
-# bound of one shift period from the edge that each budget counts from, clock
-# latency aside. Hold is checked against each clock as at any port.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk]
+# crossing. Its setup paths therefore keep a bound of one shift period from
+# the edge that each budget counts from, clock latency aside, at the
+# registers of both clocks, which before scan insertion are only clock gates.
+# Hold is checked against each clock as at any port.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
