@@ -96,6 +96,12 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized once by a two-stage synchronizer of its own clock"
 
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift mode, where scan_en is timed, the reset pins reach their synchronizers' first stages through the scan flops' functional input, which takes them only with scan_en at 0, as in capture; the functional mode's reset entry checks that structure, and in shift the stages take their chains instead"
+
 # Ring and core crossings of the top's ring node
 [[crossing]]
 scheme = "synchroniser"
