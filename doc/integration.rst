@@ -117,6 +117,15 @@ about 2,030 flops each) and one ring chain (``scan_ring_in`` to
 output, so a chain with an odd number of inversions returns the pattern
 inverted. ``build/LEVEL/scan_chains.txt`` lists every chain in shift order.
 
+``scan_en`` has the shift budget of every port against both clocks: it may
+change up to 6,000 ps after a rising edge of ``clk`` and of ``ring_clk``,
+and not before the edge, counted from the cluster's mean clock arrival, as
+in the shift constraints. A tester that runs the two clocks out of phase
+changes it where both budgets hold. From the pin it reaches the farthest of
+its 17,601 scan flops and clock gates in 1,715 ps at SS and the nearest in
+94 ps at FF (A0, run R22, flat timing with sign-off's parasitics), well
+inside the 4,000 ps that the budget leaves in a shift period.
+
 Power
 -----
 
