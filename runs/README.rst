@@ -451,3 +451,25 @@ fix. Timing is at SS (setup) and FF (hold) with the specification's derates.
      - 0
      - 0
      - 2,811.7
+   * - R22
+     - ``cluster``
+     - ``scan_en`` timed in shift at every level; every layout made again
+       with hold repaired in shift mode too, and the thirteen whole runs
+       recorded (the grade's top not built)
+     - +35.5
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 3,241.1
+   * - R22
+     - ``cluster_1g`` (top)
+     - laid out again on the changed partitions: global route 35.5 ps short,
+       routed ECO +2.7 ps, then the clock balance's hold repair left 350
+       routing faults and extraction stopped
+     - +2.7 (flow, before the balance)
+     - 0
+     - +5.3 (flow)
+     - 0
+     - 350
+     - not measured

@@ -2,19 +2,19 @@ name,figure,value
 cluster,bench_reduce_cycles,7
 cluster,bench_step_cycles,14
 cluster,bench_tile_issue_pct,86
-cluster,cell_area_um2,3153.13
+cluster,cell_area_um2,3241.12
 cluster,core_area_um2,47939.4
 cluster,die_area_um2,48546
-cluster,excepted_endpoints,148
+cluster,excepted_endpoints,12134
 cluster,exceptions,14
-cluster,hold_slack_ns,0.008274
-cluster,max_delays_ns,1.111
+cluster,hold_slack_ns,0.010272
+cluster,max_delays_ns,11.111
 cluster,period_ns,1.111
-cluster,power_mw,115.141
-cluster,setup_slack_ns,0.028727
+cluster,power_mw,115.119
+cluster,setup_slack_ns,0.03548
 cluster,synth_cells,11176
-cluster,timed_endpoints,20428
-cluster,wire_length_um,229333
+cluster,timed_endpoints,24420
+cluster,wire_length_um,227963
 cluster_1g,bench_reduce_cycles,7
 cluster_1g,bench_step_cycles,14
 cluster_1g,bench_tile_issue_pct,86
@@ -34,99 +34,99 @@ cluster_1g,wire_length_um,234666
 cluster_b0,bench_reduce_cycles,7
 cluster_b0,bench_step_cycles,14
 cluster_b0,bench_tile_issue_pct,86
-cluster_b0,cell_area_um2,3154.56
+cluster_b0,cell_area_um2,3219.8
 cluster_b0,core_area_um2,47939.4
 cluster_b0,die_area_um2,48546
-cluster_b0,excepted_endpoints,148
+cluster_b0,excepted_endpoints,12134
 cluster_b0,exceptions,14
-cluster_b0,hold_slack_ns,0.008274
-cluster_b0,max_delays_ns,1.111
+cluster_b0,hold_slack_ns,0.013339
+cluster_b0,max_delays_ns,11.111
 cluster_b0,period_ns,1.111
-cluster_b0,power_mw,116.205
-cluster_b0,setup_slack_ns,0.028788
+cluster_b0,power_mw,116.357
+cluster_b0,setup_slack_ns,0.03562
 cluster_b0,synth_cells,11176
-cluster_b0,timed_endpoints,20428
-cluster_b0,wire_length_um,229365
+cluster_b0,timed_endpoints,24420
+cluster_b0,wire_length_um,227709
 cluster_b1,bench_reduce_cycles,7
 cluster_b1,bench_step_cycles,14
 cluster_b1,bench_tile_issue_pct,86
-cluster_b1,cell_area_um2,2811.68
+cluster_b1,cell_area_um2,2916.13
 cluster_b1,core_area_um2,47939.4
 cluster_b1,die_area_um2,48546
-cluster_b1,excepted_endpoints,148
+cluster_b1,excepted_endpoints,12134
 cluster_b1,exceptions,14
-cluster_b1,hold_slack_ns,0.010669
-cluster_b1,max_delays_ns,1.111
+cluster_b1,hold_slack_ns,0.010368
+cluster_b1,max_delays_ns,11.111
 cluster_b1,period_ns,1.111
-cluster_b1,power_mw,77.802
-cluster_b1,setup_slack_ns,0.037965
+cluster_b1,power_mw,78.2006
+cluster_b1,setup_slack_ns,0.004969
 cluster_b1,synth_cells,11176
-cluster_b1,timed_endpoints,20428
-cluster_b1,wire_length_um,242489
+cluster_b1,timed_endpoints,24420
+cluster_b1,wire_length_um,245025
 cluster_lp,bench_reduce_cycles,7
 cluster_lp,bench_step_cycles,14
 cluster_lp,bench_tile_issue_pct,86
-cluster_lp,cell_area_um2,3153.26
+cluster_lp,cell_area_um2,3219.8
 cluster_lp,core_area_um2,47939.4
 cluster_lp,die_area_um2,48546
-cluster_lp,excepted_endpoints,148
+cluster_lp,excepted_endpoints,12134
 cluster_lp,exceptions,14
-cluster_lp,hold_slack_ns,0.008274
-cluster_lp,max_delays_ns,1.111
+cluster_lp,hold_slack_ns,0.013339
+cluster_lp,max_delays_ns,11.111
 cluster_lp,period_ns,1.111
-cluster_lp,power_mw,78.5844
-cluster_lp,setup_slack_ns,0.029639
+cluster_lp,power_mw,78.7235
+cluster_lp,setup_slack_ns,0.037078
 cluster_lp,synth_cells,11176
-cluster_lp,timed_endpoints,20428
-cluster_lp,wire_length_um,229335
+cluster_lp,timed_endpoints,24420
+cluster_lp,wire_length_um,227710
 cluster_lp2,bench_reduce_cycles,7
 cluster_lp2,bench_step_cycles,14
 cluster_lp2,bench_tile_issue_pct,86
-cluster_lp2,cell_area_um2,2774.24
+cluster_lp2,cell_area_um2,2878.69
 cluster_lp2,core_area_um2,47939.4
 cluster_lp2,die_area_um2,48546
-cluster_lp2,excepted_endpoints,148
+cluster_lp2,excepted_endpoints,12134
 cluster_lp2,exceptions,14
-cluster_lp2,hold_slack_ns,0.010669
-cluster_lp2,max_delays_ns,1.111
+cluster_lp2,hold_slack_ns,0.010368
+cluster_lp2,max_delays_ns,11.111
 cluster_lp2,period_ns,1.111
-cluster_lp2,power_mw,77.799
-cluster_lp2,setup_slack_ns,0.037966
+cluster_lp2,power_mw,78.1977
+cluster_lp2,setup_slack_ns,0.005143
 cluster_lp2,synth_cells,11176
-cluster_lp2,timed_endpoints,20428
-cluster_lp2,wire_length_um,242327
+cluster_lp2,timed_endpoints,24420
+cluster_lp2,wire_length_um,244871
 cluster_sp,bench_reduce_cycles,7
 cluster_sp,bench_step_cycles,14
 cluster_sp,bench_tile_issue_pct,86
-cluster_sp,cell_area_um2,2811.68
+cluster_sp,cell_area_um2,2916.13
 cluster_sp,core_area_um2,47939.4
 cluster_sp,die_area_um2,48546
-cluster_sp,excepted_endpoints,148
+cluster_sp,excepted_endpoints,12134
 cluster_sp,exceptions,14
-cluster_sp,hold_slack_ns,0.010669
-cluster_sp,max_delays_ns,1.111
+cluster_sp,hold_slack_ns,0.010368
+cluster_sp,max_delays_ns,11.111
 cluster_sp,period_ns,1.111
-cluster_sp,power_mw,77.8019
-cluster_sp,setup_slack_ns,0.037965
+cluster_sp,power_mw,78.2005
+cluster_sp,setup_slack_ns,0.004969
 cluster_sp,synth_cells,11176
-cluster_sp,timed_endpoints,20428
-cluster_sp,wire_length_um,242489
+cluster_sp,timed_endpoints,24420
+cluster_sp,wire_length_um,245025
 pe_tile,bench_reduce_cycles,7
 pe_tile,bench_step_cycles,14
 pe_tile,bench_tile_issue_pct,86
-pe_tile,cell_area_um2,2538.25
+pe_tile,cell_area_um2,2538.8
 pe_tile,core_area_um2,7175.63
 pe_tile,die_area_um2,7175.63
-pe_tile,excepted_endpoints,920
+pe_tile,excepted_endpoints,9920
 pe_tile,exceptions,10
-pe_tile,hold_slack_ns,0.018451
-pe_tile,max_delays_ns,1.111
+pe_tile,hold_slack_ns,0.018288
+pe_tile,max_delays_ns,11.111
 pe_tile,period_ns,1.111
-pe_tile,power_mw,27.6061
-pe_tile,setup_slack_ns,0.040102
+pe_tile,power_mw,27.6037
+pe_tile,setup_slack_ns,0.040976
 pe_tile,synth_cells,13327
-pe_tile,timed_endpoints,13478
-pe_tile,wire_length_um,145011
+pe_tile,timed_endpoints,16478
+pe_tile,wire_length_um,144990
 pe_tile_1g,bench_reduce_cycles,7
 pe_tile_1g,bench_step_cycles,14
 pe_tile_1g,bench_tile_issue_pct,86
@@ -146,67 +146,67 @@ pe_tile_1g,wire_length_um,143101
 pe_tile_b0,bench_reduce_cycles,7
 pe_tile_b0,bench_step_cycles,14
 pe_tile_b0,bench_tile_issue_pct,86
-pe_tile_b0,cell_area_um2,2626.12
+pe_tile_b0,cell_area_um2,2626.21
 pe_tile_b0,core_area_um2,7175.63
 pe_tile_b0,die_area_um2,7175.63
-pe_tile_b0,excepted_endpoints,920
+pe_tile_b0,excepted_endpoints,10271
 pe_tile_b0,exceptions,10
-pe_tile_b0,hold_slack_ns,0.010203
-pe_tile_b0,max_delays_ns,1.111
+pe_tile_b0,hold_slack_ns,0.010419
+pe_tile_b0,max_delays_ns,11.111
 pe_tile_b0,period_ns,1.111
-pe_tile_b0,power_mw,27.8722
-pe_tile_b0,setup_slack_ns,0.036487
+pe_tile_b0,power_mw,27.92
+pe_tile_b0,setup_slack_ns,0.070638
 pe_tile_b0,synth_cells,13737
-pe_tile_b0,timed_endpoints,13946
-pe_tile_b0,wire_length_um,143040
+pe_tile_b0,timed_endpoints,17063
+pe_tile_b0,wire_length_um,143438
 pe_tile_lp,bench_reduce_cycles,7
 pe_tile_lp,bench_step_cycles,14
 pe_tile_lp,bench_tile_issue_pct,86
-pe_tile_lp,cell_area_um2,2653.25
+pe_tile_lp,cell_area_um2,2645.88
 pe_tile_lp,core_area_um2,7175.63
 pe_tile_lp,die_area_um2,7175.63
-pe_tile_lp,excepted_endpoints,920
+pe_tile_lp,excepted_endpoints,10289
 pe_tile_lp,exceptions,10
-pe_tile_lp,hold_slack_ns,0.0144
-pe_tile_lp,max_delays_ns,1.111
+pe_tile_lp,hold_slack_ns,0.013995
+pe_tile_lp,max_delays_ns,11.111
 pe_tile_lp,period_ns,1.111
-pe_tile_lp,power_mw,18.4672
-pe_tile_lp,setup_slack_ns,0.036356
+pe_tile_lp,power_mw,18.5115
+pe_tile_lp,setup_slack_ns,0.063154
 pe_tile_lp,synth_cells,13799
-pe_tile_lp,timed_endpoints,13958
-pe_tile_lp,wire_length_um,143830
+pe_tile_lp,timed_endpoints,17081
+pe_tile_lp,wire_length_um,143926
 pe_tile_sp,bench_reduce_cycles,7
 pe_tile_sp,bench_step_cycles,14
 pe_tile_sp,bench_tile_issue_pct,86
-pe_tile_sp,cell_area_um2,2687.58
+pe_tile_sp,cell_area_um2,2680.2
 pe_tile_sp,core_area_um2,7175.63
 pe_tile_sp,die_area_um2,7175.63
-pe_tile_sp,excepted_endpoints,920
+pe_tile_sp,excepted_endpoints,10289
 pe_tile_sp,exceptions,10
-pe_tile_sp,hold_slack_ns,0.014399
-pe_tile_sp,max_delays_ns,1.111
+pe_tile_sp,hold_slack_ns,0.013993
+pe_tile_sp,max_delays_ns,11.111
 pe_tile_sp,period_ns,1.111
-pe_tile_sp,power_mw,18.4677
-pe_tile_sp,setup_slack_ns,0.036344
+pe_tile_sp,power_mw,18.5121
+pe_tile_sp,setup_slack_ns,0.062488
 pe_tile_sp,synth_cells,13799
-pe_tile_sp,timed_endpoints,13958
-pe_tile_sp,wire_length_um,144131
+pe_tile_sp,timed_endpoints,17081
+pe_tile_sp,wire_length_um,144217
 reduction,bench_reduce_cycles,7
 reduction,bench_step_cycles,14
 reduction,bench_tile_issue_pct,86
-reduction,cell_area_um2,1335.54
+reduction,cell_area_um2,1344.25
 reduction,core_area_um2,2131.01
 reduction,die_area_um2,2131.01
-reduction,excepted_endpoints,404
+reduction,excepted_endpoints,5246
 reduction,exceptions,10
-reduction,hold_slack_ns,0.015639
-reduction,max_delays_ns,1.111
+reduction,hold_slack_ns,0.016109
+reduction,max_delays_ns,11.111
 reduction,period_ns,1.111
-reduction,power_mw,1.03109
-reduction,setup_slack_ns,0.019406
+reduction,power_mw,1.02928
+reduction,setup_slack_ns,0.022201
 reduction,synth_cells,7876
-reduction,timed_endpoints,6594
-reduction,wire_length_um,33848.9
+reduction,timed_endpoints,8208
+reduction,wire_length_um,34002.9
 reduction_1g,bench_reduce_cycles,7
 reduction_1g,bench_step_cycles,14
 reduction_1g,bench_tile_issue_pct,86
@@ -226,32 +226,32 @@ reduction_1g,wire_length_um,33936.9
 reduction_b1,bench_reduce_cycles,7
 reduction_b1,bench_step_cycles,14
 reduction_b1,bench_tile_issue_pct,86
-reduction_b1,cell_area_um2,1352.7
+reduction_b1,cell_area_um2,1361.41
 reduction_b1,core_area_um2,2131.01
 reduction_b1,die_area_um2,2131.01
-reduction_b1,excepted_endpoints,404
+reduction_b1,excepted_endpoints,5246
 reduction_b1,exceptions,10
-reduction_b1,hold_slack_ns,0.015636
-reduction_b1,max_delays_ns,1.111
+reduction_b1,hold_slack_ns,0.016113
+reduction_b1,max_delays_ns,11.111
 reduction_b1,period_ns,1.111
-reduction_b1,power_mw,1.03145
-reduction_b1,setup_slack_ns,0.019406
+reduction_b1,power_mw,1.02963
+reduction_b1,setup_slack_ns,0.022203
 reduction_b1,synth_cells,7844
-reduction_b1,timed_endpoints,6594
-reduction_b1,wire_length_um,34257.4
+reduction_b1,timed_endpoints,8208
+reduction_b1,wire_length_um,34416.2
 reduction_sp,bench_reduce_cycles,7
 reduction_sp,bench_step_cycles,14
 reduction_sp,bench_tile_issue_pct,86
-reduction_sp,cell_area_um2,1352.7
+reduction_sp,cell_area_um2,1361.41
 reduction_sp,core_area_um2,2131.01
 reduction_sp,die_area_um2,2131.01
-reduction_sp,excepted_endpoints,404
+reduction_sp,excepted_endpoints,5246
 reduction_sp,exceptions,10
-reduction_sp,hold_slack_ns,0.015639
-reduction_sp,max_delays_ns,1.111
+reduction_sp,hold_slack_ns,0.016112
+reduction_sp,max_delays_ns,11.111
 reduction_sp,period_ns,1.111
-reduction_sp,power_mw,1.0313
-reduction_sp,setup_slack_ns,0.019407
+reduction_sp,power_mw,1.02948
+reduction_sp,setup_slack_ns,0.022204
 reduction_sp,synth_cells,7876
-reduction_sp,timed_endpoints,6594
-reduction_sp,wire_length_um,33971
+reduction_sp,timed_endpoints,8208
+reduction_sp,wire_length_um,34131.7

@@ -6,7 +6,8 @@ also in a 1.0 GHz grade and, as release 1.3, with its SRAMs clocked only in
 the cycles that access them, as release 1.4 with that release's top laid
 out again, as release 1.5 with spare cells in every level, and as release
 1.6, revision B1 of the reduction partition made on those spares in metal
-alone. Each PE tile runs its own
+alone, and as release 1.7, with `scan_en` timed in shift mode at every
+level. Each PE tile runs its own
 program from a 512-word control store and issues one fused multiply-add per
 cycle on 1,024 operands in four single-port banks. The tiles exchange words
 over credit-based neighbor links, a reduction partition sums their
@@ -32,9 +33,31 @@ and the north and south bands.
 | 1.4 | release 1.3 with its top laid out again, its hold buffers and clock insertion cut at their cause, with 1.0, 1.2 and 1.3 rebuilt | `37ef390` | R19 | `cluster_lp2`, and the ten of 1.3 | SIGNOFF PASS, each of the eleven | SIGNOFF PASS, `cluster_lp2` |
 | 1.5 | release 1.4 with spare cells in every level, with 1.0 to 1.4 rebuilt | `e77c9eb` | R21 | `pe_tile_sp`, `reduction_sp`, `cluster_sp` | SIGNOFF PASS, each of the sixteen | SIGNOFF PASS, each of the three |
 | 1.6 | revision B1 of the reduction partition, a metal-only change on release 1.5 | `e77c9eb` | R21 | `reduction_b1`, `cluster_b1` | SIGNOFF PASS, each of the sixteen | SIGNOFF PASS, each of the two |
+| 1.7 | releases 1.0 and 1.3 to 1.6 with `scan_en` timed in shift mode at every level, every layout made again; the grade's partitions made again, its top not built, the grade not signed off | `e14dcec` | R22 | the thirteen of releases 1.0 and 1.3 to 1.6 | SIGNOFF PASS, each of the 13 | not run |
 
 A release is named by its commit. No tag stands in this repository for
 any release.
+
+Release 1.7 times `scan_en` in shift mode. Until release 1.6 every shift
+constraint file held it at 1 and every functional one at 0, so no path from
+the pin to a scan flop or clock gate was timed in any mode, although the
+specification gives every port a shift budget of 6,000 ps (the plan's
+section "Port budgets"). Timed, the released tile and reduction partition
+missed hold on those paths by 19.8 and 16.5 ps. Now `scan_en` takes that
+budget against both clocks at every level, the layout flow repairs hold in
+the shift mode too, the partitions' views carry its arcs, and the flat
+timing check lists every level's endpoints from it (run R22,
+`doc/integration.rst`, "Scan"). Every layout was made again from its
+scripts, with the same floorplan and pin scripts, and the later releases'
+sign-off configurations hold their outline, pins and pin order frozen as
+before. The grade's top, laid out
+again whenever its partitions change, did not close: its clock balance's
+hold repair left 350 routing faults at the west edge (R22), so `cluster_1g`
+is not built at this commit and release 1.2 stays the grade's release.
+By sign-off (R22), the tops of releases 1.4 to 1.6 keep setup +5.0 ps and
+hold +10.4 ps (R21: +38.0 and +10.7), 2,916.1 um2 of cells (goal 3,000) and
+a cluster power of 78.2 mW (goal 78.3); A0's top +35.5 and +10.3 ps; the
+tiles +41.0/+18.3 ps (A0) and +62.5/+14.0 ps (releases 1.5 and 1.6).
 
 Releases 1.5 and 1.6 prepare the cluster for a late change in metal alone
 and make one. Release 1.5 places clusters of 17 spare cells, one fixed mix
@@ -87,39 +110,53 @@ placement region beside its pins (`doc/floorplan.rst`, "West region"; run
 R14), and it takes no useful skew. The grade's partitions are those of 1.1,
 DEF for DEF.
 
-In one clean run from a fresh clone of commit `e77c9eb` with an empty
-build folder (run R21), the five configurations of releases 1.5 and 1.6,
-release 1.4's, the two of release 1.3, the three of the grade and the five
-of release 1.0 each gave SIGNOFF PASS in that run itself, and every own
-check of every revision passed. Every earlier layout came out with the
-figures of R19 (each one's row of `runs/signoff.csv` unchanged), and release 1.4's top identical to R18's,
-DEF for DEF. Each whole run recorded its figures, so every row of
-`runs/signoff.csv` is its layout's from R21. Then `signoff run --release`
-on the five new configurations gave SIGNOFF PASS in the same checkout,
-against those rows.
+In run R22 the build folder started empty at commit `bb3fc2b` and every
+layout was built from its scripts. The commits of release 1.7 then made
+again every stage whose inputs changed, and the thirteen configurations
+of releases 1.0 and 1.3 to 1.6 were signed off in that checkout, in chains
+side by side: the partitions at commit `baf214b`, the tops at `e14dcec`,
+which adds the tops' shift-mode reset entry to their configurations alone.
+Each whole run recorded its figures, so those rows of `runs/signoff.csv`
+are their layouts' from R22; the grade's rows stay R21's. The grade's
+partitions were made again but not signed off at this commit, and its top
+was not built. No `signoff run --release` was made at this commit: the release runs
+in the table are those of each release's own commit, with `scan_en` held
+constant.
 
-| Configuration | Whole `signoff run`, R21, commit `e77c9eb` | `signoff run --release` | Open |
+| Configuration | Whole `signoff run`, R22, commit `e14dcec` | `signoff run --release`, at its release's commit, before `scan_en` was timed | Open |
 |---|---|---|---|
-| `cluster_sp` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, R21, 31 checks | none |
-| `cluster_b1` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, R21, 31 checks | none |
-| `pe_tile_sp` | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, R21, 30 checks | none |
-| `reduction_sp` | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, R21, 29 checks | none |
-| `reduction_b1` | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, R21, 29 checks | none |
+| `cluster_sp` | **SIGNOFF PASS**, 30 checks | R21, 31 checks: PASS | none |
+| `cluster_b1` | **SIGNOFF PASS**, 30 checks | R21, 31 checks: PASS | none |
+| `pe_tile_sp` | **SIGNOFF PASS**, 29 checks | R21, 30 checks: PASS | none |
+| `reduction_sp` | **SIGNOFF PASS**, 28 checks | R21, 29 checks: PASS | none |
+| `reduction_b1` | **SIGNOFF PASS**, 28 checks | R21, 29 checks: PASS | none |
 | `cluster_lp2` | **SIGNOFF PASS**, 30 checks | R19: PASS | none |
 | `pe_tile_lp` | **SIGNOFF PASS**, 29 checks | R17: PASS | none |
-| `cluster_lp` | **SIGNOFF PASS**, 30 checks | R17: PASS | none |
-| `pe_tile_1g` | **SIGNOFF PASS**, 29 checks | R15: PASS | none |
-| `reduction_1g` | **SIGNOFF PASS**, 28 checks | R15: PASS | none |
-| `cluster_1g` | **SIGNOFF PASS**, 30 checks | R15: PASS | none |
+| `cluster_lp` | **SIGNOFF PASS**, 30 checks | R17: PASS | own target: cross-level skew, link, -34.3 ps at SS over 30 ps |
+| `pe_tile_1g` | made again, not signed off at this commit; R21: SIGNOFF PASS, 29 checks, before `scan_en` was timed | R15: PASS | sign-off at this commit |
+| `reduction_1g` | made again, not signed off at this commit; R21: SIGNOFF PASS, 28 checks, before `scan_en` was timed | R15: PASS | sign-off at this commit |
+| `cluster_1g` | not built at this commit (the grade's top did not close, R22); R21: SIGNOFF PASS, 30 checks, before `scan_en` was timed | R15: PASS | the top's layout |
 | `pe_tile` | **SIGNOFF PASS**, 28 checks | R11: PASS | none |
 | `reduction` | **SIGNOFF PASS**, 27 checks | R11: PASS | none |
-| `cluster` | **SIGNOFF PASS**, 29 checks | R11: PASS | none |
-| `pe_tile_b0` | **SIGNOFF PASS**, 29 checks | R11: PASS | none |
-| `cluster_b0` | **SIGNOFF PASS**, 30 checks | R11: PASS | none |
+| `cluster` | **SIGNOFF PASS**, 29 checks | R11: PASS | own target: cross-level skew, chain 31.8 ps and band 30.7 ps at SS over 30 ps |
+| `pe_tile_b0` | **SIGNOFF PASS**, 28 checks_b0 | R11: PASS | none |
+| `cluster_b0` | **SIGNOFF PASS**, 29 checks_b0 | R11: PASS | own target: cross-level skew, link, -34.3 ps at SS over 30 ps |
 
 A whole run that records has no `record` check, so each passed one check
-fewer than its release run. The own checks of releases 1.5 and 1.6 (R21,
-`make sp-checks`, `make b1-checks`) all pass: scan shift through every chain
+fewer than its release run. In R22 the own checks ran on
+release 1.7's netlists: `make checks` (A0), `make b0-checks`, `make
+lp-checks`, `make lp2-checks` and `make sp-checks` pass scan shift through
+every chain, the four-state reset check and flat timing at SS and FF in both
+modes, with every level's paths from `scan_en` timed, and the flat check's
+`scan_en` reject case fails as it must. The targets check passes on
+releases 1.4 and 1.5 and misses the cross-level skew target on A0 (chain
+31.8 ps, band 30.7 ps at SS) and on B0 and release 1.3, whose tops share
+B0's tree (link -34.3 ps at SS), listed under "Known weaknesses".
+`make b0-start-reject` passes. `make b1-checks` ran after the last whole run and had not ended when this was written, so release 1.6's own checks at this commit are not reported here. The hand-offs, the mutant tests and
+proofs and the release runs were not run at this commit.
+
+The own checks of releases 1.5 and 1.6 in R21 (`make sp-checks`, `make
+b1-checks`, before `scan_en` was timed) all pass: scan shift through every chain
 with every flip-flop of each netlist counted against its chains and the
 unused spares, four-state reset, flat timing at SS and FF in both modes (the
 cluster's setup +19.4 ps, hold +10.7 ps), the cross-level skew in every
@@ -396,8 +433,10 @@ The engine found five register inputs that differ (the divider's `inf`,
 `nan`, `sign` and `zero` and bit 8 of the ring node's read data) and
 reused 18 nets of the routed netlist. 42 nets changed, on M1 to M6 and
 VIA12 to VIA56: the plan's 36, the five tie nets that lost spare inputs,
-and one neighbour that the router drew again. Every moved input keeps its
-setup and gains hold slack in both modes at SS and FF. The sign-off proves
+and one neighbour that the router drew again (run R20; on release 1.7's
+partition, 41 nets, none outside the plan and the tie nets, R22). Every
+moved input keeps its setup and gains hold slack in both modes at SS and
+FF. The sign-off proves
 B1's netlist equal to B1's synthesized netlist (`equiv`) and to B1's RTL
 (`rtl`), and holds its base layers, ports, pins, pin order and outline to
 release 1.5's (`frozen`). Run R20 gives the record.
@@ -476,9 +515,45 @@ that yet, and the scan shift check then fails until the chain list holds it.
   the 10 ps aimed at.
 - The grade top's tree is longer than 1.1's (its registers' mean insertion
   722 ps at SS against 669 ps), so its port paths pay a little more derate.
-- The scan enable's nets are mended for slew only in the grade's top, with
-  the case analysis lifted (R14). The v1.0 tops pass sign-off's electrical
-  check without it.
+- The grade's top is not built at release 1.7's commit. Laid out again on
+  partitions that took their `scan_en` hold buffers, it routed globally
+  35.5 ps short at 1.0 ns (1.4 ps over before), its floor for detailed
+  routing was widened to 45 ps, and routing with its timing ECO reached
+  +2.7 ps; then the clock balance's hold repair added 216 buffers at the
+  west edge that the router could not place without 350 faults (R22). The
+  grade stays at release 1.2 (commit `ed14d68`, constraints with `scan_en`
+  constant), whose shift timing of `scan_en` was never checked.
+- A0's top at release 1.7's commit misses the project's own cross-level
+  skew target at SS in two classes: chain 31.8 ps (tile 0's unload output
+  into the DMA engine) and band 30.7 ps (tile 0's partial sum into the
+  reduction partition), against 30 ps; link and reset and every class at FF
+  pass (`make checks`, R22). The top was laid out and balanced again on
+  partitions that took their `scan_en` hold buffers; no further balance
+  round was tried.
+- B0's top and release 1.3's top at release 1.7's commit miss the
+  project's own cross-level skew target on the link class: -34.3 ps at SS
+  from the top's
+  north-link register `u_link_n3.rx_data_q[0]` into tile 3, against 30 ps
+  (`make b0-checks`, `make lp-checks`, R22); every other class and FF
+  pass. Release 1.3's top is B0's routed top before its balance, balanced
+  to release 1.3's tiles, and both came out otherwise once the tiles took
+  their `scan_en` hold buffers.
+  Release 1.4 lays that top out again on the same tiles (its checks below).
+- The scan enable's nets are mended for slew at placement only in the
+  grade's top, with the case analysis lifted (R14): the flow's placement
+  repair times the functional mode alone. Since release 1.7 hold repair at
+  global route, at the top's clock balance and in the routed timing ECOs
+  times the shift mode as well, and sign-off's electrical check passes at
+  every level without it.
+- `scan_en`'s setup paths are held by one `set_max_delay` of 10,000 ps from
+  the edge that each of its budgets counts from, clock latency aside, not by
+  a clocked check, because it reaches registers of both asynchronous clocks
+  and each budget meets the other clock's registers as a crossing. Hold is
+  clocked. A tester that runs the two clocks out of phase must change
+  `scan_en` where both budgets hold (`doc/integration.rst`, "Scan").
+- The flat check gives a partition's `scan_en` delay from the first cell
+  input inside it, since a timing path has no point on a hierarchical pin;
+  the wire from the partition's pin to that cell counts to the top.
 - The grade top's placement regions were sized by hand (R14). Larger boxes
   pushed the load and unload engine into the bands and deepened the tree.
 - The balance stage sizes a late leaf's parent only when the parent is a
@@ -543,9 +618,10 @@ that yet, and the scan shift check then fails until the chain list holds it.
   is never read while it is written as long as the sender keeps to its
   credits. The equivalence tool offers no bounded proof, so no mutant is
   proved for a bounded depth.
-- B1's ECO held every wire but one: the router drew one neighbouring net
-  (`_00452_`, on M2 and M3) again beside a new connection, with its pins
-  unchanged. Inserting the spares detoured 45, 21 and 46 released
+- In release 1.6, B1's ECO held every wire but one: the router drew one
+  neighbouring net (`_00452_`, on M2 and M3) again beside a new connection,
+  with its pins unchanged; on release 1.7's partition it held every wire
+  (R22), which shows that this depends on the layout. Inserting the spares detoured 45, 21 and 46 released
   nets in the tile, the reduction partition and the top. The sign-off of
   each level times the new wires.
 - The ECO engine matches nets and checks its plan by random simulation
@@ -613,7 +689,7 @@ with an empty HOME (R17's commit and its records), 11.5 minutes in R15 and
 | `make b0-test`, `b0-synth`, `b0-equiv` | revision B0's testbench, netlist and equivalence from the patches in `eco/b0` |
 | `make b0-place`, `b0-route`, `b0-views`, `b0-top` | the B0 tile from the A0 tile's database, its views, and the B0 top as an ECO on the routed A0 top |
 | `make b0-bench`, `b0-checks` | bench sign-off of the B0 tile, and the own checks on the B0 netlists |
-| `make checks` | scan shift, four-state reset, flat timing and targets checks on A0 |
+| `make checks` | scan shift, four-state reset, flat timing (with every level's paths from `scan_en` in shift mode) and targets checks on A0, and the flat check's `scan_en` reject case (`make check-scan-enable-reject`) |
 | `make g1-route`, `g1-signoff`, `g1-release` | the 1.0 GHz grade: the timing ECO of each partition on its routed B0 partition, the top laid out again through its flow at 1.0 ns, its three whole sign-off runs with the own checks, and its release sign-off |
 | `make g1-handoff`, `g1-clock-trees`, `g1-classes-before`, `g1-classes-after` | the grade's hand-off in `build/handoff/1g`, its partitions' clock trees, and the path classes at 1.0 ns of B0 and of the grade |
 | `make g1-groups` | the top's boundary register groups of the v1.0 B0 top and of the grade's top: places, distances from their pins and the setup slack of each side, in `build/1g/groups` |
