@@ -123,14 +123,18 @@ proc size_cell {name size} {
 }
 
 # Legalize the new and resized cells alone, with the others locked, and route
-# the changed nets again. Fill follows in the next stage.
+# the changed nets again. Fill follows in the next stage. A cell that hold
+# repair sized to a wider footprint is left free too, since locked at its
+# old place it would overlap its neighbours.
 proc route_edits {standing} {
   global changed_nets build_dir top_layer used_cells
   set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $standing [$inst getName]]
-        && [$inst getName] ni $used_cells} {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $standing $name]
+        && [dict get $standing $name] == [[$inst getMaster] getWidth]
+        && $name ni $used_cells} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -167,10 +171,11 @@ proc repair_and_route {standing} {
   route_edits $standing
 }
 
+# Every cell of the block, with the width of its master
 proc standing_cells {} {
   set names [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set names [$inst getName] 1
+    dict set names [$inst getName] [[$inst getMaster] getWidth]
   }
   return $names
 }
