@@ -66,7 +66,7 @@ g1-top-flow: g1-flow
 # Bases of the ECO and the partitions' folders by level
 g1_base_pe_tile = $(B0_ROOT)/pe_tile/clock_eco.odb
 g1_base_reduction = build/reduction/routed.odb
-g1_base_cluster = $(G1_TOP)/routed.odb
+g1_base_cluster = $(G1_TOP)/clock_eco.odb
 g1_partition_dirs = $(if $(filter cluster,$(1)),pe_tile $(G1_ROOT)/pe_tile reduction $(G1_ROOT)/reduction)
 g1_views = $(if $(filter cluster,$(1)),$(foreach block,pe_tile reduction,$(foreach file,$(block).lef $(block)_ss.lib $(block)_ff.lib,$(G1_ROOT)/$(block)/views/$(file))))
 g1_layouts = $(if $(filter cluster,$(1)),$(foreach block,pe_tile reduction,$(G1_ROOT)/$(block)/final.gds))
@@ -85,18 +85,19 @@ $(G1_ROOT)/%/routed.odb: FORCE
 	$(call stamped,$@,$(g1_base_$*) $(G1_FLOW)/routed_eco.tcl $(call g1_common,$*) $(call g1_views,$*) constraints/$*_1g.func.sdc constraints/$*_1g.shift.sdc,ECO_BASE=$(patsubst %/,%,$(dir $(g1_base_$*))) ECO_STAGE=$(basename $(notdir $(g1_base_$*))) $(call g1_command,$*,routed_eco),$(@D)/eco.log,$(PNR_VERSION))
 	@cat $(@D)/eco.rpt
 
-# Balance the top's clock against the grade's partitions.
+# Balance the top's clock against the grade's partitions on the routed top,
+# ahead of its timing ECO, which then repairs setup and hold after the
+# balance's edits in both modes.
 g1_partition_layouts = $(foreach block,pe_tile reduction,$(G1_ROOT)/$(block)/final.v $(G1_ROOT)/$(block)/final.spef)
 
-$(G1_ROOT)/cluster/clock_eco.odb: $(G1_ROOT)/cluster/routed.odb FORCE
-	$(call stamped,$@,$< $(foreach script,clock_eco clock_edits clock_boundary boundary_paths,$(G1_FLOW)/$(script).tcl) $(call g1_common,cluster) $(call g1_views,cluster) $(g1_partition_layouts) constraints/cluster_1g.shift.sdc,TIMING_SESSION="$(call pnr_with_threads,4)" $(call g1_command,cluster,clock_eco),$(@D)/clock_eco.log,$(PNR_VERSION))
+$(G1_TOP)/clock_eco.odb: $(G1_TOP)/routed.odb FORCE
+	$(call stamped,$@,$< $(foreach script,clock_eco clock_edits clock_boundary boundary_paths,$(G1_FLOW)/$(script).tcl) $(call g1_common,cluster) $(call g1_views,cluster) $(g1_partition_layouts) constraints/cluster_1g.shift.sdc,TIMING_SESSION="$(call pnr_with_threads,4)" LEVEL=cluster BUILD_DIR=$(G1_TOP) PARTITION_DIRS="$(call g1_partition_dirs,cluster)" timeout $(G1_TIMEOUT) $(call pnr_with_threads,$(G1_THREADS_cluster)) $(G1_FLOW)/clock_eco.tcl,$(@D)/clock_eco.log,$(PNR_VERSION))
 	@grep -h "^clock balance" $(@D)/clock_eco.log
 
-# Fill, and extract the final level.
-g1_finish_input = $(G1_ROOT)/$(1)/$(if $(filter cluster,$(1)),clock_eco,routed).odb
-
-$(G1_ROOT)/%/final.odb: $$(call g1_finish_input,$$*) FORCE
-	$(call stamped,$@,$< $(G1_FLOW)/finish.tcl $(call g1_common,$*),$(call g1_command,$*,finish),$(@D)/finish.log,$(PNR_VERSION))
+# Fill, and extract the final level. The top's fill starts from its timing
+# ECO too, which follows its clock balance.
+$(G1_ROOT)/%/final.odb: $(G1_ROOT)/%/routed.odb FORCE
+	$(call stamped,$@,$< $(G1_FLOW)/finish.tcl $(call g1_common,$*),$(if $(filter cluster,$*),FINISH_STAGE=routed )$(call g1_command,$*,finish),$(@D)/finish.log,$(PNR_VERSION))
 
 $(G1_ROOT)/%/routed.rpt: $(G1_ROOT)/%/final.odb FORCE
 	$(call stamped,$@,$< $(G1_FLOW)/report_routed.tcl $(call g1_common,$*) $(call g1_views,$*),$(call g1_command,$*,report_routed),$(@D)/report_routed.log,$(PNR_VERSION))
@@ -129,7 +130,7 @@ g1-partition-%: g1-flow
 
 g1-route: g1-bases g1-flow
 	@$(MAKE) --no-print-directory -j 2 g1-partition-pe_tile g1-partition-reduction
-	@$(MAKE) --no-print-directory $(G1_TOP)/routed.odb
+	@$(MAKE) --no-print-directory $(G1_TOP)/clock_eco.odb
 	@$(MAKE) --no-print-directory $(G1_ROOT)/cluster/routed.rpt $(G1_ROOT)/cluster/final.gds
 
 # Designs and sign-off configurations of the grade, written from revision

@@ -19,8 +19,10 @@ keeps its insertion budget.
 The grade's top is laid out again (release 1.2). The B0 top's synthesized
 netlist goes through the top's own flow at the grade's clock, on the grade's
 partitions, with each west-port slice held in a placement region beside its
-pins (the floorplan's section "West region"). The timing ECO, the clock
-balance against the grade's partitions and fill follow, as for the B0 top.
+pins (the floorplan's section "West region"). The clock balance against
+the grade's partitions, the timing ECO and fill follow. The balance edits
+the partitions' clock pins alone, and the ECO then repairs setup and hold
+after those edits in both modes.
 In release 1.1 the top too was an ECO on the routed B0 top, whose
 reduction-network slices stand halfway along the strip. Their port paths
 then closed only with useful skew on the slices and with 0.5 ps of setup
@@ -38,8 +40,9 @@ margin, and two own checks failed (runs R12, R13, R14).
      - ``build/reduction/routed.odb``, the routed reduction partition that
        both revisions share
    * - ``cluster``
-     - ``build/1g/top/routed.odb``, the top laid out again at 1.0 ns from
-       the B0 top's synthesized netlist, with the grade's partition views
+     - ``build/1g/top/clock_eco.odb``, the top laid out again at 1.0 ns
+       from the B0 top's synthesized netlist, with the grade's partition
+       views, after its clock balance
 
 Files
 -----
@@ -88,8 +91,9 @@ generated files again, and CI fails if a committed copy is stale.
      - Result
    * - ``make g1-route``
      - the B0 bases, then each partition's ECO, fill, extraction, views and
-       GDS in ``build/1g/LEVEL``, the top's flow in ``build/1g/top``, and the
-       top's ECO, clock balance, fill and GDS in ``build/1g/cluster``
+       GDS in ``build/1g/LEVEL``, the top's flow and clock balance in
+       ``build/1g/top``, and the top's ECO, fill and GDS in
+       ``build/1g/cluster``
    * - ``make g1-signoff``
      - ``g1-route``, the three whole sign-off runs (partitions first) and the
        own checks on the grade's netlists
@@ -134,12 +138,11 @@ hold buffers on the paths under that margin for SLVT where hold at FF keeps
 twice the ECO's hold margin (``eco_fast_hold_buffers``). The flow's hold
 repair pads the DMA input paths for its own 20 ps margin, so they reach the
 ECO with 25 to 35 ps of hold slack at FF and lose setup to it. The top takes
-no useful skew. Its clock balance may also take SLVT clock gates, because
-the north link's receive gate to ``u_tile2`` was already SLVT and left its
-leaves 31 ps late, over the cross-level skew's 30 ps (run R14). After
-placement, the scan enable's nets are mended for slew with its case analysis
-lifted (``top_hooks/detail_place.tcl``), since sign-off limits their slew
-although the constraints hold them constant.
+no useful skew. Its clock balance makes no leaf edits, since on the top of
+run R23 they widened the chain class from 37.0 to 55.0 ps, and the top came
+out of them and their hold repair 32.2 ps short of setup at SS on the DMA
+input paths. After detailed placement, the scan enable's nets are mended
+for slew once more (``top_hooks/detail_place.tcl``).
 
 The report of each level is ``build/1g/LEVEL/eco.rpt``, with its slack
 before and after in every mode and corner and its cells by threshold

@@ -38,13 +38,12 @@ if {$level eq "cluster"} {
   set route_setup_floor -45
 }
 
-# The top's clock balance may also take a clock gate at SLVT. The north
-# link's receive gate to u_tile2 is already ICGx4 at SLVT, faster than any
-# gate of the base's sizes, and its leaves stayed 31 ps late, over the
-# cross-level skew's 30 ps.
+# The top's clock balance edits the partitions' clock pins alone. On the
+# top laid out again in run R23, its leaf rounds widened the class that they
+# aimed at (chain 37.0 ps before, 65.1 ps after the first round and 55.0 ps
+# after the third), since upsized leaves and gates load their parents.
 if {$level eq "cluster"} {
-  dict set balance_sizes ICG [concat [dict get $balance_sizes ICG] \
-    {ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}]
+  set balance_rounds 0
 }
 
 # The B0 tile's netlist holds the index adders, so its SRAM address paths
