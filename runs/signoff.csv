@@ -18,19 +18,19 @@ cluster,wire_length_um,227963
 cluster_1g,bench_reduce_cycles,7
 cluster_1g,bench_step_cycles,14
 cluster_1g,bench_tile_issue_pct,86
-cluster_1g,cell_area_um2,3240.75
+cluster_1g,cell_area_um2,3235.35
 cluster_1g,core_area_um2,47939.4
 cluster_1g,die_area_um2,48546
-cluster_1g,excepted_endpoints,148
+cluster_1g,excepted_endpoints,12134
 cluster_1g,exceptions,14
-cluster_1g,hold_slack_ns,0.008992
-cluster_1g,max_delays_ns,1
+cluster_1g,hold_slack_ns,0.008387
+cluster_1g,max_delays_ns,11
 cluster_1g,period_ns,1
-cluster_1g,power_mw,124.778
-cluster_1g,setup_slack_ns,0.011785
+cluster_1g,power_mw,125.001
+cluster_1g,setup_slack_ns,0.016162
 cluster_1g,synth_cells,11176
-cluster_1g,timed_endpoints,20428
-cluster_1g,wire_length_um,234666
+cluster_1g,timed_endpoints,24420
+cluster_1g,wire_length_um,228980
 cluster_b0,bench_reduce_cycles,7
 cluster_b0,bench_step_cycles,14
 cluster_b0,bench_tile_issue_pct,86
@@ -130,19 +130,19 @@ pe_tile,wire_length_um,144990
 pe_tile_1g,bench_reduce_cycles,7
 pe_tile_1g,bench_step_cycles,14
 pe_tile_1g,bench_tile_issue_pct,86
-pe_tile_1g,cell_area_um2,2626.22
+pe_tile_1g,cell_area_um2,2626.72
 pe_tile_1g,core_area_um2,7175.63
 pe_tile_1g,die_area_um2,7175.63
-pe_tile_1g,excepted_endpoints,920
+pe_tile_1g,excepted_endpoints,10271
 pe_tile_1g,exceptions,10
-pe_tile_1g,hold_slack_ns,0.010228
-pe_tile_1g,max_delays_ns,1
+pe_tile_1g,hold_slack_ns,0.010419
+pe_tile_1g,max_delays_ns,11
 pe_tile_1g,period_ns,1
-pe_tile_1g,power_mw,29.91
-pe_tile_1g,setup_slack_ns,0.013475
+pe_tile_1g,power_mw,29.9498
+pe_tile_1g,setup_slack_ns,0.012106
 pe_tile_1g,synth_cells,13737
-pe_tile_1g,timed_endpoints,13946
-pe_tile_1g,wire_length_um,143101
+pe_tile_1g,timed_endpoints,17063
+pe_tile_1g,wire_length_um,143497
 pe_tile_b0,bench_reduce_cycles,7
 pe_tile_b0,bench_step_cycles,14
 pe_tile_b0,bench_tile_issue_pct,86
@@ -210,19 +210,19 @@ reduction,wire_length_um,34002.9
 reduction_1g,bench_reduce_cycles,7
 reduction_1g,bench_step_cycles,14
 reduction_1g,bench_tile_issue_pct,86
-reduction_1g,cell_area_um2,1339.36
+reduction_1g,cell_area_um2,1347.18
 reduction_1g,core_area_um2,2131.01
 reduction_1g,die_area_um2,2131.01
-reduction_1g,excepted_endpoints,404
+reduction_1g,excepted_endpoints,5246
 reduction_1g,exceptions,10
-reduction_1g,hold_slack_ns,0.015607
-reduction_1g,max_delays_ns,1
+reduction_1g,hold_slack_ns,0.015391
+reduction_1g,max_delays_ns,11
 reduction_1g,period_ns,1
-reduction_1g,power_mw,1.1792
-reduction_1g,setup_slack_ns,0.007995
+reduction_1g,power_mw,1.18039
+reduction_1g,setup_slack_ns,0.009825
 reduction_1g,synth_cells,7876
-reduction_1g,timed_endpoints,6594
-reduction_1g,wire_length_um,33936.9
+reduction_1g,timed_endpoints,8208
+reduction_1g,wire_length_um,34104.8
 reduction_b1,bench_reduce_cycles,7
 reduction_b1,bench_step_cycles,14
 reduction_b1,bench_tile_issue_pct,86

@@ -131,9 +131,14 @@ or one of a pair of new inverters, and a resized cell must keep its
 function. Only the changed cells are legalized, the nets of changed cells
 are routed again, and the level's whole layout is checked for DRC.
 
-At the top, where the flow's timer and sign-off read the port paths up to
-5 ps apart, the ECO keeps 20 ps of setup on the flow's timer
-(``eco_repair_below`` and ``eco_setup_margin``), and it first swaps the
+At the top the ECO aims at 20 ps of setup on the flow's timer
+(``eco_repair_below`` and ``eco_setup_margin``). The flow's timer and
+sign-off each take the register nearest the mean clock arrival as the port
+budgets' reference, and they do not pick the same one, so they read the
+port paths apart: by up to 5 ps in run R15, and by 23 ps in run R23, where the ECO
+ended at -6.6 ps on the flow's timer and sign-off read +16.2 ps (reference
+``u_link_e.tx_data_q[19]`` in the flow, ``u_link_s1.rx_data_q[14]`` at
+sign-off). The ECO first swaps the
 hold buffers on the paths under that margin for SLVT where hold at FF keeps
 twice the ECO's hold margin (``eco_fast_hold_buffers``). The flow's hold
 repair pads the DMA input paths for its own 20 ps margin, so they reach the
