@@ -194,7 +194,7 @@ their partition. The pictures show the top's own cells by unit
    :alt: v1.0 B0 top, its own cells by unit
 
 .. image:: images/cluster_1g_units.png
-   :alt: grade top of release 1.2, its own cells by unit
+   :alt: grade top of release 1.8, its own cells by unit
 
 Tile
 ----
@@ -510,9 +510,10 @@ pair of levels that it joins: the top and a partition, or two partitions.
 * Hold is repaired where an edit broke it, and the edited nets are routed
   again incrementally.
 
-The B0 top runs the same stage against the B0 tiles, and the grade's top
-against the grade's partitions, where the stage may also size a clock gate
-to SLVT (``eco/1g``). The resulting insertion
+The B0 top runs the same stage against the B0 tiles. The grade's top runs
+its first step alone against the grade's partitions, ahead of its timing
+ECO, which then repairs hold (``eco/1g``), because on that top the leaf
+rounds widened the class that they aimed at. The resulting insertion
 delays are in the integration notes, section "Clocks and resets", and
 ``make clock-trees`` writes each partition's tree, stage by stage, with the
 insertion of its registers at SS and FF (``build/LEVEL/clock_tree_ss.txt``,

@@ -161,9 +161,10 @@ the partitions' own budgets are derived for the shorter period (plan,
 
 Each partition of the grade is a timing ECO on the routed B0 partition,
 which changes no clock net. The partitions therefore keep their insertion
-budgets, measured as above (``make g1-clock-trees``, run R13). The grade's
-top is laid out again at 1.0 ns from the top's netlist (release 1.2, run
-R14), with its own tree balanced to the grade's partitions.
+budgets, measured as above (``make g1-clock-trees``, run R23). The grade's
+top is laid out again at 1.0 ns from the top's netlist (run R14, and again
+in run R23 on the partitions of release 1.7), with its own tree balanced to
+the grade's partitions on their clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -174,34 +175,35 @@ R14), with its own tree balanced to the grade's partitions.
      - Sign-off at SS
    * - PE tile
      - 223.7, 105.8
-     - 223.7, 105.9
+     - 223.9, 106.0
      - 206.5
    * - Reduction partition
      - 198.2, 88.3
-     - 198.7, 88.5
-     - 181.9
+     - 196.7, 87.7
+     - 179.7
 
 The grade's top takes no useful skew. Its reduction-network and DMA slices
 stand beside the west pins, so the cluster's port registers for those
 streams are within 12 um of their pins. Measured flat with sign-off's
-parasitics (run R15), the top's registers have a mean insertion of 722 ps at
-SS (701 to 741) and 346 ps at FF (335 to 362), and the partitions'
-registers 715 to 737 ps at SS and 346 to 362 ps at FF. This is about 53 ps
-later at SS than the grade's top of 1.1. For the chip's tree, take the
-cluster's ``clk`` pin as a sink whose insertion is the top's mean.
+parasitics (run R23), the top's registers have a mean insertion of 762 ps at
+SS (732 to 792) and 361 ps at FF (350 to 383), and the partitions' registers
+a mean of 738 to 780 ps at SS and 356 to 377 ps at FF. For the chip's tree,
+take the cluster's ``clk`` pin as a sink whose insertion is the top's mean.
 
-At 1.0 GHz on the CG workload at SS, a tile takes 29.9 mW, the reduction
-partition 1.18 mW and the cluster 124.8 mW, most of it in the SRAM views'
-own power, as at 900 MHz (run R15). The static IR drop stays under its
-shares: 0.80% in a tile, 0.24% in the reduction partition and 0.79% at the
-top. The threshold swaps of the ECOs raise the SLVT share to 5.0% of a
-tile's cells, 5.1% of the reduction partition's and 6.2% of the top's,
+At 1.0 GHz on the CG workload at SS, a tile takes 29.95 mW, the reduction
+partition 1.18 mW and the cluster 125.0 mW, most of it in the SRAM views'
+own power, as at 900 MHz (run R23). The static IR drop stays under its
+shares: 0.80% in a tile, 0.23% in the reduction partition and 0.88% at the
+top. The threshold swaps of the ECOs raise the SLVT share to 5.7% of a
+tile's cells, 4.5% of the reduction partition's and 9.4% of the top's,
 against 35%.
 
-Every own check of the grade passes at the top in release 1.2: flat timing
-at SS and FF in both modes (setup +11.6 ps, hold +9.0 ps), the cross-level
-skew in every class (largest 27.4 ps, link, at SS), scan shift through every
-chain and four-state reset. The grade's top of 1.1 failed the first two.
+The grade's own checks in run R23 pass flat timing at SS and FF in both
+modes (setup +12.1 ps, hold +10.4 ps), scan shift through every chain and
+four-state reset. The cross-level skew is over 30 ps at SS in every class:
+link -33.4, chain 35.0, band 31.6 and reset -41.4 ps (at FF at most
+21.4 ps). Sign-off times each of these paths, and they meet setup and
+hold on this layout.
 
 Release 1.3
 -----------

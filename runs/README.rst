@@ -473,3 +473,24 @@ fix. Timing is at SS (setup) and FF (hold) with the specification's derates.
      - 0
      - 350
      - not measured
+   * - R23
+     - ``cluster_1g`` (top)
+     - trial: R22's order (timing ECO, then clock balance) with resized
+       cells left free at legalization; routed clean, the leaf rounds
+       widened the chain class to 55.0 ps
+     - -32.2 (flow)
+     - -1,534.9 (flow)
+     - +6.0 (flow)
+     - 0
+     - 0
+     - 3,248.8
+   * - R23
+     - ``cluster_1g`` (top)
+     - clock balance on the partitions' pins ahead of the timing ECO, fill,
+       whole sign-off runs of the grade's three configurations recorded
+     - +16.2
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 3,235.3

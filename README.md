@@ -7,7 +7,7 @@ the cycles that access them, as release 1.4 with that release's top laid
 out again, as release 1.5 with spare cells in every level, and as release
 1.6, revision B1 of the reduction partition made on those spares in metal
 alone, and as release 1.7, with `scan_en` timed in shift mode at every
-level. Each PE tile runs its own
+level, the grade's included from release 1.8. Each PE tile runs its own
 program from a 512-word control store and issues one fused multiply-add per
 cycle on 1,024 operands in four single-port banks. The tiles exchange words
 over credit-based neighbor links, a reduction partition sums their
@@ -34,6 +34,7 @@ and the north and south bands.
 | 1.5 | release 1.4 with spare cells in every level, with 1.0 to 1.4 rebuilt | `e77c9eb` | R21 | `pe_tile_sp`, `reduction_sp`, `cluster_sp` | SIGNOFF PASS, each of the sixteen | SIGNOFF PASS, each of the three |
 | 1.6 | revision B1 of the reduction partition, a metal-only change on release 1.5 | `e77c9eb` | R21 | `reduction_b1`, `cluster_b1` | SIGNOFF PASS, each of the sixteen | SIGNOFF PASS, each of the two |
 | 1.7 | releases 1.0 and 1.3 to 1.6 with `scan_en` timed in shift mode at every level, every layout made again; the grade's partitions made again, its top not built, the grade not signed off | `e14dcec` | R22 | the thirteen of releases 1.0 and 1.3 to 1.6 | SIGNOFF PASS, each of the 13 | not run |
+| 1.8 | release 1.7 with the grade closed: its top laid out again and balanced ahead of its timing ECO; the thirteen of 1.7 made again identical | `6bbdaa5` | R23 | `pe_tile_1g`, `reduction_1g`, `cluster_1g` | SIGNOFF PASS, each of the three (R23); the thirteen of 1.7 as in R22 | SIGNOFF PASS, each of the three (R23) |
 
 A release is named by its commit. No tag stands in this repository for
 any release.
@@ -50,14 +51,25 @@ timing check lists every level's endpoints from it (run R22,
 `doc/integration.rst`, "Scan"). Every layout was made again from its
 scripts, with the same floorplan and pin scripts, and the later releases'
 sign-off configurations hold their outline, pins and pin order frozen as
-before. The grade's top, laid out
-again whenever its partitions change, did not close: its clock balance's
-hold repair left 350 routing faults at the west edge (R22), so `cluster_1g`
-is not built at this commit and release 1.2 stays the grade's release.
-By sign-off (R22), the tops of releases 1.4 to 1.6 keep setup +5.0 ps and
-hold +10.4 ps (R21: +38.0 and +10.7), 2,916.1 um2 of cells (goal 3,000) and
-a cluster power of 78.2 mW (goal 78.3); A0's top +35.5 and +10.3 ps; the
-tiles +41.0/+18.3 ps (A0) and +62.5/+14.0 ps (releases 1.5 and 1.6).
+before. By sign-off (R22), the tops of releases 1.4 to 1.6 keep setup
++5.0 ps and hold +10.4 ps (R21: +38.0 and +10.7), 2,916.1 um2 of cells
+(goal 3,000) and a cluster power of 78.2 mW (goal 78.3); A0's top +35.5 and
++10.3 ps; the tiles +41.0/+18.3 ps (A0) and +62.5/+14.0 ps (releases 1.5
+and 1.6).
+
+Release 1.8 closes the grade with `scan_en` timed (run R23,
+`runs/r23-grade-top-balance.rst`). The grade's top is laid out again
+whenever its partitions change, and at release 1.7's commit it did not
+close: its clock balance's hold repair left 350 routing faults at the west
+edge (R22). They were cells that the hold repair had made wider while the
+clock edits kept them locked at their old places; the clock edits now leave
+such a cell free. The grade's top is now balanced on its partitions' clock
+pins alone, ahead of its timing ECO, since its leaf rounds widened the class
+that they aimed at and cost 32 ps of setup. By sign-off it keeps setup
++16.2 ps and hold +8.4 ps at 1.0 GHz, and it misses the project's own
+cross-level skew target at SS in all four classes (up to 41.4 ps, "Known
+weaknesses"). Every other release's layout came out identical, database for
+database.
 
 Releases 1.5 and 1.6 prepare the cluster for a late change in metal alone
 and make one. Release 1.5 places clusters of 17 spare cells, one fixed mix
@@ -117,13 +129,17 @@ of releases 1.0 and 1.3 to 1.6 were signed off in that checkout, in chains
 side by side: the partitions at commit `baf214b`, the tops at `e14dcec`,
 which adds the tops' shift-mode reset entry to their configurations alone.
 Each whole run recorded its figures, so those rows of `runs/signoff.csv`
-are their layouts' from R22; the grade's rows stay R21's. The grade's
-partitions were made again but not signed off at this commit, and its top
-was not built. No `signoff run --release` was made at this commit: the release runs
-in the table are those of each release's own commit, with `scan_en` held
-constant.
+are their layouts' from R22. In run R23 the commits of release 1.8 made
+every database of those thirteen again identical, byte for byte, and
+laid out the grade's top again; the grade's three configurations were then
+signed off as whole runs that record, at commit `401e3e2`, and with
+`--release` at commit `6bbdaa5`. No `signoff run --release` was made for
+the thirteen at these commits: their release runs in the table are those of
+each release's own commit, with `scan_en` held constant. Continuous
+integration (`.ci/run`) passed in a fresh clone of `6bbdaa5` with an empty
+HOME in 28.5 minutes (R23).
 
-| Configuration | Whole `signoff run`, R22, commit `e14dcec` | `signoff run --release`, at its release's commit, before `scan_en` was timed | Open |
+| Configuration | Whole `signoff run`: R22 at commit `e14dcec`, the grade R23 at `401e3e2` | `signoff run --release`: the thirteen at their releases' commits, before `scan_en` was timed; the grade R23 | Open |
 |---|---|---|---|
 | `cluster_sp` | **SIGNOFF PASS**, 30 checks | R21, 31 checks: PASS | none |
 | `cluster_b1` | **SIGNOFF PASS**, 30 checks | R21, 31 checks: PASS | none |
@@ -133,14 +149,14 @@ constant.
 | `cluster_lp2` | **SIGNOFF PASS**, 30 checks | R19: PASS | none |
 | `pe_tile_lp` | **SIGNOFF PASS**, 29 checks | R17: PASS | none |
 | `cluster_lp` | **SIGNOFF PASS**, 30 checks | R17: PASS | own target: cross-level skew, link, -34.3 ps at SS over 30 ps |
-| `pe_tile_1g` | made again, not signed off at this commit; R21: SIGNOFF PASS, 29 checks, before `scan_en` was timed | R15: PASS | sign-off at this commit |
-| `reduction_1g` | made again, not signed off at this commit; R21: SIGNOFF PASS, 28 checks, before `scan_en` was timed | R15: PASS | sign-off at this commit |
-| `cluster_1g` | not built at this commit (the grade's top did not close, R22); R21: SIGNOFF PASS, 30 checks, before `scan_en` was timed | R15: PASS | the top's layout |
+| `pe_tile_1g` | **SIGNOFF PASS**, 29 checks (R23) | R23, 30 checks: PASS | none |
+| `reduction_1g` | **SIGNOFF PASS**, 28 checks (R23) | R23, 29 checks: PASS | none |
+| `cluster_1g` | **SIGNOFF PASS**, 30 checks (R23) | R23, 31 checks: PASS | own target: cross-level skew at SS, link -33.4, chain 35.0, band 31.6 and reset -41.4 ps over 30 ps |
 | `pe_tile` | **SIGNOFF PASS**, 28 checks | R11: PASS | none |
 | `reduction` | **SIGNOFF PASS**, 27 checks | R11: PASS | none |
 | `cluster` | **SIGNOFF PASS**, 29 checks | R11: PASS | own target: cross-level skew, chain 31.8 ps and band 30.7 ps at SS over 30 ps |
-| `pe_tile_b0` | **SIGNOFF PASS**, 28 checks_b0 | R11: PASS | none |
-| `cluster_b0` | **SIGNOFF PASS**, 29 checks_b0 | R11: PASS | own target: cross-level skew, link, -34.3 ps at SS over 30 ps |
+| `pe_tile_b0` | **SIGNOFF PASS**, 29 checks | R11: PASS | none |
+| `cluster_b0` | **SIGNOFF PASS**, 30 checks | R11: PASS | own target: cross-level skew, link, -34.3 ps at SS over 30 ps |
 
 A whole run that records has no `record` check, so each passed one check
 fewer than its release run. In R22 the own checks ran on
@@ -152,8 +168,16 @@ modes, with every level's paths from `scan_en` timed, and the flat check's
 releases 1.4 and 1.5 and misses the cross-level skew target on A0 (chain
 31.8 ps, band 30.7 ps at SS) and on B0 and release 1.3, whose tops share
 B0's tree (link -34.3 ps at SS), listed under "Known weaknesses".
-`make b0-start-reject` passes. `make b1-checks` ran after the last whole run and had not ended when this was written, so release 1.6's own checks at this commit are not reported here. The hand-offs, the mutant tests and
-proofs and the release runs were not run at this commit.
+`make b0-start-reject` passes. `make b1-checks` (R23, on the same
+netlists) passes every check: scan shift, four-state reset, flat timing in
+both modes, the targets with the cross-level skew in every class (largest
+28.7 ps, link, at SS), the macro clock check on all twelve testbench runs
+and the ECO engine's reject case. `make g1-checks` (R23) passes scan shift
+through every chain, four-state reset and flat timing at SS and FF in both
+modes (the cluster's setup +12.1 ps, hold +10.4 ps), the SLVT and pin
+targets, and misses the cross-level skew target in all four classes at SS
+(listed under "Known weaknesses"). The hand-offs other than the grade's
+and the mutant tests and proofs were not run at these commits.
 
 The own checks of releases 1.5 and 1.6 in R21 (`make sp-checks`, `make
 b1-checks`, before `scan_en` was timed) all pass: scan shift through every chain
@@ -183,13 +207,11 @@ at SS), the SLVT and pin targets, the macro clock check on all twelve
 testbench runs, and the scan check's reject case. `make lp-handoff` writes
 its hand-off, whose pin order table equals release 1.0's byte for byte.
 
-The own checks on the grade pass in R19 as in R15 and R17: scan shift through
-every chain of every level, four-state reset, flat timing at SS and FF in
-both modes (the cluster's setup +11.6 ps and hold +9.0 ps), the cross-level
-skew in every class (largest 27.4 ps, link, at SS), the SLVT and the pin
-targets. On both 900 MHz revisions all pass, as in R11. `make g1-handoff` writes the grade's
-hand-off, whose pin order table equals release 1.0's byte for byte.
-Nothing of the grade is open: `signoff/pending` is empty.
+The own checks on the grade passed in R15, R17 and R19, before `scan_en`
+was timed, with the cross-level skew in every class (largest 27.4 ps,
+link, at SS). `make g1-handoff` writes the grade's hand-off, whose pin
+order table equals release 1.0's byte for byte (R23). `signoff/pending` is
+empty.
 
 B0's cross-level skew, open since R08, closed in two steps (R10). The B0
 tile's clock tree is built to A0's insertion (its own scripts in
@@ -277,28 +299,28 @@ points a tile) in 208 control words at 86.1%.
 
 ### 1.0 GHz grade
 
-The grade's figures are from commit `ed14d68` and run R15, beside the
-specification's. Each partition is a timing ECO on its routed B0 partition,
-not a new synthesis: the failing logic at 1.0 ns was RVT and LVT, so
-threshold swaps of the same footprint, which keep every place and wire and
-leave the clock trees alone, closed both partitions (run R12). The top is
-laid out again through the top's flow at 1.0 ns with its west-port slices
-in placement regions, then repaired with a 20 ps margin on the flow's
-timer, and balanced against the partitions (run R14). No useful skew is
-taken.
+The grade's figures are from commit `401e3e2` and run R23 (release 1.8),
+beside the specification's. Each partition is a timing ECO on its routed B0
+partition, not a new synthesis: the failing logic at 1.0 ns was RVT and
+LVT, so threshold swaps of the same footprint, which keep every place and
+wire and leave the clock trees alone, closed both partitions (run R12). The
+top is laid out again through the top's flow at 1.0 ns with its west-port
+slices in placement regions (run R14), balanced against the partitions on
+their clock pins, and then repaired in both modes with a 20 ps aim on the
+flow's timer (run R23). No useful skew is taken.
 
 | Target (specification) | Grade | Source |
 |---|---|---|
-| Core clock 1.0 GHz at SS, setup (B0 at 1.0 ns before the ECO) | WNS +13.5 ps tile (-74.5), +8.0 ps reduction (-91.6), +11.8 ps top (-87.7, flat); own flat check of the cluster +11.6 ps | sign-off `slack`; R12 path classes; flat timing |
-| Hold at FF | +10.2 ps tile, +15.6 ps reduction, +9.0 ps top; flat +9.0 ps | sign-off `slack`, flat timing |
-| Shift mode at 100 MHz, ring at 50 MHz | met at every level | sign-off `slack` |
+| Core clock 1.0 GHz at SS, setup (B0 at 1.0 ns before the ECO, R12) | WNS +12.1 ps tile (-74.5), +9.8 ps reduction (-91.6), +16.2 ps top (-87.7, flat); own flat check of the cluster +12.1 ps | sign-off `slack`; R12 path classes; flat timing |
+| Hold at FF | +10.4 ps tile, +15.4 ps reduction, +8.4 ps top; flat +10.4 ps | sign-off `slack`, flat timing |
+| Shift mode at 100 MHz, ring at 50 MHz, `scan_en` timed | met at every level | sign-off `slack` |
 | 85% issue, reduction 10 cycles, step size 20 cycles, 1-cycle neighbor transfer | 86%, 7, 14, 1 (B0's bench runs, unchanged RTL) | bench |
-| Cross-level skew at most 30 ps (own target) | met: at SS link -27.4, chain 24.9, band 23.4, reset 20.9 ps; at FF -15.7, 15.4, 21.9, 15.8 ps | flat timing with sign-off's parasitics |
-| Partition insertion held to its budget (own) | tile 223.7 / 105.9 ps at SS / FF (budget 223.7 / 105.8), reduction 198.7 / 88.5 (198.2 / 88.3) | `make g1-clock-trees` |
-| SLVT at most 35% of cells | 5.0% tile, 5.1% reduction, 6.2% top (5.3% of every copy) | own targets check |
-| Static IR drop (2% a partition, 1% the top) | 0.80% tile, 0.24% reduction, 0.79% top | sign-off `ir` |
-| Power on the CG workload at SS, 1.0 GHz | 29.9 mW a tile, 1.18 mW reduction, 124.8 mW cluster | sign-off `power` |
-| Utilization sized for B0: tile 55%, reduction 58% | floorplan check: B0's netlists, tile 53.0%, reduction 57.6%; routed fill: tile 61.5%, reduction 63.7% | floorplan check, routed reports |
+| Cross-level skew at most 30 ps (own target) | missed at SS: link -33.4, chain 35.0, band 31.6, reset -41.4 ps; met at FF: -20.3, 14.2, 21.4, -19.7 ps | flat timing with sign-off's parasitics |
+| Partition insertion held to its budget (own) | tile 223.9 / 106.0 ps at SS / FF (budget 223.7 / 105.8, 0.2 ps over), reduction 196.7 / 87.7 (198.2 / 88.3) | `make g1-clock-trees` |
+| SLVT at most 35% of cells | 5.7% tile, 4.5% reduction, 9.4% top (6.4% of every copy) | own targets check |
+| Static IR drop (2% a partition, 1% the top) | 0.80% tile, 0.23% reduction, 0.88% top | sign-off `ir` |
+| Power on the CG workload at SS, 1.0 GHz | 29.95 mW a tile, 1.18 mW reduction, 125.0 mW cluster | sign-off `power` |
+| Utilization sized for B0: tile 55%, reduction 58% | floorplan check: B0's netlists, tile 53.0%, reduction 57.6%; routed fill (R15): tile 61.5%, reduction 63.7% | floorplan check, routed reports |
 | Outline, pins and pin order | identical to v1.0 B0's at every level | sign-off `frozen`, `make g1-handoff` |
 | Port budgets | the cluster's as the specification's; the partitions' derived again for 1.0 ns (plan, "Port budgets") | constraints |
 
@@ -314,7 +336,7 @@ SS, flat):
 | Reduction-network output slice | -77.4 / +235.1 | -5.9 / +261.1 | +38.3 / +139.0 | 311.6 / 4.4 |
 
 The layout picture of the grade's top shows its own cells by unit
-(`make unit-images`, layout of R15):
+(`make unit-images`, layout of R23):
 
 ![Grade top by unit](doc/images/cluster_1g_units.png)
 
@@ -505,24 +527,32 @@ that yet, and the scan shift check then fails until the chain list holds it.
 
 ## Known weaknesses
 
-- The grade top's worst class is the DMA input slice's pin side, +11.6 ps
-  by the flat check. The inputs' minimum delay of 0 ps needs hold buffers
-  at FF, which cost setup at SS, so the window of these paths is narrow.
-  The ECO swaps those hold buffers for SLVT where hold keeps 10 ps (275 of
-  285), and the rest stay.
-- The flow's timer reads the grade's top at +14.6 ps, sign-off at +11.8 ps
-  and the flat check at +11.6 ps, so the ECO's 20 ps margin is what holds
-  the 10 ps aimed at.
-- The grade top's tree is longer than 1.1's (its registers' mean insertion
-  722 ps at SS against 669 ps), so its port paths pay a little more derate.
-- The grade's top is not built at release 1.7's commit. Laid out again on
-  partitions that took their `scan_en` hold buffers, it routed globally
-  35.5 ps short at 1.0 ns (1.4 ps over before), its floor for detailed
-  routing was widened to 45 ps, and routing with its timing ECO reached
-  +2.7 ps; then the clock balance's hold repair added 216 buffers at the
-  west edge that the router could not place without 350 faults (R22). The
-  grade stays at release 1.2 (commit `ed14d68`, constraints with `scan_en`
-  constant), whose shift timing of `scan_en` was never checked.
+- The grade's top at release 1.8 misses the project's own cross-level
+  skew target at SS in every class: link -33.4 ps (tile 3's north-link
+  valid into the top), chain 35.0 ps (tile 0's unload output into the DMA
+  engine), band 31.6 ps (tile 0's partial sum into the reduction
+  partition) and reset -41.4 ps (the top's reset pipeline into the
+  reduction partition), against 30 ps; every class at FF passes (`make
+  g1-checks`, R23). Its balance now edits the partitions' clock pins alone,
+  and the plan that it picks on the boundary paths' mean lateness leaves
+  single registers such as the reset pipeline's last stage outside the
+  limit. With the leaf rounds the classes came out wider (chain 55.0 ps,
+  R23). Sign-off times every one of these paths and passes.
+- The flow's timer and sign-off take different registers near the mean
+  clock arrival as the reference of the port budgets, so on the grade's top
+  they read the port paths 23 ps apart: the ECO ended at -6.6 ps on the
+  flow's timer, and sign-off read +16.2 ps (R23). In R15 they were up to
+  5 ps apart the other way. The ECO's 20 ps aim does not hold on the
+  flow's timer.
+- The grade's tile is clocked 0.2 ps over its insertion budget at SS and
+  at FF (223.9 and 106.0 ps against 223.7 and 105.8 ps, `make
+  g1-clock-trees`, R23).
+- The grade's top needed a wider floor for detailed routing (45 ps of
+  setup short at global route, where it was 1.4 ps over before the
+  partitions took their `scan_en` hold buffers), and its layout is
+  sensitive to small changes: dropping two case analysis lines that no
+  longer act from its placement hook routed it globally 100.6 ps short
+  (R23).
 - A0's top at release 1.7's commit misses the project's own cross-level
   skew target at SS in two classes: chain 31.8 ps (tile 0's unload output
   into the DMA engine) and band 30.7 ps (tile 0's partial sum into the
@@ -539,12 +569,10 @@ that yet, and the scan shift check then fails until the chain list holds it.
   to release 1.3's tiles, and both came out otherwise once the tiles took
   their `scan_en` hold buffers.
   Release 1.4 lays that top out again on the same tiles (its checks below).
-- The scan enable's nets are mended for slew at placement only in the
-  grade's top, with the case analysis lifted (R14): the flow's placement
-  repair times the functional mode alone. Since release 1.7 hold repair at
-  global route, at the top's clock balance and in the routed timing ECOs
-  times the shift mode as well, and sign-off's electrical check passes at
-  every level without it.
+- Hold repair at global route, at the top's clock balance and in the
+  routed timing ECOs times the shift mode as well since release 1.7. The
+  grade's top still mends the scan enable's nets for slew once more after
+  placement, a step from when `scan_en` was held constant.
 - `scan_en`'s setup paths are held by one `set_max_delay` of 10,000 ps from
   the edge that each of its budgets counts from, clock latency aside, not by
   a clocked check, because it reaches registers of both asynchronous clocks
@@ -557,10 +585,13 @@ that yet, and the scan shift check then fails until the chain list holds it.
 - The grade top's placement regions were sized by hand (R14). Larger boxes
   pushed the load and unload engine into the bands and deepened the tree.
 - The balance stage sizes a late leaf's parent only when the parent is a
-  buffer, and takes SLVT clock gates only at the grade's top.
-- The top's hold at FF is thin: +8.3 ps on both 900 MHz revisions and
-  release 1.3, and +9.0 ps on the grade (sign-off). Release 1.4's top keeps
-  +10.7 ps.
+  buffer. Its leaf rounds can widen the class that they aim at, because
+  each upsized leaf or gate loads its parent and delays the leaves beside
+  it: on A0's top of R22 the chain class went from 30.3 to 35.9 ps by the
+  stage's own figure. The grade's top runs no leaf rounds.
+- The top's hold at FF is thin (sign-off, R22 and R23): +8.4 ps on the
+  grade, +10.3 ps on A0, +10.4 ps on the tops of releases 1.4 to 1.6 and
+  +13.3 ps on B0's and release 1.3's.
 - Release 1.4's port inputs still carry 1,320 of its 1,938 hold buffers,
   because their clock paths take the whole derate without CRPR credit on an
   insertion of about 310 ps at FF. Its top's registers are clocked at a mean
