@@ -192,5 +192,7 @@ passed in 28.5 minutes.
 
 Not run in R23: the release runs of the thirteen configurations of
 releases 1.0 and 1.3 to 1.6 (their whole runs are R22's, on layouts that R23
-made again identical), the hand-offs other than the grade's, and the mutant
-tests and proofs.
+made again identical) and the hand-offs other than the grade's. ``make
+mutant-tests``, ``mutant-tests-reject`` and ``mutant-proofs`` pass: the
+three mutants fail the bench's ``reset_ring`` run as they must, the four
+proofs end equivalent, and both reject cases are refused.

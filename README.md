@@ -176,8 +176,9 @@ and the ECO engine's reject case. `make g1-checks` (R23) passes scan shift
 through every chain, four-state reset and flat timing at SS and FF in both
 modes (the cluster's setup +12.1 ps, hold +10.4 ps), the SLVT and pin
 targets, and misses the cross-level skew target in all four classes at SS
-(listed under "Known weaknesses"). The hand-offs other than the grade's
-and the mutant tests and proofs were not run at these commits.
+(listed under "Known weaknesses"). `make mutant-tests`,
+`mutant-tests-reject` and `mutant-proofs` pass (R23). The hand-offs other
+than the grade's were not run at these commits.
 
 The own checks of releases 1.5 and 1.6 in R21 (`make sp-checks`, `make
 b1-checks`, before `scan_en` was timed) all pass: scan shift through every chain
@@ -537,7 +538,11 @@ that yet, and the scan shift check then fails until the chain list holds it.
   and the plan that it picks on the boundary paths' mean lateness leaves
   single registers such as the reset pipeline's last stage outside the
   limit. With the leaf rounds the classes came out wider (chain 55.0 ps,
-  R23). Sign-off times every one of these paths and passes.
+  R23). A trial plan that judged the top against each partition by the
+  largest skew of their paths left link +30.7, chain -21.5, band +26.4 and
+  reset -37.5 ps by the stage's own figures, since sizing a partition's
+  leaf also delays the top's leaves beside it; it was not taken. Sign-off
+  times every one of these paths and passes.
 - The flow's timer and sign-off take different registers near the mean
   clock arrival as the reference of the port budgets, so on the grade's top
   they read the port paths 23 ps apart: the ECO ended at -6.6 ps on the
