@@ -230,9 +230,9 @@ figures from the routed reports.
 
 | Target (specification) | A0 | B0 | Source |
 |---|---|---|---|
-| Core clock 900 MHz at SS, setup | WNS +40.1 ps tile, +19.4 ps reduction, +28.7 ps top | WNS +36.5 ps tile, +19.4 ps reduction, +28.8 ps top | sign-off `slack` |
-| Hold at FF | WNS +18.5 ps tile, +15.6 ps reduction, +8.3 ps top | +10.2 ps tile, +15.6 ps reduction, +8.3 ps top | sign-off `slack` |
-| Shift mode at 100 MHz | met at every level | met at every level | sign-off `slack` |
+| Core clock 900 MHz at SS, setup, R22 | WNS +41.0 ps tile, +22.2 ps reduction, +35.5 ps top | WNS +70.6 ps tile, +22.2 ps reduction, +35.6 ps top | sign-off `slack` |
+| Hold at FF, R22 | WNS +18.3 ps tile, +16.1 ps reduction, +10.3 ps top | +10.4 ps tile, +16.1 ps reduction, +13.3 ps top | sign-off `slack` |
+| Shift mode at 100 MHz, `scan_en` timed, R22 | met at every level | met at every level | sign-off `slack` |
 | 85% issue per tile on the CG workload | 86% (100 x 2 strip, lowest tile 86.99%) | 86.1% (`b0_cg`, 256 x 2, lowest tile) | bench `workload`, `b0_cg` |
 | Reduction at most 10 cycles | 7 | 7 | bench `reduction` |
 | Step size at most 20 cycles | 14 | 14 | bench `reduction` |
@@ -240,7 +240,7 @@ figures from the routed reports.
 | About 110,000 placed cells | 101,000 routed (4 x 17,429, 9,263, 22,545) | 104,000 routed (4 x 18,004, 9,263, 22,547) | routed reports |
 | Utilization sized for B0: tile 55%, reduction 58% | floorplan check (the specification's measure, scan netlist before the tree and repairs): tile 51.5%, reduction 57.6%; routed fill: tile 59.4%, reduction 63.5% | floorplan check: tile 53.0%, 2.0 points under (see below); routed fill: tile 61.5% | floorplan check, routed reports |
 | Outline and pins | 539.7 x 89.95 um; channels 8.778 and 7.914 um | identical, pin order identical (2,320 pins) | floorplan check, `make handoff` |
-| Cross-level skew at most 30 ps (own target) | met: at SS 22.8 link, 12.3 chain, 20.5 band, 24.5 reset; at FF 14.8, -15.6, 20.9, 12.6 ps | met: at SS -19.9 link, -14.9 chain, 16.5 band, 20.9 reset; at FF -12.0, -16.5, 18.9, 18.5 ps | flat timing with sign-off's parasitics |
+| Cross-level skew at most 30 ps (own target), R22 (release 1.7's layouts) | missed at SS: 26.7 link, 31.8 chain, 30.7 band, 23.3 reset; at FF 16.6, 13.1, 17.5, 12.2 ps (R11: met, largest 24.5 ps) | missed at SS: -34.3 link, 18.6 chain, 26.7 band, -20.5 reset; at FF -13.5, 19.1, 12.1, 16.4 ps (R11: met, largest 20.9 ps) | flat timing with sign-off's parasitics |
 | Partition insertion from `clk`, the top's budget (own) | tile 223.6 ps at SS, 102.4 at FF; reduction 198.2, 88.3 | tile 223.7, 105.8 (A0's within 0.1 and 3.4 ps) | `make clock-trees` |
 | SLVT at most 35% of cells | 3.4% tile, 2.1% reduction, 3.3% top | 4.2% tile, 3.3% top | routed reports |
 | Routing layers: partitions M6, top M7 | met | met | sign-off `routing` |
