@@ -487,7 +487,8 @@ fix. Timing is at SS (setup) and FF (hold) with the specification's derates.
    * - R23
      - ``cluster_1g`` (top)
      - clock balance on the partitions' pins ahead of the timing ECO, fill,
-       whole sign-off runs of the grade's three configurations recorded
+       whole sign-off runs of the grade's three configurations recorded,
+       release runs of all sixteen configurations
      - +16.2
      - 0
      - +8.4

@@ -42,8 +42,9 @@ at legalization when its master is wider than at the round's start.
 The change was run on every clock stage that shares these scripts. Each gave
 a database identical byte for byte to R22's (SHA-256 of the ODB): A0's top
 ``ce8b6b41``, B0's tile trim ``d97b420b``, B0's top ``632d755c``, release
-1.3's tile gates ``d2ff016c`` and top ``04eac06f``. None of them had resized a
-cell to a wider footprint, so no released layout changes.
+1.3's tile gates ``d2ff016c`` and top ``04eac06f``. Only release 1.3's tile
+gates had resized cells in their hold repair (39), and those kept their
+places, so no released layout changes.
 
 Second cause: the leaf rounds
 -----------------------------
@@ -68,9 +69,9 @@ aimed at:
      - +55.0 ps
      - -32.2 ps, 1,534.9 ps summed
 
-Each round sized about a hundred late leaves and their clock gates up to
-BUFx12f and ICGx8DC, which loaded their parents and delayed the leaves
-beside them, and the hold repair then padded the DMA input paths. The worst
+The three rounds sized 142, 146 and 24 late leaves, with their clock gates,
+up to BUFx12f and ICGx8DC, which loaded their parents and delayed the
+leaves beside them, and the hold repair then padded the DMA input paths. The worst
 path after the balance ran from ``dma_in_tvalid`` through three new hold
 buffers to ``u_dma_engine.u_in_slice.skid_q[101]``.
 
@@ -190,9 +191,22 @@ the recorded rows and documents to the layouts' commit:
 for byte. CI (``.ci/run`` in a fresh clone of ``6bbdaa5``, empty HOME)
 passed in 28.5 minutes.
 
-Not run in R23: the release runs of the thirteen configurations of
-releases 1.0 and 1.3 to 1.6 (their whole runs are R22's, on layouts that R23
-made again identical) and the hand-offs other than the grade's. ``make
-mutant-tests``, ``mutant-tests-reject`` and ``mutant-proofs`` pass: the
-three mutants fail the bench's ``reset_ring`` run as they must, the four
-proofs end equivalent, and both reject cases are refused.
+The thirteen configurations of releases 1.0 and 1.3 to 1.6, whose layouts
+R23 made again identical, were signed off with ``--release`` too, the
+partitions at commit ``56ce59b`` and the tops at ``e193da2`` (documents
+alone differ from ``6bbdaa5``), three runs side by side:
+
+.. code-block:: text
+
+   SIGNOFF PASS reduction: 28 passed      SIGNOFF PASS cluster: 30 passed
+   SIGNOFF PASS pe_tile: 29 passed        SIGNOFF PASS cluster_b0: 31 passed
+   SIGNOFF PASS pe_tile_b0: 30 passed     SIGNOFF PASS cluster_lp: 31 passed
+   SIGNOFF PASS pe_tile_lp: 30 passed     SIGNOFF PASS cluster_lp2: 31 passed
+   SIGNOFF PASS pe_tile_sp: 30 passed     SIGNOFF PASS cluster_sp: 31 passed
+   SIGNOFF PASS reduction_sp: 29 passed   SIGNOFF PASS cluster_b1: 31 passed
+   SIGNOFF PASS reduction_b1: 29 passed
+
+``make mutant-tests``, ``mutant-tests-reject`` and ``mutant-proofs`` pass:
+the three mutants fail the bench's ``reset_ring`` run as they must, the four
+proofs end equivalent, and both reject cases are refused. Not run in R23:
+the hand-offs other than the grade's.

@@ -34,7 +34,7 @@ and the north and south bands.
 | 1.5 | release 1.4 with spare cells in every level, with 1.0 to 1.4 rebuilt | `e77c9eb` | R21 | `pe_tile_sp`, `reduction_sp`, `cluster_sp` | SIGNOFF PASS, each of the sixteen | SIGNOFF PASS, each of the three |
 | 1.6 | revision B1 of the reduction partition, a metal-only change on release 1.5 | `e77c9eb` | R21 | `reduction_b1`, `cluster_b1` | SIGNOFF PASS, each of the sixteen | SIGNOFF PASS, each of the two |
 | 1.7 | releases 1.0 and 1.3 to 1.6 with `scan_en` timed in shift mode at every level, every layout made again; the grade's partitions made again, its top not built, the grade not signed off | `e14dcec` | R22 | the thirteen of releases 1.0 and 1.3 to 1.6 | SIGNOFF PASS, each of the 13 | not run |
-| 1.8 | release 1.7 with the grade closed: its top laid out again and balanced ahead of its timing ECO; the thirteen of 1.7 made again identical | `6bbdaa5` | R23 | `pe_tile_1g`, `reduction_1g`, `cluster_1g` | SIGNOFF PASS, each of the three (R23); the thirteen of 1.7 as in R22 | SIGNOFF PASS, each of the three (R23) |
+| 1.8 | release 1.7 with the grade closed: its top laid out again and balanced ahead of its timing ECO; the thirteen of 1.7 made again identical | `6bbdaa5` | R23 | `pe_tile_1g`, `reduction_1g`, `cluster_1g` | SIGNOFF PASS, each of the three (R23); the thirteen of 1.7 as in R22 | SIGNOFF PASS, each of the sixteen (R23) |
 
 A release is named by its commit. No tag stands in this repository for
 any release.
@@ -133,30 +133,30 @@ are their layouts' from R22. In run R23 the commits of release 1.8 made
 every database of those thirteen again identical, byte for byte, and
 laid out the grade's top again; the grade's three configurations were then
 signed off as whole runs that record, at commit `401e3e2`, and with
-`--release` at commit `6bbdaa5`. No `signoff run --release` was made for
-the thirteen at these commits: their release runs in the table are those of
-each release's own commit, with `scan_en` held constant. Continuous
+`--release` at commit `6bbdaa5`. The thirteen were then signed off with
+`--release` too, at commits `56ce59b` (partitions) and `e193da2` (tops),
+which differ from `6bbdaa5` in documents alone. Continuous
 integration (`.ci/run`) passed in a fresh clone of `6bbdaa5` with an empty
 HOME in 28.5 minutes (R23).
 
-| Configuration | Whole `signoff run`: R22 at commit `e14dcec`, the grade R23 at `401e3e2` | `signoff run --release`: the thirteen at their releases' commits, before `scan_en` was timed; the grade R23 | Open |
+| Configuration | Whole `signoff run`: R22 at commit `e14dcec`, the grade R23 at `401e3e2` | `signoff run --release`, R23 | Open |
 |---|---|---|---|
-| `cluster_sp` | **SIGNOFF PASS**, 30 checks | R21, 31 checks: PASS | none |
-| `cluster_b1` | **SIGNOFF PASS**, 30 checks | R21, 31 checks: PASS | none |
-| `pe_tile_sp` | **SIGNOFF PASS**, 29 checks | R21, 30 checks: PASS | none |
-| `reduction_sp` | **SIGNOFF PASS**, 28 checks | R21, 29 checks: PASS | none |
-| `reduction_b1` | **SIGNOFF PASS**, 28 checks | R21, 29 checks: PASS | none |
-| `cluster_lp2` | **SIGNOFF PASS**, 30 checks | R19: PASS | none |
-| `pe_tile_lp` | **SIGNOFF PASS**, 29 checks | R17: PASS | none |
-| `cluster_lp` | **SIGNOFF PASS**, 30 checks | R17: PASS | own target: cross-level skew, link, -34.3 ps at SS over 30 ps |
-| `pe_tile_1g` | **SIGNOFF PASS**, 29 checks (R23) | R23, 30 checks: PASS | none |
-| `reduction_1g` | **SIGNOFF PASS**, 28 checks (R23) | R23, 29 checks: PASS | none |
-| `cluster_1g` | **SIGNOFF PASS**, 30 checks (R23) | R23, 31 checks: PASS | own target: cross-level skew at SS, link -33.4, chain 35.0, band 31.6 and reset -41.4 ps over 30 ps |
-| `pe_tile` | **SIGNOFF PASS**, 28 checks | R11: PASS | none |
-| `reduction` | **SIGNOFF PASS**, 27 checks | R11: PASS | none |
-| `cluster` | **SIGNOFF PASS**, 29 checks | R11: PASS | own target: cross-level skew, chain 31.8 ps and band 30.7 ps at SS over 30 ps |
-| `pe_tile_b0` | **SIGNOFF PASS**, 29 checks | R11: PASS | none |
-| `cluster_b0` | **SIGNOFF PASS**, 30 checks | R11: PASS | own target: cross-level skew, link, -34.3 ps at SS over 30 ps |
+| `cluster_sp` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 31 checks | none |
+| `cluster_b1` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 31 checks | none |
+| `pe_tile_sp` | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks | none |
+| `reduction_sp` | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 29 checks | none |
+| `reduction_b1` | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 29 checks | none |
+| `cluster_lp2` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 31 checks | none |
+| `pe_tile_lp` | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks | none |
+| `cluster_lp` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 31 checks | own target: cross-level skew, link, -34.3 ps at SS over 30 ps |
+| `pe_tile_1g` | **SIGNOFF PASS**, 29 checks (R23) | **SIGNOFF PASS**, 30 checks | none |
+| `reduction_1g` | **SIGNOFF PASS**, 28 checks (R23) | **SIGNOFF PASS**, 29 checks | none |
+| `cluster_1g` | **SIGNOFF PASS**, 30 checks (R23) | **SIGNOFF PASS**, 31 checks | own target: cross-level skew at SS, link -33.4, chain 35.0, band 31.6 and reset -41.4 ps over 30 ps |
+| `pe_tile` | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 29 checks | none |
+| `reduction` | **SIGNOFF PASS**, 27 checks | **SIGNOFF PASS**, 28 checks | none |
+| `cluster` | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks | own target: cross-level skew, chain 31.8 ps and band 30.7 ps at SS over 30 ps |
+| `pe_tile_b0` | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks | none |
+| `cluster_b0` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 31 checks | own target: cross-level skew, link, -34.3 ps at SS over 30 ps |
 
 A whole run that records has no `record` check, so each passed one check
 fewer than its release run. In R22 the own checks ran on
