@@ -166,7 +166,7 @@ proc repair_and_route {standing} {
     }
   }
   if {$worst < 0} {
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin 0 {*}[hold_repair_options]
   }
   route_edits $standing
 }

@@ -86,6 +86,18 @@ proc session_settings {} {
   }
 }
 
+# Options of every hold repair: the setup slack that it keeps in hand where
+# a level's settings name one (hold_setup_margin, in ps). Without it hold
+# repair may take a path's setup slack down to 0, and where the same pin
+# ends a port's hold path and a late setup path, it pads that pin rather
+# than the port's own branch.
+proc hold_repair_options {} {
+  if {[info exists ::hold_setup_margin]} {
+    return [list -setup_margin $::hold_setup_margin]
+  }
+  return {}
+}
+
 # Time scan shift beside the functional mode, for the repairs of the stages
 # that call this right after loading. The functional constraints hold
 # scan_en at 0, and the shift constraints time it to every scan flop and

@@ -147,7 +147,7 @@ if {![info exists cts_hold_repair] || $cts_hold_repair} {
     hold_nets $held_nets 1
     puts "Held [llength $held_nets] nets on the SRAM address paths for hold repair"
   }
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
   if {[llength $held_nets] > 0} {
     hold_nets $held_nets 0
   }

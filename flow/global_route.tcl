@@ -32,7 +32,7 @@ if {![info exists grt_hold_repair] || $grt_hold_repair} {
     set held_nets [sram_path_nets]
     hold_nets $held_nets 1
   }
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
   if {[llength $held_nets] > 0} {
     hold_nets $held_nets 0
   }

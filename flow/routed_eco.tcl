@@ -228,7 +228,7 @@ if {![info exists eco_hold_repair_below]} {
   set eco_hold_repair_below 0
 }
 if {[worst_of -min] < $eco_hold_repair_below} {
-  repair_timing -hold -hold_margin $eco_hold_margin {*}$repair_options
+  repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_repair_options] {*}$repair_options
 }
 
 # List the cells that the repairs added, resized or moved, and stop if the
