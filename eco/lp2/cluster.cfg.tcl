@@ -19,5 +19,11 @@ set grt_hold_repair 0
 set eco_hold_margin 8
 set eco_hold_repair_below 8
 
+# Hold repair keeps 40 ps of setup in hand. The top's latest setup paths run
+# from the DMA input port's valid signal through its fanout to the input
+# slice's registers, and hold repair otherwise pads nets on them that the
+# ports' hold paths share, down to 0 ps of setup (R24).
+set hold_setup_margin 40
+
 # The library's delay cells serve as hold buffers, each worth up to four BUFx2.
 set dont_use_exceptions {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
