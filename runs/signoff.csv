@@ -50,7 +50,7 @@ cluster_b0,wire_length_um,227709
 cluster_b1,bench_reduce_cycles,7
 cluster_b1,bench_step_cycles,14
 cluster_b1,bench_tile_issue_pct,86
-cluster_b1,cell_area_um2,2916.13
+cluster_b1,cell_area_um2,2916.79
 cluster_b1,core_area_um2,47939.4
 cluster_b1,die_area_um2,48546
 cluster_b1,excepted_endpoints,12134
@@ -58,11 +58,11 @@ cluster_b1,exceptions,14
 cluster_b1,hold_slack_ns,0.010368
 cluster_b1,max_delays_ns,11.111
 cluster_b1,period_ns,1.111
-cluster_b1,power_mw,78.2006
-cluster_b1,setup_slack_ns,0.004969
+cluster_b1,power_mw,78.2016
+cluster_b1,setup_slack_ns,0.03863
 cluster_b1,synth_cells,11176
 cluster_b1,timed_endpoints,24420
-cluster_b1,wire_length_um,245025
+cluster_b1,wire_length_um,245034
 cluster_lp,bench_reduce_cycles,7
 cluster_lp,bench_step_cycles,14
 cluster_lp,bench_tile_issue_pct,86
@@ -82,7 +82,7 @@ cluster_lp,wire_length_um,227710
 cluster_lp2,bench_reduce_cycles,7
 cluster_lp2,bench_step_cycles,14
 cluster_lp2,bench_tile_issue_pct,86
-cluster_lp2,cell_area_um2,2878.69
+cluster_lp2,cell_area_um2,2879.35
 cluster_lp2,core_area_um2,47939.4
 cluster_lp2,die_area_um2,48546
 cluster_lp2,excepted_endpoints,12134
@@ -90,15 +90,15 @@ cluster_lp2,exceptions,14
 cluster_lp2,hold_slack_ns,0.010368
 cluster_lp2,max_delays_ns,11.111
 cluster_lp2,period_ns,1.111
-cluster_lp2,power_mw,78.1977
-cluster_lp2,setup_slack_ns,0.005143
+cluster_lp2,power_mw,78.1987
+cluster_lp2,setup_slack_ns,0.038805
 cluster_lp2,synth_cells,11176
 cluster_lp2,timed_endpoints,24420
-cluster_lp2,wire_length_um,244871
+cluster_lp2,wire_length_um,244881
 cluster_sp,bench_reduce_cycles,7
 cluster_sp,bench_step_cycles,14
 cluster_sp,bench_tile_issue_pct,86
-cluster_sp,cell_area_um2,2916.13
+cluster_sp,cell_area_um2,2916.79
 cluster_sp,core_area_um2,47939.4
 cluster_sp,die_area_um2,48546
 cluster_sp,excepted_endpoints,12134
@@ -106,11 +106,11 @@ cluster_sp,exceptions,14
 cluster_sp,hold_slack_ns,0.010368
 cluster_sp,max_delays_ns,11.111
 cluster_sp,period_ns,1.111
-cluster_sp,power_mw,78.2005
-cluster_sp,setup_slack_ns,0.004969
+cluster_sp,power_mw,78.2015
+cluster_sp,setup_slack_ns,0.03863
 cluster_sp,synth_cells,11176
 cluster_sp,timed_endpoints,24420
-cluster_sp,wire_length_um,245025
+cluster_sp,wire_length_um,245034
 pe_tile,bench_reduce_cycles,7
 pe_tile,bench_step_cycles,14
 pe_tile,bench_tile_issue_pct,86
