@@ -385,10 +385,9 @@ sections on release 1.5's spare cells and revision B1, before their sign-off.
        tile are enough. The requirement is about 2% of each level's routed
        cells.
      - minor
-     - The section now states the 2% rule with the counts of the spare
-       report: 374 of 18,320 cells in the tile (2.04%), 187 of 9,263 in the
-       reduction partition (2.02%) and 408 of 18,198 in the top (2.24%,
-       where the reach sets the pitch).
+     - The section now states the 2% rule with the counts of each level's
+       spare report, about 2% in the tile and the reduction partition and
+       a little more in the top, where the reach sets the pitch.
      - layout (spare report of each level)
    * - S7
      - The reach of about 30 um was stated, not derived. In the top a grid

@@ -267,36 +267,37 @@ with the same constraints and pin order. What changes for you is the top's
 clock insertion, its hold margin and its power.
 
 The top's tree is built from LVT buffers, so its registers and the
-partitions' clock pins are clocked earlier than in release 1.3. The clock
-latency that you see from the ``clk`` pin falls by about 100 ps at SS and
-20 ps at FF, and the cross-level skew stays within 30 ps in every class.
-The insertion figures below are the hold trace's (``make trace-top``), on
-the flow's timer with the partitions' views. The others are sign-off's.
+partitions' clock pins are clocked earlier at SS than in release 1.3. The
+clock latency that you see from the ``clk`` pin falls by about 60 ps at SS
+and rises by about 6 ps at FF, and the cross-level skew stays within 30 ps
+in every class (largest 28.7 ps, link, at SS). The insertion figures below
+are the hold trace's (``make trace-top``), on the flow's timer with the
+partitions' views. The others are sign-off's.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure (SS unless named)
      - Release 1.3 (run R17)
-     - Release 1.4 (run R18)
+     - Release 1.4 (run R24)
    * - The top's registers, mean insertion at SS and FF
      - 628 ps, 330 ps
-     - 522 ps, 310 ps
+     - 566.5 ps, 336.0 ps
    * - Tiles' clock pins at SS and FF
      - 425 to 434 ps, 226 to 235 ps
-     - 310 to 329 ps, 188 to 198 ps
+     - 355.9 to 367.9 ps, 215.5 to 224.5 ps
    * - Reduction partition's clock pin at SS and FF
      - 472 ps, 261 ps
-     - 369 ps, 227 ps
+     - 415.3 ps, 252.1 ps
    * - Cluster power on the workload
      - 78.6 mW
-     - 77.8 mW
+     - 78.2 mW
    * - The top's own cell area
      - 3,153 um2
-     - 2,774 um2
+     - 2,879 um2
    * - Top setup, hold at FF
      - +29.6 ps, +8.3 ps
-     - +38.0 ps, +10.7 ps
+     - +38.8 ps, +10.4 ps
 
 The top's own scan chains keep their registers, heads and outputs, in
 another order. The chains' lengths and polarities at the cluster's scan

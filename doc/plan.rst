@@ -829,8 +829,8 @@ more cluster sits at the centroid of each unit where late changes are
 likeliest.
 
 The spares come to about 2% of each level's routed standard cells, taps
-and spares not counted: 374 of 18,320 in the tile, 187 of 9,263 in the
-reduction partition and 408 of 18,198 in the top. The top has two clusters
+and spares not counted: 374 of 18,249 in the tile, 187 of 9,310 in the
+reduction partition and 408 of 19,134 in the top. The top has two clusters
 more than 2% asks, because its pitch is set by the reach below.
 
 .. list-table::

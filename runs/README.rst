@@ -495,3 +495,38 @@ fix. Timing is at SS (setup) and FF (hold) with the specification's derates.
      - 0
      - 0
      - 3,235.3
+   * - R24
+     - ``cluster_lp2`` (top)
+     - release 1.6's layout of R21 built again at ``e77c9eb`` in a checkout
+       of its own, for comparison on the same timer: the tree 8 to 16 deep,
+       the clock balance 655 hold buffers and +38.8 ps
+     - +42.0 (flow)
+     - 0
+     - +10.7 (flow)
+     - not kept
+     - not kept
+     - not measured
+   * - R24
+     - ``cluster_lp2`` (top)
+     - trial in a scratch copy of the flow: the shift mode taken out of the
+       hold repairs on global routes and in the clock balance; 793 hold
+       buffers at the balance, +2.6 ps after it; not taken
+     - +3.2 (flow)
+     - 0
+     - not kept
+     - not kept
+     - not kept
+     - not measured
+   * - R24
+     - ``cluster_lp2``, ``cluster_sp``, ``cluster_b1`` (tops)
+     - every hold repair keeping 40 ps of setup: clock balance 797 hold
+       buffers and +34.9 ps, routed repair +37.7 ps on the flow's timer;
+       fill, the three whole runs recorded; in an empty build folder, the
+       eight configurations of releases 1.4 to 1.6 whole and with
+       ``--release``
+     - +38.8 (``cluster_lp2``), +38.6
+     - 0
+     - +10.4
+     - 2 tracks at global route
+     - 0
+     - 2,879.3 (``cluster_lp2``), 2,916.8

@@ -19,10 +19,15 @@ released partitions' views, up to the clock balance on the routed top. The
 routed ECO of ``eco/b0/top.mk`` then repairs hold on the balanced top, and
 fill, extraction and stream follow in ``build/lp2/cluster``.
 
-The settings differ from the top's own in four ways:
+The settings differ from the top's own in five ways:
 
 * no hold repair after clock tree synthesis or on global routes, and on the
   routed top a repair of every path under 8 ps in both modes at FF;
+* every hold repair keeps 40 ps of setup in hand (``hold_setup_margin``):
+  the top's latest setup paths run from the DMA input's valid through its
+  fanout to the input slice's registers, and pins on them also end the data
+  ports' hold paths, which a repair without the margin pads down to 0 ps of
+  setup;
 * ``scan_order.tcl`` after clock tree synthesis, which stitches each chain
   again leaf by leaf, from the latest leaf to the earliest, over the same
   registers and with the same head and output buffer, and writes the new

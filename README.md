@@ -35,6 +35,7 @@ and the north and south bands.
 | 1.6 | revision B1 of the reduction partition, a metal-only change on release 1.5 | `e77c9eb` | R21 | `reduction_b1`, `cluster_b1` | SIGNOFF PASS, each of the sixteen | SIGNOFF PASS, each of the two |
 | 1.7 | releases 1.0 and 1.3 to 1.6 with `scan_en` timed in shift mode at every level, every layout made again; the grade's partitions made again, its top not built, the grade not signed off | `e14dcec` | R22 | the thirteen of releases 1.0 and 1.3 to 1.6 | SIGNOFF PASS, each of the 13 | not run |
 | 1.8 | release 1.7 with the grade closed: its top laid out again and balanced ahead of its timing ECO; the thirteen of 1.7 made again identical | `6bbdaa5` | R23 | `pe_tile_1g`, `reduction_1g`, `cluster_1g` | SIGNOFF PASS, each of the three (R23); the thirteen of 1.7 as in R22 | SIGNOFF PASS, each of the sixteen (R23) |
+| 1.9 | release 1.8 with the tops of releases 1.4 to 1.6 laid out again, their hold repairs keeping 40 ps of setup; every other database made again identical | `0c5588d` | R24 | `cluster_lp2`, `cluster_sp`, `cluster_b1` | SIGNOFF PASS, each of the three, and each of their five partitions' (R24) | SIGNOFF PASS, each of the eight configurations of releases 1.4 to 1.6 (R24) |
 
 A release is named by its commit. No tag stands in this repository for
 any release.
@@ -51,11 +52,11 @@ timing check lists every level's endpoints from it (run R22,
 `doc/integration.rst`, "Scan"). Every layout was made again from its
 scripts, with the same floorplan and pin scripts, and the later releases'
 sign-off configurations hold their outline, pins and pin order frozen as
-before. By sign-off (R22), the tops of releases 1.4 to 1.6 keep setup
-+5.0 ps and hold +10.4 ps (R21: +38.0 and +10.7), 2,916.1 um2 of cells
-(goal 3,000) and a cluster power of 78.2 mW (goal 78.3); A0's top +35.5 and
-+10.3 ps; the tiles +41.0/+18.3 ps (A0) and +62.5/+14.0 ps (releases 1.5
-and 1.6).
+before. By sign-off (R22), release 1.7's tops of releases 1.4 to 1.6 kept
+hold +10.4 ps but setup only +5.1 and +5.0 ps, 23 ps short of the +28 ps
+aimed at for them (R21: +38.0 ps), which release 1.9 restores (below). A0's
+top keeps +35.5 and +10.3 ps, and the tiles +41.0/+18.3 ps (A0) and
++62.5/+14.0 ps (releases 1.5 and 1.6).
 
 Release 1.8 closes the grade with `scan_en` timed (run R23,
 `runs/r23-grade-top-balance.rst`). The grade's top is laid out again
@@ -70,6 +71,22 @@ that they aimed at and cost 32 ps of setup. By sign-off it keeps setup
 cross-level skew target at SS in all four classes (up to 41.4 ps, "Known
 weaknesses"). Every other release's layout came out identical, database for
 database.
+
+Release 1.9 restores the setup of the tops of releases 1.4 to 1.6 (run R24,
+`runs/r24-release-1-4-top-setup.rst`). On release 1.7's partitions the top's
+clock tree came out one stage deeper and its registers 44 ps later at SS,
+and the clock balance's hold repair, which kept no setup in hand, padded
+pins that the DMA input's valid path shares with the data ports' hold
+paths, down to 1.7 ps of setup on the flow's timer. Every hold repair of the
+flow now keeps in hand the setup slack that a level's settings name, and
+release 1.4's top names 40 ps. By sign-off the tops keep setup +38.8 ps
+(`cluster_lp2`) and +38.6 ps (`cluster_sp`, `cluster_b1`) and hold
++10.4 ps, with 2,879.3 and 2,916.8 um2 of cells (goal 3,000) and a cluster
+power of 78.2 mW (goal 78.3). Release 1.4's top now holds 2,559 hold
+buffers and 19,134 own cells and clocks its registers at a mean of 566.5 ps
+at SS, so it misses three of its release's aims: 2,000 hold buffers, 17,000
+own cells and 500 ps ("Release 1.4"). No other level names a margin, and
+every other database and final DEF came out identical, byte for byte.
 
 Releases 1.5 and 1.6 prepare the cluster for a late change in metal alone
 and make one. Release 1.5 places clusters of 17 spare cells, one fixed mix
@@ -95,10 +112,11 @@ hold buffer of release 1.3's top was traced to its path first (run R18):
 clock tree, and the repair had been sized on placement estimates. The new
 top restitches its chains by clock leaf after the tree, builds its tree
 from LVT cells and repairs hold only on the routed top, after the clock
-balance, with the library's delay cells. It holds 1,938 hold buffers and
-18,198 own cells (5,999 and 22,547 in 1.3), 2,774 um2 of cells against the
-goal of 3,000, and the cluster draws 77.8 mW against the goal of 78.3 mW,
-with setup +38.0 ps and hold +10.7 ps at the top (runs R18, R19).
+balance, with the library's delay cells. As built now (release 1.9), its
+top holds 2,559 hold buffers and 19,134 own cells (5,999 and 22,547 in
+1.3), 2,879 um2 of cells against the goal of 3,000, and the cluster draws
+78.2 mW against the goal of 78.3 mW, with setup +38.8 ps and hold +10.4 ps
+at the top (runs R18, R24).
 
 Release 1.3 recovers power on revision B0. In B0 every SRAM takes every
 edge of the core clock, and its view charges each edge, so the six SRAMs'
@@ -139,66 +157,66 @@ which differ from `6bbdaa5` in documents alone. Continuous
 integration (`.ci/run`) passed in a fresh clone of `6bbdaa5` with an empty
 HOME in 28.5 minutes (R23).
 
-| Configuration | Whole `signoff run`: R22 at commit `e14dcec`, the grade R23 at `401e3e2` | `signoff run --release`, R23 | Open |
+In run R24 the tops of releases 1.4 to 1.6 were laid out again at commit
+`0c5588d`, and their whole runs that record are in commit `03b2a64`. Every
+layout that the eight configurations of releases 1.4 to 1.6 read was then
+built again from its scripts in an empty build folder at `03b2a64`, and the
+eight were signed off there, each as a whole run and with `--release`. The
+whole runs did not record, and their `record` checks found the rows of
+`03b2a64` again. The other eight configurations were not signed off again:
+their databases and final DEFs are release 1.8's, byte for byte, and their
+GDS files differ in the dates that the stream writes alone. Continuous
+integration passed in a fresh clone of `03b2a64` with an empty HOME in
+20.0 minutes (R24).
+
+| Configuration | Whole `signoff run`: R24 at `03b2a64` for releases 1.4 to 1.6, else R22 at `e14dcec`, the grade R23 at `401e3e2` | `signoff run --release`: R24 at `03b2a64` for releases 1.4 to 1.6, else R23 | Open |
 |---|---|---|---|
-| `cluster_sp` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 31 checks | none |
-| `cluster_b1` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 31 checks | none |
-| `pe_tile_sp` | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks | none |
-| `reduction_sp` | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 29 checks | none |
-| `reduction_b1` | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 29 checks | none |
-| `cluster_lp2` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 31 checks | none |
-| `pe_tile_lp` | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks | none |
+| `cluster_sp` | **SIGNOFF PASS**, 31 checks (R24) | **SIGNOFF PASS**, 31 checks (R24) | none |
+| `cluster_b1` | **SIGNOFF PASS**, 31 checks (R24) | **SIGNOFF PASS**, 31 checks (R24) | none |
+| `pe_tile_sp` | **SIGNOFF PASS**, 30 checks (R24) | **SIGNOFF PASS**, 30 checks (R24) | none |
+| `reduction_sp` | **SIGNOFF PASS**, 29 checks (R24) | **SIGNOFF PASS**, 29 checks (R24) | none |
+| `reduction_b1` | **SIGNOFF PASS**, 29 checks (R24) | **SIGNOFF PASS**, 29 checks (R24) | none |
+| `cluster_lp2` | **SIGNOFF PASS**, 31 checks (R24) | **SIGNOFF PASS**, 31 checks (R24) | none |
+| `pe_tile_lp` | **SIGNOFF PASS**, 30 checks (R24) | **SIGNOFF PASS**, 30 checks (R24) | none |
 | `cluster_lp` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 31 checks | own target: cross-level skew, link, -34.3 ps at SS over 30 ps |
 | `pe_tile_1g` | **SIGNOFF PASS**, 29 checks (R23) | **SIGNOFF PASS**, 30 checks | none |
 | `reduction_1g` | **SIGNOFF PASS**, 28 checks (R23) | **SIGNOFF PASS**, 29 checks | none |
 | `cluster_1g` | **SIGNOFF PASS**, 30 checks (R23) | **SIGNOFF PASS**, 31 checks | own target: cross-level skew at SS, link -33.4, chain 35.0, band 31.6 and reset -41.4 ps over 30 ps |
 | `pe_tile` | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 29 checks | none |
-| `reduction` | **SIGNOFF PASS**, 27 checks | **SIGNOFF PASS**, 28 checks | none |
+| `reduction` | **SIGNOFF PASS**, 28 checks (R24) | **SIGNOFF PASS**, 28 checks (R24) | none |
 | `cluster` | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks | own target: cross-level skew, chain 31.8 ps and band 30.7 ps at SS over 30 ps |
 | `pe_tile_b0` | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks | none |
 | `cluster_b0` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 31 checks | own target: cross-level skew, link, -34.3 ps at SS over 30 ps |
 
 A whole run that records has no `record` check, so each passed one check
-fewer than its release run. In R22 the own checks ran on
-release 1.7's netlists: `make checks` (A0), `make b0-checks`, `make
-lp-checks`, `make lp2-checks` and `make sp-checks` pass scan shift through
-every chain, the four-state reset check and flat timing at SS and FF in both
-modes, with every level's paths from `scan_en` timed, and the flat check's
-`scan_en` reject case fails as it must. The targets check passes on
-releases 1.4 and 1.5 and misses the cross-level skew target on A0 (chain
-31.8 ps, band 30.7 ps at SS) and on B0 and release 1.3, whose tops share
-B0's tree (link -34.3 ps at SS), listed under "Known weaknesses".
-`make b0-start-reject` passes. `make b1-checks` (R23, on the same
-netlists) passes every check: scan shift, four-state reset, flat timing in
-both modes, the targets with the cross-level skew in every class (largest
-28.7 ps, link, at SS), the macro clock check on all twelve testbench runs
-and the ECO engine's reject case. `make g1-checks` (R23) passes scan shift
+fewer than its release run; R24's whole runs did not record. In R22 the own
+checks ran on release 1.7's netlists: `make checks` (A0), `make b0-checks`
+and `make lp-checks` pass scan shift through every chain, the four-state
+reset check and flat timing at SS and FF in both modes, with every level's
+paths from `scan_en` timed, and the flat check's `scan_en` reject case
+fails as it must. The targets check misses the cross-level skew target on
+A0 (chain 31.8 ps, band 30.7 ps at SS) and on B0 and release 1.3, whose
+tops share B0's tree (link -34.3 ps at SS), listed under "Known
+weaknesses". `make b0-start-reject` passes. `make g1-checks` (R23) passes scan shift
 through every chain, four-state reset and flat timing at SS and FF in both
 modes (the cluster's setup +12.1 ps, hold +10.4 ps), the SLVT and pin
 targets, and misses the cross-level skew target in all four classes at SS
 (listed under "Known weaknesses"). `make mutant-tests`,
-`mutant-tests-reject` and `mutant-proofs` pass (R23). The hand-offs other
-than the grade's were not run at these commits.
+`mutant-tests-reject` and `mutant-proofs` pass (R23).
 
-The own checks of releases 1.5 and 1.6 in R21 (`make sp-checks`, `make
-b1-checks`, before `scan_en` was timed) all pass: scan shift through every chain
-with every flip-flop of each netlist counted against its chains and the
-unused spares, four-state reset, flat timing at SS and FF in both modes (the
-cluster's setup +19.4 ps, hold +10.7 ps), the cross-level skew in every
-class, the SLVT and pin targets, the macro clock check on release 1.3's and
-on B1's sources, the scan check's two spare reject cases and the ECO
-engine's reject case. `make b1-handoff` writes both hand-offs, each with a
-pin order table equal to release 1.0's byte for byte. `make mutant-tests`,
-`mutant-tests-reject` and `mutant-proofs` pass (R21).
-
-Release 1.4's own checks (R19, `make lp2-checks`) all
-pass: scan shift through every chain with every SRAM clocked in every shift
-cycle, four-state reset, flat timing at SS and FF in both modes (the
-cluster's setup +19.4 ps, hold +10.7 ps), the cross-level skew in every
-class (largest -22.2 ps, link, at FF), the SLVT and pin targets and the
-macro clock check. `make lp2-handoff` writes its hand-off, whose pin order
-table equals release 1.0's byte for byte. `make mutant-tests` and
-`make mutant-proofs` pass (below, "Known weaknesses").
+The own checks of releases 1.4 to 1.6 (R24, `make lp2-checks`, `make
+sp-checks`, `make b1-checks`) all pass: scan shift through every
+chain with every SRAM clocked in every shift cycle, and on releases 1.5 and
+1.6 every flip-flop counted against its chains and the unused spares;
+four-state reset; flat timing at SS and FF in both modes, with every
+level's paths from `scan_en` timed (the cluster's setup +22.2 ps, inside
+the reduction partition, and hold +8.2 ps on release 1.4 and +8.6 ps on
+1.5 and 1.6); the cross-level skew in every class (largest 28.7 ps, link,
+at SS); the SLVT and pin targets; the macro clock check on all twelve
+testbench runs; and the scan check's two spare reject cases and the ECO
+engine's reject case, which refuse as they must. `make lp2-handoff` and `make b1-handoff`, which
+writes the hand-offs of A0, B0 and releases 1.5 and 1.6, pass: each
+release's pin order table equals release 1.0's byte for byte (R24).
 
 Release 1.3's own checks (R17 and R19, `make lp-checks`) all pass: scan shift
 through every chain with every SRAM clocked in every shift cycle, four-state
@@ -363,42 +381,48 @@ from R15.
 
 ### Release 1.4
 
-Release 1.4's figures are from commit `37ef390` and run R19, beside
-release 1.3's from R17. The hold trace (`make trace-top`) gives the
-insertion and the hold buffers by class.
+Release 1.4's figures are from the layouts of commit `0c5588d` (release
+1.9) and run R24, beside release 1.3's from runs R17 and R18. The hold
+trace (`make trace-top`) gives the insertion and the hold buffers by class.
+Aims that the top now misses are marked as missed.
 
-| Target | Release 1.3 | Release 1.4 | Source |
+| Target | Release 1.3 (R17, R18) | Release 1.4 (R24) | Source |
 |---|---|---|---|
-| Power on the CG workload at SS (goal 78.3 mW, locked) | 78.6 mW | 77.8 mW | sign-off `power` |
-| The top's own cell area (goal 3,000 um2, locked) | 3,153 um2 | 2,774 um2 | sign-off `placement` |
-| Core clock 900 MHz at SS, the top's setup (aim +28 ps) | +29.6 ps | +38.0 ps | sign-off `slack` |
-| Hold at FF, the top (aim +10 ps) | +8.3 ps | +10.7 ps | sign-off `slack` |
-| Hold buffers in the top (aim 2,000 at most) | 5,999 | 1,938 | hold trace |
-| The top's own cells (aim under 17,000) | 22,547 | 18,198, not met | hold trace |
-| Mean insertion of the top's registers at SS, FF (aim under 500 ps at SS) | 628, 330 ps | 522, 310 ps, not met | hold trace |
-| Cross-level skew at most 30 ps, link / chain / band / reset | SS 24.4 / -14.3 / 15.4 / 28.4; FF -12.0 / -16.6 / 18.4 / 18.5 ps | SS -21.9 / 19.1 / 20.5 / 19.3; FF -22.2 / 19.7 / 18.4 / -15.6 ps | flat timing with sign-off's parasitics |
-| SLVT at most 35% of cells, the top | 3.3% | 1.7% | own targets check |
-| Outline, pins and pin order | | identical to release 1.3's | sign-off `frozen`, `make lp2-handoff` |
+| Power on the CG workload at SS (goal 78.3 mW, locked) | 78.6 mW | 78.2 mW | sign-off `power` |
+| The top's own cell area (goal 3,000 um2, locked) | 3,153 um2 | 2,879 um2 | sign-off `placement` |
+| Core clock 900 MHz at SS, the top's setup (aim +28 ps) | +29.6 ps | +38.8 ps | sign-off `slack` |
+| Hold at FF, the top (aim +10 ps) | +8.3 ps | +10.4 ps | sign-off `slack` |
+| Hold buffers in the top (aim 2,000 at most) | 5,999 | 2,559, missed | hold trace |
+| The top's own cells (aim under 17,000) | 22,547 | 19,134, missed | hold trace |
+| Mean insertion of the top's registers at SS, FF (aim under 500 ps at SS) | 628, 330 ps | 566.5, 336.0 ps, missed | hold trace |
+| Cross-level skew at most 30 ps, link / chain / band / reset | SS 24.4 / -14.3 / 15.4 / 28.4; FF -12.0 / -16.6 / 18.4 / 18.5 ps | SS 28.7 / -16.5 / 25.2 / 25.1; FF -23.6 / -20.6 / 18.1 / -12.7 ps | flat timing with sign-off's parasitics |
+| SLVT at most 35% of cells, the top | 3.3% | 4.2% | own targets check |
+| Outline, pins and pin order | | identical to release 1.3's, pin order equal to release 1.0's | sign-off `frozen`, `make lp2-handoff` |
 
 | The top's own cells by class (sign-off `power`, mW) | 1.3 cells | 1.3 mW | 1.4 cells | 1.4 mW |
 |---|---|---|---|---|
-| Hold buffers | 5,999 | 0.838 | 1,938 | 0.160 |
-| Repeaters (port nets, between partitions, partition to top, scan enable, reset, among top cells) | 3,417 | 0.327 | 3,243 | 0.327 |
-| Port buffers | 1,093 | 0.251 | 1,093 | 0.153 |
-| Clock tree buffers and clock gates | 812 | 1.126 | 698 | 1.108 |
-| Registers | 3,902 | 0.998 | 3,902 | 1.002 |
-| Logic and tie cells | 7,324 | 0.143 | 7,324 | 0.150 |
-| Own cells | 22,547 | 3.68 | 18,198 | 2.90 |
+| Hold buffers | 5,999 | 0.838 | 2,559 | 0.214 |
+| Repeaters (port nets, between partitions, partition to top, scan enable, reset, among top cells) | 3,417 | 0.327 | 3,527 | 0.414 |
+| Port buffers | 1,093 | 0.251 | 1,093 | 0.236 |
+| Clock tree buffers and clock gates | 812 | 1.126 | 727 | 1.104 |
+| Registers | 3,902 | 0.998 | 3,902 | 1.005 |
+| Logic and tie cells | 7,324 | 0.143 | 7,326 | 0.149 |
+| Own cells | 22,547 | 3.68 | 19,134 | 3.12 |
 
 The insertion aim is missed because the tree is still the tool's build over
-the strip, 15 to 16 cells deep at the top's registers; LVT cells took
-about 100 ps off it at SS, and a trunk designed for the strip was not
-built. The cell aim is missed by the hold target: repairing to 8 ps on the
-flow's timer, so that sign-off reads 10 ps or more, takes 1,262 hold
-buffers over the balance stage's own repair to 0 ps (16,936 cells).
+the strip, 16 to 17 cells deep at the top's registers. LVT cells took about
+100 ps off it at SS in R19, and a trunk designed for the strip was not
+built; on the partitions of release 1.7, with their `scan_en` hold buffers,
+the tree came out one stage deeper and its registers 44 ps later at SS than
+on those of release 1.6. The hold buffer and cell aims are missed by the
+hold target on that insertion: 1,933 of the 2,559 hold buffers sit on port
+inputs, whose clock paths carry the whole derate without CRPR credit, and
+the routed repair to 8 ps on the flow's timer, so that sign-off reads 10 ps
+or more, adds 1,734 of them to the 825 that the tree, global route and
+clock balance put in.
 
 The layout picture of release 1.4's top shows its own cells by unit
-(`make unit-images`, layout of R19):
+(`make unit-images`, layout of R24):
 
 ![Release 1.4 top by unit](doc/images/cluster_lp2_units.png)
 
@@ -409,13 +433,14 @@ cluster, and release 1.6 is revision B1, a change of the reduction
 partition's step-size divide made in metal alone on those spares (the
 plan's sections "Spare cells (release 1.5)" and "Revision B1 (release
 1.6)", `eco/sp/README.rst`, `eco/b1/README.rst`). Their figures are from
-commit `e77c9eb` and run R21, beside release 1.4's from R19.
+the layouts of commit `0c5588d` (release 1.9) and run R24, as are release
+1.4's beside them. Aims that the tops now miss are marked as missed.
 
 | Level | Clusters | Spare cells | Share of the level's cells | Area (um2) | Power on the workload at SS | Farthest cell from a cluster |
 |---|---|---|---|---|---|---|
-| `pe_tile_sp` | 22 | 374 | 2.04% of 18,320 | 34.32 | 0.27 uW | 14.9 um |
-| `reduction_sp` | 11 | 187 | 2.02% of 9,263 | 17.16 | 0.14 uW | 11.5 um |
-| `cluster_sp` | 24 | 408 | 2.24% of 18,198 | 37.44 | 0.30 uW | 30.4 um, 42.8 um in the channels |
+| `pe_tile_sp` | 22 | 374 | 2.05% of 18,249 | 34.32 | 0.27 uW | 15.0 um |
+| `reduction_sp` | 11 | 187 | 2.01% of 9,310 | 17.16 | 0.14 uW | 11.4 um |
+| `cluster_sp` | 24 | 408 | 2.13% of 19,134 | 37.44 | 0.30 uW | 30.4 um, 42.8 um in the channels |
 
 Every cluster holds the same 17 cells: two `INVx1`, a `BUFx2`, two
 `NAND2xp5`, two `NOR2xp33`, one each of `AOI21xp5`, `OAI21xp5`,
@@ -425,29 +450,29 @@ all RVT.
 
 The spares went into the routed levels rather than after global placement,
 so that every clock tree, scan chain and hold repair of releases 1.3 and
-1.4 stays. The router drew 45, 21 and 46 released nets again beside
+1.4 stays. The router drew 40, 21 and 36 released nets again beside
 the new tie pins (sign-off `frozen`, `nets_rerouted`), and no released cell
 moved. The spare flip-flops' clocks are tied low, so they add no load to the
-tree and no clock power: the tile's clock power stays 0.930 mW and its
-insertion 224.3 / 106.0 ps at SS / FF (`make sp-clock-trees`), as release
-1.3's.
+tree and no clock power: the tile's clock power stays 0.928 mW and its
+insertion 224.4 / 106.1 ps at SS / FF (`make sp-clock-trees`, `make
+lp-clock-trees`), as release 1.4's.
 
-| Target | Release 1.4, R19 | Release 1.5, R21 | Release 1.6, R21 | Source |
+| Target | Release 1.4, R24 | Release 1.5, R24 | Release 1.6, R24 | Source |
 |---|---|---|---|---|
-| Power on the CG workload at SS (goal 78.3 mW, locked) | 77.80 mW | 77.80 mW | 77.80 mW | sign-off `power` |
-| The top's own cell area (goal 3,000 um2, locked) | 2,774.2 um2 | 2,811.7 um2 | 2,811.7 um2 | sign-off `placement` |
-| The top's own cells | 18,198 | 18,606 (408 spares) | 18,606 | sign-off `placement` |
-| The top's setup at SS (at least +28 ps) | +38.0 ps | +38.0 ps | +38.0 ps | sign-off `slack` |
-| The top's hold at FF (at least +10 ps) | +10.7 ps | +10.7 ps | +10.7 ps | sign-off `slack` |
-| Tile setup at SS, hold at FF | +36.4, +14.4 ps | +36.3, +14.4 ps | +36.3, +14.4 ps | sign-off `slack` |
-| Reduction partition setup at SS, hold at FF | +19.4, +15.6 ps | +19.4, +15.6 ps | +19.4, +15.6 ps | sign-off `slack` |
-| Mean clock arrival of the top's registers at SS | 528.9 ps | 528.9 ps | 528.9 ps | sign-off `clocks` |
-| Tile insertion at SS / FF (release 1.3's budget) | 224.3 / 106.0 ps | 224.3 / 106.0 ps | 224.3 / 106.0 ps | tree report |
-| Cross-level skew at most 30 ps, link / chain / band / reset | SS -21.9 / 19.1 / 20.5 / 19.3; FF -22.2 / 19.7 / 18.4 / -15.6 ps | the same | SS band 20.4, the rest the same | flat timing with sign-off's parasitics |
-| Flat timing of the cluster, setup SS / hold FF | +19.4 / +10.7 ps | +19.4 / +10.7 ps | +19.4 / +10.7 ps | own flat check |
-| Static IR drop (2% a partition, 1% the top) | 0.47% tile, 0.48% top | 0.47% tile, 0.21% reduction, 0.48% top | the same | sign-off `ir` |
-| SLVT at most 35% of cells | 4.1% tile, 1.7% top | 4.0% tile, 2.0% reduction, 1.6% top | the same | own targets check |
-| Outline, pins and pin order | identical to release 1.0's | identical | identical | sign-off `frozen`, `make sp-handoff`, `make b1-handoff` |
+| Power on the CG workload at SS (goal 78.3 mW, locked) | 78.20 mW | 78.20 mW | 78.20 mW | sign-off `power` |
+| The top's own cell area (goal 3,000 um2, locked) | 2,879.3 um2 | 2,916.8 um2 | 2,916.8 um2 | sign-off `placement` |
+| The top's own cells (release 1.4's aim under 17,000) | 19,134, missed | 19,542 (408 spares), missed | 19,542, missed | sign-off `placement` |
+| The top's setup at SS (at least +28 ps) | +38.8 ps | +38.6 ps | +38.6 ps | sign-off `slack` |
+| The top's hold at FF (at least +10 ps) | +10.4 ps | +10.4 ps | +10.4 ps | sign-off `slack` |
+| Tile setup at SS, hold at FF | +63.2, +14.0 ps | +62.5, +14.0 ps | +62.5, +14.0 ps | sign-off `slack` |
+| Reduction partition setup at SS, hold at FF | +22.2, +16.1 ps | +22.2, +16.1 ps | +22.2, +16.1 ps | sign-off `slack` |
+| Mean clock arrival of the top's registers at SS | 574.0 ps | 574.0 ps | 574.0 ps | sign-off `clocks` |
+| Tile insertion at SS / FF (within 5 ps of B0's 223.7 / 105.8 ps) | 224.4 / 106.1 ps | 224.4 / 106.1 ps | 224.4 / 106.1 ps | tree report |
+| Cross-level skew at most 30 ps, link / chain / band / reset | SS 28.7 / -16.5 / 25.2 / 25.1; FF -23.6 / -20.6 / 18.1 / -12.7 ps | the same | the same | flat timing with sign-off's parasitics |
+| Flat timing of the cluster, setup SS / hold FF | +22.2 / +8.2 ps | +22.2 / +8.6 ps | +22.2 / +8.6 ps | own flat check |
+| Static IR drop (2% a partition, 1% the top) | 0.47% tile, 0.21% reduction, 0.52% top | the same | the same | sign-off `ir` |
+| SLVT at most 35% of cells | 5.3% tile, 1.6% reduction, 4.2% top | 5.2% tile, 1.5% reduction, 4.2% top | the same | own targets check |
+| Outline, pins and pin order | identical to release 1.0's | identical | identical | sign-off `frozen`, `make lp2-handoff`, `make sp-handoff`, `make b1-handoff` |
 
 Revision B1 took 15 of the reduction partition's 187 spares: four
 `INVx1`, four `AOI21xp5`, three `AO22x1`, two `NOR2xp33`, one `NAND2xp5`
@@ -471,12 +496,12 @@ release 1.5's (`frozen`). Run R20 gives the record.
 | Reduction partition's `ID` | `0x0000A003`, pass | `0x0000A103`, pass |
 | B1's expectations on release 1.3's RTL, and A0's on B1's | three runs fail (`reduction`, `ring`, `b0_loops`), as they must | the same three runs fail, as they must |
 
-| Mutants caught (sign-off `mutants`, all / control) | R21 |
-|---|---|
-| `pe_tile`, `pe_tile_b0`, `pe_tile_1g`, `pe_tile_lp`, `pe_tile_sp` | 86.7% / 95.0% |
-| `reduction`, `reduction_1g`, `reduction_sp` (R19: 90.0% / 75.0%) | 93.3% / 80.0% |
-| `reduction_b1` | 93.3% / 85.0% |
-| every top (R19: 93.3% / 100%) | 96.7% / 100% |
+| Mutants caught (sign-off `mutants`, all / control) | R21 | R24 (the configurations of releases 1.4 to 1.6) |
+|---|---|---|
+| `pe_tile`, `pe_tile_b0`, `pe_tile_1g`, `pe_tile_lp`, `pe_tile_sp` | 86.7% / 95.0% | 86.7% / 95.0% (`pe_tile_lp`, `pe_tile_sp`) |
+| `reduction`, `reduction_1g`, `reduction_sp` (R19: 90.0% / 75.0%) | 93.3% / 80.0% | 93.3% / 80.0% (`reduction`, `reduction_sp`) |
+| `reduction_b1` | 93.3% / 85.0% | 93.3% / 80.0% |
+| every top (R19: 93.3% / 100%) | 96.7% / 100% | 96.7% / 100% (`cluster_lp2`, `cluster_sp`, `cluster_b1`) |
 
 The bench now runs a ring reset inside a core reset with commands written
 in it, so the sign-off's own mutants check catches reduction mutants 12 and
@@ -594,20 +619,32 @@ that yet, and the scan shift check then fails until the chain list holds it.
   each upsized leaf or gate loads its parent and delays the leaves beside
   it: on A0's top of R22 the chain class went from 30.3 to 35.9 ps by the
   stage's own figure. The grade's top runs no leaf rounds.
-- The top's hold at FF is thin (sign-off, R22 and R23): +8.4 ps on the
+- The top's hold at FF is thin (sign-off, R22 to R24): +8.4 ps on the
   grade, +10.3 ps on A0, +10.4 ps on the tops of releases 1.4 to 1.6 and
   +13.3 ps on B0's and release 1.3's.
-- Release 1.4's port inputs still carry 1,320 of its 1,938 hold buffers,
-  because their clock paths take the whole derate without CRPR credit on an
-  insertion of about 310 ps at FF. Its top's registers are clocked at a mean
-  of 522 ps at SS, over the 500 ps aimed at, and its top holds 18,198 own
-  cells, over the 17,000 aimed at. A trunk designed for the strip, with a
-  tap for each partition and a delayed branch for each region, is the
-  change that would cut both; it was not built.
-- In release 1.4's top, 115 of the 288 hold buffers on partition-to-top
-  paths and 125 of the 175 on port outputs are no longer needed at the
-  flow's 20 ps margin once routing is done (hold trace); the routed repair
-  adds but never removes.
+- Release 1.4's top misses three of its release's aims (R24, hold trace):
+  it holds 2,559 hold buffers against 2,000, 1,933 of them on port inputs,
+  whose clock paths take the whole derate without CRPR credit on an
+  insertion of about 336 ps at FF; its registers are clocked at a mean of
+  566.5 ps at SS against 500 ps; and it holds 19,134 own cells against
+  17,000, and the tops of releases 1.5 and 1.6 19,542 with their spares.
+  The tree is the tool's build over the strip, 16 to 17 cells deep at the
+  top's registers. A trunk designed for the strip, with a tap for each
+  partition and a delayed branch for each region, is the change that would
+  cut all three; it was not built.
+- In release 1.4's top, 276 of the 282 hold buffers on partition-to-top
+  paths and 167 of the 176 on port outputs are no longer needed at the
+  flow's 20 ps margin on the routed top (hold trace, R24); no repair of the
+  flow removes a hold buffer.
+- Release 1.4's top keeps its setup by the 40 ps that its hold repairs hold
+  in hand, not by a change of its latest paths: they still run from
+  `dma_in_tvalid` through the valid's fanout to the DMA input slice's
+  registers, whose D pins also end the data ports' hold paths (R24). The
+  margin is the setup that the top kept on the flow's timer in R19, not a
+  figure derived from the paths.
+- The stream writes its date into every GDS, so a level streamed again from
+  an identical database gives another file, and a top's `levels` check then
+  needs its partitions' sign-off runs again on the new streams (R24).
 - The B0 tile's insertion at FF lies 3.4 ps (tree report) and 4.5 ps
   (sign-off) after A0's, within the 5 ps budget but close to it.
 - The balance stage and the B0 tile's trim time the layouts on the flow's
@@ -657,8 +694,8 @@ that yet, and the scan shift check then fails until the chain list holds it.
 - In release 1.6, B1's ECO held every wire but one: the router drew one
   neighbouring net (`_00452_`, on M2 and M3) again beside a new connection,
   with its pins unchanged; on release 1.7's partition it held every wire
-  (R22), which shows that this depends on the layout. Inserting the spares detoured 45, 21 and 46 released
-  nets in the tile, the reduction partition and the top. The sign-off of
+  (R22), which shows that this depends on the layout. Inserting the spares detoured 40, 21 and 36 released
+  nets in the tile, the reduction partition and the top (R24). The sign-off of
   each level times the new wires.
 - The ECO engine matches nets and checks its plan by random simulation
   (16,384 vectors to match, 65,536 to confirm, 262,144 for its own check),
