@@ -521,9 +521,8 @@ fix. Timing is at SS (setup) and FF (hold) with the specification's derates.
      - ``cluster_lp2``, ``cluster_sp``, ``cluster_b1`` (tops)
      - every hold repair keeping 40 ps of setup: clock balance 797 hold
        buffers and +34.9 ps, routed repair +37.7 ps on the flow's timer;
-       fill, the three whole runs recorded; in an empty build folder, the
-       eight configurations of releases 1.4 to 1.6 whole and with
-       ``--release``
+       fill, the three whole runs recorded; in an empty build folder, all
+       sixteen configurations whole and with ``--release``
      - +38.8 (``cluster_lp2``), +38.6
      - 0
      - +10.4

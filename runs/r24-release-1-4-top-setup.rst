@@ -248,13 +248,47 @@ and release 1.5) pass: every pin order table equals release 1.0's.
 Continuous integration (``.ci/run``) passed in a fresh clone of ``03b2a64``
 with an empty HOME in 20.0 minutes, beside the build and the sign-off runs.
 
+The other eight configurations
+-------------------------------
+
+Every database and final DEF of the other eight configurations
+(``pe_tile``, ``cluster``, ``pe_tile_b0``, ``cluster_b0``, ``cluster_lp``
+and the grade's three) came out byte-identical to release 1.8's, and their
+GDS files differ in the dates that the stream writes alone. In the same
+build folder the grade's levels were built too (``make g1-route``), and the
+eight were signed off at ``250646a``, which differs from ``03b2a64`` in
+documents alone, each as a whole run and with ``--release``; every
+``record`` check found the rows of R22 and R23 again:
+
+.. code-block:: text
+
+   whole:     SIGNOFF PASS pe_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   whole:     SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   whole:     SIGNOFF PASS pe_tile_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   whole:     SIGNOFF PASS cluster_b0: 31 passed; not applicable: antenna, rebuilt, faults
+   whole:     SIGNOFF PASS cluster_lp: 31 passed; not applicable: antenna, rebuilt, faults
+   whole:     SIGNOFF PASS pe_tile_1g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   whole:     SIGNOFF PASS reduction_1g: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   whole:     SIGNOFF PASS cluster_1g: 31 passed; not applicable: antenna, rebuilt, faults
+   --release: SIGNOFF PASS pe_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   --release: SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   --release: SIGNOFF PASS pe_tile_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   --release: SIGNOFF PASS cluster_b0: 31 passed; not applicable: antenna, rebuilt, faults
+   --release: SIGNOFF PASS cluster_lp: 31 passed; not applicable: antenna, rebuilt, faults
+   --release: SIGNOFF PASS pe_tile_1g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   --release: SIGNOFF PASS reduction_1g: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   --release: SIGNOFF PASS cluster_1g: 31 passed; not applicable: antenna, rebuilt, faults
+
+``make checks``, ``make b0-checks``, ``make lp-checks`` and ``make
+g1-checks`` give R22's and R23's figures again: every scan, four-state,
+flat timing, SLVT, pin and macro clock check passes with the reject cases,
+and the targets check misses the cross-level skew target at SS as listed
+in the README (A0 chain 31.8 and band 30.7 ps; B0 and release 1.3 link
+-34.3 ps; the grade link -33.4, chain 35.0, band 31.6, reset -41.4 ps).
+
 Not run
 -------
 
-The other eight configurations (``pe_tile``, ``cluster``, ``pe_tile_b0``,
-``cluster_b0``, ``cluster_lp`` and the grade's three) were not signed off
-again: every database and final DEF of theirs came out byte-identical to
-release 1.8's, and their GDS files differ in the dates that the stream
-writes alone. ``make mutant-tests``, ``mutant-tests-reject`` and
-``mutant-proofs`` were not run, since no RTL or bench changed. Release 1.3's
-hand-off was not run.
+``make mutant-tests``, ``mutant-tests-reject`` and ``mutant-proofs``, since
+no RTL or bench changed; ``make b0-start-reject``; release 1.3's and the
+grade's hand-offs.

@@ -35,7 +35,7 @@ and the north and south bands.
 | 1.6 | revision B1 of the reduction partition, a metal-only change on release 1.5 | `e77c9eb` | R21 | `reduction_b1`, `cluster_b1` | SIGNOFF PASS, each of the sixteen | SIGNOFF PASS, each of the two |
 | 1.7 | releases 1.0 and 1.3 to 1.6 with `scan_en` timed in shift mode at every level, every layout made again; the grade's partitions made again, its top not built, the grade not signed off | `e14dcec` | R22 | the thirteen of releases 1.0 and 1.3 to 1.6 | SIGNOFF PASS, each of the 13 | not run |
 | 1.8 | release 1.7 with the grade closed: its top laid out again and balanced ahead of its timing ECO; the thirteen of 1.7 made again identical | `6bbdaa5` | R23 | `pe_tile_1g`, `reduction_1g`, `cluster_1g` | SIGNOFF PASS, each of the three (R23); the thirteen of 1.7 as in R22 | SIGNOFF PASS, each of the sixteen (R23) |
-| 1.9 | release 1.8 with the tops of releases 1.4 to 1.6 laid out again, their hold repairs keeping 40 ps of setup; every other database made again identical | `0c5588d` | R24 | `cluster_lp2`, `cluster_sp`, `cluster_b1` | SIGNOFF PASS, each of the three, and each of their five partitions' (R24) | SIGNOFF PASS, each of the eight configurations of releases 1.4 to 1.6 (R24) |
+| 1.9 | release 1.8 with the tops of releases 1.4 to 1.6 laid out again, their hold repairs keeping 40 ps of setup; every other database made again identical | `0c5588d` | R24 | all sixteen | SIGNOFF PASS, each of the sixteen (R24) | SIGNOFF PASS, each of the sixteen (R24) |
 
 A release is named by its commit. No tag stands in this repository for
 any release.
@@ -159,50 +159,51 @@ HOME in 28.5 minutes (R23).
 
 In run R24 the tops of releases 1.4 to 1.6 were laid out again at commit
 `0c5588d`, and their whole runs that record are in commit `03b2a64`. Every
-layout that the eight configurations of releases 1.4 to 1.6 read was then
-built again from its scripts in an empty build folder at `03b2a64`, and the
-eight were signed off there, each as a whole run and with `--release`. The
-whole runs did not record, and their `record` checks found the rows of
-`03b2a64` again. The other eight configurations were not signed off again:
-their databases and final DEFs are release 1.8's, byte for byte, and their
-GDS files differ in the dates that the stream writes alone. Continuous
-integration passed in a fresh clone of `03b2a64` with an empty HOME in
-20.0 minutes (R24).
+layout of the sixteen configurations was then built again from its scripts
+in an empty build folder at `03b2a64`, and all sixteen were signed off
+there, each as a whole run and with `--release`, the eight of releases 1.4
+to 1.6 at `03b2a64` and the other eight at `250646a`, which differs in
+documents alone. The whole runs did not record, and every `record` check
+found the recorded rows again. Continuous integration passed in a fresh
+clone of `03b2a64` with an empty HOME in 20.0 minutes (R24).
 
-| Configuration | Whole `signoff run`: R24 at `03b2a64` for releases 1.4 to 1.6, else R22 at `e14dcec`, the grade R23 at `401e3e2` | `signoff run --release`: R24 at `03b2a64` for releases 1.4 to 1.6, else R23 | Open |
+| Configuration | Whole `signoff run`, R24 | `signoff run --release`, R24 | Open |
 |---|---|---|---|
-| `cluster_sp` | **SIGNOFF PASS**, 31 checks (R24) | **SIGNOFF PASS**, 31 checks (R24) | none |
-| `cluster_b1` | **SIGNOFF PASS**, 31 checks (R24) | **SIGNOFF PASS**, 31 checks (R24) | none |
-| `pe_tile_sp` | **SIGNOFF PASS**, 30 checks (R24) | **SIGNOFF PASS**, 30 checks (R24) | none |
-| `reduction_sp` | **SIGNOFF PASS**, 29 checks (R24) | **SIGNOFF PASS**, 29 checks (R24) | none |
-| `reduction_b1` | **SIGNOFF PASS**, 29 checks (R24) | **SIGNOFF PASS**, 29 checks (R24) | none |
-| `cluster_lp2` | **SIGNOFF PASS**, 31 checks (R24) | **SIGNOFF PASS**, 31 checks (R24) | none |
-| `pe_tile_lp` | **SIGNOFF PASS**, 30 checks (R24) | **SIGNOFF PASS**, 30 checks (R24) | none |
-| `cluster_lp` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 31 checks | own target: cross-level skew, link, -34.3 ps at SS over 30 ps |
-| `pe_tile_1g` | **SIGNOFF PASS**, 29 checks (R23) | **SIGNOFF PASS**, 30 checks | none |
-| `reduction_1g` | **SIGNOFF PASS**, 28 checks (R23) | **SIGNOFF PASS**, 29 checks | none |
-| `cluster_1g` | **SIGNOFF PASS**, 30 checks (R23) | **SIGNOFF PASS**, 31 checks | own target: cross-level skew at SS, link -33.4, chain 35.0, band 31.6 and reset -41.4 ps over 30 ps |
-| `pe_tile` | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 29 checks | none |
-| `reduction` | **SIGNOFF PASS**, 28 checks (R24) | **SIGNOFF PASS**, 28 checks (R24) | none |
-| `cluster` | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks | own target: cross-level skew, chain 31.8 ps and band 30.7 ps at SS over 30 ps |
-| `pe_tile_b0` | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks | none |
-| `cluster_b0` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 31 checks | own target: cross-level skew, link, -34.3 ps at SS over 30 ps |
+| `cluster_sp` | **SIGNOFF PASS**, 31 checks | **SIGNOFF PASS**, 31 checks | none |
+| `cluster_b1` | **SIGNOFF PASS**, 31 checks | **SIGNOFF PASS**, 31 checks | none |
+| `pe_tile_sp` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 30 checks | none |
+| `reduction_sp` | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 29 checks | none |
+| `reduction_b1` | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 29 checks | none |
+| `cluster_lp2` | **SIGNOFF PASS**, 31 checks | **SIGNOFF PASS**, 31 checks | none |
+| `pe_tile_lp` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 30 checks | none |
+| `cluster_lp` | **SIGNOFF PASS**, 31 checks | **SIGNOFF PASS**, 31 checks | own target: cross-level skew, link, -34.3 ps at SS over 30 ps |
+| `pe_tile_1g` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 30 checks | none |
+| `reduction_1g` | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 29 checks | none |
+| `cluster_1g` | **SIGNOFF PASS**, 31 checks | **SIGNOFF PASS**, 31 checks | own target: cross-level skew at SS, link -33.4, chain 35.0, band 31.6 and reset -41.4 ps over 30 ps |
+| `pe_tile` | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 29 checks | none |
+| `reduction` | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 28 checks | none |
+| `cluster` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 30 checks | own target: cross-level skew, chain 31.8 ps and band 30.7 ps at SS over 30 ps |
+| `pe_tile_b0` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 30 checks | none |
+| `cluster_b0` | **SIGNOFF PASS**, 31 checks | **SIGNOFF PASS**, 31 checks | own target: cross-level skew, link, -34.3 ps at SS over 30 ps |
 
 A whole run that records has no `record` check, so each passed one check
-fewer than its release run; R24's whole runs did not record. In R22 the own
-checks ran on release 1.7's netlists: `make checks` (A0), `make b0-checks`
+fewer than its release run; R24's whole runs did not record. In R24 the own
+checks ran on the signed-off netlists: `make checks` (A0), `make b0-checks`
 and `make lp-checks` pass scan shift through every chain, the four-state
 reset check and flat timing at SS and FF in both modes, with every level's
-paths from `scan_en` timed, and the flat check's `scan_en` reject case
-fails as it must. The targets check misses the cross-level skew target on
-A0 (chain 31.8 ps, band 30.7 ps at SS) and on B0 and release 1.3, whose
-tops share B0's tree (link -34.3 ps at SS), listed under "Known
-weaknesses". `make b0-start-reject` passes. `make g1-checks` (R23) passes scan shift
+paths from `scan_en` timed, and the flat check's `scan_en` reject case and
+release 1.3's scan reject case fail as they must; release 1.3's macro clock
+check passes on all twelve testbench runs. The targets check misses the
+cross-level skew target on A0 (chain 31.8 ps, band 30.7 ps at SS) and on
+B0 and release 1.3, whose tops share B0's tree (link -34.3 ps at SS), as in
+R22, listed under "Known weaknesses". `make b0-start-reject` passed in R22
+and was not run in R24. `make g1-checks` (R24, as in R23) passes scan shift
 through every chain, four-state reset and flat timing at SS and FF in both
 modes (the cluster's setup +12.1 ps, hold +10.4 ps), the SLVT and pin
 targets, and misses the cross-level skew target in all four classes at SS
 (listed under "Known weaknesses"). `make mutant-tests`,
-`mutant-tests-reject` and `mutant-proofs` pass (R23).
+`mutant-tests-reject` and `mutant-proofs` pass (R23) and were not run in
+R24, since no RTL or bench changed.
 
 The own checks of releases 1.4 to 1.6 (R24, `make lp2-checks`, `make
 sp-checks`, `make b1-checks`) all pass: scan shift through every
