@@ -43,13 +43,67 @@ set_propagated_clock [all_clocks]
 source $rc_script
 extract_wires $views_dir/$level.spef
 
+# The parts of supply wires and vias that lie past the die, as LEF lines of
+# an obstruction section, layer by layer, in microns.
+proc supply_beyond_die {block die_area} {
+  set scale [$block getDbUnitsPerMicron]
+  lassign [lmap value $die_area {expr {round($value * $scale)}}] dx0 dy0 dx1 dy1
+  set boxes [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia]} {
+          set via [$wire getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$wire getTechVia]
+          }
+          lassign [$wire getViaXY] x y
+          set shapes [lmap box [$via getBoxes] {
+            list [[$box getTechLayer] getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+              [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]
+          }]
+        } else {
+          set shapes [list [list [[$wire getTechLayer] getName] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]]
+        }
+        foreach shape $shapes {
+          lassign $shape layer x0 y0 x1 y1
+          # the parts below, above, left and right of the die
+          set parts [list \
+            [list $x0 $y0 $x1 [expr {min($y1, $dy0)}]] \
+            [list $x0 [expr {max($y0, $dy1)}] $x1 $y1] \
+            [list $x0 [expr {max($y0, $dy0)}] [expr {min($x1, $dx0)}] [expr {min($y1, $dy1)}]] \
+            [list [expr {max($x0, $dx1)}] [expr {max($y0, $dy0)}] $x1 [expr {min($y1, $dy1)}]]]
+          foreach part $parts {
+            lassign $part px0 py0 px1 py1
+            if {$px1 > $px0 && $py1 > $py0} {
+              dict set boxes $layer $part 1
+            }
+          }
+        }
+      }
+    }
+  }
+  set lines {}
+  foreach layer [lsort [dict keys $boxes]] {
+    lappend lines "    LAYER $layer ;"
+    foreach part [lsort [dict keys [dict get $boxes $layer]]] {
+      lappend lines [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value $part {expr {double($value) / $scale}}]]
+    }
+  }
+  return $lines
+}
+
 # abstract once, timing view for this corner
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
 
   # Clip the obstructions to the die. They follow the cells' outlines
   # 23 nm past the south and north edges, where they would block the top's
-  # wires from the pins on those edges.
+  # wires from the pins on those edges. What is drawn past the die is then
+  # added back shape by shape, below.
   lassign $die_area die_x0 die_y0 die_x1 die_y1
   set lef_text [read [open $views_dir/$level.lef]]
   set clipped {}
@@ -60,9 +114,23 @@ if {$corner eq "ss"} {
     }
     lappend clipped $line
   }
+
+  # The supply rails of the first and last rows lie half past the south and
+  # north edges (9 nm), and so do the grid's via stacks on them (up to
+  # 23 nm on M5). The cells' supply pins there lie under the rails. Each
+  # part of a supply wire or via past the die becomes an obstruction as
+  # drawn, so that the level above keeps its spacing to it.
+  set beyond [supply_beyond_die [ord::get_db_block] $die_area]
+  set end_line [lsearch -exact $clipped "END $level"]
+  set obs_end [expr {$end_line - 1}]
+  if {$end_line < 1 || [string trim [lindex $clipped $obs_end]] ne "END"} {
+    error "views: no obstruction section closes the abstract of $level"
+  }
+  set clipped [linsert $clipped $obs_end {*}$beyond]
   set lef_file [open $views_dir/$level.lef w]
   puts -nonewline $lef_file [join $clipped "\n"]
   close $lef_file
+  puts "views: [llength $beyond] lines of obstructions past the die of $level"
 }
 write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/${level}_$corner.lib
 puts "Wrote the $corner views of $level in $views_dir"
