@@ -117,6 +117,27 @@ check-targets: check-floorplan flat-sessions $(foreach level,$(CHECK_LEVELS),$(c
 	  --pins $(call check_def,pe_tile) $(call check_def,reduction) $(call check_def,cluster) \
 	  --clock-reports $(foreach session,func_SS func_FF,$(FLAT_DIR)/$(session).clock)
 
+# Metal gaps over the whole die of each configuration's GDS, since the
+# sign-off's DRC reads a draw of windows and passes over gaps at short edges;
+# and each top's partitions, their abstracts against the metal that their GDS
+# draws past the outline. Each needs its configuration's layouts.
+GAP_CONFIGS ?= $(sort $(basename $(notdir $(filter-out %.limits.toml,$(wildcard signoff/*.toml)))))
+ABSTRACT_CONFIGS ?= $(sort $(foreach config,$(GAP_CONFIGS),$(if $(shell grep -l '^lef = ' signoff/$(config).toml),$(config))))
+GAP_DIR := $(CHECK_DIR)/metal_gaps
+.PHONY: gap-checks abstract-checks
+gap-checks: $(addprefix gap-check-,$(GAP_CONFIGS))
+abstract-checks: $(addprefix abstract-check-,$(ABSTRACT_CONFIGS))
+
+gap-check-%:
+	@mkdir -p $(GAP_DIR)
+	@python3 checks/metal_gaps.py --config signoff/$*.toml --threads $(CHECK_THREADS) > $(GAP_DIR)/$*.txt 2>&1; \
+	  status=$$?; echo "$*: $$(tail -n 1 $(GAP_DIR)/$*.txt), report in $(GAP_DIR)/$*.txt"; exit $$status
+
+abstract-check-%:
+	@mkdir -p $(GAP_DIR)
+	@python3 checks/abstract_overhang.py --config signoff/$*.toml > $(GAP_DIR)/$*.abstracts.txt 2>&1; \
+	  status=$$?; grep -E "^(FAIL|ERROR)|abstract of" $(GAP_DIR)/$*.abstracts.txt | sed "s/^/$*: /"; exit $$status
+
 # Every check on its bad input under tests/cases, where it must fail
 check-rejects: $(CHECK_DIR)/models/cells.v build/pe_tile/placed.def build/pe_tile/scan_swap.def
 	CHECK_DIR=$(CHECK_DIR) FOUR_STATE_SIM="$(FOUR_STATE_SIM)" OPENROAD=$(OPENROAD) bash checks/reject_cases.sh

@@ -91,6 +91,26 @@ expect_failure "floorplan check" $? "$work/floorplan.log" \
   "^FAIL utilization: .* limit 40%" "^FAIL pin_edge: u_cmem0.u_macro pins at x 48.744 face no channel" \
   "^PASS pin_edge: u_omem0.u_macro pins at x 15.576 face a channel" "^FAIL top_layer"
 
+# metal gaps: wires, pads and corners closer than the kit allows, beside
+# gaps that it allows
+echo "== metal gaps on the GDS that $cases/metal_gaps_reject/make_gds.py writes"
+python3 $cases/metal_gaps_reject/make_gds.py "$work/metal_gaps.gds" \
+  && python3 checks/metal_gaps.py "$work/metal_gaps.gds" > "$work/metal_gaps.log" 2>&1
+expect_failure "metal gaps" $? "$work/metal_gaps.log" \
+  "^FAIL M2 any gaps under 18 nm (M2.S.1-5): 1 places" "^  9.0 nm across (0.000, 0.018) to (2.000, 0.027) um" \
+  "^FAIL M3 any gaps under 18 nm (M3.S.1-5): 2 places" "^FAIL M2 corner gaps under 20 nm (M2.S.6): 1 places" \
+  "^FAIL M3 corner gaps under 20 nm (M3.S.6): 1 places" "^  14.3 nm across" \
+  "^FAIL M4 facing gaps under 24 nm (M4.S.1): 1 places" "^PASS M5 facing gaps under 24 nm (M5.S.1): 0 places" \
+  "^FAIL metal gaps: 6 places in gaps_reject"
+
+# abstract: a via pad past the outline that the obstructions leave out
+echo "== abstract check on the block that $cases/abstract_overhang_reject/make_case.py writes"
+python3 $cases/abstract_overhang_reject/make_case.py "$work/overhang.lef" "$work/overhang.gds" \
+  && python3 checks/abstract_overhang.py "$work/overhang.lef" "$work/overhang.gds" > "$work/abstract_overhang.log" 2>&1
+expect_failure "abstract check" $? "$work/abstract_overhang.log" \
+  "^PASS M2: 1 shapes past the outline" "^FAIL M3: 1 of the shapes past the outline lie outside the obstructions" \
+  "^FAIL abstract of overhang_reject: 1 bare shapes past the outline"
+
 if [ $missed -eq 0 ]; then
   echo "Reject cases: PASS, every check failed on its bad input"
 else
