@@ -19,6 +19,60 @@ proc partition_dir {block} {
   return build/$block
 }
 
+# Each hardened partition's supply metal past its outline (its views'
+# .overhang list, from views.tcl) becomes routing obstructions of this
+# level at every instance of the partition, so that the router keeps its
+# spacing to them.
+proc overhang_obstructions {} {
+  global partitions
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set scale [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $partitions $master] < 0} {
+      continue
+    }
+    set file [partition_dir $master]/views/$master.overhang
+    if {![file exists $file]} {
+      error "overhang_obstructions: $file is missing"
+    }
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    lassign [$inst getLocation] ox oy
+    set orient [$inst getOrient]
+    set source [open $file]
+    foreach line [split [read $source] "\n"] {
+      if {[string trim $line] eq "" || [string match "#*" $line]} {
+        continue
+      }
+      if {[llength $line] != 5} {
+        error "overhang_obstructions: $file: unread line: $line"
+      }
+      lassign $line name x0 y0 x1 y1
+      set layer [$tech findLayer $name]
+      if {$layer eq "NULL"} {
+        error "overhang_obstructions: $file: no layer $name"
+      }
+      lassign [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $scale)}}] x0 y0 x1 y1
+      switch $orient {
+        R0 { }
+        MX { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
+        MY { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+        R180 {
+          lassign [list [expr {$width - $x1}] [expr {$width - $x0}] [expr {$height - $y1}] [expr {$height - $y0}]] x0 x1 y0 y1
+        }
+        default { error "overhang_obstructions: [$inst getName] is placed $orient" }
+      }
+      odb::dbObstruction_create $block $layer [expr {$ox + $x0}] [expr {$oy + $y0}] [expr {$ox + $x1}] [expr {$oy + $y1}]
+      incr count
+    }
+    close $source
+  }
+  puts "overhang obstructions: $count shapes of the partitions' supply metal past their outlines"
+}
+
 # Read the kit, the SRAMs and any hardened partitions for both corners.
 proc read_libraries {} {
   global tech_lef cell_lefs sram_lefs sram_libs partitions

@@ -17,6 +17,8 @@ flow_common = flow/common.tcl flow/platform.tcl flow/$(1).cfg.tcl
 view_files = build/$(1)/views/$(1).lef build/$(1)/views/$(1)_ss.lib build/$(1)/views/$(1)_tt.lib build/$(1)/views/$(1)_ff.lib
 partition_views = $(if $(filter cluster,$(1)),$(foreach block,$(PARTITIONS),$(call view_files,$(block))))
 partition_gds = $(if $(filter cluster,$(1)),$(foreach block,$(PARTITIONS),build/$(block)/final.gds))
+# each partition's supply metal past its outline, beside its abstract
+partition_overhangs = $(patsubst %.lef,%.overhang,$(filter %.lef,$(call partition_views,$(1))))
 # Threads by level, pinned so that a stage repeats exactly, and so that the
 # partitions can run side by side within the machine's cores.
 STAGE_THREADS_pe_tile ?= 8
@@ -59,7 +61,7 @@ $(FLOW_ROOT)/%/cts.odb: $(FLOW_ROOT)/%/placed.odb FORCE
 	$(call stamped,$@,$< flow/cts.tcl $(call flow_common,$*),$(call stage_command,$*,cts),$(@D)/cts.log,$(PNR_VERSION))
 
 $(FLOW_ROOT)/%/global_route.odb: $(FLOW_ROOT)/%/cts.odb FORCE
-	$(call stamped,$@,$< flow/global_route.tcl constraints/$*.shift.sdc $(call flow_common,$*),$(call stage_command,$*,global_route),$(@D)/global_route.log,$(PNR_VERSION))
+	$(call stamped,$@,$< flow/global_route.tcl constraints/$*.shift.sdc $(call flow_common,$*) $(call partition_overhangs,$*),$(call stage_command,$*,global_route),$(@D)/global_route.log,$(PNR_VERSION))
 
 $(FLOW_ROOT)/%/routed.odb: $(FLOW_ROOT)/%/global_route.odb FORCE
 	$(call stamped,$@,$< flow/detail_route.tcl $(call flow_common,$*),$(call stage_command,$*,detail_route),$(@D)/detail_route.log,$(PNR_VERSION))
@@ -140,14 +142,15 @@ check-floorplan-%: $(FLOW_ROOT)/%/placed.def $(FLOW_ROOT)/%/scan_swap.def
 	$(call build_dir_setting,$*)LEVEL=$* timeout 600 $(OPENROAD) -exit -no_init flow/check_floorplan.tcl
 
 # Hand-off of every level
-# Each revision gets a folder with every level's GDS, netlist, abstract,
-# timing views at SS, TT and FF, parasitics and constraints by mode. The
+# Each revision gets a folder with every level's GDS, netlist, abstract, list
+# of supply metal past the outline, timing views at SS, TT and FF,
+# parasitics and constraints by mode. The
 # layouts and views are brought up to date first, and the copies then take
 # them as they stand. Revision B0 adds its own inputs and copies.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_INPUTS += $(foreach level,$(PLACE_LEVELS),build/$(level)/final.gds build/$(level)/views/views.done)
 HANDOFF_COPIES += $(addprefix handoff-a0-,$(PLACE_LEVELS))
-handoff_views = $(foreach corner,ss tt ff,$(1)/views/$(2)_$(corner).lib) $(1)/views/$(2).lef $(1)/views/$(2).spef
+handoff_views = $(foreach corner,ss tt ff,$(1)/views/$(2)_$(corner).lib) $(1)/views/$(2).lef $(1)/views/$(2).overhang $(1)/views/$(2).spef
 
 # $(call handoff_copy,LAYOUT_DIR,LEVEL,FOLDER)
 define handoff_copy

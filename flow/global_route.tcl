@@ -9,6 +9,12 @@ if {$grt_shift_mode} {
   add_shift_mode
 }
 
+# the partitions' supply metal past their outlines, which their abstracts
+# leave out
+if {[llength $partitions] > 0} {
+  overhang_obstructions
+}
+
 # route on gcells; an overflow stops the flow here
 set_global_routing_layer_adjustment M2-$top_layer $route_layer_adjustment
 set_global_routing_layer_adjustment M2 $route_m2_adjustment

@@ -43,8 +43,8 @@ set_propagated_clock [all_clocks]
 source $rc_script
 extract_wires $views_dir/$level.spef
 
-# The parts of supply wires and vias that lie past the die, as LEF lines of
-# an obstruction section, layer by layer, in microns.
+# The parts of supply wires and vias that lie past the die, a line each:
+# layer and box in microns.
 proc supply_beyond_die {block die_area} {
   set scale [$block getDbUnitsPerMicron]
   lassign [lmap value $die_area {expr {round($value * $scale)}}] dx0 dy0 dx1 dy1
@@ -88,9 +88,8 @@ proc supply_beyond_die {block die_area} {
   }
   set lines {}
   foreach layer [lsort [dict keys $boxes]] {
-    lappend lines "    LAYER $layer ;"
     foreach part [lsort [dict keys [dict get $boxes $layer]]] {
-      lappend lines [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value $part {expr {double($value) / $scale}}]]
+      lappend lines [format "%s %.3f %.3f %.3f %.3f" $layer {*}[lmap value $part {expr {double($value) / $scale}}]]
     }
   }
   return $lines
@@ -102,8 +101,7 @@ if {$corner eq "ss"} {
 
   # Clip the obstructions to the die. They follow the cells' outlines
   # 23 nm past the south and north edges, where they would block the top's
-  # wires from the pins on those edges. What is drawn past the die is then
-  # added back shape by shape, below.
+  # wires from the pins on those edges.
   lassign $die_area die_x0 die_y0 die_x1 die_y1
   set lef_text [read [open $views_dir/$level.lef]]
   set clipped {}
@@ -114,23 +112,25 @@ if {$corner eq "ss"} {
     }
     lappend clipped $line
   }
-
-  # The supply rails of the first and last rows lie half past the south and
-  # north edges (9 nm), and so do the grid's via stacks on them (up to
-  # 23 nm on M5). The cells' supply pins there lie under the rails. Each
-  # part of a supply wire or via past the die becomes an obstruction as
-  # drawn, so that the level above keeps its spacing to it.
-  set beyond [supply_beyond_die [ord::get_db_block] $die_area]
-  set end_line [lsearch -exact $clipped "END $level"]
-  set obs_end [expr {$end_line - 1}]
-  if {$end_line < 1 || [string trim [lindex $clipped $obs_end]] ne "END"} {
-    error "views: no obstruction section closes the abstract of $level"
-  }
-  set clipped [linsert $clipped $obs_end {*}$beyond]
   set lef_file [open $views_dir/$level.lef w]
   puts -nonewline $lef_file [join $clipped "\n"]
   close $lef_file
-  puts "views: [llength $beyond] lines of obstructions past the die of $level"
+
+  # The supply rails of the first and last rows lie half past the south and
+  # north edges (9 nm), and so do the grid's via stacks on them (up to 23 nm
+  # on M5); the cells' supply pins there lie under the rails. Each part of a
+  # supply wire or via past the die goes to a list of its own, which the
+  # level above takes as routing obstructions before it routes
+  # (overhang_obstructions in common.tcl). They stay out of the abstract,
+  # which the level above also places with: its placer's routability
+  # estimate reads every obstruction, and these are no matter for placement.
+  set beyond [supply_beyond_die [ord::get_db_block] $die_area]
+  set overhang [open $views_dir/$level.overhang w]
+  puts $overhang "# $level: supply metal and cuts past the die, a shape a line: layer, x0 y0 x1 y1 in um"
+  puts $overhang "# (written by flow/views.tcl)"
+  puts -nonewline $overhang [join [concat $beyond {{}}] "\n"]
+  close $overhang
+  puts "views: [llength $beyond] shapes past the die of $level in $views_dir/$level.overhang"
 }
 write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/${level}_$corner.lib
 puts "Wrote the $corner views of $level in $views_dir"
