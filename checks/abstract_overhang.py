@@ -1,12 +1,15 @@
-"""A partition's abstract against the metal that its GDS draws past its outline.
+"""A partition's views against the metal that its GDS draws past its outline.
 
-A level above routes against the abstract (LEF) alone. Whatever the
-partition draws beyond its outline (the first and last rows' supply rails,
-and the grid's vias on them) must be among the abstract's obstructions, or the
-level above may route closer to it than the kit allows. For each metal and
-cut layer from M1 to M7, this check takes the GDS's shapes outside the
-outline that the LEF's SIZE gives, and fails where any part of them lies
-outside the LEF's obstructions. Shapes inside the outline are not compared.
+A level above routes against the partition's views alone: the abstract
+(LEF), whose obstructions stop at the outline, and the overhang list beside
+it (NAME.overhang, a shape a line: layer, x0 y0 x1 y1 in um), which the
+level above takes as routing obstructions. Whatever the partition draws
+beyond its outline (the first and last rows' supply rails, and the grid's
+vias on them) must be in one of the two, or the level above may route closer
+to it than the kit allows. For each metal and cut layer from M1 to M7, this
+check takes the GDS's shapes outside the outline that the LEF's SIZE gives,
+and fails where any part of them lies outside both. Shapes inside the outline
+are not compared.
 
 With --config, every hardened partition ([[macro]] with a lef and a gds) of a
 sign-off configuration is checked.
@@ -47,8 +50,20 @@ def obstructions(text, dbu):
     raise ValueError("the OBS section does not end")
 
 
+def overhang(path, dbu, found):
+    """Adds the overhang list's shapes to the obstructions, layer by layer."""
+    with open(path) as source:
+        for line in source:
+            if not line.strip() or line.startswith("#"):
+                continue
+            words = line.split()
+            if len(words) != 5:
+                raise ValueError(f"unread line in {path}: {line.strip()}")
+            found.setdefault(words[0], db.Region()).insert(db.DBox(*map(float, words[1:])).to_itype(dbu))
+
+
 def check(lef, gds):
-    """Prints the comparison of one abstract with its GDS; returns the exit status."""
+    """Prints the comparison of one partition's views with its GDS; returns the exit status."""
     layout = db.Layout()
     try:
         layout.read(gds)
@@ -57,15 +72,16 @@ def check(lef, gds):
         macro = re.search(r"^MACRO\s+(\S+)", text, re.M).group(1)
         width, height = map(float, re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text, re.M).groups())
         covered = obstructions(text, layout.dbu)
+        overhang(re.sub(r"\.lef$", ".overhang", lef), layout.dbu, covered)
     except (OSError, RuntimeError, ValueError, AttributeError) as error:
-        print(f"ERROR cannot read {lef} and {gds}: {error}")
+        print(f"ERROR cannot read the views {lef} and {gds}: {error}")
         return 2
     top = layout.cell(macro)
     if top is None:
         print(f"ERROR {gds} has no cell {macro}")
         return 2
     outline = db.Region(db.DBox(0, 0, width, height).to_itype(layout.dbu))
-    print(f"abstract {lef} of {macro} ({width} x {height} um) against {gds}")
+    print(f"views {lef} and its overhang list of {macro} ({width} x {height} um) against {gds}")
     missed = 0
     for name, number in LAYERS.items():
         drawn = db.Region()
@@ -77,14 +93,14 @@ def check(lef, gds):
         bare = beyond - covered.get(name, db.Region())
         area = beyond.area() * layout.dbu ** 2 * 1e6
         if bare.is_empty():
-            print(f"PASS {name}: {beyond.count()} shapes past the outline ({area:.0f} nm2), all obstructed")
+            print(f"PASS {name}: {beyond.count()} shapes past the outline ({area:.0f} nm2), all in the views")
             continue
         missed += bare.count()
         box = bare.bbox().to_dtype(layout.dbu)
-        print(f"FAIL {name}: {bare.count()} of the shapes past the outline lie outside the obstructions, "
+        print(f"FAIL {name}: {bare.count()} of the shapes past the outline lie outside the views, "
               f"{bare.area() * layout.dbu ** 2 * 1e6:.0f} of {area:.0f} nm2, "
               f"within ({box.left:.3f}, {box.bottom:.3f}) to ({box.right:.3f}, {box.top:.3f}) um")
-    print(f"{'FAIL' if missed else 'PASS'} abstract of {macro}: {missed} bare shapes past the outline")
+    print(f"{'FAIL' if missed else 'PASS'} views of {macro}: {missed} shapes past the outline outside them")
     return 1 if missed else 0
 
 

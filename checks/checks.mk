@@ -119,8 +119,9 @@ check-targets: check-floorplan flat-sessions $(foreach level,$(CHECK_LEVELS),$(c
 
 # Metal gaps over the whole die of each configuration's GDS, since the
 # sign-off's DRC reads a draw of windows and passes over gaps at short edges;
-# and each top's partitions, their abstracts against the metal that their GDS
-# draws past the outline. Each needs its configuration's layouts.
+# and each top's partitions, their views (the abstract and the overhang list)
+# against the metal that their GDS draws past the outline. Each needs its
+# configuration's layouts.
 GAP_CONFIGS ?= $(sort $(basename $(notdir $(filter-out %.limits.toml,$(wildcard signoff/*.toml)))))
 ABSTRACT_CONFIGS ?= $(sort $(foreach config,$(GAP_CONFIGS),$(if $(shell grep -l '^lef = ' signoff/$(config).toml),$(config))))
 GAP_DIR := $(CHECK_DIR)/metal_gaps
@@ -136,7 +137,7 @@ gap-check-%:
 abstract-check-%:
 	@mkdir -p $(GAP_DIR)
 	@python3 checks/abstract_overhang.py --config signoff/$*.toml > $(GAP_DIR)/$*.abstracts.txt 2>&1; \
-	  status=$$?; grep -E "^(FAIL|ERROR)|abstract of" $(GAP_DIR)/$*.abstracts.txt | sed "s/^/$*: /"; exit $$status
+	  status=$$?; grep -E "^(FAIL|ERROR)|views of" $(GAP_DIR)/$*.abstracts.txt | sed "s/^/$*: /"; exit $$status
 
 # Every check on its bad input under tests/cases, where it must fail
 check-rejects: $(CHECK_DIR)/models/cells.v build/pe_tile/placed.def build/pe_tile/scan_swap.def

@@ -103,13 +103,14 @@ expect_failure "metal gaps" $? "$work/metal_gaps.log" \
   "^FAIL M4 facing gaps under 24 nm (M4.S.1): 1 places" "^PASS M5 facing gaps under 24 nm (M5.S.1): 0 places" \
   "^FAIL metal gaps: 6 places in gaps_reject"
 
-# abstract: a via pad past the outline that the obstructions leave out
-echo "== abstract check on the block that $cases/abstract_overhang_reject/make_case.py writes"
+# partition views: a via pad past the outline that neither the abstract nor
+# the overhang list holds
+echo "== views check on the block that $cases/abstract_overhang_reject/make_case.py writes"
 python3 $cases/abstract_overhang_reject/make_case.py "$work/overhang.lef" "$work/overhang.gds" \
   && python3 checks/abstract_overhang.py "$work/overhang.lef" "$work/overhang.gds" > "$work/abstract_overhang.log" 2>&1
-expect_failure "abstract check" $? "$work/abstract_overhang.log" \
-  "^PASS M2: 1 shapes past the outline" "^FAIL M3: 1 of the shapes past the outline lie outside the obstructions" \
-  "^FAIL abstract of overhang_reject: 1 bare shapes past the outline"
+expect_failure "views check" $? "$work/abstract_overhang.log" \
+  "^PASS M2: 1 shapes past the outline" "^FAIL M3: 1 of the shapes past the outline lie outside the views" \
+  "^FAIL views of overhang_reject: 1 shapes past the outline outside them"
 
 if [ $missed -eq 0 ]; then
   echo "Reject cases: PASS, every check failed on its bad input"

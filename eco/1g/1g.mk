@@ -37,7 +37,7 @@ g1-flow: $(G1_FLOW)/copied
 # balance and fill to build/1g/cluster, as at the partitions.
 G1_TOP := $(G1_ROOT)/top
 g1_top_setting = LEVEL=cluster BUILD_DIR=$(G1_TOP) PARTITION_DIRS="$(call g1_partition_dirs,cluster)" FLOW_HOOKS=eco/1g/top_hooks
-g1_top_inputs = $(call g1_common,cluster) $(call g1_views,cluster) $(wildcard eco/1g/top_hooks/*.tcl) eco/1g/slice_regions.tcl eco/1g/synchronizer_nets.tcl $(G1_FLOW)/pins/cluster.pins constraints/cluster_1g.func.sdc constraints/cluster_1g.shift.sdc
+g1_top_inputs = $(call g1_common,cluster) $(call g1_views,cluster) $(patsubst %.lef,%.overhang,$(filter %.lef,$(call g1_views,cluster))) $(wildcard eco/1g/top_hooks/*.tcl) eco/1g/slice_regions.tcl eco/1g/synchronizer_nets.tcl $(G1_FLOW)/pins/cluster.pins constraints/cluster_1g.func.sdc constraints/cluster_1g.shift.sdc
 
 # $(call g1_top_stage,STAGE,SCRIPT,INPUT)
 define g1_top_stage

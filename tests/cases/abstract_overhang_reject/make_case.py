@@ -1,12 +1,12 @@
-"""Writes the abstract check's bad input: a 1 um block whose GDS draws past
-its outline, and an abstract whose obstructions stop at the outline but for
-one layer.
+"""Writes the views check's bad input: a 1 um block whose GDS draws past its
+outline, an abstract whose obstructions stop at the outline, and an overhang
+list that names one of the two shapes past it.
 
-  M2: a rail half past the south edge (9 nm), obstructed in the abstract
-  M3: a via pad 17 nm past the north edge, not obstructed
+  M2: a rail half past the south edge (9 nm), in the overhang list
+  M3: a via pad 17 nm past the north edge, in neither
   V2: a cut inside the outline, which the check does not compare
 
-usage: make_case.py OUT.lef OUT.gds
+usage: make_case.py OUT.lef OUT.gds (the list goes beside the LEF, as OUT.overhang)
 """
 
 import sys
@@ -30,12 +30,13 @@ MACRO {NAME}
      RECT  0.000 0.000 1.000 1.000 ;
     LAYER M3 ;
      RECT  0.000 0.000 1.000 1.000 ;
-    LAYER M2 ;
-     RECT  0.000 -0.009 1.000 0.000 ;
   END
 END {NAME}
 
 END LIBRARY
+"""
+OVERHANG = """# overhang_reject: supply metal and cuts past the die
+M2 0.000 -0.009 1.000 0.000
 """
 SHAPES = [  # GDS layer, box in nm
     (20, (0, -9, 1000, 9)),
@@ -47,6 +48,8 @@ SHAPES = [  # GDS layer, box in nm
 def main(lef_path, gds_path):
     with open(lef_path, "w") as lef:
         lef.write(LEF)
+    with open(lef_path.removesuffix(".lef") + ".overhang", "w") as overhang:
+        overhang.write(OVERHANG)
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell(NAME)
