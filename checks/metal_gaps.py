@@ -16,8 +16,9 @@ lengths of the edges:
 It does not measure the wider gaps that Mn.S.2 to Mn.S.5 ask at short
 edges (25 to 31 nm on M1 to M3), tip-to-tip and parallel-run rules, M1's
 corner rule (which the kit's own cells break), widths, areas, cuts or layers
-above M7. Pin shapes count as metal. The layer numbers are those of the
-kit's layer map in the flow's platform.
+above M7. Pin shapes count as metal. A level that draws no M4 to M7 (the
+partitions route up to M6) passes those layers with a line that says so.
+The layer numbers are those of the kit's layer map in the flow's platform.
 
 Exit 0 with no fault, 1 with faults, 2 when the check could not run.
 """
@@ -113,8 +114,12 @@ def main():
             regions[name] = metal(layout, top, number, store)
         region = regions[name]
         if region.is_empty():
-            print(f"ERROR no {name} shapes (GDS layer {number}) in {top.name}")
-            return 2
+            # Every level draws M1 to M3; none there means a wrong layer map.
+            if name in ("M1", "M2", "M3"):
+                print(f"ERROR no {name} shapes (GDS layer {number}) in {top.name}")
+                return 2
+            print(f"PASS {name} {kind} gaps under {gap_nm} nm ({rules}): no {name} shapes")
+            continue
         pairs = region.space_check(round(gap_nm * nm), False, METRICS[kind])
         found = []
         for pair in pairs.each():
