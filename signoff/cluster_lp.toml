@@ -7,12 +7,13 @@ synth = "build/cluster/synth.v"
 def = "build/lp/cluster/final.def"
 gds = "build/lp/cluster/final.gds"
 
-# The release's top is an ECO on the balanced B0 top, with the release's
-# tiles in B0's sites, so its own logic, ports and pins stay those of B0
+# The release's top is an ECO on the routed B0 top before its clock balance,
+# with the release's tiles in B0's sites, so its own logic, ports and pins
+# stay those of B0
 [frozen]
-start = "build/b0/cluster/final.def"
+start = "build/b0/cluster/routed.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic"]
-reason = "the release's tiles keep B0's ports, so the top's netlist and boundary stay those of the signed-off B0 top, and only sizing and buffering may follow the new tile views"
+reason = "the release's tiles keep B0's ports, so the top's netlist and boundary stay those of the routed B0 top that its ECO starts from, and only sizing and buffering may follow the new tile views"
 
 # Targets of revision B0, which the release keeps
 [[goal]]

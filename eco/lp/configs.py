@@ -18,7 +18,7 @@ TILE_FROZEN_REASON = ("release 1.3 puts a clock gate in place of each SRAM's own
                       "pins and outline stay those of B0")
 
 TOP_FROZEN_REASON = ("the release's tiles keep B0's ports, so the top's netlist and boundary stay those of the "
-                     "signed-off B0 top, and only sizing and buffering may follow the new tile views")
+                     "routed B0 top that its ECO starts from, and only sizing and buffering may follow the new tile views")
 
 
 def design(source):
@@ -55,9 +55,10 @@ def cluster_config():
         ('gds = "build/b0/cluster/final.gds"', 'gds = "build/lp/cluster/final.gds"', 1),
         ("# The B0 top is an ECO on the routed A0 top, with the B0 tile in the A0\n"
          "# tile's sites, so its own logic, ports and pins stay those of A0\n",
-         "# The release's top is an ECO on the balanced B0 top, with the release's\n"
-         "# tiles in B0's sites, so its own logic, ports and pins stay those of B0\n", 1),
-        ('start = "build/cluster/final.def"', 'start = "build/b0/cluster/final.def"', 1),
+         "# The release's top is an ECO on the routed B0 top before its clock balance,\n"
+         "# with the release's tiles in B0's sites, so its own logic, ports and pins\n"
+         "# stay those of B0\n", 1),
+        ('start = "build/cluster/final.def"', 'start = "build/b0/cluster/routed.def"', 1),
         ("# Targets of revision B0", "# Targets of revision B0, which the release keeps", 1),
         ("# Hardened partitions: the B0 tile and the A0 reduction partition",
          "# Hardened partitions: the release's tile and the A0 reduction partition", 1),

@@ -24,10 +24,11 @@ def cluster_config():
         ('include = "signoff/cluster_lp.limits.toml"', 'include = "signoff/cluster_lp2.limits.toml"', 1),
         ('def = "build/lp/cluster/final.def"', 'def = "build/lp2/cluster/final.def"', 1),
         ('gds = "build/lp/cluster/final.gds"', 'gds = "build/lp2/cluster/final.gds"', 1),
-        ("# The release's top is an ECO on the balanced B0 top, with the release's\n"
-         "# tiles in B0's sites, so its own logic, ports and pins stay those of B0\n",
+        ("# The release's top is an ECO on the routed B0 top before its clock balance,\n"
+         "# with the release's tiles in B0's sites, so its own logic, ports and pins\n"
+         "# stay those of B0\n",
          "# Release 1.4 keeps the boundary of release 1.3's top\n", 1),
-        ('start = "build/b0/cluster/final.def"', 'start = "build/lp/cluster/final.def"', 1),
+        ('start = "build/b0/cluster/routed.def"', 'start = "build/lp/cluster/final.def"', 1),
         ('keep = ["ports", "pins", "pin_order", "outline", "logic"]',
          'keep = ["ports", "pins", "pin_order", "outline"]', 1),
         ("# Targets of revision B0, which the release keeps", "# Targets of revision B0, which the releases keep", 1),
