@@ -13,11 +13,13 @@ set clock_tree_script $flow_dir/scan_order.tcl
 # Hold is repaired only on the routed top, after the clock balance and
 # extraction, where the arrivals are final. The tree stage's placement
 # estimates asked for 4,111 buffers, which routing showed to be 35 to 76 ps
-# too many (R18).
+# too many (R18). The release's aim is +10 ps of hold at FF by sign-off,
+# which read 0.1 ps under the flow's timer on this top (R25), so the repair
+# keeps 1 ps more than the aim.
 set cts_hold_repair 0
 set grt_hold_repair 0
-set eco_hold_margin 8
-set eco_hold_repair_below 8
+set eco_hold_margin 11
+set eco_hold_repair_below 11
 
 # Hold repair keeps 40 ps of setup in hand. The top's latest setup paths run
 # from the DMA input port's valid signal through its fanout to the input
