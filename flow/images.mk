@@ -43,3 +43,15 @@ doc/images/cluster_%_units.png: build/images/cluster_%_units.png
 
 unit-images: doc/images/cluster_b0_units.png doc/images/cluster_1g_units.png doc/images/cluster_lp_units.png \
   doc/images/cluster_lp2_units.png doc/images/cluster_sp_units.png
+
+# Windows of the A0 top where its wires meet a partition's edge: the
+# reduction partition's south rail and tile 2's north via stack, each
+# 0.5 um square, metal by metal. The layout is read as it stands.
+.PHONY: gap-images
+gap_image_place_reduction_south = 501.2 10.93
+gap_image_place_tile2_north = 281.565 79.0
+doc/images/cluster_%_edge.png: flow/window_image.py FORCE
+	@test -f build/cluster/final.gds || { echo "$@: missing build/cluster/final.gds"; exit 1; }
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/window_image.py build/cluster/final.gds $(gap_image_place_$*) 0.25 $@
+
+gap-images: doc/images/cluster_reduction_south_edge.png doc/images/cluster_tile2_north_edge.png
