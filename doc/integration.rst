@@ -326,7 +326,15 @@ revision's byte for byte. Each level's folder holds these files.
    * - ``LEVEL.v``
      - the routed netlist
    * - ``LEVEL.lef``
-     - the abstract
+     - the abstract, whose obstructions stop at the outline
+   * - ``LEVEL.overhang``
+     - the level's supply metal and cuts past its outline, a shape a line
+       (layer, then x0 y0 x1 y1 in um, in the level's own frame): the first
+       and last rows' rails of a partition, 9 nm past its south and north
+       edges, and the grid's via stacks on them, up to 23 nm. Route at the
+       kit's spacing from them, as the top's flow does, which adds them as
+       routing obstructions before it routes. The cluster's own list is
+       empty: its rows lie 0.54 um inside its outline
    * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
      - the timing views at SS, TT and FF, each written in a session of its
        own corner

@@ -529,3 +529,29 @@ fix. Timing is at SS (setup) and FF (hold) with the specification's derates.
      - 2 tracks at global route
      - 0
      - 2,879.3 (``cluster_lp2``), 2,916.8
+   * - R25
+     - ``cluster``, ``cluster_b0`` and every other top
+     - trial (commit ``cd5864a``, not kept): each partition's supply metal
+       past its outline in its abstract's obstructions; the tops placed
+       otherwise (A0 +22.9 ps on the flow's timer against +39.9 ps), and the
+       grade's top stopped at global route, -77.8 ps against its floor of
+       -45 ps
+     - +22.9 (A0, flow)
+     - 0
+     - not kept
+     - not kept
+     - 0 metal gaps (own check)
+     - 3,312.4 (A0)
+   * - R25
+     - all sixteen configurations
+     - the partitions' supply metal past their outlines as routing
+       obstructions at the tops' global route, the tops placed and their
+       trees built as before and routed again; release 1.4's routed hold
+       repair to 11 ps; in an empty build folder, every top's whole run
+       recorded, all sixteen with ``--release`` (``r25-partition-overhang.rst``)
+     - +36.3 (A0), +37.1 (B0), +14.4 (grade, 1.0 ns)
+     - 0
+     - +11.3 (A0), +15.4 (B0), +11.8 (grade)
+     - 0 at global route
+     - 0 metal gaps on any die (own check)
+     - 3,239.9 (A0), 3,218.1 (B0)

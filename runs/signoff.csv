@@ -2,115 +2,115 @@ name,figure,value
 cluster,bench_reduce_cycles,7
 cluster,bench_step_cycles,14
 cluster,bench_tile_issue_pct,86
-cluster,cell_area_um2,3241.12
+cluster,cell_area_um2,3239.87
 cluster,core_area_um2,47939.4
 cluster,die_area_um2,48546
 cluster,excepted_endpoints,12134
 cluster,exceptions,14
-cluster,hold_slack_ns,0.010272
+cluster,hold_slack_ns,0.011312
 cluster,max_delays_ns,11.111
 cluster,period_ns,1.111
-cluster,power_mw,115.119
-cluster,setup_slack_ns,0.03548
+cluster,power_mw,115.106
+cluster,setup_slack_ns,0.036265
 cluster,synth_cells,11176
 cluster,timed_endpoints,24420
-cluster,wire_length_um,227963
+cluster,wire_length_um,227862
 cluster_1g,bench_reduce_cycles,7
 cluster_1g,bench_step_cycles,14
 cluster_1g,bench_tile_issue_pct,86
-cluster_1g,cell_area_um2,3235.35
+cluster_1g,cell_area_um2,3215.9
 cluster_1g,core_area_um2,47939.4
 cluster_1g,die_area_um2,48546
 cluster_1g,excepted_endpoints,12134
 cluster_1g,exceptions,14
-cluster_1g,hold_slack_ns,0.008387
+cluster_1g,hold_slack_ns,0.011755
 cluster_1g,max_delays_ns,11
 cluster_1g,period_ns,1
-cluster_1g,power_mw,125.001
-cluster_1g,setup_slack_ns,0.016162
+cluster_1g,power_mw,125.138
+cluster_1g,setup_slack_ns,0.01444
 cluster_1g,synth_cells,11176
 cluster_1g,timed_endpoints,24420
-cluster_1g,wire_length_um,228980
+cluster_1g,wire_length_um,228170
 cluster_b0,bench_reduce_cycles,7
 cluster_b0,bench_step_cycles,14
 cluster_b0,bench_tile_issue_pct,86
-cluster_b0,cell_area_um2,3219.8
+cluster_b0,cell_area_um2,3218.1
 cluster_b0,core_area_um2,47939.4
 cluster_b0,die_area_um2,48546
 cluster_b0,excepted_endpoints,12134
 cluster_b0,exceptions,14
-cluster_b0,hold_slack_ns,0.013339
+cluster_b0,hold_slack_ns,0.015445
 cluster_b0,max_delays_ns,11.111
 cluster_b0,period_ns,1.111
-cluster_b0,power_mw,116.357
-cluster_b0,setup_slack_ns,0.03562
+cluster_b0,power_mw,116.341
+cluster_b0,setup_slack_ns,0.037117
 cluster_b0,synth_cells,11176
 cluster_b0,timed_endpoints,24420
-cluster_b0,wire_length_um,227709
+cluster_b0,wire_length_um,227637
 cluster_b1,bench_reduce_cycles,7
 cluster_b1,bench_step_cycles,14
 cluster_b1,bench_tile_issue_pct,86
-cluster_b1,cell_area_um2,2916.79
+cluster_b1,cell_area_um2,2939.33
 cluster_b1,core_area_um2,47939.4
 cluster_b1,die_area_um2,48546
 cluster_b1,excepted_endpoints,12134
 cluster_b1,exceptions,14
-cluster_b1,hold_slack_ns,0.010368
+cluster_b1,hold_slack_ns,0.012419
 cluster_b1,max_delays_ns,11.111
 cluster_b1,period_ns,1.111
-cluster_b1,power_mw,78.2016
-cluster_b1,setup_slack_ns,0.03863
+cluster_b1,power_mw,78.1191
+cluster_b1,setup_slack_ns,0.033648
 cluster_b1,synth_cells,11176
 cluster_b1,timed_endpoints,24420
-cluster_b1,wire_length_um,245034
+cluster_b1,wire_length_um,245148
 cluster_lp,bench_reduce_cycles,7
 cluster_lp,bench_step_cycles,14
 cluster_lp,bench_tile_issue_pct,86
-cluster_lp,cell_area_um2,3219.8
+cluster_lp,cell_area_um2,3218.1
 cluster_lp,core_area_um2,47939.4
 cluster_lp,die_area_um2,48546
 cluster_lp,excepted_endpoints,12134
 cluster_lp,exceptions,14
-cluster_lp,hold_slack_ns,0.013339
+cluster_lp,hold_slack_ns,0.015445
 cluster_lp,max_delays_ns,11.111
 cluster_lp,period_ns,1.111
-cluster_lp,power_mw,78.7235
-cluster_lp,setup_slack_ns,0.037078
+cluster_lp,power_mw,78.7077
+cluster_lp,setup_slack_ns,0.037117
 cluster_lp,synth_cells,11176
 cluster_lp,timed_endpoints,24420
-cluster_lp,wire_length_um,227710
+cluster_lp,wire_length_um,227637
 cluster_lp2,bench_reduce_cycles,7
 cluster_lp2,bench_step_cycles,14
 cluster_lp2,bench_tile_issue_pct,86
-cluster_lp2,cell_area_um2,2879.35
+cluster_lp2,cell_area_um2,2901.89
 cluster_lp2,core_area_um2,47939.4
 cluster_lp2,die_area_um2,48546
 cluster_lp2,excepted_endpoints,12134
 cluster_lp2,exceptions,14
-cluster_lp2,hold_slack_ns,0.010368
+cluster_lp2,hold_slack_ns,0.012419
 cluster_lp2,max_delays_ns,11.111
 cluster_lp2,period_ns,1.111
-cluster_lp2,power_mw,78.1987
-cluster_lp2,setup_slack_ns,0.038805
+cluster_lp2,power_mw,78.1161
+cluster_lp2,setup_slack_ns,0.033649
 cluster_lp2,synth_cells,11176
 cluster_lp2,timed_endpoints,24420
-cluster_lp2,wire_length_um,244881
+cluster_lp2,wire_length_um,244993
 cluster_sp,bench_reduce_cycles,7
 cluster_sp,bench_step_cycles,14
 cluster_sp,bench_tile_issue_pct,86
-cluster_sp,cell_area_um2,2916.79
+cluster_sp,cell_area_um2,2939.33
 cluster_sp,core_area_um2,47939.4
 cluster_sp,die_area_um2,48546
 cluster_sp,excepted_endpoints,12134
 cluster_sp,exceptions,14
-cluster_sp,hold_slack_ns,0.010368
+cluster_sp,hold_slack_ns,0.012419
 cluster_sp,max_delays_ns,11.111
 cluster_sp,period_ns,1.111
-cluster_sp,power_mw,78.2015
-cluster_sp,setup_slack_ns,0.03863
+cluster_sp,power_mw,78.1189
+cluster_sp,setup_slack_ns,0.033648
 cluster_sp,synth_cells,11176
 cluster_sp,timed_endpoints,24420
-cluster_sp,wire_length_um,245034
+cluster_sp,wire_length_um,245148
 pe_tile,bench_reduce_cycles,7
 pe_tile,bench_step_cycles,14
 pe_tile,bench_tile_issue_pct,86

@@ -36,6 +36,7 @@ and the north and south bands.
 | 1.7 | releases 1.0 and 1.3 to 1.6 with `scan_en` timed in shift mode at every level, every layout made again; the grade's partitions made again, its top not built, the grade not signed off | `e14dcec` | R22 | the thirteen of releases 1.0 and 1.3 to 1.6 | SIGNOFF PASS, each of the 13 | not run |
 | 1.8 | release 1.7 with the grade closed: its top laid out again and balanced ahead of its timing ECO; the thirteen of 1.7 made again identical | `6bbdaa5` | R23 | `pe_tile_1g`, `reduction_1g`, `cluster_1g` | SIGNOFF PASS, each of the three (R23); the thirteen of 1.7 as in R22 | SIGNOFF PASS, each of the sixteen (R23) |
 | 1.9 | release 1.8 with the tops of releases 1.4 to 1.6 laid out again, their hold repairs keeping 40 ps of setup; every other database made again identical | `0c5588d` | R24 | all sixteen | SIGNOFF PASS, each of the sixteen (R24) | SIGNOFF PASS, each of the sixteen (R24) |
+| 1.10 | release 1.9 with every top routed clear of its partitions' supply metal past their outlines, which the abstracts leave out; placement and clock trees as before; release 1.4's routed hold repair to 11 ps | `5f88144` | R25 | all sixteen | SIGNOFF PASS, each of the sixteen (R25) | SIGNOFF PASS, each of the sixteen (R25) |
 
 A release is named by its commit. No tag stands in this repository for
 any release.
@@ -88,6 +89,28 @@ at SS, so it misses three of its release's aims: 2,000 hold buffers, 17,000
 own cells and 500 ps ("Release 1.4"). No other level names a margin, and
 every other database and final DEF came out identical, byte for byte.
 
+Release 1.10 routes every top clear of its partitions' edges (run R25,
+`runs/r25-partition-overhang.rst`). A partition draws its first and last
+rails half past its south and north edges (9 nm), with its grid's via
+stacks on them up to 23 nm past, while its abstract stops at the outline;
+the tops of release 1.9 had an M2 wire 9 nm from the reduction partition's
+rail and two M3 vias 14 nm from tile via pads, which the sign-off's `drc`
+check passed (`signoff/pending`, below). Each partition's views now list
+those shapes (`views/LEVEL.overhang`), and the top's global route stage
+adds them as routing obstructions, so the tops place and build their trees
+as before and are routed again from there. `make gap-checks` finds no gap
+under the kit's least spacing on any of the sixteen dies. By sign-off the
+A0 top keeps setup +36.3 ps and hold +11.3 ps, the B0 top +37.1 and
++15.4 ps, and the grade's top +14.4 and +11.8 ps at 1.0 GHz. The partitions'
+layouts take the same steps as in release 1.9, and their release runs found
+their recorded figures again. The two pictures show the reduction
+partition's south rail and tile 2's north via stack on the A0 top, with
+the top's wires now clear of them (`make gap-images`, layout of run R25,
+commit `1094884`; M1 blue, M2 red, M3 green, V1 black, 0.5 um square).
+
+![Reduction partition's south edge](doc/images/cluster_reduction_south_edge.png)
+![Tile 2's north edge](doc/images/cluster_tile2_north_edge.png)
+
 Releases 1.5 and 1.6 prepare the cluster for a late change in metal alone
 and make one. Release 1.5 places clusters of 17 spare cells, one fixed mix
 of small RVT gates, a 2:1 select, a flip-flop and two ties, on a grid over
@@ -112,11 +135,11 @@ hold buffer of release 1.3's top was traced to its path first (run R18):
 clock tree, and the repair had been sized on placement estimates. The new
 top restitches its chains by clock leaf after the tree, builds its tree
 from LVT cells and repairs hold only on the routed top, after the clock
-balance, with the library's delay cells. As built now (release 1.9), its
-top holds 2,559 hold buffers and 19,134 own cells (5,999 and 22,547 in
-1.3), 2,879 um2 of cells against the goal of 3,000, and the cluster draws
-78.2 mW against the goal of 78.3 mW, with setup +38.8 ps and hold +10.4 ps
-at the top (runs R18, R24).
+balance, with the library's delay cells. As built now (release 1.10), its
+top holds 2,680 hold buffers and 19,256 own cells (5,999 and 22,547 in
+1.3), 2,902 um2 of cells against the goal of 3,000, and the cluster draws
+78.1 mW against the goal of 78.3 mW, with setup +33.6 ps and hold +12.4 ps
+at the top (runs R18, R25).
 
 Release 1.3 recovers power on revision B0. In B0 every SRAM takes every
 edge of the core clock, and its view charges each edge, so the six SRAMs'
@@ -167,36 +190,57 @@ documents alone. The whole runs did not record, and every `record` check
 found the recorded rows again. Continuous integration passed in a fresh
 clone of `03b2a64` with an empty HOME in 20.0 minutes (R24).
 
-| Configuration | Whole `signoff run`, R24 | `signoff run --release`, R24 | Open |
+In run R25 every layout of the sixteen configurations was built again from
+its scripts in an empty build folder, at commit `1094884` and, for the tops
+of releases 1.4 to 1.6, at `5f88144`. Each top was signed off as a whole run
+that records, and with `--release`; `pe_tile` and `pe_tile_b0` as whole runs
+and with `--release`; the other seven partitions with `--release` alone,
+into `build/signoff`, where the tops' `levels` checks read them. Every
+partition's `record` check found the recorded rows again. The tops' rows of
+`runs/signoff.csv` are R25's. `make gap-checks` passes on all sixteen GDS
+files and `make abstract-checks` on all seven tops, and `make check-rejects`
+passes with the two new reject cases (R25). CI_R25_PLACEHOLDER
+
+| Configuration | Whole `signoff run`, R25 | `signoff run --release`, R25 | Open |
 |---|---|---|---|
-| `cluster_sp` | **SIGNOFF PASS**, 31 checks | **SIGNOFF PASS**, 31 checks | none |
-| `cluster_b1` | **SIGNOFF PASS**, 31 checks | **SIGNOFF PASS**, 31 checks | none |
-| `pe_tile_sp` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 30 checks | none |
-| `reduction_sp` | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 29 checks | none |
-| `reduction_b1` | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 29 checks | none |
-| `cluster_lp2` | **SIGNOFF PASS**, 31 checks | **SIGNOFF PASS**, 31 checks | none |
-| `pe_tile_lp` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 30 checks | none |
-| `cluster_lp` | **SIGNOFF PASS**, 31 checks | **SIGNOFF PASS**, 31 checks | own target: cross-level skew, link, -34.3 ps at SS over 30 ps |
-| `pe_tile_1g` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 30 checks | none |
-| `reduction_1g` | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 29 checks | none |
-| `cluster_1g` | **SIGNOFF PASS**, 31 checks | **SIGNOFF PASS**, 31 checks | own target: cross-level skew at SS, link -33.4, chain 35.0, band 31.6 and reset -41.4 ps over 30 ps |
+| `cluster_sp` | **SIGNOFF PASS**, 30 checks, recorded | **SIGNOFF PASS**, 31 checks | none |
+| `cluster_b1` | **SIGNOFF PASS**, 30 checks, recorded | **SIGNOFF PASS**, 31 checks | none |
+| `pe_tile_sp` | not run: the release run, in `build/signoff`, stands for it | **SIGNOFF PASS**, 30 checks | none |
+| `reduction_sp` | not run: the release run, in `build/signoff`, stands for it | **SIGNOFF PASS**, 29 checks | none |
+| `reduction_b1` | not run: the release run, in `build/signoff`, stands for it | **SIGNOFF PASS**, 29 checks | none |
+| `cluster_lp2` | **SIGNOFF PASS**, 30 checks, recorded | **SIGNOFF PASS**, 31 checks | none |
+| `pe_tile_lp` | not run: the release run, in `build/signoff`, stands for it | **SIGNOFF PASS**, 30 checks | none |
+| `cluster_lp` | **SIGNOFF PASS**, 30 checks, recorded | **SIGNOFF PASS**, 31 checks | own target: cross-level skew, link, -34.3 ps at SS over 30 ps (R22; not run again) |
+| `pe_tile_1g` | not run: the release run, in `build/signoff`, stands for it | **SIGNOFF PASS**, 30 checks | none |
+| `reduction_1g` | not run: the release run, in `build/signoff`, stands for it | **SIGNOFF PASS**, 29 checks | none |
+| `cluster_1g` | **SIGNOFF PASS**, 30 checks, recorded | **SIGNOFF PASS**, 31 checks | own target: cross-level skew at SS, link -33.4, chain 35.0, band 31.6 and reset -41.4 ps over 30 ps (R23, release 1.8's layout; not run again) |
 | `pe_tile` | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 29 checks | none |
-| `reduction` | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 28 checks | none |
-| `cluster` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 30 checks | own target: cross-level skew, chain 31.8 ps and band 30.7 ps at SS over 30 ps |
+| `reduction` | not run: the release run, in `build/signoff`, stands for it | **SIGNOFF PASS**, 28 checks | none |
+| `cluster` | **SIGNOFF PASS**, 29 checks, recorded | **SIGNOFF PASS**, 30 checks | none (own checks, R25) |
 | `pe_tile_b0` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 30 checks | none |
-| `cluster_b0` | **SIGNOFF PASS**, 31 checks | **SIGNOFF PASS**, 31 checks | own target: cross-level skew, link, -34.3 ps at SS over 30 ps |
+| `cluster_b0` | **SIGNOFF PASS**, 30 checks, recorded | **SIGNOFF PASS**, 31 checks | own target: cross-level skew, link, -33.2 ps at SS over 30 ps (R25) |
 
 A whole run that records has no `record` check, so each passed one check
-fewer than its release run; R24's whole runs did not record. In R24 the own
-checks ran on the signed-off netlists: `make checks` (A0), `make b0-checks`
+fewer than its release run. In R25 `make checks` (A0) passes every check
+on the signed-off netlists: scan shift through every chain, four-state
+reset, flat timing at SS and FF in both modes (setup +22.2 ps, hold
++11.3 ps), the flat check's `scan_en` reject case, the SLVT and pin
+targets, and the cross-level skew in every class (largest 29.9 ps, chain,
+at SS). `make b0-checks` passes the same but the cross-level skew on the
+link class, -33.2 ps at SS ("Known weaknesses"). `make trace-top` on
+release 1.4's top gives the hold trace figures of its section. The own checks below
+ran in R24 on release 1.9's layouts, whose tops differ from release 1.10's
+only in their routing and, on releases 1.4 to 1.6, in
+the routed hold repair; they were not run again in R25 unless marked. In
+R24 the own checks ran on the signed-off netlists: `make checks` (A0), `make b0-checks`
 and `make lp-checks` pass scan shift through every chain, the four-state
 reset check and flat timing at SS and FF in both modes, with every level's
 paths from `scan_en` timed, and the flat check's `scan_en` reject case and
 release 1.3's scan reject case fail as they must; release 1.3's macro clock
-check passes on all twelve testbench runs. The targets check misses the
+check passes on all twelve testbench runs. The targets check missed the
 cross-level skew target on A0 (chain 31.8 ps, band 30.7 ps at SS) and on
 B0 and release 1.3, whose tops share B0's tree (link -34.3 ps at SS), as in
-R22, listed under "Known weaknesses". `make b0-start-reject` passed in R22
+R22. `make b0-start-reject` passed in R22
 and was not run in R24. `make g1-checks` (R24, as in R23) passes scan shift
 through every chain, four-state reset and flat timing at SS and FF in both
 modes (the cluster's setup +12.1 ps, hold +10.4 ps), the SLVT and pin
@@ -230,8 +274,22 @@ its hand-off, whose pin order table equals release 1.0's byte for byte.
 The own checks on the grade passed in R15, R17 and R19, before `scan_en`
 was timed, with the cross-level skew in every class (largest 27.4 ps,
 link, at SS). `make g1-handoff` writes the grade's hand-off, whose pin
-order table equals release 1.0's byte for byte (R23). `signoff/pending` is
-empty.
+order table equals release 1.0's byte for byte (R23).
+
+`signoff/pending` holds seven rows whose reason starts with `tool:`, one
+for each of the `drc` check's metal spacing rules on M1 to M7. That check
+runs the flow's deck on 36 windows of 10 um or a fifth of the die,
+whichever is more (98 of a top's 486), and the deck drops a spacing marker
+wherever one of the two shapes has an edge of 36 nm or less; it passed the
+tops of release 1.9 with an M2 wire 9 nm from a partition's rail and two M3
+vias 14 nm from via pads. The rows cover no failing item, and each run
+prints a note for each. The project's own `make gap-checks` stands in for
+them: it reads every shape of every configuration's die and measures every
+gap under 18 nm on M1 to M3, every corner gap under 20 nm on M2 and M3, and
+every facing gap under 24 nm on M4 and M5 and 32 nm on M6 and M7 (R25: no
+place on any of the sixteen). It does not measure the wider gaps that the
+kit asks at short edges (25 to 31 nm), tip-to-tip or parallel-run rules,
+M1's corner rule, widths, areas or cuts ("Known weaknesses").
 
 B0's cross-level skew, open since R08, closed in two steps (R10). The B0
 tile's clock tree is built to A0's insertion (its own scripts in
@@ -249,8 +307,8 @@ figures from the routed reports.
 
 | Target (specification) | A0 | B0 | Source |
 |---|---|---|---|
-| Core clock 900 MHz at SS, setup, R22 | WNS +41.0 ps tile, +22.2 ps reduction, +35.5 ps top | WNS +70.6 ps tile, +22.2 ps reduction, +35.6 ps top | sign-off `slack` |
-| Hold at FF, R22 | WNS +18.3 ps tile, +16.1 ps reduction, +10.3 ps top | +10.4 ps tile, +16.1 ps reduction, +13.3 ps top | sign-off `slack` |
+| Core clock 900 MHz at SS, setup, R22 (partitions), R25 (tops) | WNS +41.0 ps tile, +22.2 ps reduction, +36.3 ps top | WNS +70.6 ps tile, +22.2 ps reduction, +37.1 ps top | sign-off `slack` |
+| Hold at FF, R22 (partitions), R25 (tops) | WNS +18.3 ps tile, +16.1 ps reduction, +11.3 ps top | +10.4 ps tile, +16.1 ps reduction, +15.4 ps top | sign-off `slack` |
 | Shift mode at 100 MHz, `scan_en` timed, R22 | met at every level | met at every level | sign-off `slack` |
 | 85% issue per tile on the CG workload | 86% (100 x 2 strip, lowest tile 86.99%) | 86.1% (`b0_cg`, 256 x 2, lowest tile) | bench `workload`, `b0_cg` |
 | Reduction at most 10 cycles | 7 | 7 | bench `reduction` |
@@ -259,7 +317,7 @@ figures from the routed reports.
 | About 110,000 placed cells | 101,000 routed (4 x 17,429, 9,263, 22,545) | 104,000 routed (4 x 18,004, 9,263, 22,547) | routed reports |
 | Utilization sized for B0: tile 55%, reduction 58% | floorplan check (the specification's measure, scan netlist before the tree and repairs): tile 51.5%, reduction 57.6%; routed fill: tile 59.4%, reduction 63.5% | floorplan check: tile 53.0%, 2.0 points under (see below); routed fill: tile 61.5% | floorplan check, routed reports |
 | Outline and pins | 539.7 x 89.95 um; channels 8.778 and 7.914 um | identical, pin order identical (2,320 pins) | floorplan check, `make handoff` |
-| Cross-level skew at most 30 ps (own target), R22 (release 1.7's layouts) | missed at SS: 26.7 link, 31.8 chain, 30.7 band, 23.3 reset; at FF 16.6, 13.1, 17.5, 12.2 ps (R11: met, largest 24.5 ps) | missed at SS: -34.3 link, 18.6 chain, 26.7 band, -20.5 reset; at FF -13.5, 19.1, 12.1, 16.4 ps (R11: met, largest 20.9 ps) | flat timing with sign-off's parasitics |
+| Cross-level skew at most 30 ps (own target), A0 R25, B0 R22 (release 1.7's layouts) | met: at SS -26.5 link, 29.9 chain, 23.9 band, -27.4 reset; at FF -16.1, 12.8, 14.4, -12.8 ps (R22: missed, chain 31.8, band 30.7 ps at SS) | missed at SS: -34.3 link, 18.6 chain, 26.7 band, -20.5 reset; at FF -13.5, 19.1, 12.1, 16.4 ps (R11: met, largest 20.9 ps) | flat timing with sign-off's parasitics |
 | Partition insertion from `clk`, the top's budget (own) | tile 223.6 ps at SS, 102.4 at FF; reduction 198.2, 88.3 | tile 223.7, 105.8 (A0's within 0.1 and 3.4 ps) | `make clock-trees` |
 | SLVT at most 35% of cells | 3.4% tile, 2.1% reduction, 3.3% top | 4.2% tile, 3.3% top | routed reports |
 | Routing layers: partitions M6, top M7 | met | met | sign-off `routing` |
@@ -382,33 +440,35 @@ from R15.
 
 ### Release 1.4
 
-Release 1.4's figures are from the layouts of commit `0c5588d` (release
-1.9) and run R24, beside release 1.3's from runs R17 and R18. The hold
+Release 1.4's figures are from the layouts of commit `5f88144` (release
+1.10) and run R25, beside release 1.3's from runs R17 and R18; the
+cross-level skew and SLVT rows are R24's, on release 1.9's layout, since
+`make lp2-checks` was not run again. The hold
 trace (`make trace-top`) gives the insertion and the hold buffers by class.
 Aims that the top now misses are marked as missed.
 
-| Target | Release 1.3 (R17, R18) | Release 1.4 (R24) | Source |
+| Target | Release 1.3 (R17, R18) | Release 1.4 (R25) | Source |
 |---|---|---|---|
-| Power on the CG workload at SS (goal 78.3 mW, locked) | 78.6 mW | 78.2 mW | sign-off `power` |
-| The top's own cell area (goal 3,000 um2, locked) | 3,153 um2 | 2,879 um2 | sign-off `placement` |
-| Core clock 900 MHz at SS, the top's setup (aim +28 ps) | +29.6 ps | +38.8 ps | sign-off `slack` |
-| Hold at FF, the top (aim +10 ps) | +8.3 ps | +10.4 ps | sign-off `slack` |
-| Hold buffers in the top (aim 2,000 at most) | 5,999 | 2,559, missed | hold trace |
-| The top's own cells (aim under 17,000) | 22,547 | 19,134, missed | hold trace |
-| Mean insertion of the top's registers at SS, FF (aim under 500 ps at SS) | 628, 330 ps | 566.5, 336.0 ps, missed | hold trace |
-| Cross-level skew at most 30 ps, link / chain / band / reset | SS 24.4 / -14.3 / 15.4 / 28.4; FF -12.0 / -16.6 / 18.4 / 18.5 ps | SS 28.7 / -16.5 / 25.2 / 25.1; FF -23.6 / -20.6 / 18.1 / -12.7 ps | flat timing with sign-off's parasitics |
-| SLVT at most 35% of cells, the top | 3.3% | 4.2% | own targets check |
+| Power on the CG workload at SS (goal 78.3 mW, locked) | 78.6 mW | 78.1 mW | sign-off `power` |
+| The top's own cell area (goal 3,000 um2, locked) | 3,153 um2 | 2,902 um2 | sign-off `placement` |
+| Core clock 900 MHz at SS, the top's setup (aim +28 ps) | +29.6 ps | +33.6 ps | sign-off `slack` |
+| Hold at FF, the top (aim +10 ps) | +8.3 ps | +12.4 ps | sign-off `slack` |
+| Hold buffers in the top (aim 2,000 at most) | 5,999 | 2,680, missed | hold trace |
+| The top's own cells (aim under 17,000) | 22,547 | 19,256, missed | hold trace |
+| Mean insertion of the top's registers at SS, FF (aim under 500 ps at SS) | 628, 330 ps | 570.6, 339.1 ps, missed | hold trace |
+| Cross-level skew at most 30 ps, link / chain / band / reset | SS 24.4 / -14.3 / 15.4 / 28.4; FF -12.0 / -16.6 / 18.4 / 18.5 ps | R24: SS 28.7 / -16.5 / 25.2 / 25.1; FF -23.6 / -20.6 / 18.1 / -12.7 ps | flat timing with sign-off's parasitics |
+| SLVT at most 35% of cells, the top | 3.3% | R24: 4.2% | own targets check |
 | Outline, pins and pin order | | identical to release 1.3's, pin order equal to release 1.0's | sign-off `frozen`, `make lp2-handoff` |
 
 | The top's own cells by class (sign-off `power`, mW) | 1.3 cells | 1.3 mW | 1.4 cells | 1.4 mW |
 |---|---|---|---|---|
-| Hold buffers | 5,999 | 0.838 | 2,559 | 0.214 |
-| Repeaters (port nets, between partitions, partition to top, scan enable, reset, among top cells) | 3,417 | 0.327 | 3,527 | 0.414 |
-| Port buffers | 1,093 | 0.251 | 1,093 | 0.236 |
-| Clock tree buffers and clock gates | 812 | 1.126 | 727 | 1.104 |
-| Registers | 3,902 | 0.998 | 3,902 | 1.005 |
-| Logic and tie cells | 7,324 | 0.143 | 7,326 | 0.149 |
-| Own cells | 22,547 | 3.68 | 19,134 | 3.12 |
+| Hold buffers | 5,999 | 0.838 | 2,680 | 0.212 |
+| Repeaters (port nets, between partitions, partition to top, scan enable, reset, among top cells) | 3,417 | 0.327 | 3,527 | 0.353 |
+| Port buffers | 1,093 | 0.251 | 1,093 | 0.229 |
+| Clock tree buffers and clock gates | 812 | 1.126 | 728 | 1.102 |
+| Registers | 3,902 | 0.998 | 3,902 | 1.001 |
+| Logic and tie cells | 7,324 | 0.143 | 7,326 | 0.143 |
+| Own cells | 22,547 | 3.68 | 19,256 | 3.04 |
 
 The insertion aim is missed because the tree is still the tool's build over
 the strip, 16 to 17 cells deep at the top's registers. LVT cells took about
@@ -416,11 +476,10 @@ the strip, 16 to 17 cells deep at the top's registers. LVT cells took about
 built; on the partitions of release 1.7, with their `scan_en` hold buffers,
 the tree came out one stage deeper and its registers 44 ps later at SS than
 on those of release 1.6. The hold buffer and cell aims are missed by the
-hold target on that insertion: 1,933 of the 2,559 hold buffers sit on port
+hold target on that insertion: 1,934 of the 2,680 hold buffers sit on port
 inputs, whose clock paths carry the whole derate without CRPR credit, and
-the routed repair to 8 ps on the flow's timer, so that sign-off reads 10 ps
-or more, adds 1,734 of them to the 825 that the tree, global route and
-clock balance put in.
+most of them come from the routed repair to 11 ps on the flow's timer, which
+keeps sign-off at 10 ps or more (hold trace, R25).
 
 The layout picture of release 1.4's top shows its own cells by unit
 (`make unit-images`, layout of R24):
@@ -434,14 +493,16 @@ cluster, and release 1.6 is revision B1, a change of the reduction
 partition's step-size divide made in metal alone on those spares (the
 plan's sections "Spare cells (release 1.5)" and "Revision B1 (release
 1.6)", `eco/sp/README.rst`, `eco/b1/README.rst`). Their figures are from
-the layouts of commit `0c5588d` (release 1.9) and run R24, as are release
-1.4's beside them. Aims that the tops now miss are marked as missed.
+the layouts of commit `5f88144` (release 1.10) and run R25, as are release
+1.4's beside them, but for the rows marked R24 (the spare counts, insertion,
+skew, flat timing and SLVT, measured on release 1.9's layouts and not again).
+Aims that the tops now miss are marked as missed.
 
 | Level | Clusters | Spare cells | Share of the level's cells | Area (um2) | Power on the workload at SS | Farthest cell from a cluster |
 |---|---|---|---|---|---|---|
 | `pe_tile_sp` | 22 | 374 | 2.05% of 18,249 | 34.32 | 0.27 uW | 15.0 um |
 | `reduction_sp` | 11 | 187 | 2.01% of 9,310 | 17.16 | 0.14 uW | 11.4 um |
-| `cluster_sp` | 24 | 408 | 2.13% of 19,134 | 37.44 | 0.30 uW | 30.4 um, 42.8 um in the channels |
+| `cluster_sp` (R24) | 24 | 408 | 2.13% of 19,134 | 37.44 | 0.30 uW | 30.4 um, 42.8 um in the channels |
 
 Every cluster holds the same 17 cells: two `INVx1`, a `BUFx2`, two
 `NAND2xp5`, two `NOR2xp33`, one each of `AOI21xp5`, `OAI21xp5`,
@@ -458,21 +519,21 @@ tree and no clock power: the tile's clock power stays 0.928 mW and its
 insertion 224.4 / 106.1 ps at SS / FF (`make sp-clock-trees`, `make
 lp-clock-trees`), as release 1.4's.
 
-| Target | Release 1.4, R24 | Release 1.5, R24 | Release 1.6, R24 | Source |
+| Target | Release 1.4, R25 | Release 1.5, R25 | Release 1.6, R25 | Source |
 |---|---|---|---|---|
-| Power on the CG workload at SS (goal 78.3 mW, locked) | 78.20 mW | 78.20 mW | 78.20 mW | sign-off `power` |
-| The top's own cell area (goal 3,000 um2, locked) | 2,879.3 um2 | 2,916.8 um2 | 2,916.8 um2 | sign-off `placement` |
-| The top's own cells (release 1.4's aim under 17,000) | 19,134, missed | 19,542 (408 spares), missed | 19,542, missed | sign-off `placement` |
-| The top's setup at SS (at least +28 ps) | +38.8 ps | +38.6 ps | +38.6 ps | sign-off `slack` |
-| The top's hold at FF (at least +10 ps) | +10.4 ps | +10.4 ps | +10.4 ps | sign-off `slack` |
+| Power on the CG workload at SS (goal 78.3 mW, locked) | 78.12 mW | 78.12 mW | 78.12 mW | sign-off `power` |
+| The top's own cell area (goal 3,000 um2, locked) | 2,901.9 um2 | 2,939.3 um2 | 2,939.3 um2 | sign-off `placement` |
+| The top's own cells (release 1.4's aim under 17,000) | 19,256, missed | 19,664 (408 spares), missed | 19,664, missed | routed report |
+| The top's setup at SS (at least +28 ps) | +33.6 ps | +33.6 ps | +33.6 ps | sign-off `slack` |
+| The top's hold at FF (at least +10 ps) | +12.4 ps | +12.4 ps | +12.4 ps | sign-off `slack` |
 | Tile setup at SS, hold at FF | +63.2, +14.0 ps | +62.5, +14.0 ps | +62.5, +14.0 ps | sign-off `slack` |
 | Reduction partition setup at SS, hold at FF | +22.2, +16.1 ps | +22.2, +16.1 ps | +22.2, +16.1 ps | sign-off `slack` |
-| Mean clock arrival of the top's registers at SS | 574.0 ps | 574.0 ps | 574.0 ps | sign-off `clocks` |
-| Tile insertion at SS / FF (within 5 ps of B0's 223.7 / 105.8 ps) | 224.4 / 106.1 ps | 224.4 / 106.1 ps | 224.4 / 106.1 ps | tree report |
-| Cross-level skew at most 30 ps, link / chain / band / reset | SS 28.7 / -16.5 / 25.2 / 25.1; FF -23.6 / -20.6 / 18.1 / -12.7 ps | the same | the same | flat timing with sign-off's parasitics |
-| Flat timing of the cluster, setup SS / hold FF | +22.2 / +8.2 ps | +22.2 / +8.6 ps | +22.2 / +8.6 ps | own flat check |
-| Static IR drop (2% a partition, 1% the top) | 0.47% tile, 0.21% reduction, 0.52% top | the same | the same | sign-off `ir` |
-| SLVT at most 35% of cells | 5.3% tile, 1.6% reduction, 4.2% top | 5.2% tile, 1.5% reduction, 4.2% top | the same | own targets check |
+| Mean clock arrival of the top's port registers at SS | 572.6 ps | 572.6 ps | 572.6 ps | sign-off `clocks` |
+| Tile insertion at SS / FF (within 5 ps of B0's 223.7 / 105.8 ps), R24 | 224.4 / 106.1 ps | 224.4 / 106.1 ps | 224.4 / 106.1 ps | tree report |
+| Cross-level skew at most 30 ps, link / chain / band / reset, R24 | SS 28.7 / -16.5 / 25.2 / 25.1; FF -23.6 / -20.6 / 18.1 / -12.7 ps | the same | the same | flat timing with sign-off's parasitics |
+| Flat timing of the cluster, setup SS / hold FF, R24 | +22.2 / +8.2 ps | +22.2 / +8.6 ps | +22.2 / +8.6 ps | own flat check |
+| Static IR drop (2% a partition, 1% the top) | 0.47% tile, 0.21% reduction, 0.53% top | the same | the same | sign-off `ir` |
+| SLVT at most 35% of cells, R24 | 5.3% tile, 1.6% reduction, 4.2% top | 5.2% tile, 1.5% reduction, 4.2% top | the same | own targets check |
 | Outline, pins and pin order | identical to release 1.0's | identical | identical | sign-off `frozen`, `make lp2-handoff`, `make sp-handoff`, `make b1-handoff` |
 
 Revision B1 took 15 of the reduction partition's 187 spares: four
@@ -554,6 +615,30 @@ that yet, and the scan shift check then fails until the chain list holds it.
 
 ## Known weaknesses
 
+- The sign-off's `drc` check does not serve a die of this size in full: it
+  reads a draw of windows and its deck passes over gaps at short edges
+  (open rows with the reason `tool:` in `signoff/pending`). `make
+  gap-checks` stands in for its metal spacing rules over the whole die, but
+  measures only the least gap of each layer (18 nm on M1 to M3, 20 nm
+  corner to corner on M2 and M3, 24 nm on M4 and M5, 32 nm on M6 and M7
+  between facing edges). The wider gaps that the kit asks where an edge is
+  short (25 to 31 nm on M1 to M3), the tip-to-tip and parallel-run rules of
+  M4 to M7, M1's corner rule, widths, areas and cuts are judged only in the
+  sign-off's windows.
+- A partition's abstract stops at its outline, although its first and last
+  rails and the grid's via stacks on them are drawn up to 23 nm past its
+  south and north edges. Those shapes are in a list beside the abstract
+  (`views/LEVEL.overhang`, in every hand-off), which the top's flow adds as
+  routing obstructions at global route; a user who reads the abstract
+  alone does not see them. They stay out of the abstract because the
+  placer's routability estimate reads every obstruction, and with them in
+  the abstract it placed the tops otherwise (the grade's top then ended its
+  global route 77.8 ps short at 1.0 ns, run R25). The flow's step handles
+  partitions placed in R0, MX, MY and R180 only.
+- Release 1.3's top equals B0's top, DEF for DEF (R25): balanced against
+  release 1.3's tiles, it takes the same 73 clock edits as B0's. Its
+  `frozen` check therefore starts from B0's routed top before the balance,
+  the database that its ECO starts from, not from B0's final top.
 - The grade's top at release 1.8 misses the project's own cross-level
   skew target at SS in every class: link -33.4 ps (tile 3's north-link
   valid into the top), chain 35.0 ps (tile 0's unload output into the DMA
@@ -584,21 +669,12 @@ that yet, and the scan shift check then fails until the chain list holds it.
   sensitive to small changes: dropping two case analysis lines that no
   longer act from its placement hook routed it globally 100.6 ps short
   (R23).
-- A0's top at release 1.7's commit misses the project's own cross-level
-  skew target at SS in two classes: chain 31.8 ps (tile 0's unload output
-  into the DMA engine) and band 30.7 ps (tile 0's partial sum into the
-  reduction partition), against 30 ps; link and reset and every class at FF
-  pass (`make checks`, R22). The top was laid out and balanced again on
-  partitions that took their `scan_en` hold buffers; no further balance
-  round was tried.
-- B0's top and release 1.3's top at release 1.7's commit miss the
-  project's own cross-level skew target on the link class: -34.3 ps at SS
-  from the top's
-  north-link register `u_link_n3.rx_data_q[0]` into tile 3, against 30 ps
-  (`make b0-checks`, `make lp-checks`, R22); every other class and FF
-  pass. Release 1.3's top is B0's routed top before its balance, balanced
-  to release 1.3's tiles, and both came out otherwise once the tiles took
-  their `scan_en` hold buffers.
+- B0's top misses the project's own cross-level skew target on the link
+  class: -33.2 ps at SS from the top's north-link register
+  `u_link_n3.rx_data_q[0]` into tile 3, against 30 ps (`make b0-checks`,
+  R25; -34.3 ps in R22); every other class and FF pass. Release 1.3's top
+  is B0's top, DEF for DEF, on tiles whose clock trees are B0's, and missed
+  the same class by -34.3 ps in R22 (`make lp-checks`, not run again).
   Release 1.4 lays that top out again on the same tiles (its checks below).
 - Hold repair at global route, at the top's clock balance and in the
   routed timing ECOs times the shift mode as well since release 1.7. The
@@ -620,15 +696,16 @@ that yet, and the scan shift check then fails until the chain list holds it.
   each upsized leaf or gate loads its parent and delays the leaves beside
   it: on A0's top of R22 the chain class went from 30.3 to 35.9 ps by the
   stage's own figure. The grade's top runs no leaf rounds.
-- The top's hold at FF is thin (sign-off, R22 to R24): +8.4 ps on the
-  grade, +10.3 ps on A0, +10.4 ps on the tops of releases 1.4 to 1.6 and
-  +13.3 ps on B0's and release 1.3's.
-- Release 1.4's top misses three of its release's aims (R24, hold trace):
-  it holds 2,559 hold buffers against 2,000, 1,933 of them on port inputs,
+- The top's hold at FF is thin (sign-off, R25): +11.8 ps on the grade,
+  +11.3 ps on A0, +12.4 ps on the tops of releases 1.4 to 1.6 and +15.4 ps
+  on B0's and release 1.3's. Release 1.4's routed repair now aims at 11 ps
+  on the flow's timer, since sign-off read 0.1 ps under it (R25).
+- Release 1.4's top misses three of its release's aims (R25, hold trace):
+  it holds 2,680 hold buffers against 2,000, 1,934 of them on port inputs,
   whose clock paths take the whole derate without CRPR credit on an
-  insertion of about 336 ps at FF; its registers are clocked at a mean of
-  566.5 ps at SS against 500 ps; and it holds 19,134 own cells against
-  17,000, and the tops of releases 1.5 and 1.6 19,542 with their spares.
+  insertion of about 339 ps at FF; its registers are clocked at a mean of
+  570.6 ps at SS against 500 ps; and it holds 19,256 own cells against
+  17,000, and the tops of releases 1.5 and 1.6 19,664 with their spares.
   The tree is the tool's build over the strip, 16 to 17 cells deep at the
   top's registers. A trunk designed for the strip, with a tap for each
   partition and a delayed branch for each region, is the change that would
@@ -763,6 +840,9 @@ with an empty HOME (R17's commit and its records), 11.5 minutes in R15 and
 | `make b0-test`, `b0-synth`, `b0-equiv` | revision B0's testbench, netlist and equivalence from the patches in `eco/b0` |
 | `make b0-place`, `b0-route`, `b0-views`, `b0-top` | the B0 tile from the A0 tile's database, its views, and the B0 top as an ECO on the routed A0 top |
 | `make b0-bench`, `b0-checks` | bench sign-off of the B0 tile, and the own checks on the B0 netlists |
+| `make gap-checks` | the metal gaps over the whole die of each configuration's GDS, where the sign-off's `drc` check reads a draw of windows (`checks/metal_gaps.py`, reports in `build/checks/metal_gaps`) |
+| `make gap-images` | two 0.5 um windows of the A0 top at its partitions' edges, in `doc/images` |
+| `make abstract-checks` | each top's partitions: every shape that the partition's GDS draws past its outline lies in its abstract or its overhang list (`checks/abstract_overhang.py`) |
 | `make checks` | scan shift, four-state reset, flat timing (with every level's paths from `scan_en` in shift mode) and targets checks on A0, and the flat check's `scan_en` reject case (`make check-scan-enable-reject`) |
 | `make g1-route`, `g1-signoff`, `g1-release` | the 1.0 GHz grade: the timing ECO of each partition on its routed B0 partition, the top laid out again through its flow at 1.0 ns, its three whole sign-off runs with the own checks, and its release sign-off |
 | `make g1-handoff`, `g1-clock-trees`, `g1-classes-before`, `g1-classes-after` | the grade's hand-off in `build/handoff/1g`, its partitions' clock trees, and the path classes at 1.0 ns of B0 and of the grade |
