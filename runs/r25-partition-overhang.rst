@@ -246,6 +246,13 @@ Own checks
   (largest 29.9 ps, chain, at SS; R22: chain 31.8 and band 30.7 ps over).
 - ``make b0-checks``: all pass but the cross-level skew on the link class,
   -33.2 ps at SS (R22: -34.3 ps).
-- Not run in R25: ``make lp-checks``, ``g1-checks``, ``lp2-checks``,
-  ``sp-checks``, ``b1-checks``, the hand-offs, ``mutant-tests``,
+- ``make lp2-checks``: all pass but the cross-level skew on the link class,
+  30.3 ps at SS (R24: 28.7 ps), from tile 3's east-link data register into
+  the top's ``u_link_e.tx_data_q[12]``; flat timing +22.2 ps setup, +12.4 ps
+  hold.
+- ``make b1-handoff``: the hand-offs of A0, B0 and releases 1.5 and 1.6,
+  each level with its overhang list (a top's is empty); the pin order
+  tables equal release 1.0's.
+- Not run in R25: ``make lp-checks``, ``g1-checks``, ``sp-checks``,
+  ``b1-checks``, the other hand-offs, ``mutant-tests``,
   ``mutant-tests-reject``, ``mutant-proofs`` and ``b0-start-reject``.

@@ -199,7 +199,8 @@ into `build/signoff`, where the tops' `levels` checks read them. Every
 partition's `record` check found the recorded rows again. The tops' rows of
 `runs/signoff.csv` are R25's. `make gap-checks` passes on all sixteen GDS
 files and `make abstract-checks` on all seven tops, and `make check-rejects`
-passes with the two new reject cases (R25). CI_R25_PLACEHOLDER
+passes with the two new reject cases (R25). Continuous integration passed
+in a fresh clone of `04ef665` with an empty HOME in 13.7 minutes (R25).
 
 | Configuration | Whole `signoff run`, R25 | `signoff run --release`, R25 | Open |
 |---|---|---|---|
@@ -227,8 +228,12 @@ reset, flat timing at SS and FF in both modes (setup +22.2 ps, hold
 +11.3 ps), the flat check's `scan_en` reject case, the SLVT and pin
 targets, and the cross-level skew in every class (largest 29.9 ps, chain,
 at SS). `make b0-checks` passes the same but the cross-level skew on the
-link class, -33.2 ps at SS ("Known weaknesses"). `make trace-top` on
-release 1.4's top gives the hold trace figures of its section. The own checks below
+link class, -33.2 ps at SS, and `make lp2-checks` (release 1.4, with its
+macro clock check) the same but the link class, 30.3 ps at SS ("Known
+weaknesses"). `make trace-top` on release 1.4's top gives the hold trace
+figures of its section. `make b1-handoff` writes the hand-offs of A0, B0
+and releases 1.5 and 1.6, with each level's overhang list, and each
+release's pin order table equals release 1.0's byte for byte (R25). The own checks below
 ran in R24 on release 1.9's layouts, whose tops differ from release 1.10's
 only in their routing and, on releases 1.4 to 1.6, in
 the routed hold repair; they were not run again in R25 unless marked. In
@@ -442,8 +447,7 @@ from R15.
 
 Release 1.4's figures are from the layouts of commit `5f88144` (release
 1.10) and run R25, beside release 1.3's from runs R17 and R18; the
-cross-level skew and SLVT rows are R24's, on release 1.9's layout, since
-`make lp2-checks` was not run again. The hold
+cross-level skew and SLVT rows come from `make lp2-checks` (R25). The hold
 trace (`make trace-top`) gives the insertion and the hold buffers by class.
 Aims that the top now misses are marked as missed.
 
@@ -456,8 +460,8 @@ Aims that the top now misses are marked as missed.
 | Hold buffers in the top (aim 2,000 at most) | 5,999 | 2,680, missed | hold trace |
 | The top's own cells (aim under 17,000) | 22,547 | 19,256, missed | hold trace |
 | Mean insertion of the top's registers at SS, FF (aim under 500 ps at SS) | 628, 330 ps | 570.6, 339.1 ps, missed | hold trace |
-| Cross-level skew at most 30 ps, link / chain / band / reset | SS 24.4 / -14.3 / 15.4 / 28.4; FF -12.0 / -16.6 / 18.4 / 18.5 ps | R24: SS 28.7 / -16.5 / 25.2 / 25.1; FF -23.6 / -20.6 / 18.1 / -12.7 ps | flat timing with sign-off's parasitics |
-| SLVT at most 35% of cells, the top | 3.3% | R24: 4.2% | own targets check |
+| Cross-level skew at most 30 ps, link / chain / band / reset | SS 24.4 / -14.3 / 15.4 / 28.4; FF -12.0 / -16.6 / 18.4 / 18.5 ps | SS 30.3 (missed) / -16.5 / 29.8 / 26.0; FF 23.8 / -20.8 / 21.7 / -12.4 ps | flat timing with sign-off's parasitics |
+| SLVT at most 35% of cells, the top | 3.3% | 1.5% | own targets check |
 | Outline, pins and pin order | | identical to release 1.3's, pin order equal to release 1.0's | sign-off `frozen`, `make lp2-handoff` |
 
 | The top's own cells by class (sign-off `power`, mW) | 1.3 cells | 1.3 mW | 1.4 cells | 1.4 mW |
@@ -494,8 +498,9 @@ partition's step-size divide made in metal alone on those spares (the
 plan's sections "Spare cells (release 1.5)" and "Revision B1 (release
 1.6)", `eco/sp/README.rst`, `eco/b1/README.rst`). Their figures are from
 the layouts of commit `5f88144` (release 1.10) and run R25, as are release
-1.4's beside them, but for the rows marked R24 (the spare counts, insertion,
-skew, flat timing and SLVT, measured on release 1.9's layouts and not again).
+1.4's beside them, but for the rows marked R24 or not run (the spare counts,
+insertion, and the own checks of releases 1.5 and 1.6, measured on release
+1.9's layouts and not again).
 Aims that the tops now miss are marked as missed.
 
 | Level | Clusters | Spare cells | Share of the level's cells | Area (um2) | Power on the workload at SS | Farthest cell from a cluster |
@@ -530,10 +535,10 @@ lp-clock-trees`), as release 1.4's.
 | Reduction partition setup at SS, hold at FF | +22.2, +16.1 ps | +22.2, +16.1 ps | +22.2, +16.1 ps | sign-off `slack` |
 | Mean clock arrival of the top's port registers at SS | 572.6 ps | 572.6 ps | 572.6 ps | sign-off `clocks` |
 | Tile insertion at SS / FF (within 5 ps of B0's 223.7 / 105.8 ps), R24 | 224.4 / 106.1 ps | 224.4 / 106.1 ps | 224.4 / 106.1 ps | tree report |
-| Cross-level skew at most 30 ps, link / chain / band / reset, R24 | SS 28.7 / -16.5 / 25.2 / 25.1; FF -23.6 / -20.6 / 18.1 / -12.7 ps | the same | the same | flat timing with sign-off's parasitics |
-| Flat timing of the cluster, setup SS / hold FF, R24 | +22.2 / +8.2 ps | +22.2 / +8.6 ps | +22.2 / +8.6 ps | own flat check |
+| Cross-level skew at most 30 ps, link / chain / band / reset | SS 30.3 (missed) / -16.5 / 29.8 / 26.0; FF 23.8 / -20.8 / 21.7 / -12.4 ps | not run in R25 | not run in R25 | flat timing with sign-off's parasitics |
+| Flat timing of the cluster, setup SS / hold FF | +22.2 / +12.4 ps | not run in R25 (R24: +22.2 / +8.6 ps) | not run in R25 | own flat check |
 | Static IR drop (2% a partition, 1% the top) | 0.47% tile, 0.21% reduction, 0.53% top | the same | the same | sign-off `ir` |
-| SLVT at most 35% of cells, R24 | 5.3% tile, 1.6% reduction, 4.2% top | 5.2% tile, 1.5% reduction, 4.2% top | the same | own targets check |
+| SLVT at most 35% of cells, release 1.4 R25, 1.5 and 1.6 R24 | 5.3% tile, 1.6% reduction, 1.5% top (4.2% of every copy) | 5.2% tile, 1.5% reduction, 4.2% top | the same | own targets check |
 | Outline, pins and pin order | identical to release 1.0's | identical | identical | sign-off `frozen`, `make lp2-handoff`, `make sp-handoff`, `make b1-handoff` |
 
 Revision B1 took 15 of the reduction partition's 187 spares: four
@@ -700,6 +705,13 @@ that yet, and the scan shift check then fails until the chain list holds it.
   +11.3 ps on A0, +12.4 ps on the tops of releases 1.4 to 1.6 and +15.4 ps
   on B0's and release 1.3's. Release 1.4's routed repair now aims at 11 ps
   on the flow's timer, since sign-off read 0.1 ps under it (R25).
+- Release 1.4's top misses the project's own cross-level skew target on the
+  link class by 0.3 ps: 30.3 ps at SS from tile 3's east-link data register
+  `u_writeback.g_link[1].data_q[12]` into the top's `u_link_e.tx_data_q[12]`
+  (`make lp2-checks`, R25; R24: 28.7 ps); every other class and FF pass.
+  Routed again, the top kept its tree and clock balance of R24; no further
+  balance round was tried. Releases 1.5 and 1.6 share that top and tree
+  and were not checked again.
 - Release 1.4's top misses three of its release's aims (R25, hold trace):
   it holds 2,680 hold buffers against 2,000, 1,934 of them on port inputs,
   whose clock paths take the whole derate without CRPR credit on an
