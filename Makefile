@@ -159,14 +159,16 @@ signoff:
 	for config in $(SIGNOFF_CONFIGS); do \
 	  test "$$(cat build/signoff/$$config.status 2>/dev/null)" = 0 || { echo "sign-off of $$config did not pass"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory -k $(call layout_checks,$(SIGNOFF_CONFIGS)) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory b0-checks || status=1; \
 	$(MAKE) --no-print-directory b0-start-reject || status=1; \
 	exit $$status
 
 # Release sign-off: the release bars, where nothing may be open, on every
-# configuration, from the layouts and reports that make signoff left. Each
-# run writes a folder of its own, so the whole runs' reports stay.
+# configuration, from the layouts and reports that make signoff left, and
+# the layout checks of each. Each run writes a folder of its own, so the
+# whole runs' reports stay.
 signoff-release-%:
 	@mkdir -p build/signoff-release
 	@echo "== release sign-off of $*, log in build/signoff-release/$*.log"
@@ -181,7 +183,9 @@ release:
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(foreach config,$(SIGNOFF_CONFIGS),signoff-release-$(config))
 	@status=0; for config in $(SIGNOFF_CONFIGS); do \
 	  test "$$(cat build/signoff-release/$$config.status 2>/dev/null)" = 0 || { echo "release sign-off of $$config did not pass"; status=1; }; \
-	done; exit $$status
+	done; \
+	$(MAKE) --no-print-directory -k $(call layout_checks,$(SIGNOFF_CONFIGS)) || status=1; \
+	exit $$status
 
 # Early sign-off reads the placed DEF that the flow names in EARLY_LEVEL, else
 # the synthesized netlist

@@ -129,6 +129,12 @@ GAP_DIR := $(CHECK_DIR)/metal_gaps
 gap-checks: $(addprefix gap-check-,$(GAP_CONFIGS))
 abstract-checks: $(addprefix abstract-check-,$(ABSTRACT_CONFIGS))
 
+# The layout checks of a list of configurations: the gap check of each, and
+# the views check of each top among them. Every sign-off target runs them on
+# the configurations that it signs off, with make -k, so that one failure
+# leaves the others to run; make check-signoff-targets holds them to that.
+layout_checks = $(addprefix gap-check-,$(1)) $(addprefix abstract-check-,$(filter $(ABSTRACT_CONFIGS),$(1)))
+
 gap-check-%:
 	@mkdir -p $(GAP_DIR)
 	@python3 checks/metal_gaps.py --config signoff/$*.toml --threads $(CHECK_THREADS) > $(GAP_DIR)/$*.txt 2>&1; \
@@ -138,6 +144,16 @@ abstract-check-%:
 	@mkdir -p $(GAP_DIR)
 	@python3 checks/abstract_overhang.py --config signoff/$*.toml > $(GAP_DIR)/$*.abstracts.txt 2>&1; \
 	  status=$$?; grep -E "^(FAIL|ERROR)|views of" $(GAP_DIR)/$*.abstracts.txt | sed "s/^/$*: /"; exit $$status
+
+# Each target that signs off configurations, whole or at release, must run
+# the layout checks of those configurations (checks/signoff_targets.py reads
+# make's database and runs no recipe)
+.PHONY: check-signoff-targets
+check-signoff-targets:
+	python3 checks/signoff_targets.py
+
+# CI holds the sign-off targets to their layout checks
+CI_TARGETS += check-signoff-targets
 
 # Every check on its bad input under tests/cases, where it must fail
 check-rejects: $(CHECK_DIR)/models/cells.v build/pe_tile/placed.def build/pe_tile/scan_swap.def

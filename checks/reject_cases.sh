@@ -112,6 +112,18 @@ expect_failure "views check" $? "$work/abstract_overhang.log" \
   "^PASS M2: 1 shapes past the outline" "^FAIL M3: 1 of the shapes past the outline lie outside the views" \
   "^FAIL views of overhang_reject: 1 shapes past the outline outside them"
 
+# sign-off targets: recipes that sign off configurations without the layout
+# checks of every one of them
+echo "== sign-off targets of $cases/signoff_targets_reject/Makefile"
+python3 checks/signoff_targets.py --makefile $cases/signoff_targets_reject/Makefile > "$work/signoff_targets.log" 2>&1
+expect_failure "sign-off targets check" $? "$work/signoff_targets.log" \
+  "^FAIL signoff: signs off cluster cluster_b0 pe_tile pe_tile_b0 reduction and runs no layout checks" \
+  "^FAIL lp2-signoff: signs off cluster_lp2, and its layout checks leave out cluster_lp2" \
+  "^FAIL sp-release: signs off cluster_sp pe_tile_sp reduction_sp, and its layout checks leave out reduction_sp" \
+  "^FAIL b1-release: could not read the configurations of \$(call layout_checks,\$(B1_LAYOUTS))" \
+  "^PASS lp-signoff: signs off cluster_lp pe_tile_lp and runs the layout checks of each" \
+  "^FAIL sign-off targets: 4 faults in 12 targets"
+
 if [ $missed -eq 0 ]; then
   echo "Reject cases: PASS, every check failed on its bad input"
 else

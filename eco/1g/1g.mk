@@ -167,6 +167,7 @@ g1-signoff:
 	for config in $(G1_CONFIGS); do \
 	  test "$$(cat build/signoff/$$config.status 2>/dev/null)" = 0 || { echo "sign-off of $$config did not pass"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory -k $(call layout_checks,$(G1_CONFIGS)) || status=1; \
 	$(MAKE) --no-print-directory g1-checks || status=1; \
 	exit $$status
 
@@ -175,7 +176,9 @@ g1-release:
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(foreach config,$(G1_CONFIGS),signoff-release-$(config))
 	@status=0; for config in $(G1_CONFIGS); do \
 	  test "$$(cat build/signoff-release/$$config.status 2>/dev/null)" = 0 || { echo "release sign-off of $$config did not pass"; status=1; }; \
-	done; exit $$status
+	done; \
+	$(MAKE) --no-print-directory -k $(call layout_checks,$(G1_CONFIGS)) || status=1; \
+	exit $$status
 
 # Own checks on the grade's signed-off netlists, with its constraints
 G1_CHECK_DIR := build/checks-1g

@@ -151,6 +151,7 @@ b1-signoff:
 	for config in $(B1_CONFIGS); do \
 	  test "$$(cat build/signoff/$$config.status 2>/dev/null)" = 0 || { echo "sign-off of $$config did not pass"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory -k $(call layout_checks,$(B1_CONFIGS)) || status=1; \
 	$(MAKE) --no-print-directory b1-checks || status=1; \
 	exit $$status
 
@@ -159,7 +160,9 @@ b1-release:
 	@$(MAKE) --no-print-directory signoff-release-cluster_b1
 	@status=0; for config in $(B1_CONFIGS); do \
 	  test "$$(cat build/signoff-release/$$config.status 2>/dev/null)" = 0 || { echo "release sign-off of $$config did not pass"; status=1; }; \
-	done; exit $$status
+	done; \
+	$(MAKE) --no-print-directory -k $(call layout_checks,$(B1_CONFIGS)) || status=1; \
+	exit $$status
 
 # Own checks on revision B1's signed-off netlists, with release 1.5's tile
 # and top, and the ECO plan's reject case

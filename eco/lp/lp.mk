@@ -151,6 +151,7 @@ lp-signoff:
 	for config in $(LP_CONFIGS); do \
 	  test "$$(cat build/signoff/$$config.status 2>/dev/null)" = 0 || { echo "sign-off of $$config did not pass"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory -k $(call layout_checks,$(LP_CONFIGS)) || status=1; \
 	$(MAKE) --no-print-directory lp-checks || status=1; \
 	exit $$status
 
@@ -159,7 +160,9 @@ lp-release:
 	@$(MAKE) --no-print-directory $(foreach config,$(LP_CONFIGS),signoff-release-$(config))
 	@status=0; for config in $(LP_CONFIGS); do \
 	  test "$$(cat build/signoff-release/$$config.status 2>/dev/null)" = 0 || { echo "release sign-off of $$config did not pass"; status=1; }; \
-	done; exit $$status
+	done; \
+	$(MAKE) --no-print-directory -k $(call layout_checks,$(LP_CONFIGS)) || status=1; \
+	exit $$status
 
 # Own checks on the release's signed-off netlists: its tile in B0's top,
 # with the A0 reduction partition, and its macro clock check

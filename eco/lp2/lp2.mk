@@ -89,6 +89,7 @@ lp2-signoff:
 	$(SIGNOFF) run signoff/cluster_lp2.toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/cluster_lp2 > build/signoff/cluster_lp2.log 2>&1; \
 	echo $$? > build/signoff/cluster_lp2.status; tail -n 1 build/signoff/cluster_lp2.log; \
 	test "$$(cat build/signoff/cluster_lp2.status)" = 0 || { echo "sign-off of cluster_lp2 did not pass"; status=1; }; \
+	$(MAKE) --no-print-directory -k $(call layout_checks,cluster_lp2) || status=1; \
 	$(MAKE) --no-print-directory lp2-checks || status=1; \
 	exit $$status
 
@@ -97,7 +98,10 @@ lp2-release:
 	@rm -f build/signoff-release/cluster_lp2.status
 	@$(SIGNOFF) run signoff/cluster_lp2.toml --release -j $(SIGNOFF_JOBS) --out build/signoff-release/cluster_lp2 > build/signoff-release/cluster_lp2.log 2>&1; \
 	  echo $$? > build/signoff-release/cluster_lp2.status; tail -n 1 build/signoff-release/cluster_lp2.log
-	@test "$$(cat build/signoff-release/cluster_lp2.status)" = 0 || { echo "release sign-off of cluster_lp2 did not pass"; exit 1; }
+	@status=0; \
+	test "$$(cat build/signoff-release/cluster_lp2.status)" = 0 || { echo "release sign-off of cluster_lp2 did not pass"; status=1; }; \
+	$(MAKE) --no-print-directory -k $(call layout_checks,cluster_lp2) || status=1; \
+	exit $$status
 
 # Own checks on the release's signed-off netlists: release 1.3's tile in the
 # new top, with the A0 reduction partition, and the macro clock check

@@ -115,6 +115,7 @@ sp-signoff:
 	for config in $(SP_CONFIGS); do \
 	  test "$$(cat build/signoff/$$config.status 2>/dev/null)" = 0 || { echo "sign-off of $$config did not pass"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory -k $(call layout_checks,$(SP_CONFIGS)) || status=1; \
 	$(MAKE) --no-print-directory sp-checks || status=1; \
 	exit $$status
 
@@ -123,7 +124,9 @@ sp-release:
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(foreach config,$(SP_CONFIGS),signoff-release-$(config))
 	@status=0; for config in $(SP_CONFIGS); do \
 	  test "$$(cat build/signoff-release/$$config.status 2>/dev/null)" = 0 || { echo "release sign-off of $$config did not pass"; status=1; }; \
-	done; exit $$status
+	done; \
+	$(MAKE) --no-print-directory -k $(call layout_checks,$(SP_CONFIGS)) || status=1; \
+	exit $$status
 
 # Own checks on the release's signed-off netlists. The scan check counts
 # every flip-flop outside the chains against the spares' prefix.
