@@ -431,8 +431,9 @@ stacked vias from its M5 straps onto them (M3 17 nm, M4 12 nm and M5 23 nm
 past the edge). The partition's abstract stops at its outline and its views
 list these shapes apart (``views/LEVEL.overhang``); the top's global route
 stage adds them as routing obstructions at every partition, so that the top's
-wires keep the kit's spacing to them. ``make gap-checks`` measures that
-spacing over every die. The top feeds its rows through
+wires keep the kit's spacing to them. The gap check (``make gap-checks``)
+measures that spacing over every die, and every sign-off target runs it on
+the dies that it signs off. The top feeds its rows through
 stacked vias from M7 to M2, and each partition through vias from M7 onto the
 partition's M6 straps, with V6 cuts at a pitch of 0.34 by 0.08 um for the
 deck's V6 spacing rule. The M7 pitch of 8.16 um is a fourteenth of the tile

@@ -185,25 +185,26 @@ the grade's partitions on their clock pins.
 The grade's top takes no useful skew. Its reduction-network and DMA slices
 stand beside the west pins, so the cluster's port registers for those
 streams are within 12 um of their pins. Measured flat with sign-off's
-parasitics (run R23), the top's registers have a mean insertion of 762 ps at
-SS (732 to 792) and 361 ps at FF (350 to 383), and the partitions' registers
-a mean of 738 to 780 ps at SS and 356 to 377 ps at FF. For the chip's tree,
-take the cluster's ``clk`` pin as a sink whose insertion is the top's mean.
+parasitics (run R26), the top's registers have a mean insertion of
+761.8 ps at SS (734.3 to 791.3) and 361.2 ps at FF (349.2 to 381.5), and
+the partitions' registers a mean of 764.6 to 786.7 ps at SS and 367.8 to
+378.0 ps at FF. For the chip's tree, take the cluster's ``clk`` pin as a
+sink whose insertion is the top's mean.
 
 At 1.0 GHz on the CG workload at SS, a tile takes 29.95 mW, the reduction
-partition 1.18 mW and the cluster 125.0 mW, most of it in the SRAM views'
-own power, as at 900 MHz (run R23). The static IR drop stays under its
-shares: 0.80% in a tile, 0.23% in the reduction partition and 0.88% at the
+partition 1.18 mW and the cluster 125.1 mW, most of it in the SRAM views'
+own power, as at 900 MHz (run R25). The static IR drop stays under its
+shares: 0.80% in a tile, 0.23% in the reduction partition and 0.84% at the
 top. The threshold swaps of the ECOs raise the SLVT share to 5.7% of a
-tile's cells, 4.5% of the reduction partition's and 9.4% of the top's,
-against 35%.
+tile's cells, 4.5% of the reduction partition's and 9.0% of the top's,
+against 35% (run R26).
 
-The grade's own checks in run R23 pass flat timing at SS and FF in both
-modes (setup +12.1 ps, hold +10.4 ps), scan shift through every chain and
-four-state reset. The cross-level skew is over 30 ps at SS in every class:
-link -33.4, chain 35.0, band 31.6 and reset -41.4 ps (at FF at most
-21.4 ps). Sign-off times each of these paths, and they meet setup and
-hold on this layout.
+The grade's own checks in run R26 pass flat timing at SS and FF in both
+modes (setup +2.2 ps, on ``dma_in_tvalid`` into the DMA input slice, and
+hold +10.4 ps), scan shift through every chain and four-state reset. The
+cross-level skew is over 30 ps at SS in three classes: link -38.2, band
+-40.0 and reset 30.7 ps (chain 20.8 ps; at FF at most 29.7 ps). Sign-off
+times each of these paths, and they meet setup and hold on this layout.
 
 Release 1.3
 -----------
@@ -269,35 +270,37 @@ clock insertion, its hold margin and its power.
 The top's tree is built from LVT buffers, so its registers and the
 partitions' clock pins are clocked earlier at SS than in release 1.3. The
 clock latency that you see from the ``clk`` pin falls by about 60 ps at SS
-and rises by about 6 ps at FF, and the cross-level skew stays within 30 ps
-in every class (largest 28.7 ps, link, at SS). The insertion figures below
-are the hold trace's (``make trace-top``), on the flow's timer with the
-partitions' views. The others are sign-off's.
+and rises by about 9 ps at FF. The cross-level skew stays within 30 ps in
+every class but the link class at SS, 30.3 ps from tile 3's east-link data
+into the top's east link (run R25, flat timing with sign-off's
+parasitics); the tops of releases 1.5 and 1.6 read the same (run R26). The
+insertion figures below are the hold trace's (``make trace-top``), on the
+flow's timer with the partitions' views. The others are sign-off's.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure (SS unless named)
      - Release 1.3 (run R17)
-     - Release 1.4 (run R24)
+     - Release 1.4 (run R25)
    * - The top's registers, mean insertion at SS and FF
      - 628 ps, 330 ps
-     - 566.5 ps, 336.0 ps
+     - 570.6 ps, 339.1 ps
    * - Tiles' clock pins at SS and FF
      - 425 to 434 ps, 226 to 235 ps
-     - 355.9 to 367.9 ps, 215.5 to 224.5 ps
+     - 358.5 to 367.9 ps, 217.7 to 224.7 ps
    * - Reduction partition's clock pin at SS and FF
      - 472 ps, 261 ps
-     - 415.3 ps, 252.1 ps
+     - 418.8 ps, 254.6 ps
    * - Cluster power on the workload
      - 78.6 mW
-     - 78.2 mW
+     - 78.1 mW
    * - The top's own cell area
      - 3,153 um2
-     - 2,879 um2
+     - 2,902 um2
    * - Top setup, hold at FF
      - +29.6 ps, +8.3 ps
-     - +38.8 ps, +10.4 ps
+     - +33.6 ps, +12.4 ps
 
 The top's own scan chains keep their registers, heads and outputs, in
 another order. The chains' lengths and polarities at the cluster's scan

@@ -555,3 +555,15 @@ fix. Timing is at SS (setup) and FF (hold) with the specification's derates.
      - 0 at global route
      - 0 metal gaps on any die (own check)
      - 3,239.9 (A0), 3,218.1 (B0)
+   * - R26
+     - all sixteen configurations
+     - no layout run: every sign-off target runs the gap and views checks of
+       what it signs off; the six release targets at commit ``f278a3e`` on
+       R25's layouts, and the own checks and hand-offs that R25 had not run
+       (``r26-signoff-layout-checks.rst``)
+     - +36.3 (A0), +37.1 (B0), +14.4 (grade, 1.0 ns)
+     - 0
+     - +11.3 (A0), +15.4 (B0), +11.8 (grade)
+     - not run
+     - 0 metal gaps on any die (own check)
+     - as R25

@@ -95,10 +95,12 @@ generated files again, and CI fails if a committed copy is stale.
        ``build/1g/top``, and the top's ECO, fill and GDS in
        ``build/1g/cluster``
    * - ``make g1-signoff``
-     - ``g1-route``, the three whole sign-off runs (partitions first) and the
-       own checks on the grade's netlists
+     - ``g1-route``, the three whole sign-off runs (partitions first), the
+       gap check on their three GDS files and the views check on the top, and
+       the own checks on the grade's netlists
    * - ``make g1-release``
-     - after ``g1-signoff``, the release sign-off of the three configurations
+     - after ``g1-signoff``, the release sign-off of the three configurations,
+       and the same gap and views checks
    * - ``make g1-checks``
      - scan shift, four-state reset, flat timing at SS and FF in both modes
        and the targets, with the grade's constraints

@@ -61,9 +61,11 @@ keeps its ports and netlist against release 1.5's final netlist.
    * - ``make b1-record``
      - the ECO record in ``build/b1/reduction/eco_record.md``
    * - ``make b1-signoff``
-     - the two whole sign-off runs and the own checks, after ``make sp-signoff``
+     - the two whole sign-off runs, the gap check on their two GDS files, the
+       views check on the top and the own checks, after ``make sp-signoff``
    * - ``make b1-release``
-     - the release sign-off of the two configurations
+     - the release sign-off of the two configurations, and the same gap and
+       views checks
    * - ``make b1-checks``
      - scan shift, four-state reset, flat timing, targets, the engine's reject case
    * - ``make b1-handoff``

@@ -143,9 +143,11 @@ edge in every shift cycle.
      - the B0 top, then the release's top in ``build/lp/cluster``
    * - ``make lp-signoff``
      - the layouts, the whole sign-off runs of ``pe_tile_lp`` and
-       ``cluster_lp`` (tile first) and the own checks
+       ``cluster_lp`` (tile first), the gap check on their two GDS files, the
+       views check on the top and the own checks
    * - ``make lp-release``
-     - after ``lp-signoff``, the release sign-off of both configurations
+     - after ``lp-signoff``, the release sign-off of both configurations, and
+       the same gap and views checks
    * - ``make lp-checks``
      - scan shift with the SRAM clocks, four-state reset, flat timing at SS
        and FF in both modes, the targets, the macro clock check and the scan

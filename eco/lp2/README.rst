@@ -54,9 +54,11 @@ Sign-off
 ``signoff/cluster_lp2.toml`` is written by ``configs.py`` from
 ``signoff/cluster_lp.toml`` (``make lp2-configs``). Its ``[frozen]`` table keeps
 the ports, pins, pin order and outline of release 1.3's final top.
-``make lp2-signoff`` runs the whole sign-off and the own checks of release
-1.3 on the new top (scan shift, four-state reset, flat timing, cross-level
-skew, SLVT and pins, macro clocks), and needs the runs of ``pe_tile_lp`` and
-``reduction`` first. ``make lp2-release`` runs the release bars, and
+``make lp2-signoff`` runs the whole sign-off, the gap check on the top's
+GDS, the views check of its partitions and the own checks of release 1.3 on
+the new top (scan shift, four-state reset, flat timing, cross-level skew,
+SLVT and pins, macro clocks), and needs the runs of ``pe_tile_lp`` and
+``reduction`` first. ``make lp2-release`` runs the release bars and the
+same gap and views checks, and
 ``make lp2-handoff`` writes ``build/handoff/lp2`` and compares its pin order
 with release 1.0's.

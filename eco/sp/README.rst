@@ -48,9 +48,11 @@ reject case renames one spare flip-flop and must fail.
    * - ``make sp-layouts``
      - the three levels with their spares, after the released layouts
    * - ``make sp-signoff``
-     - the three whole sign-off runs and the own checks
+     - the three whole sign-off runs, the gap check on their three GDS files,
+       the views check on the top and the own checks
    * - ``make sp-release``
-     - the release sign-off of the three configurations
+     - the release sign-off of the three configurations, and the same gap
+       and views checks
    * - ``make sp-checks``
      - scan shift, four-state reset, flat timing, targets, scan reject case
    * - ``make sp-handoff``

@@ -36,7 +36,7 @@ and the north and south bands.
 | 1.7 | releases 1.0 and 1.3 to 1.6 with `scan_en` timed in shift mode at every level, every layout made again; the grade's partitions made again, its top not built, the grade not signed off | `e14dcec` | R22 | the thirteen of releases 1.0 and 1.3 to 1.6 | SIGNOFF PASS, each of the 13 | not run |
 | 1.8 | release 1.7 with the grade closed: its top laid out again and balanced ahead of its timing ECO; the thirteen of 1.7 made again identical | `6bbdaa5` | R23 | `pe_tile_1g`, `reduction_1g`, `cluster_1g` | SIGNOFF PASS, each of the three (R23); the thirteen of 1.7 as in R22 | SIGNOFF PASS, each of the sixteen (R23) |
 | 1.9 | release 1.8 with the tops of releases 1.4 to 1.6 laid out again, their hold repairs keeping 40 ps of setup; every other database made again identical | `0c5588d` | R24 | all sixteen | SIGNOFF PASS, each of the sixteen (R24) | SIGNOFF PASS, each of the sixteen (R24) |
-| 1.10 | release 1.9 with every top routed clear of its partitions' supply metal past their outlines, which the abstracts leave out; placement and clock trees as before; release 1.4's routed hold repair to 11 ps | `5f88144` | R25 | all sixteen | SIGNOFF PASS, each of the sixteen (R25) | SIGNOFF PASS, each of the sixteen (R25) |
+| 1.10 | release 1.9 with every top routed clear of its partitions' supply metal past their outlines, which the abstracts leave out; placement and clock trees as before; release 1.4's routed hold repair to 11 ps | `5f88144` | R25, R26 | all sixteen | SIGNOFF PASS, each of the sixteen (R25) | SIGNOFF PASS, each of the sixteen (R25; again in R26 at `f278a3e`, whose sign-off targets add the layout checks) |
 
 A release is named by its commit. No tag stands in this repository for
 any release.
@@ -202,84 +202,73 @@ files and `make abstract-checks` on all seven tops, and `make check-rejects`
 passes with the two new reject cases (R25). Continuous integration passed
 in a fresh clone of `04ef665` with an empty HOME in 13.7 minutes (R25).
 
-| Configuration | Whole `signoff run`, R25 | `signoff run --release`, R25 | Open |
+In run R26 no layout changed (`runs/r26-signoff-layout-checks.rst`). Every
+target that signs off configurations now runs the gap check on each one's
+GDS and the partition views check on each top among them, and fails when
+either fails (commit `f278a3e`). At that commit the six release targets
+(`make release`, `lp-release`, `lp2-release`, `g1-release`, `sp-release`
+and `b1-release`) signed off all sixteen configurations of R25's layouts
+with `--release` and ran the two checks: SIGNOFF PASS for each, no metal
+gap on any of the sixteen dies, and no partition shape past an outline
+outside the views on any of the seven tops. The own checks and hand-offs
+that R25 had not run ran in R26 (below). Continuous integration passed in
+a fresh clone of `f278a3e` with an empty HOME in 13.3 minutes, beside the
+sign-off runs (R26).
+
+| Configuration | Whole `signoff run`, R25 | `signoff run --release`, R26 | Open |
 |---|---|---|---|
-| `cluster_sp` | **SIGNOFF PASS**, 30 checks, recorded | **SIGNOFF PASS**, 31 checks | none |
-| `cluster_b1` | **SIGNOFF PASS**, 30 checks, recorded | **SIGNOFF PASS**, 31 checks | none |
+| `cluster_sp` | **SIGNOFF PASS**, 30 checks, recorded | **SIGNOFF PASS**, 31 checks | own target: cross-level skew, link, 30.3 ps at SS over 30 ps (`sp-checks`, R26) |
+| `cluster_b1` | **SIGNOFF PASS**, 30 checks, recorded | **SIGNOFF PASS**, 31 checks | own target: cross-level skew, link, 30.3 ps at SS over 30 ps (`b1-checks`, R26) |
 | `pe_tile_sp` | not run: the release run, in `build/signoff`, stands for it | **SIGNOFF PASS**, 30 checks | none |
 | `reduction_sp` | not run: the release run, in `build/signoff`, stands for it | **SIGNOFF PASS**, 29 checks | none |
 | `reduction_b1` | not run: the release run, in `build/signoff`, stands for it | **SIGNOFF PASS**, 29 checks | none |
-| `cluster_lp2` | **SIGNOFF PASS**, 30 checks, recorded | **SIGNOFF PASS**, 31 checks | none |
+| `cluster_lp2` | **SIGNOFF PASS**, 30 checks, recorded | **SIGNOFF PASS**, 31 checks | own target: cross-level skew, link, 30.3 ps at SS over 30 ps (`lp2-checks`, R25) |
 | `pe_tile_lp` | not run: the release run, in `build/signoff`, stands for it | **SIGNOFF PASS**, 30 checks | none |
-| `cluster_lp` | **SIGNOFF PASS**, 30 checks, recorded | **SIGNOFF PASS**, 31 checks | own target: cross-level skew, link, -34.3 ps at SS over 30 ps (R22; not run again) |
+| `cluster_lp` | **SIGNOFF PASS**, 30 checks, recorded | **SIGNOFF PASS**, 31 checks | own target: cross-level skew, link, -33.2 ps at SS over 30 ps (`lp-checks`, R26) |
 | `pe_tile_1g` | not run: the release run, in `build/signoff`, stands for it | **SIGNOFF PASS**, 30 checks | none |
 | `reduction_1g` | not run: the release run, in `build/signoff`, stands for it | **SIGNOFF PASS**, 29 checks | none |
-| `cluster_1g` | **SIGNOFF PASS**, 30 checks, recorded | **SIGNOFF PASS**, 31 checks | own target: cross-level skew at SS, link -33.4, chain 35.0, band 31.6 and reset -41.4 ps over 30 ps (R23, release 1.8's layout; not run again) |
+| `cluster_1g` | **SIGNOFF PASS**, 30 checks, recorded | **SIGNOFF PASS**, 31 checks | own target: cross-level skew at SS, link -38.2, band -40.0 and reset 30.7 ps over 30 ps (`g1-checks`, R26) |
 | `pe_tile` | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 29 checks | none |
 | `reduction` | not run: the release run, in `build/signoff`, stands for it | **SIGNOFF PASS**, 28 checks | none |
-| `cluster` | **SIGNOFF PASS**, 29 checks, recorded | **SIGNOFF PASS**, 30 checks | none (own checks, R25) |
+| `cluster` | **SIGNOFF PASS**, 29 checks, recorded | **SIGNOFF PASS**, 30 checks | none (`checks`, R25) |
 | `pe_tile_b0` | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 30 checks | none |
-| `cluster_b0` | **SIGNOFF PASS**, 30 checks, recorded | **SIGNOFF PASS**, 31 checks | own target: cross-level skew, link, -33.2 ps at SS over 30 ps (R25) |
+| `cluster_b0` | **SIGNOFF PASS**, 30 checks, recorded | **SIGNOFF PASS**, 31 checks | own target: cross-level skew, link, -33.2 ps at SS over 30 ps (`b0-checks`, R25) |
 
 A whole run that records has no `record` check, so each passed one check
-fewer than its release run. In R25 `make checks` (A0) passes every check
-on the signed-off netlists: scan shift through every chain, four-state
-reset, flat timing at SS and FF in both modes (setup +22.2 ps, hold
-+11.3 ps), the flat check's `scan_en` reject case, the SLVT and pin
-targets, and the cross-level skew in every class (largest 29.9 ps, chain,
-at SS). `make b0-checks` passes the same but the cross-level skew on the
-link class, -33.2 ps at SS, and `make lp2-checks` (release 1.4, with its
-macro clock check) the same but the link class, 30.3 ps at SS ("Known
-weaknesses"). `make trace-top` on release 1.4's top gives the hold trace
-figures of its section. `make b1-handoff` writes the hand-offs of A0, B0
-and releases 1.5 and 1.6, with each level's overhang list, and each
-release's pin order table equals release 1.0's byte for byte (R25). The own checks below
-ran in R24 on release 1.9's layouts, whose tops differ from release 1.10's
-only in their routing and, on releases 1.4 to 1.6, in
-the routed hold repair; they were not run again in R25 unless marked. In
-R24 the own checks ran on the signed-off netlists: `make checks` (A0), `make b0-checks`
-and `make lp-checks` pass scan shift through every chain, the four-state
-reset check and flat timing at SS and FF in both modes, with every level's
-paths from `scan_en` timed, and the flat check's `scan_en` reject case and
-release 1.3's scan reject case fail as they must; release 1.3's macro clock
-check passes on all twelve testbench runs. The targets check missed the
-cross-level skew target on A0 (chain 31.8 ps, band 30.7 ps at SS) and on
-B0 and release 1.3, whose tops share B0's tree (link -34.3 ps at SS), as in
-R22. `make b0-start-reject` passed in R22
-and was not run in R24. `make g1-checks` (R24, as in R23) passes scan shift
-through every chain, four-state reset and flat timing at SS and FF in both
-modes (the cluster's setup +12.1 ps, hold +10.4 ps), the SLVT and pin
-targets, and misses the cross-level skew target in all four classes at SS
-(listed under "Known weaknesses"). `make mutant-tests`,
-`mutant-tests-reject` and `mutant-proofs` pass (R23) and were not run in
-R24, since no RTL or bench changed.
+fewer than its release run.
 
-The own checks of releases 1.4 to 1.6 (R24, `make lp2-checks`, `make
-sp-checks`, `make b1-checks`) all pass: scan shift through every
-chain with every SRAM clocked in every shift cycle, and on releases 1.5 and
-1.6 every flip-flop counted against its chains and the unused spares;
-four-state reset; flat timing at SS and FF in both modes, with every
-level's paths from `scan_en` timed (the cluster's setup +22.2 ps, inside
-the reduction partition, and hold +8.2 ps on release 1.4 and +8.6 ps on
-1.5 and 1.6); the cross-level skew in every class (largest 28.7 ps, link,
-at SS); the SLVT and pin targets; the macro clock check on all twelve
-testbench runs; and the scan check's two spare reject cases and the ECO
-engine's reject case, which refuse as they must. `make lp2-handoff` and `make b1-handoff`, which
-writes the hand-offs of A0, B0 and releases 1.5 and 1.6, pass: each
-release's pin order table equals release 1.0's byte for byte (R24).
+The own checks ran on the signed-off netlists of the current layouts:
+`make checks` (A0), `make b0-checks` and `make lp2-checks` (release 1.4)
+in R25, and `make lp-checks` (release 1.3), `make g1-checks` (the grade),
+`make sp-checks` (release 1.5), `make b1-checks` (release 1.6) and `make
+b0-start-reject` in R26. Each passes scan shift through every chain (with
+every SRAM clocked in every shift cycle from release 1.3 on, and on
+releases 1.5 and 1.6 every flip-flop counted against its chains and the
+unused spares), the four-state reset check, flat timing at SS and FF in
+both modes with every level's paths from `scan_en` timed, and the SLVT and
+pin targets. The macro clock check passes on all twelve testbench runs of
+releases 1.3 to 1.6. Every reject case among them refuses its bad input:
+the flat check's `scan_en` case, release 1.3's scan case, the scan check's
+two spare cases, the ECO engine's plan case and B0's start check with a
+moved pin. The project's own cross-level skew target of 30 ps is met in
+every class on A0 alone:
 
-Release 1.3's own checks (R17 and R19, `make lp-checks`) all pass: scan shift
-through every chain with every SRAM clocked in every shift cycle, four-state
-reset, flat timing at SS and FF in both modes (the cluster's setup +19.4 ps,
-hold +8.3 ps), the cross-level skew in every class (largest 28.4 ps, reset,
-at SS), the SLVT and pin targets, the macro clock check on all twelve
-testbench runs, and the scan check's reject case. `make lp-handoff` writes
-its hand-off, whose pin order table equals release 1.0's byte for byte.
+| Top (check, run) | Flat setup at SS, hold at FF | Cross-level skew at SS, link / chain / band / reset | At FF | Missed at SS |
+|---|---|---|---|---|
+| A0, `cluster` (`checks`, R25) | +22.2, +11.3 ps | -26.5 / 29.9 / 23.9 / -27.4 ps | -16.1 / 12.8 / 14.4 / -12.8 ps | none |
+| B0, `cluster_b0` (`b0-checks`, R25) | +22.2, +10.4 ps | -33.2 / 19.0 / 20.2 / -26.1 ps | -14.0 / 18.7 / 10.9 / 16.4 ps | link |
+| Release 1.3, `cluster_lp` (`lp-checks`, R26) | +22.2, +14.0 ps | -33.2 / 21.7 / 20.0 / -26.1 ps | -14.5 / 18.7 / 10.8 / 16.4 ps | link |
+| Grade, `cluster_1g` (`g1-checks`, R26) | +2.2, +10.4 ps | -38.2 / 20.8 / -40.0 / 30.7 ps | -21.9 / 21.5 / 29.7 / 23.2 ps | link, band, reset |
+| Releases 1.4 to 1.6, `cluster_lp2`, `cluster_sp`, `cluster_b1` (`lp2-checks`, R25; `sp-checks`, `b1-checks`, R26) | +22.2, +12.4 ps | 30.3 / -16.5 / 29.8 / 26.0 ps | 23.8 / -20.8 / 21.7 / -12.4 ps | link |
 
-The own checks on the grade passed in R15, R17 and R19, before `scan_en`
-was timed, with the cross-level skew in every class (largest 27.4 ps,
-link, at SS). `make g1-handoff` writes the grade's hand-off, whose pin
-order table equals release 1.0's byte for byte (R23).
+Each miss, with its path and cause, is listed under "Known weaknesses".
+Sign-off times every one of these paths and passes. `make lp2-handoff`,
+which writes the hand-offs of A0, B0 and releases 1.3 and 1.4, and `make
+g1-handoff` (R26) and `make b1-handoff` (R25) write every hand-off with
+each level's overhang list, and each release's pin order table equals
+release 1.0's byte for byte. `make mutant-tests`, `mutant-tests-reject` and
+`mutant-proofs` passed in R23 and were not run since, as no RTL or bench
+changed.
 
 `signoff/pending` holds seven rows whose reason starts with `tool:`, one
 for each of the `drc` check's metal spacing rules on M1 to M7. That check
@@ -288,15 +277,22 @@ whichever is more (98 of a top's 486), and the deck drops a spacing marker
 wherever one of the two shapes has an edge of 36 nm or less; it passed the
 tops of release 1.9 with an M2 wire 9 nm from a partition's rail and two M3
 vias 14 nm from via pads. The rows cover no failing item, and each run
-prints a note for each. The project's own `make gap-checks` stands in for
-them: it reads every shape of every configuration's die and measures every
-gap under 18 nm on M1 to M3, every corner gap under 20 nm on M2 and M3, and
-every facing gap under 24 nm on M4 and M5 and 32 nm on M6 and M7 (R25: no
-place on any of the sixteen). It does not measure the wider gaps that the
-kit asks at short edges (25 to 31 nm), tip-to-tip or parallel-run rules,
-M1's corner rule, widths, areas or cuts ("Known weaknesses").
+prints a note for each. Tried again in R26, `signoff` 1.6d still read 98
+of a top's 486 windows, so the rows stay. The project's own gap check
+stands in for them: it
+reads every shape of a configuration's die and measures every gap under
+18 nm on M1 to M3, every corner gap under 20 nm on M2 and M3, and every
+facing gap under 24 nm on M4 and M5 and 32 nm on M6 and M7. Every sign-off
+target runs it on the GDS of each configuration that it signs off, and
+the partition views check on each top among them, and fails when either
+fails (`make check-signoff-targets` holds the targets to that); in R26
+they passed on all sixteen dies and all seven tops. It does not measure
+the wider gaps that the kit asks at short edges (25 to 31 nm), tip-to-tip
+or parallel-run rules, M1's corner rule, widths, areas or cuts ("Known
+weaknesses").
 
-B0's cross-level skew, open since R08, closed in two steps (R10). The B0
+B0's cross-level skew, open since R08, closed in two steps (R10), and
+its link class is missed again since R22 (above). The B0
 tile's clock tree is built to A0's insertion (its own scripts in
 `eco/b0`), so that the top's tree, balanced to the tile's insertion, needs
 about the same edits for both revisions; and the top's balance stage now
@@ -322,7 +318,7 @@ figures from the routed reports.
 | About 110,000 placed cells | 101,000 routed (4 x 17,429, 9,263, 22,545) | 104,000 routed (4 x 18,004, 9,263, 22,547) | routed reports |
 | Utilization sized for B0: tile 55%, reduction 58% | floorplan check (the specification's measure, scan netlist before the tree and repairs): tile 51.5%, reduction 57.6%; routed fill: tile 59.4%, reduction 63.5% | floorplan check: tile 53.0%, 2.0 points under (see below); routed fill: tile 61.5% | floorplan check, routed reports |
 | Outline and pins | 539.7 x 89.95 um; channels 8.778 and 7.914 um | identical, pin order identical (2,320 pins) | floorplan check, `make handoff` |
-| Cross-level skew at most 30 ps (own target), A0 R25, B0 R22 (release 1.7's layouts) | met: at SS -26.5 link, 29.9 chain, 23.9 band, -27.4 reset; at FF -16.1, 12.8, 14.4, -12.8 ps (R22: missed, chain 31.8, band 30.7 ps at SS) | missed at SS: -34.3 link, 18.6 chain, 26.7 band, -20.5 reset; at FF -13.5, 19.1, 12.1, 16.4 ps (R11: met, largest 20.9 ps) | flat timing with sign-off's parasitics |
+| Cross-level skew at most 30 ps (own target), R25 | met: at SS -26.5 link, 29.9 chain, 23.9 band, -27.4 reset; at FF -16.1, 12.8, 14.4, -12.8 ps | missed at SS: -33.2 link, 19.0 chain, 20.2 band, -26.1 reset; at FF -14.0, 18.7, 10.9, 16.4 ps | flat timing with sign-off's parasitics |
 | Partition insertion from `clk`, the top's budget (own) | tile 223.6 ps at SS, 102.4 at FF; reduction 198.2, 88.3 | tile 223.7, 105.8 (A0's within 0.1 and 3.4 ps) | `make clock-trees` |
 | SLVT at most 35% of cells | 3.4% tile, 2.1% reduction, 3.3% top | 4.2% tile, 3.3% top | routed reports |
 | Routing layers: partitions M6, top M7 | met | met | sign-off `routing` |
@@ -382,8 +378,9 @@ points a tile) in 208 control words at 86.1%.
 
 ### 1.0 GHz grade
 
-The grade's figures are from commit `401e3e2` and run R23 (release 1.8),
-beside the specification's. Each partition is a timing ECO on its routed B0
+The grade's figures are from the layouts of release 1.10 (commit
+`5f88144`), sign-off's from run R25 and the own checks' from run R26, but
+for rows that name another run. Each partition is a timing ECO on its routed B0
 partition, not a new synthesis: the failing logic at 1.0 ns was RVT and
 LVT, so threshold swaps of the same footprint, which keep every place and
 wire and leave the clock trees alone, closed both partitions (run R12). The
@@ -394,15 +391,15 @@ flow's timer (run R23). No useful skew is taken.
 
 | Target (specification) | Grade | Source |
 |---|---|---|
-| Core clock 1.0 GHz at SS, setup (B0 at 1.0 ns before the ECO, R12) | WNS +12.1 ps tile (-74.5), +9.8 ps reduction (-91.6), +16.2 ps top (-87.7, flat); own flat check of the cluster +12.1 ps | sign-off `slack`; R12 path classes; flat timing |
-| Hold at FF | +10.4 ps tile, +15.4 ps reduction, +8.4 ps top; flat +10.4 ps | sign-off `slack`, flat timing |
+| Core clock 1.0 GHz at SS, setup (B0 at 1.0 ns before the ECO, R12) | WNS +12.1 ps tile (-74.5), +9.8 ps reduction (-91.6), +14.4 ps top (-87.7, flat); own flat check of the cluster +2.2 ps | sign-off `slack`; R12 path classes; flat timing |
+| Hold at FF | +10.4 ps tile, +15.4 ps reduction, +11.8 ps top; flat +10.4 ps | sign-off `slack`, flat timing |
 | Shift mode at 100 MHz, ring at 50 MHz, `scan_en` timed | met at every level | sign-off `slack` |
 | 85% issue, reduction 10 cycles, step size 20 cycles, 1-cycle neighbor transfer | 86%, 7, 14, 1 (B0's bench runs, unchanged RTL) | bench |
-| Cross-level skew at most 30 ps (own target) | missed at SS: link -33.4, chain 35.0, band 31.6, reset -41.4 ps; met at FF: -20.3, 14.2, 21.4, -19.7 ps | flat timing with sign-off's parasitics |
-| Partition insertion held to its budget (own) | tile 223.9 / 106.0 ps at SS / FF (budget 223.7 / 105.8, 0.2 ps over), reduction 196.7 / 87.7 (198.2 / 88.3) | `make g1-clock-trees` |
-| SLVT at most 35% of cells | 5.7% tile, 4.5% reduction, 9.4% top (6.4% of every copy) | own targets check |
-| Static IR drop (2% a partition, 1% the top) | 0.80% tile, 0.23% reduction, 0.88% top | sign-off `ir` |
-| Power on the CG workload at SS, 1.0 GHz | 29.95 mW a tile, 1.18 mW reduction, 125.0 mW cluster | sign-off `power` |
+| Cross-level skew at most 30 ps (own target) | missed at SS: link -38.2, band -40.0, reset 30.7 ps; met at SS: chain 20.8 ps; met at FF: -21.9, 21.5, 29.7, 23.2 ps | flat timing with sign-off's parasitics |
+| Partition insertion held to its budget (own), R23 | tile 223.9 / 106.0 ps at SS / FF (budget 223.7 / 105.8, 0.2 ps over), reduction 196.7 / 87.7 (198.2 / 88.3) | `make g1-clock-trees` |
+| SLVT at most 35% of cells | 5.7% tile, 4.5% reduction, 9.0% top (6.3% of every copy) | own targets check |
+| Static IR drop (2% a partition, 1% the top) | 0.80% tile, 0.23% reduction, 0.84% top | sign-off `ir` |
+| Power on the CG workload at SS, 1.0 GHz | 29.95 mW a tile, 1.18 mW reduction, 125.1 mW cluster | sign-off `power` |
 | Utilization sized for B0: tile 55%, reduction 58% | floorplan check: B0's netlists, tile 53.0%, reduction 57.6%; routed fill (R15): tile 61.5%, reduction 63.7% | floorplan check, routed reports |
 | Outline, pins and pin order | identical to v1.0 B0's at every level | sign-off `frozen`, `make g1-handoff` |
 | Port budgets | the cluster's as the specification's; the partitions' derived again for 1.0 ns (plan, "Port budgets") | constraints |
@@ -497,10 +494,11 @@ cluster, and release 1.6 is revision B1, a change of the reduction
 partition's step-size divide made in metal alone on those spares (the
 plan's sections "Spare cells (release 1.5)" and "Revision B1 (release
 1.6)", `eco/sp/README.rst`, `eco/b1/README.rst`). Their figures are from
-the layouts of commit `5f88144` (release 1.10) and run R25, as are release
-1.4's beside them, but for the rows marked R24 or not run (the spare counts,
-insertion, and the own checks of releases 1.5 and 1.6, measured on release
-1.9's layouts and not again).
+the layouts of commit `5f88144` (release 1.10), sign-off's from run R25
+and the own checks' from run R25 (release 1.4) and R26 (releases 1.5 and
+1.6), as are release 1.4's beside them, but for the rows marked R24 (the
+top's spare counts and the tile's insertion, measured on release 1.9's
+layouts and not again).
 Aims that the tops now miss are marked as missed.
 
 | Level | Clusters | Spare cells | Share of the level's cells | Area (um2) | Power on the workload at SS | Farthest cell from a cluster |
@@ -535,10 +533,10 @@ lp-clock-trees`), as release 1.4's.
 | Reduction partition setup at SS, hold at FF | +22.2, +16.1 ps | +22.2, +16.1 ps | +22.2, +16.1 ps | sign-off `slack` |
 | Mean clock arrival of the top's port registers at SS | 572.6 ps | 572.6 ps | 572.6 ps | sign-off `clocks` |
 | Tile insertion at SS / FF (within 5 ps of B0's 223.7 / 105.8 ps), R24 | 224.4 / 106.1 ps | 224.4 / 106.1 ps | 224.4 / 106.1 ps | tree report |
-| Cross-level skew at most 30 ps, link / chain / band / reset | SS 30.3 (missed) / -16.5 / 29.8 / 26.0; FF 23.8 / -20.8 / 21.7 / -12.4 ps | not run in R25 | not run in R25 | flat timing with sign-off's parasitics |
-| Flat timing of the cluster, setup SS / hold FF | +22.2 / +12.4 ps | not run in R25 (R24: +22.2 / +8.6 ps) | not run in R25 | own flat check |
+| Cross-level skew at most 30 ps, link / chain / band / reset | SS 30.3 (missed) / -16.5 / 29.8 / 26.0; FF 23.8 / -20.8 / 21.7 / -12.4 ps | the same (R26) | the same (R26) | flat timing with sign-off's parasitics |
+| Flat timing of the cluster, setup SS / hold FF | +22.2 / +12.4 ps | +22.2 / +12.4 ps (R26) | +22.2 / +12.4 ps (R26) | own flat check |
 | Static IR drop (2% a partition, 1% the top) | 0.47% tile, 0.21% reduction, 0.53% top | the same | the same | sign-off `ir` |
-| SLVT at most 35% of cells, release 1.4 R25, 1.5 and 1.6 R24 | 5.3% tile, 1.6% reduction, 1.5% top (4.2% of every copy) | 5.2% tile, 1.5% reduction, 4.2% top | the same | own targets check |
+| SLVT at most 35% of cells | 5.3% tile, 1.6% reduction, 1.5% top (4.2% of every copy) | 5.2% tile, 1.5% reduction, 1.5% top (4.2% of every copy, R26) | the same (R26) | own targets check |
 | Outline, pins and pin order | identical to release 1.0's | identical | identical | sign-off `frozen`, `make lp2-handoff`, `make sp-handoff`, `make b1-handoff` |
 
 Revision B1 took 15 of the reduction partition's 187 spares: four
@@ -644,27 +642,38 @@ that yet, and the scan shift check then fails until the chain list holds it.
   release 1.3's tiles, it takes the same 73 clock edits as B0's. Its
   `frozen` check therefore starts from B0's routed top before the balance,
   the database that its ECO starts from, not from B0's final top.
-- The grade's top at release 1.8 misses the project's own cross-level
-  skew target at SS in every class: link -33.4 ps (tile 3's north-link
-  valid into the top), chain 35.0 ps (tile 0's unload output into the DMA
-  engine), band 31.6 ps (tile 0's partial sum into the reduction
-  partition) and reset -41.4 ps (the top's reset pipeline into the
-  reduction partition), against 30 ps; every class at FF passes (`make
-  g1-checks`, R23). Its balance now edits the partitions' clock pins alone,
-  and the plan that it picks on the boundary paths' mean lateness leaves
-  single registers such as the reset pipeline's last stage outside the
-  limit. With the leaf rounds the classes came out wider (chain 55.0 ps,
-  R23). A trial plan that judged the top against each partition by the
-  largest skew of their paths left link +30.7, chain -21.5, band +26.4 and
-  reset -37.5 ps by the stage's own figures, since sizing a partition's
-  leaf also delays the top's leaves beside it; it was not taken. Sign-off
-  times every one of these paths and passes.
-- The flow's timer and sign-off take different registers near the mean
-  clock arrival as the reference of the port budgets, so on the grade's top
-  they read the port paths 23 ps apart: the ECO ended at -6.6 ps on the
-  flow's timer, and sign-off read +16.2 ps (R23). In R15 they were up to
-  5 ps apart the other way. The ECO's 20 ps aim does not hold on the
-  flow's timer.
+- The grade's top misses the project's own cross-level skew target at SS
+  in three classes (`make g1-checks`, R26): link -38.2 ps (tile 1's
+  north-link valid `u_writeback.tx_valid_q[2]` into the top's
+  `u_link_n1.tx_valid_q`), band -40.0 ps (the reduction partition's queue
+  `u_queue.g_entry[0].entry_q[14]` into the top's reduction-network output
+  slice `u_red_out_slice.main_q[14]`, which stands beside the west pins)
+  and reset 30.7 ps (tile 0's reset pipeline into tile 0's operand
+  registers), against 30 ps; the chain class (20.8 ps) and every class at
+  FF pass. Its balance edits the partitions' clock pins alone, each edit
+  moving a whole partition, while the top's own registers that face one
+  partition arrive over a spread as wide as the target: before its edits
+  the top's registers facing the reduction partition lay 32.8 ps early to
+  14.7 ps late against it, and those facing tile 1 10.0 ps early to
+  23.4 ps late. Its best plan left 34.8 ps by the stage's own figures
+  (link -36.6, band +32.8 and reset +29.3 ps after its four edits, R25).
+  With the leaf rounds the classes came out wider (chain 55.0 ps, R23). A
+  trial plan that judged the top against each partition by the largest
+  skew of their paths left link +30.7, chain -21.5, band +26.4 and reset
+  -37.5 ps by the stage's own figures, since sizing a partition's leaf
+  also delays the top's leaves beside it; it was not taken (R23). Routed
+  again in R25, the top's measured arrivals moved and the balance chose
+  other edits, so the classes differ from R23's (link -33.4, chain 35.0,
+  band 31.6, reset -41.4 ps). Sign-off times every one of these paths and
+  passes.
+- The flow's timer, sign-off and the own flat check take different
+  registers near the mean clock arrival as the reference of the port
+  budgets, so they read the grade top's port paths apart: its ECO ended at
+  +6.6 ps on the flow's timer (R25), sign-off read +14.4 ps (R25) and the
+  flat check, which picks the reference among the partitions' registers
+  too, +2.2 ps on `dma_in_tvalid` into the DMA input slice (R26). In R23
+  the flow's timer read -6.6 ps and sign-off +16.2 ps. The ECO's 20 ps aim
+  does not hold on the flow's timer.
 - The grade's tile is clocked 0.2 ps over its insertion budget at SS and
   at FF (223.9 and 106.0 ps against 223.7 and 105.8 ps, `make
   g1-clock-trees`, R23).
@@ -677,10 +686,14 @@ that yet, and the scan shift check then fails until the chain list holds it.
 - B0's top misses the project's own cross-level skew target on the link
   class: -33.2 ps at SS from the top's north-link register
   `u_link_n3.rx_data_q[0]` into tile 3, against 30 ps (`make b0-checks`,
-  R25; -34.3 ps in R22); every other class and FF pass. Release 1.3's top
-  is B0's top, DEF for DEF, on tiles whose clock trees are B0's, and missed
-  the same class by -34.3 ps in R22 (`make lp-checks`, not run again).
-  Release 1.4 lays that top out again on the same tiles (its checks below).
+  R25); every other class and FF pass. Release 1.3's top is B0's top, DEF
+  for DEF, on tiles whose clock trees are B0's, and misses the same class
+  on the same path by the same -33.2 ps (`make lp-checks`, R26). The
+  balance stage leaves it: by its own figures the class read -37.2,
+  -43.9 and -34.9 ps (top to tile 3) after its three leaf rounds, whose
+  upsized leaves load their parents and delay the leaves beside them
+  (R25). Release 1.4 lays that top out again on the same tiles (its checks
+  below).
 - Hold repair at global route, at the top's clock balance and in the
   routed timing ECOs times the shift mode as well since release 1.7. The
   grade's top still mends the scan enable's nets for slew once more after
@@ -709,9 +722,12 @@ that yet, and the scan shift check then fails until the chain list holds it.
   link class by 0.3 ps: 30.3 ps at SS from tile 3's east-link data register
   `u_writeback.g_link[1].data_q[12]` into the top's `u_link_e.tx_data_q[12]`
   (`make lp2-checks`, R25; R24: 28.7 ps); every other class and FF pass.
-  Routed again, the top kept its tree and clock balance of R24; no further
+  The balance's last round left the class at 29.1 ps (tile 3 to the top)
+  on the flow's extraction, 0.9 ps inside the target, and the routed hold
+  repair after it and sign-off's extraction read 30.3 ps. No further
   balance round was tried. Releases 1.5 and 1.6 share that top and tree
-  and were not checked again.
+  and miss the same class on the same path by the same 30.3 ps (`make
+  sp-checks`, `make b1-checks`, R26).
 - Release 1.4's top misses three of its release's aims (R25, hold trace):
   it holds 2,680 hold buffers against 2,000, 1,934 of them on port inputs,
   whose clock paths take the whole derate without CRPR credit on an
@@ -760,8 +776,6 @@ that yet, and the scan shift check then fails until the chain list holds it.
   an earlier balance left there (run R16). Release 1.3's top therefore
   starts from B0's routed top before its balance, and release 1.4's top
   runs it once, before its routed hold repair.
-- Release 1.3's reset-class skew at SS is 28.4 ps, 1.6 ps within the 30 ps
-  target, against 20.9 ps on B0.
 - A0 reaches 85% issue only on two-row strips (above).
 - B0's same-word rule compares fields and selects, so two sources that
   meet only through index registers take two accesses (a cycle).
@@ -827,8 +841,9 @@ at the top, the bench sign-off of the B0 tile, synthesis and equivalence of
 every level, the tile's layout flow through placement with its floorplan
 check, early sign-off of every level's constraints and of the grade's,
 a check that the grade's generated constraints, designs and configurations
-are current, and every own check on its bad input, the pin order's
-included. For release 1.3 it adds the bench sign-off, synthesis,
+are current, every own check on its bad input, the pin order's
+included, and the check that every sign-off target runs the gap and views
+checks of what it signs off. For release 1.3 it adds the bench sign-off, synthesis,
 equivalence and early sign-off of its tile, early sign-off of its top, the
 macro clock check with its reject case, and a check that its designs and
 configurations are current. For release 1.4 it adds early sign-off of its
@@ -845,35 +860,37 @@ with an empty HOME (R17's commit and its records), 11.5 minutes in R15 and
 |---|---|
 | `make synth` | synthesizes every level into `build/LEVEL/synth.v` |
 | `make place`, `make route` | runs the layout flow of every level to placement, or to GDS, the top's clock balance included |
-| `make signoff` | routes both revisions, runs the five whole sign-off runs, two at a time, and every own check on both |
-| `make release` | after `make signoff`, the release sign-off (`signoff run --release`) of the five configurations, into `build/signoff-release` |
+| `make signoff` | routes both revisions, runs the five whole sign-off runs, two at a time, the gap check on their five GDS files and the views check on both tops, `make checks`, `make b0-checks` and `make b0-start-reject`; fails if any of them fails |
+| `make release` | after `make signoff`, the release sign-off (`signoff run --release`) of the five configurations, into `build/signoff-release`, and the same gap and views checks |
 | `make clock-trees`, `b0-clock-trees` | each partition's clock tree, stage by stage, with its insertion at SS and FF (`build/LEVEL/clock_tree_ss.txt`, `_ff.txt`), the B0 tile's too |
 | `make handoff` | GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF and SDC of every level of both revisions, and their pin order, in `build/handoff/a0` and `build/handoff/b0` |
 | `make b0-test`, `b0-synth`, `b0-equiv` | revision B0's testbench, netlist and equivalence from the patches in `eco/b0` |
 | `make b0-place`, `b0-route`, `b0-views`, `b0-top` | the B0 tile from the A0 tile's database, its views, and the B0 top as an ECO on the routed A0 top |
 | `make b0-bench`, `b0-checks` | bench sign-off of the B0 tile, and the own checks on the B0 netlists |
-| `make gap-checks` | the metal gaps over the whole die of each configuration's GDS, where the sign-off's `drc` check reads a draw of windows (`checks/metal_gaps.py`, reports in `build/checks/metal_gaps`) |
+| `make gap-checks` | the metal gaps over the whole die of each of the sixteen configurations' GDS, where the sign-off's `drc` check reads a draw of windows (`checks/metal_gaps.py`, reports in `build/checks/metal_gaps`); `make gap-check-NAME` for one |
 | `make gap-images` | two 0.5 um windows of the A0 top at its partitions' edges, in `doc/images` |
-| `make abstract-checks` | each top's partitions: every shape that the partition's GDS draws past its outline lies in its abstract or its overhang list (`checks/abstract_overhang.py`) |
+| `make abstract-checks` | each of the seven tops' partitions: every shape that the partition's GDS draws past its outline lies in its abstract or its overhang list (`checks/abstract_overhang.py`); `make abstract-check-NAME` for one |
+| `make check-signoff-targets` | every target that signs off configurations, whole or at release, runs the gap check of each and the views check of each top among them (`checks/signoff_targets.py`, on make's database) |
+| `make check-rejects` | every own check on its bad input under `tests/cases`, where it must fail |
 | `make checks` | scan shift, four-state reset, flat timing (with every level's paths from `scan_en` in shift mode) and targets checks on A0, and the flat check's `scan_en` reject case (`make check-scan-enable-reject`) |
-| `make g1-route`, `g1-signoff`, `g1-release` | the 1.0 GHz grade: the timing ECO of each partition on its routed B0 partition, the top laid out again through its flow at 1.0 ns, its three whole sign-off runs with the own checks, and its release sign-off |
+| `make g1-route`, `g1-signoff`, `g1-release`, `g1-checks` | the 1.0 GHz grade: the timing ECO of each partition on its routed B0 partition, the top laid out again through its flow at 1.0 ns, its three whole sign-off runs with the gap and views checks and `make g1-checks`, its release sign-off with the gap and views checks, and its own checks |
 | `make g1-handoff`, `g1-clock-trees`, `g1-classes-before`, `g1-classes-after` | the grade's hand-off in `build/handoff/1g`, its partitions' clock trees, and the path classes at 1.0 ns of B0 and of the grade |
 | `make g1-groups` | the top's boundary register groups of the v1.0 B0 top and of the grade's top: places, distances from their pins and the setup slack of each side, in `build/1g/groups` |
 | `make unit-images` | pictures of the v1.0 B0 top and of the grade's top with their own cells coloured by unit, in `doc/images` |
 | `make grade-constraints`, `grade-configs` | writes the grade's constraints, designs and sign-off configurations again from the base files |
 | `make lp-test`, `lp-synth`, `lp-equiv` | release 1.3's testbench, tile netlist and equivalence from the patch in `eco/lp` |
 | `make lp-route`, `lp-views`, `lp-top` | release 1.3's tile, its SRAM clock gates an ECO on the routed B0 tile, its views, and its top from B0's routed top |
-| `make lp-signoff`, `lp-release`, `lp-checks` | after `make signoff`, release 1.3's two whole sign-off runs with its own checks, and its release sign-off |
+| `make lp-signoff`, `lp-release`, `lp-checks` | after `make signoff`, release 1.3's two whole sign-off runs with the gap and views checks and `make lp-checks`, its release sign-off with the gap and views checks, and its own checks |
 | `make lp-clock-check`, `lp-clock-reject`, `lp-clock-b0` | the macro clock check on release 1.3, its reject case, and B0's access counts |
 | `make lp-handoff`, `lp-clock-trees`, `lp-configs` | release 1.3's hand-off in `build/handoff/lp`, its tile's clock tree, and its designs and configurations written again from B0's |
 | `make lp2-route`, `lp2-top`, `lp2-layouts` | release 1.4's top: the flow from the shared top netlist with release 1.3's partitions to its clock balance, then the routed hold repair, fill, extraction and stream |
-| `make lp2-signoff`, `lp2-release`, `lp2-checks`, `lp2-handoff` | after `make signoff` and `make lp-signoff`, release 1.4's whole sign-off run with its own checks, its release sign-off, and its hand-off in `build/handoff/lp2` |
+| `make lp2-signoff`, `lp2-release`, `lp2-checks`, `lp2-handoff` | after `make signoff` and `make lp-signoff`, release 1.4's whole sign-off run with the gap and views checks and `make lp2-checks`, its release sign-off with the gap and views checks, its own checks, and its hand-off in `build/handoff/lp2` |
 | `make trace-top` | every hold buffer of a routed top traced to its path by class, with the tree's depth and insertion (release 1.3's by default; `eco/lp2/README.rst` for release 1.4's) |
 | `make mutant-tests`, `mutant-tests-reject`, `mutant-proofs` | each of three former survivors failing the bench as it stands while the design passes, its reject case, and the proofs of four more with their reject cases |
-| `make sp-layouts`, `sp-signoff`, `sp-release`, `sp-checks`, `sp-handoff` | release 1.5: the spares in each released level, its three whole sign-off runs with the own checks, its release sign-off, and its hand-off with the spare lists in `build/handoff/sp` |
+| `make sp-layouts`, `sp-signoff`, `sp-release`, `sp-checks`, `sp-handoff` | release 1.5: the spares in each released level, its three whole sign-off runs with the gap and views checks and `make sp-checks`, its release sign-off with the gap and views checks, its own checks, and its hand-off with the spare lists in `build/handoff/sp` |
 | `make sp-clock-trees`, `sp-configs` | the spared tile's clock tree at SS and FF, and the five configurations of 1.5 and 1.6 written again from the released ones |
 | `make b1-test`, `b1-synth`, `b1-equiv`, `b1-bench` | revision B1's testbench, synthesized reduction partition, its equivalence and its bench sign-off, from the patches in `eco/b1` |
-| `make b1-layouts`, `b1-record`, `b1-signoff`, `b1-release`, `b1-checks`, `b1-handoff` | release 1.6: the ECO plan and the metal-only ECO on release 1.5's partition, the ECO record, its two whole sign-off runs with the own checks, its release sign-off, and its hand-off with the record in `build/handoff/b1` |
+| `make b1-layouts`, `b1-record`, `b1-signoff`, `b1-release`, `b1-checks`, `b1-handoff` | release 1.6: the ECO plan and the metal-only ECO on release 1.5's partition, the ECO record, its two whole sign-off runs with the gap and views checks and `make b1-checks`, its release sign-off with the gap and views checks, its own checks, and its hand-off with the record in `build/handoff/b1` |
 | `make test` | unit tests and the testbench |
 | `make cases` | writes every generated test case again from its generator |
 
